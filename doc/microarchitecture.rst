@@ -96,7 +96,10 @@ feeds ``gfsk`` and ``ofdm``, which take the samples whose ``dest`` is theirs.
   the compare chain it takes ``chain_in`` (``valid``, ``mag[31:0]``,
   ``offset[11:0]``, ``lane[4:0]``) and drives ``chain_out`` one cycle after
   ``chain_in.valid``: its own best if strictly greater, else ``chain_in``.
-  Lane 0's ``chain_in`` is the report token with magnitude 0. A lane
+  Lane 0's ``chain_in`` is the report token with magnitude 0. The token
+  travels on the trunk with ``report`` = 1 and ``valid`` = 0. The report
+  must follow the last search sample by at least 9 cycles, and no pass
+  may start before ``peak`` has given the previous result. A lane
   gates its clock when no search sample is on its trunk input and its
   pipeline is empty.
 
@@ -116,9 +119,13 @@ Both paths ask for their samples. A request (``req_valid`` pulse,
 served by ``seq`` as one stream command with ``dest`` of that path. A path
 asks again only after the last sample of its previous request.
 
+Every unit with a clock gate also takes ``scan_en``, and the units on
+the trunk take it as ``trunk`` (``trunk_t``).
+
 ``gfsk``
-  Inputs ``start`` (pulse), ``freq[23:0]`` (found offset, removed by its
-  own rotator), ``pp`` (PP burst). Asks for one stream of 2,502 samples.
+  Inputs ``start`` (pulse), ``freq[23:0]`` (found offset, subtracted after
+  the discriminator), ``pp`` (PP burst). Asks for one stream of 2,502
+  samples.
   Outputs ``done`` (pulse) and ``f0``, ``dev_run``, ``dev_alt``,
   ``dev_edge``, ``drift`` (32 bits each) and ``sfield_errors[5:0]``, held
   until the next ``start``.

@@ -119,7 +119,8 @@ with BT = 0.5 and modulation index 0.5 (a deviation of +/-288 kHz, bit 1
 toward positive frequency), six samples a bit, starting at phase 0 at the
 first sample of bit 0. The Gaussian pulse is truncated to three bits. The
 PP waveform is the complex conjugate of the RFP waveform, so its template
-is the RFP template with every ``tq`` inverted.
+is the RFP template with every ``tq`` inverted. That rule also holds at tap
+0, where ``Im r[0]`` is 0 (RFP ``tq`` = 0, PP ``tq`` = 1).
 
 DECT-2020 STF. For an FFT of N points (64 or 128) the STF is seven
 repetitions of an N/4-sample pattern, 7N/4 samples. The pattern is the
@@ -184,6 +185,16 @@ clamped so that all four offsets lie in the window. The fine result is
 the winner of that sub-pass: the burst timing ``t`` (stream samples) and
 the carrier offset ``f`` (NCO units).
 
+Accuracy. The sign templates shift the correlation peak slightly off the
+carrier offset, and the magnitude changes little between fine steps, so
+the fine offset is within 1 kHz of the carrier offset in a clean burst
+rather than within one fine step (the reference model's own search was off
+by up to 0.9 kHz at N = 128). The OFDM path tracks the phase that this
+residual turns from symbol to symbol, and the GFSK path measures it as
+``F0``. The lanes cut samples to 12 bits and rotate with a 1,024-point
+table, so the peak magnitude of word 3 matches a floating-point model
+within 2%.
+
 Flags
 ~~~~~
 
@@ -203,20 +214,31 @@ run past the slot (sample 2,880, or 720 and 1,440 decimated samples), the
 GFSK measurement
 ----------------
 
-The GFSK path reads the stored samples from ``t``, one a cycle, and
-rotates them by the found offset, ``exp(-j 2 pi f n / 2^24)`` with ``n``
-counted from the first sample read.
+The GFSK path reads the stored samples from ``t``, one a cycle. It
+removes the found offset after the discriminator, where frequency is
+additive, so it needs no rotator: ``f >>> 4`` is subtracted from each
+discriminator output in units of 1/16 (``f`` in NCO units, an arithmetic
+shift toward minus infinity). The filter then acts on the signal before
+the offset is removed, so its response is slightly asymmetric about the
+carrier when the offset is large; the model does the same. The filter
+starts from zero: samples before ``t`` count as 0.
 
-Measurement filter. A 15-tap symmetric low-pass FIR on I and Q. Its
-coefficients ``h[0..14]`` (integers, sum 4,096) are fixed in the reference
-model and repeated in the RTL. It may be built with distributed
-arithmetic on nonnegative tables (*FIR filter design using distributed
-arithmetic approach* and *New distributed arithmetic algorithm for
-low-power FIR filter*).
+Measurement filter. A 15-tap symmetric low-pass FIR on I and Q, a
+Hamming-windowed sinc with its cut-off at 1.0 MHz (-0.7 dB at 500 kHz,
+-6 dB at 1 MHz, -22 dB at 1.5 MHz)::
+
+    h[0..14] = 1, -20, -65, -67, 112, 520, 977, 1180,
+               977, 520, 112, -67, -65, -20, 1          (sum 4,096)
+
+The output is ``(sum h[k] x[n-k]) >>> 12``, rounded toward minus infinity,
+saturated to 16 bits. The filter may be built with distributed arithmetic
+on nonnegative tables (*FIR filter design using distributed arithmetic
+approach* and *New distributed arithmetic algorithm for low-power FIR
+filter*).
 
 Discriminator. The frequency of filtered sample ``y[n]`` is the angle of
 ``y[n] * conj(y[n-1])`` in units of 2 pi / 2^16 per sample (105.47 Hz a
-unit).
+unit), carried in units of 1/16 of that, less ``f >>> 4``.
 
 Slicer. Bit ``i`` (0 to 415) is sampled at stored sample ``6i + 3 + 7``
 from ``t``, the symbol centre delayed by the filter's group delay of seven
@@ -241,8 +263,9 @@ discriminator unit (6.592 Hz), signed 32 bits:
 * S-field errors: the number of bits 0 to 31 whose decision differs from
   the selected S-field.
 
-Divisions round toward zero. The model and the RTL may differ by 2 units
-in F0 and D_c and by 1% in drift.
+``D_c`` uses ``F0`` as rounded. Divisions round toward zero. The model
+and the RTL may differ by 2 units in F0 and D_c, and in drift by 1% or 8
+units, whichever is larger.
 
 OFDM measurement
 ----------------
@@ -254,7 +277,8 @@ prefix. Symbol 0 is the DRS. The occupied subcarriers are ``k = +/-1 ..
 subcarrier of every symbol carries QPSK, ``(+/-1 +/-j)``. The DRS values
 come from the 9-bit LFSR ``x^9 + x^5 + 1`` seeded with all ones, two bits a
 subcarrier (``b0`` then ``b1``) in the order ``k = -K/2 .. -1, 1 .. K/2``;
-the value is ``(1 - 2 b0) + j (1 - 2 b1)``.
+the value is ``(1 - 2 b0) + j (1 - 2 b1)``. The LFSR's output bit is its
+feedback bit, ``s[n] = s[n-9] xor s[n-5]``.
 
 Stream. The OFDM path reads the decimated stream from ``t``. Decimation by
 D sums D consecutive stored samples and divides by D (arithmetic shift),
@@ -273,8 +297,14 @@ channel-estimate SRAM (words ``k mod 128`` for H and ``128 + (k mod 128)``
 for C).
 
 Equalizer and common phase. For each data symbol, ``Z_k = Y_k * C_k``.
-The common phase is the angle of ``P = sum_k Z_k * conj(Q(Z_k))``, with
-``Q`` the QPSK decision, and ``Z'_k = Z_k * exp(-j angle(P))``.
+The residual offset turns the constellation from symbol to symbol, so the
+common phase is tracked: with ``W_k = Z_k * exp(-j phi_(s-1))``, where
+``phi_(s-1)`` is the common phase of the previous data symbol (0 for the
+first), the common phase of symbol s is ``phi_s = phi_(s-1) + angle(P)``
+with ``P = sum_k W_k * conj(Q(W_k))`` and ``Q`` the QPSK decision, and
+``Z'_k = Z_k * exp(-j phi_s)``. Decisions stay unambiguous while the
+phase moves by less than 45 degrees a symbol, that is for a residual
+offset under 3 kHz.
 
 EVM. The error of subcarrier k is ``E_k = |Z'_k - Q(Z'_k)|^2``. The EVM of
 a symbol is ``sum_k E_k / (2K)`` and the EVM of a subcarrier is ``sum_s E_k

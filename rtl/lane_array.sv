@@ -1,0 +1,64 @@
+// Correlator lanes in trunk order, with a trunk stage before every fourth lane.
+module lane_array
+  import txa_pkg::*;
+#(
+  parameter int LANES = 16
+) (
+  input  logic   clk,
+  input  logic   rst_n,
+  input  logic   scan_en,
+  input  trunk_t trunk_in,
+  output trunk_t trunk_out,
+  output chain_t chain_out
+);
+
+  localparam int GROUPS = (LANES + 3) / 4;
+
+  // TRUNK
+  trunk_t group_trunk [GROUPS + 1];
+
+  trunk_stage u_stage_0 (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .trunk_in  (trunk_in),
+    .trunk_out (group_trunk[0])
+  );
+
+  for (genvar g = 1; g <= GROUPS; g++) begin : g_stage
+    trunk_stage u_stage (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .trunk_in  (group_trunk[g - 1]),
+      .trunk_out (group_trunk[g])
+    );
+  end
+
+  assign trunk_out = group_trunk[GROUPS];
+
+  // LANES
+  logic [23:0] lane_inc [LANES + 1];
+  chain_t      lane_chain [LANES + 1];
+
+  assign lane_inc[0] = group_trunk[0].inc_base;
+
+  always_comb begin
+    lane_chain[0] = '0;
+    lane_chain[0].valid = group_trunk[0].report;
+  end
+
+  for (genvar k = 0; k < LANES; k++) begin : g_lane
+    corr_lane #(.LANE_INDEX(k)) u_lane (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .scan_en   (scan_en),
+      .trunk     (group_trunk[k / 4]),
+      .inc_in    (lane_inc[k]),
+      .inc_out   (lane_inc[k + 1]),
+      .chain_in  (lane_chain[k]),
+      .chain_out (lane_chain[k + 1])
+    );
+  end
+
+  assign chain_out = lane_chain[LANES];
+
+endmodule

@@ -1,0 +1,181 @@
+// First pass over the FFT output: channel estimate from the DRS, equalized symbols and their common phase.
+module ofdm_equalizer (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               n128,
+  input  logic               drs,
+  input  logic               clear,
+  input  logic               fft_valid,
+  input  logic [6:0]         fft_index,
+  input  logic signed [19:0] fft_re,
+  input  logic signed [19:0] fft_im,
+  output logic               read_en,
+  output logic [7:0]         read_addr,
+  input  logic [31:0]        read_data,
+  output logic               write_en,
+  output logic [7:0]         write_addr,
+  output logic [31:0]        write_data,
+  output logic signed [23:0] phase_re,
+  output logic signed [23:0] phase_im
+);
+
+  logic [6:0]         word;
+  logic [6:0]         half;
+  logic               occupied;
+  logic [1:0]         valid;         // read issued, data two cycles later
+  logic [6:0]         word_delay [2];
+  logic signed [19:0] y_re [2];
+  logic signed [19:0] y_im [2];
+
+  // BIN TO SUBCARRIER
+  assign half = n128 ? 7'd56 : 7'd28;
+  assign word = (!n128 && fft_index[5]) ? fft_index + 7'd64 : fft_index;
+  assign occupied = word != 7'd0 && (word <= half || word >= 7'd0 - half);
+
+  assign read_en = fft_valid && occupied;
+  assign read_addr = {1'b1, word};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid <= '0;
+    end else begin
+      valid <= {valid[0], read_en};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    word_delay[0] <= word;
+    word_delay[1] <= word_delay[0];
+    y_re[0] <= fft_re;
+    y_im[0] <= fft_im;
+    y_re[1] <= y_re[0];
+    y_im[1] <= y_im[0];
+  end
+
+  // CHANNEL ESTIMATE, H = Y conj(X) / 2
+  logic               flip_re;
+  logic               flip_im;
+  logic signed [21:0] estimate_re;
+  logic signed [21:0] estimate_im;
+
+  assign flip_re = read_data[1];
+  assign flip_im = read_data[0];
+  assign estimate_re = (flip_re ? -22'(y_re[1]) : 22'(y_re[1])) + (flip_im ? -22'(y_im[1]) : 22'(y_im[1]));
+  assign estimate_im = (flip_re ? -22'(y_im[1]) : 22'(y_im[1])) - (flip_im ? -22'(y_re[1]) : 22'(y_re[1]));
+
+  function automatic logic [15:0] saturate_half(input logic signed [21:0] value);
+    logic signed [20:0] halved;
+    halved = value[21:1];
+    if (halved > 21'sd32767) begin
+      saturate_half = 16'h7fff;
+    end else if (halved < -21'sd32767) begin
+      saturate_half = 16'h8001;
+    end else begin
+      saturate_half = halved[15:0];
+    end
+  endfunction
+
+  // EQUALIZE, Z = Y C with C = {exponent, re, im}
+  logic signed [34:0] product_re;
+  logic signed [34:0] product_im;
+  logic [3:0]         exponent [3];
+  logic [3:0]         data_valid;
+  logic [6:0]         data_word [4];
+  logic signed [34:0] shifted_re;
+  logic signed [34:0] shifted_im;
+  logic signed [15:0] z_re;
+  logic signed [15:0] z_im;
+
+  ofdm_cmul #(
+    .A_WIDTH(20),
+    .B_WIDTH(14)
+  ) u_cmul (
+    .clk,
+    .a_re(y_re[1]),
+    .a_im(y_im[1]),
+    .b_re(read_data[27:14]),
+    .b_im(read_data[13:0]),
+    .out_re(product_re),
+    .out_im(product_im)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      data_valid <= '0;
+    end else begin
+      data_valid <= {data_valid[2:0], valid[1] && !drs};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    exponent[0] <= read_data[31:28];
+    exponent[1] <= exponent[0];
+    exponent[2] <= exponent[1];
+    data_word[0] <= word_delay[1];
+    data_word[1] <= data_word[0];
+    data_word[2] <= data_word[1];
+    data_word[3] <= data_word[2];
+    shifted_re <= product_re >>> (4'd14 - exponent[2]);
+    shifted_im <= product_im >>> (4'd14 - exponent[2]);
+  end
+
+  // The product is shifted to one bit below Q12, then rounded and saturated to 16 bits.
+  function automatic logic signed [15:0] round_saturate(input logic signed [34:0] value);
+    logic signed [16:0] rounded;
+    if (value[34:16] != {19{value[16]}}) begin
+      round_saturate = value[34] ? -16'sd32767 : 16'sd32767;
+    end else begin
+      rounded = value[16:0] >>> 1;
+      if (value[0] && rounded == 17'sd32767) begin
+        round_saturate = 16'sd32767;
+      end else begin
+        round_saturate = 16'(rounded + 17'(value[0]));
+      end
+    end
+  endfunction
+
+  assign z_re = round_saturate(shifted_re);
+  assign z_im = round_saturate(shifted_im);
+
+  // WRITE
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_en <= 1'b0;
+    end else begin
+      write_en <= drs ? valid[1] : data_valid[3];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (drs) begin
+      write_addr <= {1'b0, word_delay[1]};
+      write_data <= {saturate_half(estimate_re), saturate_half(estimate_im)};
+    end else begin
+      write_addr <= {1'b1, data_word[3]};
+      write_data <= {z_re, z_im};
+    end
+  end
+
+  // COMMON PHASE, P = sum Z conj(Q(Z))
+  logic signed [16:0] magnitude_re;
+  logic signed [16:0] magnitude_im;
+  logic signed [16:0] cross_term;
+
+  assign magnitude_re = z_re[15] ? -17'(z_re) : 17'(z_re);
+  assign magnitude_im = z_im[15] ? -17'(z_im) : 17'(z_im);
+  assign cross_term = (z_re[15] ? -17'(z_im) : 17'(z_im)) - (z_im[15] ? -17'(z_re) : 17'(z_re));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase_re <= '0;
+      phase_im <= '0;
+    end else if (clear) begin
+      phase_re <= '0;
+      phase_im <= '0;
+    end else if (data_valid[3]) begin
+      phase_re <= phase_re + 24'(magnitude_re) + 24'(magnitude_im);
+      phase_im <= phase_im + 24'(cross_term);
+    end
+  end
+
+endmodule

@@ -1,0 +1,77 @@
+// Result port output register with a skid register behind it.
+module res_port (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        word_valid,
+  input  logic [31:0] word_data,
+  input  logic        word_last,
+  output logic        word_ready,
+  output logic        res_valid,
+  output logic        res_last,
+  output logic [31:0] res_data,
+  input  logic        res_ready
+);
+
+  logic        skid_valid;
+  logic        skid_last;
+  logic [31:0] skid_data;
+  logic        word_taken;
+  logic        output_load;
+
+  // The upstream ready is res_ready one cycle late, so a word can arrive in
+  // the cycle that the host drops ready. The skid register holds it.
+  assign word_taken = word_valid && word_ready;
+  assign output_load = res_ready || !res_valid;
+
+  // READY COPY
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_ready <= 1'b0;
+    end else begin
+      word_ready <= res_ready;
+    end
+  end
+
+  // OUTPUT REGISTER
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      res_valid <= 1'b0;
+    end else if (output_load) begin
+      res_valid <= skid_valid || word_taken;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (output_load) begin
+      if (skid_valid) begin
+        res_data <= skid_data;
+        res_last <= skid_last;
+      end else begin
+        res_data <= word_data;
+        res_last <= word_last;
+      end
+    end
+  end
+
+  // SKID REGISTER
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      skid_valid <= 1'b0;
+    end else if (output_load) begin
+      skid_valid <= 1'b0;
+    end else if (word_taken) begin
+      skid_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!res_ready && !skid_valid) begin
+      skid_data <= word_data;
+      skid_last <= word_last;
+    end
+  end
+
+  // A full skid register implies a low upstream ready
+  assert property (@(posedge clk) !(skid_valid && word_taken));
+
+endmodule
