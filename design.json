@@ -18,8 +18,6 @@
     "rtl/gfsk_discriminator.sv",
     "rtl/gfsk_filter.sv",
     "rtl/gfsk_finisher.sv",
-    "rtl/gfsk_multiplier.sv",
-    "rtl/gfsk_prefix_adder.sv",
     "rtl/gfsk_stats.sv",
     "rtl/hwange_txa.sv",
     "rtl/lane_array.sv",
@@ -35,7 +33,6 @@
     "rtl/ofdm_evm.sv",
     "rtl/ofdm_fft.sv",
     "rtl/ofdm_fft_stage.sv",
-    "rtl/ofdm_mult.sv",
     "rtl/ofdm_twiddle.sv",
     "rtl/ofdm_twiddle_rom.sv",
     "rtl/peak.sv",

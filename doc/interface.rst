@@ -8,7 +8,11 @@ Ports
 -----
 
 Every input is registered next to its pins on its own clock, and every
-output comes from a register, except ``res_ready`` (see Result port).
+output comes from a register, except ``res_ready`` (see Result port) and
+``apb_psel``, which starts an access in its setup phase through a few
+gates so that a failed access can end in the first cycle of its access
+phase. ``apb_penable`` is not needed by a slave that holds
+``apb_pready`` low until it is done, and is not read.
 
 =================  =====  ======  =========  ==========================================
 port               dir    width   clock      function
@@ -72,8 +76,9 @@ An access fails (``apb_pslverr`` = 1, no effect, ``apb_prdata`` = 0) when:
 
 * its address is not in the register map;
 * it writes a read-only register;
-* the core is in reset. It then ends in the first cycle of its access
-  phase, or at once if it was waiting.
+* the core is in reset, as the ``pclk`` half sees it (up to five ``pclk``
+  cycles after ``rst_n`` rises). It then ends in the first cycle of its
+  access phase, or at once if it was waiting.
 
 Registers
 ---------

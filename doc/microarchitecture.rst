@@ -134,10 +134,13 @@ the trunk take it as ``trunk`` (``trunk_t``).
   Inputs ``start``, ``freq[23:0]``, ``n128`` (0 for N = 64), ``symbols[3:0]``
   (S). Asks for one stream of N samples per symbol, the FFT window. The
   rotator phase of stream sample ``m`` from ``t`` is ``(freq << D) * m mod
-  2^24``, so it starts each symbol's window at that phase. Outputs
+  2^24``, plus the tracked common phase of the previous data symbol, so it
+  starts each symbol's window at that phase. Outputs
   ``done`` (pulse). Results are read by ``seq`` through ``res_sel`` (0
   symbol EVM, 1 subcarrier EVM), ``res_index[7:0]``, ``res_rd`` (pulse),
-  giving ``res_data[31:0]`` three cycles later; reads may come every cycle.
+  giving ``res_data[31:0]`` three cycles later; reads may come every cycle
+  while the path is idle. Symbol index 0 is data symbol 1, and subcarrier
+  index 0 to K-1 runs ``-K/2 .. -1, 1 .. K/2``.
 
 Sequencer and ports
 -------------------

@@ -302,9 +302,11 @@ common phase is tracked: with ``W_k = Z_k * exp(-j phi_(s-1))``, where
 ``phi_(s-1)`` is the common phase of the previous data symbol (0 for the
 first), the common phase of symbol s is ``phi_s = phi_(s-1) + angle(P)``
 with ``P = sum_k W_k * conj(Q(W_k))`` and ``Q`` the QPSK decision, and
-``Z'_k = Z_k * exp(-j phi_s)``. Decisions stay unambiguous while the
-phase moves by less than 45 degrees a symbol, that is for a residual
-offset under 3 kHz.
+``Z'_k = Z_k * exp(-j phi_s)``. Tracking holds for the residual of up
+to 1 kHz that the fine sub-pass leaves. At 2 kHz the decisions are biased
+and the bias builds up from symbol to symbol (the model's symbol EVM at
+S = 9 then reaches 11,000 to 31,000). A residual of 0.9 kHz leaves an
+inter-carrier floor of about 700 (Q16).
 
 EVM. The error of subcarrier k is ``E_k = |Z'_k - Q(Z'_k)|^2``. The EVM of
 a symbol is ``sum_k E_k / (2K)`` and the EVM of a subcarrier is ``sum_s E_k
@@ -324,7 +326,11 @@ mark that finds the analyzer busy is skipped and counted. So a host that
 holds ``res_ready`` low keeps the record intact, and the slots that pass
 meanwhile are skipped.
 
-``enable`` low stops new analyses. An analysis in progress completes.
+``enable`` low stops new analyses, and an analysis in progress completes.
+While ``enable`` is low the analyzer is not idle, so slot marks do not
+swap the banks and each is counted in ``SKIPPED``. The first slot mark
+after reset opens the first slot, with no swap and no skip. An overflow
+seen in the cycle of a slot mark counts toward the slot that ends there.
 
 Clocks, resets and modes
 ------------------------
@@ -377,8 +383,15 @@ synchronously. The held address and data have no reset.
   taken is lost. Core registers keep their values.
 
 The minimum reset pulse is four cycles of the slower clock of the domains
-that it resets. The first access after either reset ends is served
-normally, provided the other domain is out of reset.
+that it resets.
+
+First access. The ``pclk`` half sees the core leave reset only after the
+core's synchronized reset has passed its own two-flop synchronizer. An
+access whose setup phase is in the first ``pclk`` cycle after ``rst_n``
+rises ends with ``apb_pslverr`` = 1, and one whose setup phase comes five
+or more ``pclk`` cycles after it is served; in between, the outcome
+depends on the phase of the two clocks. After ``presetn`` alone the first
+access is served normally.
 
 Units
 -----

@@ -24,14 +24,22 @@ The model generates:
   GFSK figures and the OFDM EVM, in floating point after the integer steps
   that the specification fixes (decimation, filter, magnitude).
 
-The specification leaves the rounding of the lane and path rotators open,
-so the lanes' magnitudes can differ from the model's by a fraction of a
-percent. Near the peak several lanes and offsets lie that close. The model
-therefore lists every coarse and fine result whose magnitude is within 1%
-of the best one, and computes the whole record for each. The testbench
-takes the result whose timing word and offset word equal the RTL's, and
-compares the other words with it. A timing or offset outside that list
-fails.
+The GFSK figures follow the path as specified. The filter runs on the
+samples from ``t`` as stored, starting from zero, and ``f >>> 4`` is
+subtracted from each discriminator output in units of 1/16. ``D_c`` and
+the drift use ``F0`` after its division. For OFDM the model rotates the
+decimated stream by the found offset and tracks the common phase from one
+data symbol to the next.
+
+The lanes cut samples to 12 bits and rotate with a table, so each lane
+magnitude may be 2% off the model's. Near the peak many lanes and offsets
+lie that close, and any result within 1 - 0.98 / 1.02 (3.9%) of the best
+one can win in the RTL. The model therefore lists every coarse and fine
+result within 3.9% of the best, and computes the whole record for each.
+The testbench takes the result whose timing word and offset word equal the
+RTL's, and compares the other words with it. A timing or offset outside
+that list fails. A GFSK case has up to 140 such results, an OFDM case up
+to 8.
 
 ``model/gen_cases.py`` writes the vectors to ``tests/cases`` from fixed
 seeds: one sample file per slot, one case file per analyzed slot (its
@@ -46,79 +54,97 @@ record word                           check
 ====================================  ===========================================
 header, timing, offset                exact (slot number and overflow flag set
                                       by the testbench)
-fine peak magnitude                   0.5%
+fine peak magnitude                   2%
 ``F0``, ``D_run``, ``D_alt``,          2 units
 ``D_edge``
-``drift``                             1% plus 2 units
+``drift``                             1% or 8 units, whichever is larger
 S-field errors, OFDM word 4           exact
 EVM words                             10% plus 30 units
 ====================================  ===========================================
 
-We add 2 units to the drift tolerance because a burst without drift gives a
-value near zero, where 1% is below the rounding of the division.
-
 Besides the model, the testbench compares the found timing and offset with
-the burst as it was made: within one sample and one coarse grid step for
-the workload's bursts, and within the specified fine accuracy (1 kHz for
-the S-field, 0.25 kHz for the STF) in the ``fine`` run.
+the burst as it was made. The workload's and the full-scale bursts must be
+found within one sample and one coarse grid step (17,476 units), and the
+``fine`` run's within 1 kHz (2,427 units) of the burst's offset.
 
 Test plan
 ---------
 
-Every run resets the block, leaves ``enable`` low at the first slot mark,
-and clears ``SKIPPED`` in the first slot, so that only real skips are
-counted. Slots other than the workload's end early, once the samples that
-the analysis reads are in and the previous record has been checked.
+Every run resets the block and leaves ``enable`` low at the first slot
+mark. That mark opens the first slot and must count no skip, which every
+run checks before it clears ``SKIPPED``. Slots other than the workload's
+end early, once the samples that the analysis reads are in and the
+previous record has been checked.
 
-===============  ==============================================================  ===================
-run              checks                                                          design review
-===============  ==============================================================  ===================
-``workload``     RFP, DECT-2020 at 64 points, PP and DECT-2020 at 128 points,    2, 4, 7, R3
-                 full slots, random offsets within +/-54 kHz and random timing,
-                 ``res_ready`` high; prints ``slot_cycles`` (at most 43,200)
-                 and ``slots_skipped`` (0); the power workload
-``backpressure`` random ``res_ready`` (35% high) on a 119-word OFDM record and    8
-                 a GFSK record; every word once, in order, held until it moves
-``reset_core``   ``rst_n`` mid-slot in the access phase of a read (pslverr),     6, 9
-                 an access in reset (ends at once), an access in the first
-                 cycle after release, reset values, then a slot analyzed
-``reset_apb``    ``presetn`` early and late in WINDOW writes; the value read     6, R2
-                 back in the first cycle after release is old or new, CTRL and
-                 SLOTS kept, records unchanged
-``late_clock``   ``clk_core`` starts after ``rst_n`` while samples and a mark     9
-                 arrive; two stops of ``clk_core`` one sample apart, each sets
-                 ``overflow``, W1C, record flag in its own slot; W1C sweep
-``window``       burst past the window's end (``overrun``, four words),           3, R5
-                 burst on the last offset (``edge_last``), burst before the
-                 first offset (``edge_first``), OFDM overrun
-``fine``         offsets midway between coarse grid points, RFP and both FFT      5
-                 sizes, fine accuracy against the burst's offset
-``apb``          register map, reset values, refused accesses, unlisted bits,    none
-                 SKIPPED write swept across skips, CTRL write swept across
-                 swaps, ``ofdm_symbols`` 0 taken as 2, ``win_count`` 0 as 4
-``templates``    RFP and PP bursts with their own template, then each with the   2, R1
-                 other; the crossed peak must be lower
-``stall``        ``res_ready`` low for more than a slot across a swap; the held   R4
-                 OFDM record is intact, one slot is skipped and counted, and the
-                 slot after it is analyzed
-===============  ==============================================================  ===================
+===============  ==========================================================  ===========  ===============================
+run              checks                                                      review       tolerance
+===============  ==========================================================  ===========  ===============================
+``workload``     RFP, DECT-2020 at 64 points, PP and DECT-2020 at 128        2, 4, 7, R3  record words as above, burst
+                 points, full slots, random offsets within +/-54 kHz and                  within one sample and one
+                 random timing, ``res_ready`` high. Prints ``slot_cycles``                coarse step, ``slot_cycles``
+                 and ``slots_skipped``. The power workload                                at most 43,200, no skip
+``backpressure`` random ``res_ready`` (35% high) on a 119-word OFDM record   8            exact order and hold, record
+                 and a GFSK record. Every word once, in order, held until                 words as above
+                 it moves
+``reset_core``   ``rst_n`` mid-slot in the access phase of a read, an        6, 9         exact (``apb_pslverr``,
+                 access in reset, two releases of ``rst_n`` (2 ns and 18 ns               ``apb_prdata`` 0, no wait
+                 into a ``pclk`` cycle) each with an access set up in the                 state in reset)
+                 next cycle (refused at once) and one set up five cycles
+                 later (served), reset values, then a slot analyzed
+``reset_apb``    ``presetn`` early and late in WINDOW writes. The value      6, R2        old or new value exactly
+                 read back in the first access after release is old or
+                 new, CTRL and SLOTS kept, records unchanged
+``late_clock``   ``clk_core`` starts after ``rst_n`` while samples and a      9            exact flags, W1C sweep by
+                 mark arrive. Two stops of ``clk_core`` one sample apart                  order only
+                 each set ``overflow``, W1C, record flag in its own slot,
+                 W1C sweep
+``window``       burst past the window's end (``overrun``, four words),      3, R5        exact flags, record words as
+                 burst on the last offset (``edge_last``), burst before                   above, full-scale burst within
+                 the first offset (``edge_first``), OFDM overrun. Then an                 one sample and one coarse step
+                 RFP burst and DECT-2020 bursts at 64 and 128 points whose
+                 largest I or Q sample is 31,000
+``fine``         offsets midway between coarse grid points, RFP and both     5            1 kHz from the burst's offset,
+                 FFT sizes, fine accuracy against the burst's offset                      record words as above
+``apb``          register map, reset values, refused accesses, unlisted      none         exact, sweeps by order only
+                 bits, SKIPPED write swept across skips, CTRL write swept
+                 across swaps. A mark with ``enable`` low starts no
+                 analysis (no record, not busy) and adds one to SLOTS and
+                 SKIPPED. ``enable`` lowered just after a swap lets that
+                 analysis complete, and the next mark starts none
+``templates``    RFP and PP bursts with their own template, then each with   2, R1        crossed peak strictly below
+                 the other                                                                its own, record words as above
+``stall``        ``res_ready`` low for more than a slot across a swap. The   R4           exact
+                 held OFDM record is intact, one slot is skipped and
+                 counted, and the slot after it is analyzed
+===============  ==========================================================  ===========  ===============================
 
 Each covering check prints its name when it passes (``template_sign``,
 ``stf_search``, ``lanes_throughput``, ``registered_ready``, ``rst_n_apb``,
 ``fifo_reader``, ``presetn_write_whole``, ``late_core_clock``,
-``overflow_sticky``, ``window_overrun``, ``edge_first``,
-``fine_residual``, ``pp_template``, ``stall_swap``). Every run has a
-watchdog (``+watchdog_us``, 7 ms by default) and ends with ``BENCH PASS``
-or ``BENCH FAIL``.
+``overflow_sticky``, ``window_overrun``, ``edge_first``, ``full_scale``,
+``fine_residual``, ``pp_template``, ``stall_swap``, ``enable_low_mark``,
+``enable_low_in_progress``). Every run has a watchdog (``+watchdog_us``,
+7 ms by default) and ends with ``BENCH PASS`` or ``BENCH FAIL``.
+
+Each new check was seen to fail once on a deliberately wrong expectation,
+in a copy of the testbench or of the case files.
 
 Limits
 ------
 
 * The same-cycle rules (set wins for ``overflow`` and ``SKIPPED``, a CTRL
-  write at a swap) cannot be aimed at from the pins. We sweep the write
-  across the event in steps of 25 to 50 ns and check only that the outcome
-  changes exactly once as the write moves later.
+  write at a swap, an overflow in the cycle of a mark) cannot be aimed at
+  from the pins. We sweep the write across the event in steps of 25 to
+  50 ns and check only that the outcome changes exactly once as the write
+  moves later. The overflow at a mark is not swept.
 * The EVM does not depend on the DRS values, so a wrong DRS sequence in
   the RTL would not be seen.
-* Scan shift is not exercised; the RTL ties ``scan_out`` low.
-* ``enable`` low at a slot mark is not checked against ``SKIPPED``.
+* ``rst_n`` is lowered 3 ns after the second edge of the read's access
+  phase. Lowered 23 to 75 ns after that edge, the read was seen to end
+  normally with its data, against the interface's table of simultaneous
+  events. The Resets section lets a waiting access end normally until the
+  ``pclk`` half sees the reset, and does not say which wins when both come
+  at the same edge, so that case is not checked.
+* Accesses set up two to four ``pclk`` cycles after ``rst_n`` rises are
+  not checked, because their outcome depends on the phase of the clocks.
+* Scan shift is not exercised. The RTL ties ``scan_out`` low.

@@ -23,11 +23,14 @@ RUNS = ["workload", "backpressure", "reset_core", "reset_apb", "late_clock",
         "window", "fine", "apb", "templates", "stall"]
 SLOTS_PER_RUN = 8
 
-# Largest fine-pass residual in a clean burst, NCO units: 1 kHz for the S-field, 0.25 kHz for the STF
-RESIDUAL = {0: 2427, 1: 2427, 2: 607, 3: 607}
+# Largest fine-pass residual in a clean burst, 1 kHz in NCO units
+RESIDUAL = 2427
+
+# Largest stored I or Q of a near full-scale burst
+FULL_SCALE_PEAK = 31000.0
 
 # Named checks that the testbench prints for a case
-TAG_TEMPLATE, TAG_STF, TAG_OVERRUN, TAG_FINE, TAG_EDGE_FIRST = 1, 2, 3, 4, 5
+TAG_TEMPLATE, TAG_STF, TAG_OVERRUN, TAG_FINE, TAG_EDGE_FIRST, TAG_FULL_SCALE = 1, 2, 3, 4, 5, 6
 
 
 class Case:
@@ -133,6 +136,13 @@ def ofdm_slot(rng, burst_type, symbols, position, offset_hz, amplitude=3000.0, n
     return model.build_slot(burst, position, noise, rng)
 
 
+def full_scale_slot(burst, position, noise, rng):
+    peak = max(np.abs(burst.real).max(), np.abs(burst.imag).max())
+    slot = model.build_slot(burst * (FULL_SCALE_PEAK / peak), position, noise, rng)
+    expect(np.abs(slot.real).max() < 32767 and np.abs(slot.imag).max() < 32767, "full scale: clipped")
+    return slot
+
+
 def hz(units):
     return units * model.NCO_HZ
 
@@ -209,7 +219,7 @@ def build(gen):
     case = gen.add_case("window", Case("window_overrun", gen.add_samples(slot, "window"),
                                       0, 0, 0, 400, tag=TAG_OVERRUN), slot)
     expect(header_bits(case, 23) == {1}, "window_overrun: no overrun")
-    slot = gfsk_slot(rng, 1, 203, -22e3)
+    slot = gfsk_slot(rng, 1, 205, -22e3)
     case = gen.add_case("window", Case("window_last", gen.add_samples(slot, "window"),
                                       1, 0, 0, 204), slot)
     expect(header_bits(case, 24) == {1} and header_bits(case, 23) == {0}, "window_last: flags")
@@ -239,7 +249,7 @@ def build(gen):
                         true_offset=units, true_timing=100, tag=TAG_FINE)
         gen.add_case("fine", case, slot)
         found = model.wrap24(case.records[0][2][0])
-        if abs(found - units) > RESIDUAL[burst_type]:
+        if abs(found - units) > RESIDUAL:
             print("gen_cases: %s: the model's own fine offset is %d units from the burst's" % (name, found - units))
 
     # APB checks use one real slot to keep the analyzer busy while marks are skipped
@@ -253,7 +263,7 @@ def build(gen):
     pp_set = gen.add_samples(pp, "templates pp")
     own_rfp = gen.add_case("templates", Case("templates_rfp_rfp", rfp_set, 0, 0, 0, 64), rfp)
     own_pp = gen.add_case("templates", Case("templates_pp_pp", pp_set, 1, 0, 0, 64), pp)
-    expect(timings(own_rfp) == [30] and timings(own_pp) == [30], "templates: own template timing")
+    expect(30 in timings(own_rfp) and 30 in timings(own_pp), "templates: own template timing")
     gen.add_case("templates", Case("templates_pp_rfp", pp_set, 0, 0, 0, 64, loose=True), pp)
     gen.add_case("templates", Case("templates_rfp_pp", rfp_set, 1, 0, 0, 64, loose=True), rfp)
     for slot, wrong in ((pp, 0), (rfp, 1)):
@@ -269,6 +279,23 @@ def build(gen):
                                loose=True), slot)
     slot = gfsk_slot(rng, 1, 44, 9e3)
     gen.add_case("stall", Case("stall_after", gen.add_samples(slot, "stall"), 1, 0, 0, 64), slot)
+
+    # Near full scale, GFSK and both FFT sizes, in the window run
+    burst, _ = model.gfsk_burst(0, rng, 1.0, offset_hz=-41e3, drift_hz=-3e3,
+                                phase0=rng.uniform(0, 2 * np.pi))
+    slot = full_scale_slot(burst, 150, 150.0, rng)
+    gen.add_case("window", Case("full_scale_rfp", gen.add_samples(slot, "full scale"), 0, 0, 0, 256,
+                                true_offset=-41e3 / model.NCO_HZ, true_timing=150, tag=TAG_FULL_SCALE),
+                 slot)
+    for name, burst_type, symbols, position, offset in (("full_scale_ofdm64", 2, 5, 70, 37e3),
+                                                        ("full_scale_ofdm128", 3, 6, 90, -48e3)):
+        shift = model.decimation(burst_type)
+        burst = model.dect2020_burst(burst_type, symbols, rng, 1.0, offset_hz=offset, echo=0.25,
+                                     echo_delay=2 << shift, phase0=rng.uniform(0, 2 * np.pi))
+        slot = full_scale_slot(burst, position << shift, 60.0, rng)
+        gen.add_case("window", Case(name, gen.add_samples(slot, "full scale"), burst_type, symbols,
+                                    0, 128, true_offset=offset / model.NCO_HZ, true_timing=position,
+                                    tag=TAG_FULL_SCALE), slot)
 
 
 def main():

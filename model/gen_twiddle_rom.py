@@ -6,8 +6,8 @@ import numpy as np
 
 POINTS = (16, 64, 128)
 EXPONENTS = 64
-FRACTION_BITS = 11
-WIDTH = 13
+FRACTION_BITS = 10
+WIDTH = 12
 
 
 def twiddle(points, exponent):
@@ -28,7 +28,8 @@ def table(points):
     for exponent in range(EXPONENTS):
         real, imaginary = twiddle(points, exponent)
         lines.append(f"          6'd{exponent}: begin w_re = {literal(real)}; "
-                     f"w_im = {literal(imaginary)}; end")
+                     f"w_difference = {literal(imaginary - real)}; "
+                     f"w_sum = {literal(real + imaginary)}; end")
     lines += ["        endcase",
               "      end",
               "    end"]
@@ -48,10 +49,11 @@ def main():
              ") (",
              "  input  logic [5:0]                exponent,",
              f"  output logic signed [{WIDTH - 1}:0]        w_re,",
-             f"  output logic signed [{WIDTH - 1}:0]        w_im",
+             f"  output logic signed [{WIDTH - 1}:0]        w_difference,",
+             f"  output logic signed [{WIDTH - 1}:0]        w_sum",
              ");",
              "",
-             f"  // exp(-j 2 pi exponent / POINTS) in Q{FRACTION_BITS}",
+             f"  // exp(-j 2 pi exponent / POINTS) in Q{FRACTION_BITS}, as re, im - re and re + im",
              "  generate"]
     for index, points in enumerate(POINTS):
         body = table(points)

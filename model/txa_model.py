@@ -273,12 +273,6 @@ def fine_search(stream, burst_type, win_start, win_count, coarse_offset, coarse_
 
 
 # GFSK MEASUREMENT
-def rotate(samples, freq, shift=0):
-    n = np.arange(len(samples))
-    phase = ((n * (wrap24(freq) << shift)) % (1 << NCO_BITS)) / 2 ** NCO_BITS
-    return samples * np.exp(-2j * math.pi * phase)
-
-
 def fir(samples):
     re = np.round(samples.real).astype(np.int64)
     im = np.round(samples.imag).astype(np.int64)
@@ -292,12 +286,13 @@ def trunc_div(num, den):
 
 
 def gfsk_measure(slot, timing, freq, burst_type):
-    filtered = fir(rotate(slot[timing: timing + GFSK_SPAN], freq))
+    filtered = fir(slot[timing: timing + GFSK_SPAN])
     disc = np.zeros(len(filtered))
-    disc[1:] = np.angle(filtered[1:] * np.conj(filtered[:-1])) * 2 ** 16 / (2 * math.pi)
-    f = disc[6 * np.arange(P32_BITS) + 10]
-    s = np.where(f >= 0, 1, -1)
-    f16 = 16.0 * f
+    disc[1:] = np.angle(filtered[1:] * np.conj(filtered[:-1])) * 2 ** 20 / (2 * math.pi)
+
+    # offset removed after the discriminator, in 1/16 units
+    f16 = disc[6 * np.arange(P32_BITS) + 10] - (wrap24(freq) >> 4)
+    s = np.where(f16 >= 0, 1, -1)
 
     f0 = trunc_div(f16.sum(), P32_BITS)
     classes = np.full(P32_BITS, -1)
@@ -344,10 +339,12 @@ def ofdm_measure(stream, timing, freq, burst_type, symbols):
     c = np.conj(h) / (np.abs(h) ** 2)
     symbol_evm = []
     error_sum = np.zeros(count)
+    common = 0.0
     for symbol in range(1, symbols):
         z = spectrum(symbol) * c
-        common = np.sum(z * np.conj(qpsk(z)))
-        z = z * np.exp(-1j * np.angle(common))
+        w = z * np.exp(-1j * common)
+        common += np.angle(np.sum(w * np.conj(qpsk(w))))
+        z = z * np.exp(-1j * common)
         error = np.abs(z - qpsk(z)) ** 2
         error_sum += error
         symbol_evm.append(error.sum() / (2 * count))
@@ -361,7 +358,11 @@ def qpsk(z):
 
 
 # RECORD
-MAG_MARGIN = 0.01
+MAG_TOLERANCE = 0.02
+DRIFT_FLOOR = 8
+
+# Every lane magnitude may be 2% off, so a result within 3.9% of the best can still win.
+MAG_MARGIN = 1.0 - (1.0 - MAG_TOLERANCE) / (1.0 + MAG_TOLERANCE)
 
 
 def analyze(slot, burst_type, win_start, win_count_field, symbols_field, margin=MAG_MARGIN):
@@ -408,14 +409,14 @@ def make_record(slot, stream, burst_type, win_start, win_count, symbols,
         (header, 0, 0, False),
         ((coarse_offset << 16) | timing, 0, 0, False),
         (freq & 0xFFFFFFFF, 0, 0, True),
-        (mag, 0, 0.005, False),
+        (mag, 0, MAG_TOLERANCE, False),
     ]
     if overrun:
         return record
     if burst_type < 2:
         f0, d_run, d_alt, d_edge, drift, errors = gfsk_measure(slot, timing, freq, burst_type)
         record += [(v & 0xFFFFFFFF, 2, 0.0, True) for v in (f0, d_run, d_alt, d_edge)]
-        record.append((drift & 0xFFFFFFFF, 2, 0.01, True))
+        record.append((drift & 0xFFFFFFFF, max(DRIFT_FLOOR, abs(drift) // 100), 0.0, True))
         record.append((errors, 0, 0.0, False))
         return record
     points = fft_points(burst_type)

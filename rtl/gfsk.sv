@@ -9,7 +9,9 @@ module gfsk
   input  trunk_t      trunk,
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic        start,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [23:0] freq,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic        pp,
   output logic        req_valid,
   output logic [11:0] req_first,

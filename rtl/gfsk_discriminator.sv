@@ -108,26 +108,34 @@ module gfsk_discriminator (
   end
 
   // MULTIPLY
-  // Only the top 24 bits of each product are kept.
-  logic signed [31:0] product_full;
+  // Two cycles: the halves of b are multiplied apart, and only the top 24 bits of the sum are kept.
+  logic               half_valid;
+  logic [1:0]         half_index;
+  logic signed [24:0] low_half;
+  logic signed [23:0] high_half;
   logic               product_valid;
   logic [1:0]         product_index;
   logic signed [23:0] product;
 
-  assign product_full = $signed(issue_a) * $signed(issue_b);
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      half_valid <= 1'b0;
       product_valid <= 1'b0;
     end else begin
-      product_valid <= issue_valid && !clear;
+      half_valid <= issue_valid && !clear;
+      product_valid <= half_valid && !clear;
     end
   end
 
   always_ff @(posedge clk) begin
     if (issue_valid) begin
-      product_index <= issue_index;
-      product <= product_full[31:8];
+      half_index <= issue_index;
+      low_half <= $signed(issue_a) * $signed({1'b0, issue_b[7:0]});
+      high_half <= $signed(issue_a) * $signed(issue_b[15:8]);
+    end
+    if (half_valid) begin
+      product_index <= half_index;
+      product <= high_half + 24'(low_half >>> 8);
     end
   end
 
@@ -161,8 +169,8 @@ module gfsk_discriminator (
   assign engine_start = product_valid && product_index == 2'd3;
   assign top_real = 23'(real_part >>> 2);
   assign top_imag = 23'(imag_part >>> 2);
-  assign engine_x = 24'(top_real[22] ? ~top_real : top_real);
-  assign engine_y = 25'($signed(top_real[22] ? ~top_imag : top_imag));
+  assign engine_x = {2'b00, top_real[21:0] ^ {22{top_real[22]}}};
+  assign engine_y = 25'($signed(top_imag ^ {23{top_real[22]}}));
   assign engine_angle = top_real[22] ? 24'h800008 : 24'h000008;
   assign engine_zero = real_part == '0 && imag_part == '0;
 

@@ -86,16 +86,34 @@ module gfsk_filter
 
   // WINDOW AND PRE-ADD
   logic [15:0]             window [15];
+  logic [UNIQUE-1:0][16:0] pair_next;
   logic [UNIQUE-1:0][16:0] pair;
+  logic                    paired;
+  logic [1:0]              paired_slot;
 
   for (genvar k = 0; k < 15; k++) begin : g_window
     assign window[k] = evaluate_slot[1] ? line_q[k+2] : line_i[k];
   end
 
   for (genvar k = 0; k < UNIQUE - 1; k++) begin : g_pair
-    assign pair[k] = 17'($signed(window[k])) + 17'($signed(window[14-k]));
+    assign pair_next[k] = 17'($signed(window[k])) + 17'($signed(window[14-k]));
   end
-  assign pair[UNIQUE-1] = 17'($signed(window[UNIQUE-1]));
+  assign pair_next[UNIQUE-1] = 17'($signed(window[UNIQUE-1]));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      paired <= 1'b0;
+    end else begin
+      paired <= evaluate;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (evaluate) begin
+      pair <= pair_next;
+      paired_slot <= evaluate_slot;
+    end
+  end
 
   // TERMS
   // Every signed digit of every tap is one shifted pair. A negative term enters as its complement, and the
@@ -145,7 +163,6 @@ module gfsk_filter
   assign operand[TERMS] = TREE_WIDTH'(negative_total());
 
   // REDUCTION
-  // The whole tree runs in the evaluation cycle, and only its two vectors are registered.
   logic [1:0][TREE_WIDTH-1:0]   vector_next;
   logic [1:0][TREE_WIDTH-1:0]   vector;
   logic signed [TREE_WIDTH-1:0] total;
@@ -164,14 +181,14 @@ module gfsk_filter
     if (!rst_n) begin
       out_valid <= 1'b0;
     end else begin
-      out_valid <= evaluate;
+      out_valid <= paired;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (evaluate) begin
+    if (paired) begin
       vector <= vector_next;
-      out_slot <= evaluate_slot;
+      out_slot <= paired_slot;
     end
   end
 

@@ -20,6 +20,8 @@ module ofdm (
 
   import txa_pkg::*;
 
+  localparam int FFT_WIDTH = 18;
+
   typedef enum logic [3:0] {
     S_IDLE,
     S_SETUP_A,
@@ -46,6 +48,7 @@ module ofdm (
   logic [7:0]  rotated;
   logic [2:0]  drain_count;
   logic [7:0]  points;
+  logic signed [22:0] common_angle;
 
   assign busy = state != S_IDLE;
   assign points = wide ? 8'd128 : 8'd64;
@@ -104,13 +107,15 @@ module ofdm (
   logic               fft_valid;
   logic [6:0]         fft_index;
   logic               fft_last;
-  logic signed [19:0] fft_re;
-  logic signed [19:0] fft_im;
+  logic signed [FFT_WIDTH-1:0] fft_out_re;
+  logic signed [FFT_WIDTH-1:0] fft_out_im;
+  logic signed [15:0] fft_re;
+  logic signed [15:0] fft_im;
 
   assign advance = (state == S_RECEIVE && rotated_valid) || state == S_FLUSH;
 
   ofdm_fft #(
-    .WIDTH(20)
+    .WIDTH(FFT_WIDTH)
   ) u_fft (
     .clk,
     .rst_n,
@@ -118,14 +123,28 @@ module ofdm (
     .n128(wide),
     .clear(state == S_REQUEST),
     .advance,
-    .in_re({rotated_i[15], rotated_i, 3'b0}),
-    .in_im({rotated_q[15], rotated_q, 3'b0}),
+    .in_re({rotated_i, {(FFT_WIDTH-16){1'b0}}}),
+    .in_im({rotated_q, {(FFT_WIDTH-16){1'b0}}}),
     .out_valid(fft_valid),
     .out_index(fft_index),
     .out_last(fft_last),
-    .out_re(fft_re),
-    .out_im(fft_im)
+    .out_re(fft_out_re),
+    .out_im(fft_out_im)
   );
+
+  // The bins keep the FFT's fraction bits and saturate, which only a far stronger tone than
+  // any OFDM symbol reaches.
+  function automatic logic signed [15:0] saturate_bin(input logic signed [FFT_WIDTH-1:0] value);
+    if (value > FFT_WIDTH'(32767)) begin
+      return 16'sh7fff;
+    end else if (value < -FFT_WIDTH'(32767)) begin
+      return -16'sh7fff;
+    end
+    return value[15:0];
+  endfunction
+
+  assign fft_re = saturate_bin(fft_out_re);
+  assign fft_im = saturate_bin(fft_out_im);
 
   // SEQUENCE
   logic [11:0] window;
@@ -244,8 +263,10 @@ module ofdm (
           end
         end
 
+        // The common phase is tracked by the rotator, so the next symbol arrives turned back by it.
         S_ANGLE: begin
           if (angle_done) begin
+            phase <= phase + 24'(common_angle);
             errors_start <= 1'b1;
             state <= S_ERRORS;
           end
@@ -306,6 +327,24 @@ module ofdm (
   end
 
   // FIRST PASS
+  logic signed [15:0] product_a_re;
+  logic signed [15:0] product_a_im;
+  logic signed [15:0] product_b_re;
+  logic signed [15:0] product_b_im;
+  logic signed [33:0] product_re;
+  logic signed [33:0] product_im;
+  logic signed [15:0] equalizer_a_re;
+  logic signed [15:0] equalizer_a_im;
+  logic signed [15:0] equalizer_b_re;
+  logic signed [15:0] equalizer_b_im;
+  logic signed [15:0] estimate_a_re;
+  logic signed [15:0] estimate_a_im;
+  logic signed [15:0] estimate_b_re;
+  logic signed [15:0] estimate_b_im;
+  logic signed [15:0] evm_a_re;
+  logic signed [15:0] evm_a_im;
+  logic signed [15:0] evm_b_re;
+  logic signed [15:0] evm_b_im;
   logic               drs;
   logic               equalizer_read_en;
   logic [7:0]         equalizer_read_addr;
@@ -338,6 +377,12 @@ module ofdm (
     .write_en(equalizer_write_en),
     .write_addr(equalizer_write_addr),
     .write_data(equalizer_write_data),
+    .product_a_re(equalizer_a_re),
+    .product_a_im(equalizer_a_im),
+    .product_b_re(equalizer_b_re),
+    .product_b_im(equalizer_b_im),
+    .product_re,
+    .product_im,
     .phase_re(common_re),
     .phase_im(common_im)
   );
@@ -360,6 +405,11 @@ module ofdm (
     .write_en(estimate_write_en),
     .write_addr(estimate_write_addr),
     .write_data(estimate_write_data),
+    .product_a_re(estimate_a_re),
+    .product_a_im(estimate_a_im),
+    .product_b_re(estimate_b_re),
+    .product_b_im(estimate_b_im),
+    .product_re,
     .done(estimate_done)
   );
 
@@ -375,11 +425,13 @@ module ofdm (
     .in_im(22'(common_im >>> 2)),
     .done(angle_done),
     .rotation_re,
-    .rotation_im
+    .rotation_im,
+    .angle(common_angle)
   );
 
   // SECOND PASS
-  logic [16:0] carrier_scale;
+  logic [9:0]  carrier_scale;
+  logic [4:0]  carrier_shift;
   logic        evm_z_read_en;
   logic [7:0]  evm_z_read_addr;
   logic        evm_sum_read_en;
@@ -388,16 +440,17 @@ module ofdm (
   logic [7:0]  evm_write_addr;
   logic [31:0] evm_write_data;
 
+  // 1 / (2 (S - 1)) within 0.05%
   always_comb begin
     case (symbol_total)
-      4'd2: carrier_scale = 17'd65536;
-      4'd3: carrier_scale = 17'd32768;
-      4'd4: carrier_scale = 17'd21845;
-      4'd5: carrier_scale = 17'd16384;
-      4'd6: carrier_scale = 17'd13107;
-      4'd7: carrier_scale = 17'd10923;
-      4'd8: carrier_scale = 17'd9362;
-      default: carrier_scale = 17'd8192;
+      4'd2: {carrier_shift, carrier_scale} = {5'd10, 10'd512};
+      4'd3: {carrier_shift, carrier_scale} = {5'd11, 10'd512};
+      4'd4: {carrier_shift, carrier_scale} = {5'd12, 10'd683};
+      4'd5: {carrier_shift, carrier_scale} = {5'd12, 10'd512};
+      4'd6: {carrier_shift, carrier_scale} = {5'd13, 10'd819};
+      4'd7: {carrier_shift, carrier_scale} = {5'd13, 10'd683};
+      4'd8: {carrier_shift, carrier_scale} = {5'd13, 10'd585};
+      default: {carrier_shift, carrier_scale} = {5'd13, 10'd512};
     endcase
   end
 
@@ -410,8 +463,15 @@ module ofdm (
     .last(symbol + 4'd1 == symbol_total),
     .symbol(3'(symbol - 4'd1)),
     .carrier_scale,
+    .carrier_shift,
     .rotation_re,
     .rotation_im,
+    .product_a_re(evm_a_re),
+    .product_a_im(evm_a_im),
+    .product_b_re(evm_b_re),
+    .product_b_im(evm_b_im),
+    .product_re,
+    .product_im,
     .z_read_en(evm_z_read_en),
     .z_read_addr(evm_z_read_addr),
     .z_data(evm_rd1_data),
@@ -422,6 +482,42 @@ module ofdm (
     .write_addr(evm_write_addr),
     .write_data(evm_write_data),
     .done(errors_done)
+  );
+
+  // SHARED MULTIPLIER
+  // The first pass, the second pass and the coefficients take turns, never together.
+
+  always_comb begin
+    if (state == S_ESTIMATE) begin
+      product_a_re = estimate_a_re;
+      product_a_im = estimate_a_im;
+      product_b_re = estimate_b_re;
+      product_b_im = estimate_b_im;
+    end else if (state == S_ERRORS) begin
+      product_a_re = evm_a_re;
+      product_a_im = evm_a_im;
+      product_b_re = evm_b_re;
+      product_b_im = evm_b_im;
+    end else begin
+      product_a_re = equalizer_a_re;
+      product_a_im = equalizer_a_im;
+      product_b_re = equalizer_b_re;
+      product_b_im = equalizer_b_im;
+    end
+  end
+
+  ofdm_cmul #(
+    .A_WIDTH(16),
+    .B_WIDTH(16)
+  ) u_cmul (
+    .clk(path_clk),
+    .a_re(product_a_re),
+    .a_im(product_a_im),
+    .b_re(product_b_re),
+    .b_difference(17'(product_b_im) - 17'(product_b_re)),
+    .b_sum(17'(product_b_re) + 17'(product_b_im)),
+    .out_re(product_re),
+    .out_im(product_im)
   );
 
   // RESULT ADDRESS

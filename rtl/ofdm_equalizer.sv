@@ -7,14 +7,20 @@ module ofdm_equalizer (
   input  logic               clear,
   input  logic               fft_valid,
   input  logic [6:0]         fft_index,
-  input  logic signed [19:0] fft_re,
-  input  logic signed [19:0] fft_im,
+  input  logic signed [15:0] fft_re,
+  input  logic signed [15:0] fft_im,
   output logic               read_en,
   output logic [7:0]         read_addr,
   input  logic [31:0]        read_data,
   output logic               write_en,
   output logic [7:0]         write_addr,
   output logic [31:0]        write_data,
+  output logic signed [15:0] product_a_re,   // shared multiplier, three cycles
+  output logic signed [15:0] product_a_im,
+  output logic signed [15:0] product_b_re,
+  output logic signed [15:0] product_b_im,
+  input  logic signed [33:0] product_re,
+  input  logic signed [33:0] product_im,
   output logic signed [23:0] phase_re,
   output logic signed [23:0] phase_im
 );
@@ -24,8 +30,8 @@ module ofdm_equalizer (
   logic               occupied;
   logic [1:0]         valid;         // read issued, data two cycles later
   logic [6:0]         word_delay [2];
-  logic signed [19:0] y_re [2];
-  logic signed [19:0] y_im [2];
+  logic signed [15:0] y_re [2];
+  logic signed [15:0] y_im [2];
 
   // BIN TO SUBCARRIER
   assign half = n128 ? 7'd56 : 7'd28;
@@ -55,29 +61,15 @@ module ofdm_equalizer (
   // CHANNEL ESTIMATE, H = Y conj(X) / 2
   logic               flip_re;
   logic               flip_im;
-  logic signed [21:0] estimate_re;
-  logic signed [21:0] estimate_im;
+  logic signed [16:0] estimate_re;
+  logic signed [16:0] estimate_im;
 
   assign flip_re = read_data[1];
   assign flip_im = read_data[0];
-  assign estimate_re = (flip_re ? -22'(y_re[1]) : 22'(y_re[1])) + (flip_im ? -22'(y_im[1]) : 22'(y_im[1]));
-  assign estimate_im = (flip_re ? -22'(y_im[1]) : 22'(y_im[1])) - (flip_im ? -22'(y_re[1]) : 22'(y_re[1]));
-
-  function automatic logic [15:0] saturate_half(input logic signed [21:0] value);
-    logic signed [20:0] halved;
-    halved = value[21:1];
-    if (halved > 21'sd32767) begin
-      saturate_half = 16'h7fff;
-    end else if (halved < -21'sd32767) begin
-      saturate_half = 16'h8001;
-    end else begin
-      saturate_half = halved[15:0];
-    end
-  endfunction
+  assign estimate_re = (flip_re ? -17'(y_re[1]) : 17'(y_re[1])) + (flip_im ? -17'(y_im[1]) : 17'(y_im[1]));
+  assign estimate_im = (flip_re ? -17'(y_im[1]) : 17'(y_im[1])) - (flip_im ? -17'(y_re[1]) : 17'(y_re[1]));
 
   // EQUALIZE, Z = Y C with C = {exponent, re, im}
-  logic signed [34:0] product_re;
-  logic signed [34:0] product_im;
   logic [3:0]         exponent [3];
   logic [3:0]         data_valid;
   logic [6:0]         data_word [4];
@@ -86,18 +78,10 @@ module ofdm_equalizer (
   logic signed [15:0] z_re;
   logic signed [15:0] z_im;
 
-  ofdm_cmul #(
-    .A_WIDTH(20),
-    .B_WIDTH(14)
-  ) u_cmul (
-    .clk,
-    .a_re(y_re[1]),
-    .a_im(y_im[1]),
-    .b_re(read_data[27:14]),
-    .b_im(read_data[13:0]),
-    .out_re(product_re),
-    .out_im(product_im)
-  );
+  assign product_a_re = y_re[1];
+  assign product_a_im = y_im[1];
+  assign product_b_re = 16'($signed(read_data[27:14]));
+  assign product_b_im = 16'($signed(read_data[13:0]));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -115,8 +99,8 @@ module ofdm_equalizer (
     data_word[1] <= data_word[0];
     data_word[2] <= data_word[1];
     data_word[3] <= data_word[2];
-    shifted_re <= product_re >>> (4'd14 - exponent[2]);
-    shifted_im <= product_im >>> (4'd14 - exponent[2]);
+    shifted_re <= 35'(product_re) >>> (4'd14 - exponent[2]);
+    shifted_im <= 35'(product_im) >>> (4'd14 - exponent[2]);
   end
 
   // The product is shifted to one bit below Q12, then rounded and saturated to 16 bits.
@@ -149,7 +133,7 @@ module ofdm_equalizer (
   always_ff @(posedge clk) begin
     if (drs) begin
       write_addr <= {1'b0, word_delay[1]};
-      write_data <= {saturate_half(estimate_re), saturate_half(estimate_im)};
+      write_data <= {estimate_re[16:1], estimate_im[16:1]};
     end else begin
       write_addr <= {1'b1, data_word[3]};
       write_data <= {z_re, z_im};

@@ -10,12 +10,18 @@ module ofdm_estimate (
   output logic        write_en,
   output logic [7:0]  write_addr,
   output logic [31:0] write_data,
+  output logic signed [15:0] product_a_re,   // shared multiplier, three cycles
+  output logic signed [15:0] product_a_im,
+  output logic signed [15:0] product_b_re,
+  output logic signed [15:0] product_b_im,
+  input  logic signed [33:0] product_re,
   output logic        done
 );
 
-  localparam int FETCH = 7;
+  localparam int FETCH = 8;
 
   logic [6:0]  fetch_index;
+  logic [6:0]  fetch_position;
   logic [6:0]  fetch_word;
   logic [6:0]  carriers;
   logic        fetch_more;
@@ -29,9 +35,12 @@ module ofdm_estimate (
 
   assign carriers = n128 ? 7'd112 : 7'd56;
 
+  // The fetch at start takes subcarrier -K/2 itself, because the index still holds the last run's end.
+  assign fetch_position = start ? 7'd0 : fetch_index;
+
   ofdm_carrier_word u_word (
     .n128,
-    .index(start ? 7'd0 : fetch_index),
+    .index(fetch_position),
     .word(fetch_word)
   );
 
@@ -74,12 +83,12 @@ module ofdm_estimate (
   logic               zero;
   logic signed [15:0] scaled_re;
   logic signed [15:0] scaled_im;
-  logic [3:0]         scaled_shift [3];
-  logic [2:0]         scaled_zero;
-  logic               scaled_negative_re [2];
-  logic               scaled_negative_im [2];
-  logic [14:0]        scaled_magnitude_re [2];
-  logic [14:0]        scaled_magnitude_im [2];
+  logic [3:0]         scaled_shift [4];
+  logic [3:0]         scaled_zero;
+  logic               scaled_negative_re [3];
+  logic               scaled_negative_im [3];
+  logic [14:0]        scaled_magnitude_re [3];
+  logic [14:0]        scaled_magnitude_im [3];
 
   function automatic logic [14:0] magnitude(input logic signed [15:0] value);
     magnitude = value[15] ? 15'(-value) : value[14:0];
@@ -109,10 +118,9 @@ module ofdm_estimate (
   end
 
   // SQUARES
+  // |H|^2 is the real part of H conj(H).
   logic signed [15:0] normal_re;
   logic signed [15:0] normal_im;
-  logic signed [31:0] square_re;
-  logic signed [31:0] square_im;
 
   always_ff @(posedge clk) begin
     normal_re <= scaled_re <<< shift;
@@ -121,19 +129,21 @@ module ofdm_estimate (
     scaled_zero[0] <= zero;
   end
 
-  ofdm_mult #(.A_WIDTH(16), .B_WIDTH(16)) u_square_re (.clk, .a(normal_re), .b(normal_re), .product(square_re));
-  ofdm_mult #(.A_WIDTH(16), .B_WIDTH(16)) u_square_im (.clk, .a(normal_im), .b(normal_im), .product(square_im));
+  assign product_a_re = normal_re;
+  assign product_a_im = normal_im;
+  assign product_b_re = normal_re;
+  assign product_b_im = -normal_im;
 
   always_ff @(posedge clk) begin
-    scaled_shift[1] <= scaled_shift[0];
-    scaled_shift[2] <= scaled_shift[1];
-    scaled_zero[1] <= scaled_zero[0];
-    scaled_zero[2] <= scaled_zero[1];
+    for (int stage = 1; stage < 4; stage++) begin
+      scaled_shift[stage] <= scaled_shift[stage-1];
+      scaled_zero[stage] <= scaled_zero[stage-1];
+    end
     scaled_negative_re[0] <= normal_re[15];
     scaled_negative_im[0] <= normal_im[15];
     scaled_magnitude_re[0] <= magnitude(normal_re);
     scaled_magnitude_im[0] <= magnitude(normal_im);
-    for (int stage = 1; stage < 2; stage++) begin
+    for (int stage = 1; stage < 3; stage++) begin
       scaled_negative_re[stage] <= scaled_negative_re[stage-1];
       scaled_negative_im[stage] <= scaled_negative_im[stage-1];
       scaled_magnitude_re[stage] <= scaled_magnitude_re[stage-1];
@@ -164,13 +174,13 @@ module ofdm_estimate (
 
   always_ff @(posedge clk) begin
     if (fetch_valid[FETCH-1]) begin
-      next_divisor <= 23'(square_re[29:8]) + 23'(square_im[29:8]);
-      next_magnitude_re <= scaled_magnitude_re[1];
-      next_magnitude_im <= scaled_magnitude_im[1];
-      next_negative_re <= scaled_negative_re[1];
-      next_negative_im <= scaled_negative_im[1];
-      next_shift <= scaled_shift[2];
-      next_zero <= scaled_zero[2];
+      next_divisor <= product_re[30:8];
+      next_magnitude_re <= scaled_magnitude_re[2];
+      next_magnitude_im <= scaled_magnitude_im[2];
+      next_negative_re <= scaled_negative_re[2];
+      next_negative_im <= scaled_negative_im[2];
+      next_shift <= scaled_shift[3];
+      next_zero <= scaled_zero[3];
       next_word <= fetch_words[FETCH-1];
     end
   end

@@ -7,9 +7,16 @@ module ofdm_evm (
   input  logic               first,          // first data symbol, the sums start from zero
   input  logic               last,           // last data symbol, the sums are scaled as written
   input  logic [2:0]         symbol,         // data symbol index, 0 for symbol 1
-  input  logic [16:0]        carrier_scale,  // 2^16 / (S - 1)
+  input  logic [9:0]         carrier_scale,  // 1 / (2 (S - 1)) as scale * 2^-carrier_shift
+  input  logic [4:0]         carrier_shift,
   input  logic signed [15:0] rotation_re,
   input  logic signed [15:0] rotation_im,
+  output logic signed [15:0] product_a_re,   // shared multiplier, three cycles
+  output logic signed [15:0] product_a_im,
+  output logic signed [15:0] product_b_re,
+  output logic signed [15:0] product_b_im,
+  input  logic signed [33:0] product_re,
+  input  logic signed [33:0] product_im,
   output logic               z_read_en,
   output logic [7:0]         z_read_addr,
   input  logic [31:0]        z_data,
@@ -33,10 +40,8 @@ module ofdm_evm (
   logic            issue;
   logic [PIPE-1:0] pipe_valid;
   logic [6:0]      pipe_word [PIPE];
-  logic [16:0]     symbol_scale;
 
   assign carriers = n128 ? 7'd112 : 7'd56;
-  assign symbol_scale = n128 ? 17'd585 : 17'd1170;
 
   ofdm_carrier_word u_word (
     .n128,
@@ -77,23 +82,11 @@ module ofdm_evm (
   end
 
   // DE-ROTATE, Z' = Z exp(-j angle)
-  logic signed [32:0] product_re;
-  logic signed [32:0] product_im;
+  // Z enters the multiplier two cycles after each issue and the error seven cycles after,
+  // so the two never meet.
+  logic               square_turn;
   logic signed [16:0] rotated_re;
   logic signed [16:0] rotated_im;
-
-  ofdm_cmul #(
-    .A_WIDTH(16),
-    .B_WIDTH(16)
-  ) u_cmul (
-    .clk,
-    .a_re(z_data[31:16]),
-    .a_im(z_data[15:0]),
-    .b_re(rotation_re),
-    .b_im(rotation_im),
-    .out_re(product_re),
-    .out_im(product_im)
-  );
 
   always_ff @(posedge clk) begin
     rotated_re <= 17'(product_re[32:14] + 19'(product_re[13]));
@@ -103,8 +96,6 @@ module ofdm_evm (
   // ERROR TO THE QPSK DECISION
   logic signed [15:0] error_re;
   logic signed [15:0] error_im;
-  logic signed [31:0] square_re;
-  logic signed [31:0] square_im;
   logic [22:0]        error_power;          // Q16
 
   function automatic logic signed [15:0] decision_error(input logic signed [16:0] value);
@@ -124,12 +115,13 @@ module ofdm_evm (
     error_im <= decision_error(rotated_im);
   end
 
-  ofdm_mult #(.A_WIDTH(16), .B_WIDTH(16)) u_square_re (.clk, .a(error_re), .b(error_re), .product(square_re));
-  ofdm_mult #(.A_WIDTH(16), .B_WIDTH(16)) u_square_im (.clk, .a(error_im), .b(error_im), .product(square_im));
-
-  always_ff @(posedge clk) begin
-    error_power <= 23'(square_re[29:8]) + 23'(square_im[29:8]);
-  end
+  // |E|^2 is the real part of E conj(E).
+  assign square_turn = pipe_valid[6];
+  assign product_a_re = square_turn ? error_re : $signed(z_data[31:16]);
+  assign product_a_im = square_turn ? error_im : $signed(z_data[15:0]);
+  assign product_b_re = square_turn ? error_re : rotation_re;
+  assign product_b_im = square_turn ? -error_im : rotation_im;
+  assign error_power = product_re[30:8];
 
   // SUBCARRIER SUMS
   // The old sum is read eight cycles after Z, so that it meets the error power.
@@ -174,21 +166,20 @@ module ofdm_evm (
 
   // SCALING
   // One multiplier scales the subcarrier sums of the last symbol and then the symbol sum.
+  // 585 * 2^-16 is 1 / 112 and 585 * 2^-17 is 1 / 224, both within 0.03%.
   logic [26:0] sum_register;
   logic        tail;
   logic        tail_valid;
   logic [2:0]  tail_delay;
-  logic signed [48:0] scaled;
+  logic [39:0] scale_product;
+  logic [4:0]  scale_shift;
+  logic [31:0] scaled;
 
-  ofdm_mult #(
-    .A_WIDTH(31),
-    .B_WIDTH(18)
-  ) u_scale (
-    .clk,
-    .a(tail ? {1'b0, symbol_sum} : {4'b0, sum_register}),
-    .b(tail ? {1'b0, symbol_scale} : {1'b0, carrier_scale}),
-    .product(scaled)
-  );
+  always_ff @(posedge clk) begin
+    scale_product <= (tail ? 30'(symbol_sum) : 30'(sum_register)) * (tail ? 10'd585 : carrier_scale);
+    scale_shift <= tail ? (n128 ? 5'd17 : 5'd16) : carrier_shift;
+    scaled <= 32'(scale_product >> scale_shift);
+  end
 
   always_ff @(posedge clk) begin
     sum_register <= new_sum;
@@ -216,11 +207,11 @@ module ofdm_evm (
     if (tail_delay[2]) begin
       write_en = 1'b1;
       write_addr = SYMBOL_BASE + 8'(symbol);
-      write_data = scaled[48:17];
+      write_data = scaled;
     end else if (last) begin
       write_en = pipe_valid[12];
       write_addr = {1'b0, pipe_word[12]};
-      write_data = scaled[48:17];
+      write_data = scaled;
     end else begin
       write_en = pipe_valid[10];
     end

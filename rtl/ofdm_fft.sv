@@ -1,6 +1,6 @@
 // Pipelined 64- or 128-point FFT, radix 2 and 2^2, single-path delay feedback.
 module ofdm_fft #(
-  parameter int WIDTH = 18
+  parameter int WIDTH = 16
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
@@ -74,7 +74,7 @@ module ofdm_fft #(
   );
 
   ofdm_twiddle #(.POINTS(128), .PAIR(1'b0), .WIDTH(WIDTH)) u_twiddle128 (
-    .clk, .enable(enable_first), .scan_en, .next_index(position(frame_count, OFFSET_TWIDDLE128 - 9'd1)),
+    .clk, .enable(enable_first), .scan_en, .index(position(frame_count, OFFSET_TWIDDLE128)),
     .in_re(stage64_re), .in_im(stage64_im), .out_re(twiddle128_re), .out_im(twiddle128_im)
   );
 
@@ -93,7 +93,7 @@ module ofdm_fft #(
   );
 
   ofdm_twiddle #(.POINTS(64), .PAIR(1'b1), .WIDTH(WIDTH)) u_twiddle64 (
-    .clk, .enable(advance), .scan_en, .next_index(position(frame_count, OFFSET_TWIDDLE64 - 9'd1)),
+    .clk, .enable(advance), .scan_en, .index(position(frame_count, OFFSET_TWIDDLE64)),
     .in_re(stage16_re), .in_im(stage16_im), .out_re(twiddle64_re), .out_im(twiddle64_im)
   );
 
@@ -108,7 +108,7 @@ module ofdm_fft #(
   );
 
   ofdm_twiddle #(.POINTS(16), .PAIR(1'b1), .WIDTH(WIDTH)) u_twiddle16 (
-    .clk, .enable(advance), .scan_en, .next_index(position(frame_count, OFFSET_TWIDDLE16 - 9'd1)),
+    .clk, .enable(advance), .scan_en, .index(position(frame_count, OFFSET_TWIDDLE16)),
     .in_re(stage4_re), .in_im(stage4_im), .out_re(twiddle16_re), .out_im(twiddle16_im)
   );
 

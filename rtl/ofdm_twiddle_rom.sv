@@ -3,219 +3,220 @@ module ofdm_twiddle_rom #(
   parameter int POINTS = 128
 ) (
   input  logic [5:0]                exponent,
-  output logic signed [12:0]        w_re,
-  output logic signed [12:0]        w_im
+  output logic signed [11:0]        w_re,
+  output logic signed [11:0]        w_difference,
+  output logic signed [11:0]        w_sum
 );
 
-  // exp(-j 2 pi exponent / POINTS) in Q11
+  // exp(-j 2 pi exponent / POINTS) in Q10, as re, im - re and re + im
   generate
     if (POINTS == 16) begin : g_points_16
       always_comb begin
         case (exponent)
-          6'd0: begin w_re = 13'sd2048; w_im = 13'sd0; end
-          6'd1: begin w_re = 13'sd1892; w_im = -13'sd784; end
-          6'd2: begin w_re = 13'sd1448; w_im = -13'sd1448; end
-          6'd3: begin w_re = 13'sd784; w_im = -13'sd1892; end
-          6'd4: begin w_re = 13'sd0; w_im = -13'sd2048; end
-          6'd5: begin w_re = -13'sd784; w_im = -13'sd1892; end
-          6'd6: begin w_re = -13'sd1448; w_im = -13'sd1448; end
-          6'd7: begin w_re = -13'sd1892; w_im = -13'sd784; end
-          6'd8: begin w_re = -13'sd2048; w_im = 13'sd0; end
-          6'd9: begin w_re = -13'sd1892; w_im = 13'sd784; end
-          6'd10: begin w_re = -13'sd1448; w_im = 13'sd1448; end
-          6'd11: begin w_re = -13'sd784; w_im = 13'sd1892; end
-          6'd12: begin w_re = 13'sd0; w_im = 13'sd2048; end
-          6'd13: begin w_re = 13'sd784; w_im = 13'sd1892; end
-          6'd14: begin w_re = 13'sd1448; w_im = 13'sd1448; end
-          6'd15: begin w_re = 13'sd1892; w_im = 13'sd784; end
-          6'd16: begin w_re = 13'sd2048; w_im = 13'sd0; end
-          6'd17: begin w_re = 13'sd1892; w_im = -13'sd784; end
-          6'd18: begin w_re = 13'sd1448; w_im = -13'sd1448; end
-          6'd19: begin w_re = 13'sd784; w_im = -13'sd1892; end
-          6'd20: begin w_re = 13'sd0; w_im = -13'sd2048; end
-          6'd21: begin w_re = -13'sd784; w_im = -13'sd1892; end
-          6'd22: begin w_re = -13'sd1448; w_im = -13'sd1448; end
-          6'd23: begin w_re = -13'sd1892; w_im = -13'sd784; end
-          6'd24: begin w_re = -13'sd2048; w_im = 13'sd0; end
-          6'd25: begin w_re = -13'sd1892; w_im = 13'sd784; end
-          6'd26: begin w_re = -13'sd1448; w_im = 13'sd1448; end
-          6'd27: begin w_re = -13'sd784; w_im = 13'sd1892; end
-          6'd28: begin w_re = 13'sd0; w_im = 13'sd2048; end
-          6'd29: begin w_re = 13'sd784; w_im = 13'sd1892; end
-          6'd30: begin w_re = 13'sd1448; w_im = 13'sd1448; end
-          6'd31: begin w_re = 13'sd1892; w_im = 13'sd784; end
-          6'd32: begin w_re = 13'sd2048; w_im = 13'sd0; end
-          6'd33: begin w_re = 13'sd1892; w_im = -13'sd784; end
-          6'd34: begin w_re = 13'sd1448; w_im = -13'sd1448; end
-          6'd35: begin w_re = 13'sd784; w_im = -13'sd1892; end
-          6'd36: begin w_re = 13'sd0; w_im = -13'sd2048; end
-          6'd37: begin w_re = -13'sd784; w_im = -13'sd1892; end
-          6'd38: begin w_re = -13'sd1448; w_im = -13'sd1448; end
-          6'd39: begin w_re = -13'sd1892; w_im = -13'sd784; end
-          6'd40: begin w_re = -13'sd2048; w_im = 13'sd0; end
-          6'd41: begin w_re = -13'sd1892; w_im = 13'sd784; end
-          6'd42: begin w_re = -13'sd1448; w_im = 13'sd1448; end
-          6'd43: begin w_re = -13'sd784; w_im = 13'sd1892; end
-          6'd44: begin w_re = 13'sd0; w_im = 13'sd2048; end
-          6'd45: begin w_re = 13'sd784; w_im = 13'sd1892; end
-          6'd46: begin w_re = 13'sd1448; w_im = 13'sd1448; end
-          6'd47: begin w_re = 13'sd1892; w_im = 13'sd784; end
-          6'd48: begin w_re = 13'sd2048; w_im = 13'sd0; end
-          6'd49: begin w_re = 13'sd1892; w_im = -13'sd784; end
-          6'd50: begin w_re = 13'sd1448; w_im = -13'sd1448; end
-          6'd51: begin w_re = 13'sd784; w_im = -13'sd1892; end
-          6'd52: begin w_re = 13'sd0; w_im = -13'sd2048; end
-          6'd53: begin w_re = -13'sd784; w_im = -13'sd1892; end
-          6'd54: begin w_re = -13'sd1448; w_im = -13'sd1448; end
-          6'd55: begin w_re = -13'sd1892; w_im = -13'sd784; end
-          6'd56: begin w_re = -13'sd2048; w_im = 13'sd0; end
-          6'd57: begin w_re = -13'sd1892; w_im = 13'sd784; end
-          6'd58: begin w_re = -13'sd1448; w_im = 13'sd1448; end
-          6'd59: begin w_re = -13'sd784; w_im = 13'sd1892; end
-          6'd60: begin w_re = 13'sd0; w_im = 13'sd2048; end
-          6'd61: begin w_re = 13'sd784; w_im = 13'sd1892; end
-          6'd62: begin w_re = 13'sd1448; w_im = 13'sd1448; end
-          6'd63: begin w_re = 13'sd1892; w_im = 13'sd784; end
+          6'd0: begin w_re = 12'sd1024; w_difference = -12'sd1024; w_sum = 12'sd1024; end
+          6'd1: begin w_re = 12'sd946; w_difference = -12'sd1338; w_sum = 12'sd554; end
+          6'd2: begin w_re = 12'sd724; w_difference = -12'sd1448; w_sum = 12'sd0; end
+          6'd3: begin w_re = 12'sd392; w_difference = -12'sd1338; w_sum = -12'sd554; end
+          6'd4: begin w_re = 12'sd0; w_difference = -12'sd1024; w_sum = -12'sd1024; end
+          6'd5: begin w_re = -12'sd392; w_difference = -12'sd554; w_sum = -12'sd1338; end
+          6'd6: begin w_re = -12'sd724; w_difference = 12'sd0; w_sum = -12'sd1448; end
+          6'd7: begin w_re = -12'sd946; w_difference = 12'sd554; w_sum = -12'sd1338; end
+          6'd8: begin w_re = -12'sd1024; w_difference = 12'sd1024; w_sum = -12'sd1024; end
+          6'd9: begin w_re = -12'sd946; w_difference = 12'sd1338; w_sum = -12'sd554; end
+          6'd10: begin w_re = -12'sd724; w_difference = 12'sd1448; w_sum = 12'sd0; end
+          6'd11: begin w_re = -12'sd392; w_difference = 12'sd1338; w_sum = 12'sd554; end
+          6'd12: begin w_re = 12'sd0; w_difference = 12'sd1024; w_sum = 12'sd1024; end
+          6'd13: begin w_re = 12'sd392; w_difference = 12'sd554; w_sum = 12'sd1338; end
+          6'd14: begin w_re = 12'sd724; w_difference = 12'sd0; w_sum = 12'sd1448; end
+          6'd15: begin w_re = 12'sd946; w_difference = -12'sd554; w_sum = 12'sd1338; end
+          6'd16: begin w_re = 12'sd1024; w_difference = -12'sd1024; w_sum = 12'sd1024; end
+          6'd17: begin w_re = 12'sd946; w_difference = -12'sd1338; w_sum = 12'sd554; end
+          6'd18: begin w_re = 12'sd724; w_difference = -12'sd1448; w_sum = 12'sd0; end
+          6'd19: begin w_re = 12'sd392; w_difference = -12'sd1338; w_sum = -12'sd554; end
+          6'd20: begin w_re = 12'sd0; w_difference = -12'sd1024; w_sum = -12'sd1024; end
+          6'd21: begin w_re = -12'sd392; w_difference = -12'sd554; w_sum = -12'sd1338; end
+          6'd22: begin w_re = -12'sd724; w_difference = 12'sd0; w_sum = -12'sd1448; end
+          6'd23: begin w_re = -12'sd946; w_difference = 12'sd554; w_sum = -12'sd1338; end
+          6'd24: begin w_re = -12'sd1024; w_difference = 12'sd1024; w_sum = -12'sd1024; end
+          6'd25: begin w_re = -12'sd946; w_difference = 12'sd1338; w_sum = -12'sd554; end
+          6'd26: begin w_re = -12'sd724; w_difference = 12'sd1448; w_sum = 12'sd0; end
+          6'd27: begin w_re = -12'sd392; w_difference = 12'sd1338; w_sum = 12'sd554; end
+          6'd28: begin w_re = 12'sd0; w_difference = 12'sd1024; w_sum = 12'sd1024; end
+          6'd29: begin w_re = 12'sd392; w_difference = 12'sd554; w_sum = 12'sd1338; end
+          6'd30: begin w_re = 12'sd724; w_difference = 12'sd0; w_sum = 12'sd1448; end
+          6'd31: begin w_re = 12'sd946; w_difference = -12'sd554; w_sum = 12'sd1338; end
+          6'd32: begin w_re = 12'sd1024; w_difference = -12'sd1024; w_sum = 12'sd1024; end
+          6'd33: begin w_re = 12'sd946; w_difference = -12'sd1338; w_sum = 12'sd554; end
+          6'd34: begin w_re = 12'sd724; w_difference = -12'sd1448; w_sum = 12'sd0; end
+          6'd35: begin w_re = 12'sd392; w_difference = -12'sd1338; w_sum = -12'sd554; end
+          6'd36: begin w_re = 12'sd0; w_difference = -12'sd1024; w_sum = -12'sd1024; end
+          6'd37: begin w_re = -12'sd392; w_difference = -12'sd554; w_sum = -12'sd1338; end
+          6'd38: begin w_re = -12'sd724; w_difference = 12'sd0; w_sum = -12'sd1448; end
+          6'd39: begin w_re = -12'sd946; w_difference = 12'sd554; w_sum = -12'sd1338; end
+          6'd40: begin w_re = -12'sd1024; w_difference = 12'sd1024; w_sum = -12'sd1024; end
+          6'd41: begin w_re = -12'sd946; w_difference = 12'sd1338; w_sum = -12'sd554; end
+          6'd42: begin w_re = -12'sd724; w_difference = 12'sd1448; w_sum = 12'sd0; end
+          6'd43: begin w_re = -12'sd392; w_difference = 12'sd1338; w_sum = 12'sd554; end
+          6'd44: begin w_re = 12'sd0; w_difference = 12'sd1024; w_sum = 12'sd1024; end
+          6'd45: begin w_re = 12'sd392; w_difference = 12'sd554; w_sum = 12'sd1338; end
+          6'd46: begin w_re = 12'sd724; w_difference = 12'sd0; w_sum = 12'sd1448; end
+          6'd47: begin w_re = 12'sd946; w_difference = -12'sd554; w_sum = 12'sd1338; end
+          6'd48: begin w_re = 12'sd1024; w_difference = -12'sd1024; w_sum = 12'sd1024; end
+          6'd49: begin w_re = 12'sd946; w_difference = -12'sd1338; w_sum = 12'sd554; end
+          6'd50: begin w_re = 12'sd724; w_difference = -12'sd1448; w_sum = 12'sd0; end
+          6'd51: begin w_re = 12'sd392; w_difference = -12'sd1338; w_sum = -12'sd554; end
+          6'd52: begin w_re = 12'sd0; w_difference = -12'sd1024; w_sum = -12'sd1024; end
+          6'd53: begin w_re = -12'sd392; w_difference = -12'sd554; w_sum = -12'sd1338; end
+          6'd54: begin w_re = -12'sd724; w_difference = 12'sd0; w_sum = -12'sd1448; end
+          6'd55: begin w_re = -12'sd946; w_difference = 12'sd554; w_sum = -12'sd1338; end
+          6'd56: begin w_re = -12'sd1024; w_difference = 12'sd1024; w_sum = -12'sd1024; end
+          6'd57: begin w_re = -12'sd946; w_difference = 12'sd1338; w_sum = -12'sd554; end
+          6'd58: begin w_re = -12'sd724; w_difference = 12'sd1448; w_sum = 12'sd0; end
+          6'd59: begin w_re = -12'sd392; w_difference = 12'sd1338; w_sum = 12'sd554; end
+          6'd60: begin w_re = 12'sd0; w_difference = 12'sd1024; w_sum = 12'sd1024; end
+          6'd61: begin w_re = 12'sd392; w_difference = 12'sd554; w_sum = 12'sd1338; end
+          6'd62: begin w_re = 12'sd724; w_difference = 12'sd0; w_sum = 12'sd1448; end
+          6'd63: begin w_re = 12'sd946; w_difference = -12'sd554; w_sum = 12'sd1338; end
         endcase
       end
     end
     else if (POINTS == 64) begin : g_points_64
       always_comb begin
         case (exponent)
-          6'd0: begin w_re = 13'sd2048; w_im = 13'sd0; end
-          6'd1: begin w_re = 13'sd2038; w_im = -13'sd201; end
-          6'd2: begin w_re = 13'sd2009; w_im = -13'sd400; end
-          6'd3: begin w_re = 13'sd1960; w_im = -13'sd595; end
-          6'd4: begin w_re = 13'sd1892; w_im = -13'sd784; end
-          6'd5: begin w_re = 13'sd1806; w_im = -13'sd965; end
-          6'd6: begin w_re = 13'sd1703; w_im = -13'sd1138; end
-          6'd7: begin w_re = 13'sd1583; w_im = -13'sd1299; end
-          6'd8: begin w_re = 13'sd1448; w_im = -13'sd1448; end
-          6'd9: begin w_re = 13'sd1299; w_im = -13'sd1583; end
-          6'd10: begin w_re = 13'sd1138; w_im = -13'sd1703; end
-          6'd11: begin w_re = 13'sd965; w_im = -13'sd1806; end
-          6'd12: begin w_re = 13'sd784; w_im = -13'sd1892; end
-          6'd13: begin w_re = 13'sd595; w_im = -13'sd1960; end
-          6'd14: begin w_re = 13'sd400; w_im = -13'sd2009; end
-          6'd15: begin w_re = 13'sd201; w_im = -13'sd2038; end
-          6'd16: begin w_re = 13'sd0; w_im = -13'sd2048; end
-          6'd17: begin w_re = -13'sd201; w_im = -13'sd2038; end
-          6'd18: begin w_re = -13'sd400; w_im = -13'sd2009; end
-          6'd19: begin w_re = -13'sd595; w_im = -13'sd1960; end
-          6'd20: begin w_re = -13'sd784; w_im = -13'sd1892; end
-          6'd21: begin w_re = -13'sd965; w_im = -13'sd1806; end
-          6'd22: begin w_re = -13'sd1138; w_im = -13'sd1703; end
-          6'd23: begin w_re = -13'sd1299; w_im = -13'sd1583; end
-          6'd24: begin w_re = -13'sd1448; w_im = -13'sd1448; end
-          6'd25: begin w_re = -13'sd1583; w_im = -13'sd1299; end
-          6'd26: begin w_re = -13'sd1703; w_im = -13'sd1138; end
-          6'd27: begin w_re = -13'sd1806; w_im = -13'sd965; end
-          6'd28: begin w_re = -13'sd1892; w_im = -13'sd784; end
-          6'd29: begin w_re = -13'sd1960; w_im = -13'sd595; end
-          6'd30: begin w_re = -13'sd2009; w_im = -13'sd400; end
-          6'd31: begin w_re = -13'sd2038; w_im = -13'sd201; end
-          6'd32: begin w_re = -13'sd2048; w_im = 13'sd0; end
-          6'd33: begin w_re = -13'sd2038; w_im = 13'sd201; end
-          6'd34: begin w_re = -13'sd2009; w_im = 13'sd400; end
-          6'd35: begin w_re = -13'sd1960; w_im = 13'sd595; end
-          6'd36: begin w_re = -13'sd1892; w_im = 13'sd784; end
-          6'd37: begin w_re = -13'sd1806; w_im = 13'sd965; end
-          6'd38: begin w_re = -13'sd1703; w_im = 13'sd1138; end
-          6'd39: begin w_re = -13'sd1583; w_im = 13'sd1299; end
-          6'd40: begin w_re = -13'sd1448; w_im = 13'sd1448; end
-          6'd41: begin w_re = -13'sd1299; w_im = 13'sd1583; end
-          6'd42: begin w_re = -13'sd1138; w_im = 13'sd1703; end
-          6'd43: begin w_re = -13'sd965; w_im = 13'sd1806; end
-          6'd44: begin w_re = -13'sd784; w_im = 13'sd1892; end
-          6'd45: begin w_re = -13'sd595; w_im = 13'sd1960; end
-          6'd46: begin w_re = -13'sd400; w_im = 13'sd2009; end
-          6'd47: begin w_re = -13'sd201; w_im = 13'sd2038; end
-          6'd48: begin w_re = 13'sd0; w_im = 13'sd2048; end
-          6'd49: begin w_re = 13'sd201; w_im = 13'sd2038; end
-          6'd50: begin w_re = 13'sd400; w_im = 13'sd2009; end
-          6'd51: begin w_re = 13'sd595; w_im = 13'sd1960; end
-          6'd52: begin w_re = 13'sd784; w_im = 13'sd1892; end
-          6'd53: begin w_re = 13'sd965; w_im = 13'sd1806; end
-          6'd54: begin w_re = 13'sd1138; w_im = 13'sd1703; end
-          6'd55: begin w_re = 13'sd1299; w_im = 13'sd1583; end
-          6'd56: begin w_re = 13'sd1448; w_im = 13'sd1448; end
-          6'd57: begin w_re = 13'sd1583; w_im = 13'sd1299; end
-          6'd58: begin w_re = 13'sd1703; w_im = 13'sd1138; end
-          6'd59: begin w_re = 13'sd1806; w_im = 13'sd965; end
-          6'd60: begin w_re = 13'sd1892; w_im = 13'sd784; end
-          6'd61: begin w_re = 13'sd1960; w_im = 13'sd595; end
-          6'd62: begin w_re = 13'sd2009; w_im = 13'sd400; end
-          6'd63: begin w_re = 13'sd2038; w_im = 13'sd201; end
+          6'd0: begin w_re = 12'sd1024; w_difference = -12'sd1024; w_sum = 12'sd1024; end
+          6'd1: begin w_re = 12'sd1019; w_difference = -12'sd1119; w_sum = 12'sd919; end
+          6'd2: begin w_re = 12'sd1004; w_difference = -12'sd1204; w_sum = 12'sd804; end
+          6'd3: begin w_re = 12'sd980; w_difference = -12'sd1277; w_sum = 12'sd683; end
+          6'd4: begin w_re = 12'sd946; w_difference = -12'sd1338; w_sum = 12'sd554; end
+          6'd5: begin w_re = 12'sd903; w_difference = -12'sd1386; w_sum = 12'sd420; end
+          6'd6: begin w_re = 12'sd851; w_difference = -12'sd1420; w_sum = 12'sd282; end
+          6'd7: begin w_re = 12'sd792; w_difference = -12'sd1442; w_sum = 12'sd142; end
+          6'd8: begin w_re = 12'sd724; w_difference = -12'sd1448; w_sum = 12'sd0; end
+          6'd9: begin w_re = 12'sd650; w_difference = -12'sd1442; w_sum = -12'sd142; end
+          6'd10: begin w_re = 12'sd569; w_difference = -12'sd1420; w_sum = -12'sd282; end
+          6'd11: begin w_re = 12'sd483; w_difference = -12'sd1386; w_sum = -12'sd420; end
+          6'd12: begin w_re = 12'sd392; w_difference = -12'sd1338; w_sum = -12'sd554; end
+          6'd13: begin w_re = 12'sd297; w_difference = -12'sd1277; w_sum = -12'sd683; end
+          6'd14: begin w_re = 12'sd200; w_difference = -12'sd1204; w_sum = -12'sd804; end
+          6'd15: begin w_re = 12'sd100; w_difference = -12'sd1119; w_sum = -12'sd919; end
+          6'd16: begin w_re = 12'sd0; w_difference = -12'sd1024; w_sum = -12'sd1024; end
+          6'd17: begin w_re = -12'sd100; w_difference = -12'sd919; w_sum = -12'sd1119; end
+          6'd18: begin w_re = -12'sd200; w_difference = -12'sd804; w_sum = -12'sd1204; end
+          6'd19: begin w_re = -12'sd297; w_difference = -12'sd683; w_sum = -12'sd1277; end
+          6'd20: begin w_re = -12'sd392; w_difference = -12'sd554; w_sum = -12'sd1338; end
+          6'd21: begin w_re = -12'sd483; w_difference = -12'sd420; w_sum = -12'sd1386; end
+          6'd22: begin w_re = -12'sd569; w_difference = -12'sd282; w_sum = -12'sd1420; end
+          6'd23: begin w_re = -12'sd650; w_difference = -12'sd142; w_sum = -12'sd1442; end
+          6'd24: begin w_re = -12'sd724; w_difference = 12'sd0; w_sum = -12'sd1448; end
+          6'd25: begin w_re = -12'sd792; w_difference = 12'sd142; w_sum = -12'sd1442; end
+          6'd26: begin w_re = -12'sd851; w_difference = 12'sd282; w_sum = -12'sd1420; end
+          6'd27: begin w_re = -12'sd903; w_difference = 12'sd420; w_sum = -12'sd1386; end
+          6'd28: begin w_re = -12'sd946; w_difference = 12'sd554; w_sum = -12'sd1338; end
+          6'd29: begin w_re = -12'sd980; w_difference = 12'sd683; w_sum = -12'sd1277; end
+          6'd30: begin w_re = -12'sd1004; w_difference = 12'sd804; w_sum = -12'sd1204; end
+          6'd31: begin w_re = -12'sd1019; w_difference = 12'sd919; w_sum = -12'sd1119; end
+          6'd32: begin w_re = -12'sd1024; w_difference = 12'sd1024; w_sum = -12'sd1024; end
+          6'd33: begin w_re = -12'sd1019; w_difference = 12'sd1119; w_sum = -12'sd919; end
+          6'd34: begin w_re = -12'sd1004; w_difference = 12'sd1204; w_sum = -12'sd804; end
+          6'd35: begin w_re = -12'sd980; w_difference = 12'sd1277; w_sum = -12'sd683; end
+          6'd36: begin w_re = -12'sd946; w_difference = 12'sd1338; w_sum = -12'sd554; end
+          6'd37: begin w_re = -12'sd903; w_difference = 12'sd1386; w_sum = -12'sd420; end
+          6'd38: begin w_re = -12'sd851; w_difference = 12'sd1420; w_sum = -12'sd282; end
+          6'd39: begin w_re = -12'sd792; w_difference = 12'sd1442; w_sum = -12'sd142; end
+          6'd40: begin w_re = -12'sd724; w_difference = 12'sd1448; w_sum = 12'sd0; end
+          6'd41: begin w_re = -12'sd650; w_difference = 12'sd1442; w_sum = 12'sd142; end
+          6'd42: begin w_re = -12'sd569; w_difference = 12'sd1420; w_sum = 12'sd282; end
+          6'd43: begin w_re = -12'sd483; w_difference = 12'sd1386; w_sum = 12'sd420; end
+          6'd44: begin w_re = -12'sd392; w_difference = 12'sd1338; w_sum = 12'sd554; end
+          6'd45: begin w_re = -12'sd297; w_difference = 12'sd1277; w_sum = 12'sd683; end
+          6'd46: begin w_re = -12'sd200; w_difference = 12'sd1204; w_sum = 12'sd804; end
+          6'd47: begin w_re = -12'sd100; w_difference = 12'sd1119; w_sum = 12'sd919; end
+          6'd48: begin w_re = 12'sd0; w_difference = 12'sd1024; w_sum = 12'sd1024; end
+          6'd49: begin w_re = 12'sd100; w_difference = 12'sd919; w_sum = 12'sd1119; end
+          6'd50: begin w_re = 12'sd200; w_difference = 12'sd804; w_sum = 12'sd1204; end
+          6'd51: begin w_re = 12'sd297; w_difference = 12'sd683; w_sum = 12'sd1277; end
+          6'd52: begin w_re = 12'sd392; w_difference = 12'sd554; w_sum = 12'sd1338; end
+          6'd53: begin w_re = 12'sd483; w_difference = 12'sd420; w_sum = 12'sd1386; end
+          6'd54: begin w_re = 12'sd569; w_difference = 12'sd282; w_sum = 12'sd1420; end
+          6'd55: begin w_re = 12'sd650; w_difference = 12'sd142; w_sum = 12'sd1442; end
+          6'd56: begin w_re = 12'sd724; w_difference = 12'sd0; w_sum = 12'sd1448; end
+          6'd57: begin w_re = 12'sd792; w_difference = -12'sd142; w_sum = 12'sd1442; end
+          6'd58: begin w_re = 12'sd851; w_difference = -12'sd282; w_sum = 12'sd1420; end
+          6'd59: begin w_re = 12'sd903; w_difference = -12'sd420; w_sum = 12'sd1386; end
+          6'd60: begin w_re = 12'sd946; w_difference = -12'sd554; w_sum = 12'sd1338; end
+          6'd61: begin w_re = 12'sd980; w_difference = -12'sd683; w_sum = 12'sd1277; end
+          6'd62: begin w_re = 12'sd1004; w_difference = -12'sd804; w_sum = 12'sd1204; end
+          6'd63: begin w_re = 12'sd1019; w_difference = -12'sd919; w_sum = 12'sd1119; end
         endcase
       end
     end
     else if (POINTS == 128) begin : g_points_128
       always_comb begin
         case (exponent)
-          6'd0: begin w_re = 13'sd2048; w_im = 13'sd0; end
-          6'd1: begin w_re = 13'sd2046; w_im = -13'sd100; end
-          6'd2: begin w_re = 13'sd2038; w_im = -13'sd201; end
-          6'd3: begin w_re = 13'sd2026; w_im = -13'sd301; end
-          6'd4: begin w_re = 13'sd2009; w_im = -13'sd400; end
-          6'd5: begin w_re = 13'sd1987; w_im = -13'sd498; end
-          6'd6: begin w_re = 13'sd1960; w_im = -13'sd595; end
-          6'd7: begin w_re = 13'sd1928; w_im = -13'sd690; end
-          6'd8: begin w_re = 13'sd1892; w_im = -13'sd784; end
-          6'd9: begin w_re = 13'sd1851; w_im = -13'sd876; end
-          6'd10: begin w_re = 13'sd1806; w_im = -13'sd965; end
-          6'd11: begin w_re = 13'sd1757; w_im = -13'sd1053; end
-          6'd12: begin w_re = 13'sd1703; w_im = -13'sd1138; end
-          6'd13: begin w_re = 13'sd1645; w_im = -13'sd1220; end
-          6'd14: begin w_re = 13'sd1583; w_im = -13'sd1299; end
-          6'd15: begin w_re = 13'sd1517; w_im = -13'sd1375; end
-          6'd16: begin w_re = 13'sd1448; w_im = -13'sd1448; end
-          6'd17: begin w_re = 13'sd1375; w_im = -13'sd1517; end
-          6'd18: begin w_re = 13'sd1299; w_im = -13'sd1583; end
-          6'd19: begin w_re = 13'sd1220; w_im = -13'sd1645; end
-          6'd20: begin w_re = 13'sd1138; w_im = -13'sd1703; end
-          6'd21: begin w_re = 13'sd1053; w_im = -13'sd1757; end
-          6'd22: begin w_re = 13'sd965; w_im = -13'sd1806; end
-          6'd23: begin w_re = 13'sd876; w_im = -13'sd1851; end
-          6'd24: begin w_re = 13'sd784; w_im = -13'sd1892; end
-          6'd25: begin w_re = 13'sd690; w_im = -13'sd1928; end
-          6'd26: begin w_re = 13'sd595; w_im = -13'sd1960; end
-          6'd27: begin w_re = 13'sd498; w_im = -13'sd1987; end
-          6'd28: begin w_re = 13'sd400; w_im = -13'sd2009; end
-          6'd29: begin w_re = 13'sd301; w_im = -13'sd2026; end
-          6'd30: begin w_re = 13'sd201; w_im = -13'sd2038; end
-          6'd31: begin w_re = 13'sd100; w_im = -13'sd2046; end
-          6'd32: begin w_re = 13'sd0; w_im = -13'sd2048; end
-          6'd33: begin w_re = -13'sd100; w_im = -13'sd2046; end
-          6'd34: begin w_re = -13'sd201; w_im = -13'sd2038; end
-          6'd35: begin w_re = -13'sd301; w_im = -13'sd2026; end
-          6'd36: begin w_re = -13'sd400; w_im = -13'sd2009; end
-          6'd37: begin w_re = -13'sd498; w_im = -13'sd1987; end
-          6'd38: begin w_re = -13'sd595; w_im = -13'sd1960; end
-          6'd39: begin w_re = -13'sd690; w_im = -13'sd1928; end
-          6'd40: begin w_re = -13'sd784; w_im = -13'sd1892; end
-          6'd41: begin w_re = -13'sd876; w_im = -13'sd1851; end
-          6'd42: begin w_re = -13'sd965; w_im = -13'sd1806; end
-          6'd43: begin w_re = -13'sd1053; w_im = -13'sd1757; end
-          6'd44: begin w_re = -13'sd1138; w_im = -13'sd1703; end
-          6'd45: begin w_re = -13'sd1220; w_im = -13'sd1645; end
-          6'd46: begin w_re = -13'sd1299; w_im = -13'sd1583; end
-          6'd47: begin w_re = -13'sd1375; w_im = -13'sd1517; end
-          6'd48: begin w_re = -13'sd1448; w_im = -13'sd1448; end
-          6'd49: begin w_re = -13'sd1517; w_im = -13'sd1375; end
-          6'd50: begin w_re = -13'sd1583; w_im = -13'sd1299; end
-          6'd51: begin w_re = -13'sd1645; w_im = -13'sd1220; end
-          6'd52: begin w_re = -13'sd1703; w_im = -13'sd1138; end
-          6'd53: begin w_re = -13'sd1757; w_im = -13'sd1053; end
-          6'd54: begin w_re = -13'sd1806; w_im = -13'sd965; end
-          6'd55: begin w_re = -13'sd1851; w_im = -13'sd876; end
-          6'd56: begin w_re = -13'sd1892; w_im = -13'sd784; end
-          6'd57: begin w_re = -13'sd1928; w_im = -13'sd690; end
-          6'd58: begin w_re = -13'sd1960; w_im = -13'sd595; end
-          6'd59: begin w_re = -13'sd1987; w_im = -13'sd498; end
-          6'd60: begin w_re = -13'sd2009; w_im = -13'sd400; end
-          6'd61: begin w_re = -13'sd2026; w_im = -13'sd301; end
-          6'd62: begin w_re = -13'sd2038; w_im = -13'sd201; end
-          6'd63: begin w_re = -13'sd2046; w_im = -13'sd100; end
+          6'd0: begin w_re = 12'sd1024; w_difference = -12'sd1024; w_sum = 12'sd1024; end
+          6'd1: begin w_re = 12'sd1023; w_difference = -12'sd1073; w_sum = 12'sd973; end
+          6'd2: begin w_re = 12'sd1019; w_difference = -12'sd1119; w_sum = 12'sd919; end
+          6'd3: begin w_re = 12'sd1013; w_difference = -12'sd1163; w_sum = 12'sd863; end
+          6'd4: begin w_re = 12'sd1004; w_difference = -12'sd1204; w_sum = 12'sd804; end
+          6'd5: begin w_re = 12'sd993; w_difference = -12'sd1242; w_sum = 12'sd744; end
+          6'd6: begin w_re = 12'sd980; w_difference = -12'sd1277; w_sum = 12'sd683; end
+          6'd7: begin w_re = 12'sd964; w_difference = -12'sd1309; w_sum = 12'sd619; end
+          6'd8: begin w_re = 12'sd946; w_difference = -12'sd1338; w_sum = 12'sd554; end
+          6'd9: begin w_re = 12'sd926; w_difference = -12'sd1364; w_sum = 12'sd488; end
+          6'd10: begin w_re = 12'sd903; w_difference = -12'sd1386; w_sum = 12'sd420; end
+          6'd11: begin w_re = 12'sd878; w_difference = -12'sd1404; w_sum = 12'sd352; end
+          6'd12: begin w_re = 12'sd851; w_difference = -12'sd1420; w_sum = 12'sd282; end
+          6'd13: begin w_re = 12'sd822; w_difference = -12'sd1432; w_sum = 12'sd212; end
+          6'd14: begin w_re = 12'sd792; w_difference = -12'sd1442; w_sum = 12'sd142; end
+          6'd15: begin w_re = 12'sd759; w_difference = -12'sd1447; w_sum = 12'sd71; end
+          6'd16: begin w_re = 12'sd724; w_difference = -12'sd1448; w_sum = 12'sd0; end
+          6'd17: begin w_re = 12'sd688; w_difference = -12'sd1447; w_sum = -12'sd71; end
+          6'd18: begin w_re = 12'sd650; w_difference = -12'sd1442; w_sum = -12'sd142; end
+          6'd19: begin w_re = 12'sd610; w_difference = -12'sd1432; w_sum = -12'sd212; end
+          6'd20: begin w_re = 12'sd569; w_difference = -12'sd1420; w_sum = -12'sd282; end
+          6'd21: begin w_re = 12'sd526; w_difference = -12'sd1404; w_sum = -12'sd352; end
+          6'd22: begin w_re = 12'sd483; w_difference = -12'sd1386; w_sum = -12'sd420; end
+          6'd23: begin w_re = 12'sd438; w_difference = -12'sd1364; w_sum = -12'sd488; end
+          6'd24: begin w_re = 12'sd392; w_difference = -12'sd1338; w_sum = -12'sd554; end
+          6'd25: begin w_re = 12'sd345; w_difference = -12'sd1309; w_sum = -12'sd619; end
+          6'd26: begin w_re = 12'sd297; w_difference = -12'sd1277; w_sum = -12'sd683; end
+          6'd27: begin w_re = 12'sd249; w_difference = -12'sd1242; w_sum = -12'sd744; end
+          6'd28: begin w_re = 12'sd200; w_difference = -12'sd1204; w_sum = -12'sd804; end
+          6'd29: begin w_re = 12'sd150; w_difference = -12'sd1163; w_sum = -12'sd863; end
+          6'd30: begin w_re = 12'sd100; w_difference = -12'sd1119; w_sum = -12'sd919; end
+          6'd31: begin w_re = 12'sd50; w_difference = -12'sd1073; w_sum = -12'sd973; end
+          6'd32: begin w_re = 12'sd0; w_difference = -12'sd1024; w_sum = -12'sd1024; end
+          6'd33: begin w_re = -12'sd50; w_difference = -12'sd973; w_sum = -12'sd1073; end
+          6'd34: begin w_re = -12'sd100; w_difference = -12'sd919; w_sum = -12'sd1119; end
+          6'd35: begin w_re = -12'sd150; w_difference = -12'sd863; w_sum = -12'sd1163; end
+          6'd36: begin w_re = -12'sd200; w_difference = -12'sd804; w_sum = -12'sd1204; end
+          6'd37: begin w_re = -12'sd249; w_difference = -12'sd744; w_sum = -12'sd1242; end
+          6'd38: begin w_re = -12'sd297; w_difference = -12'sd683; w_sum = -12'sd1277; end
+          6'd39: begin w_re = -12'sd345; w_difference = -12'sd619; w_sum = -12'sd1309; end
+          6'd40: begin w_re = -12'sd392; w_difference = -12'sd554; w_sum = -12'sd1338; end
+          6'd41: begin w_re = -12'sd438; w_difference = -12'sd488; w_sum = -12'sd1364; end
+          6'd42: begin w_re = -12'sd483; w_difference = -12'sd420; w_sum = -12'sd1386; end
+          6'd43: begin w_re = -12'sd526; w_difference = -12'sd352; w_sum = -12'sd1404; end
+          6'd44: begin w_re = -12'sd569; w_difference = -12'sd282; w_sum = -12'sd1420; end
+          6'd45: begin w_re = -12'sd610; w_difference = -12'sd212; w_sum = -12'sd1432; end
+          6'd46: begin w_re = -12'sd650; w_difference = -12'sd142; w_sum = -12'sd1442; end
+          6'd47: begin w_re = -12'sd688; w_difference = -12'sd71; w_sum = -12'sd1447; end
+          6'd48: begin w_re = -12'sd724; w_difference = 12'sd0; w_sum = -12'sd1448; end
+          6'd49: begin w_re = -12'sd759; w_difference = 12'sd71; w_sum = -12'sd1447; end
+          6'd50: begin w_re = -12'sd792; w_difference = 12'sd142; w_sum = -12'sd1442; end
+          6'd51: begin w_re = -12'sd822; w_difference = 12'sd212; w_sum = -12'sd1432; end
+          6'd52: begin w_re = -12'sd851; w_difference = 12'sd282; w_sum = -12'sd1420; end
+          6'd53: begin w_re = -12'sd878; w_difference = 12'sd352; w_sum = -12'sd1404; end
+          6'd54: begin w_re = -12'sd903; w_difference = 12'sd420; w_sum = -12'sd1386; end
+          6'd55: begin w_re = -12'sd926; w_difference = 12'sd488; w_sum = -12'sd1364; end
+          6'd56: begin w_re = -12'sd946; w_difference = 12'sd554; w_sum = -12'sd1338; end
+          6'd57: begin w_re = -12'sd964; w_difference = 12'sd619; w_sum = -12'sd1309; end
+          6'd58: begin w_re = -12'sd980; w_difference = 12'sd683; w_sum = -12'sd1277; end
+          6'd59: begin w_re = -12'sd993; w_difference = 12'sd744; w_sum = -12'sd1242; end
+          6'd60: begin w_re = -12'sd1004; w_difference = 12'sd804; w_sum = -12'sd1204; end
+          6'd61: begin w_re = -12'sd1013; w_difference = 12'sd863; w_sum = -12'sd1163; end
+          6'd62: begin w_re = -12'sd1019; w_difference = 12'sd919; w_sum = -12'sd1119; end
+          6'd63: begin w_re = -12'sd1023; w_difference = 12'sd973; w_sum = -12'sd1073; end
         endcase
       end
     end

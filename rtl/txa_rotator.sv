@@ -11,37 +11,38 @@ module txa_rotator (
   output logic [15:0] out_q
 );
 
-  // COARSE ANGLE AND RESIDUAL
-  // The phase is rounded to 1,024 points a turn and looked up in one octant.
-  // The residual of at most half a point is applied to first order in stage 2.
+  // TABLE LOOKUP
+  // The phase is rounded to 1,024 points a turn and looked up in one octant, with 14-bit entries.
+  // A plain lookup leaves spurs near -55 dB that can land on one subcarrier, so the residual
+  // of at most half a point is applied to first order.
   logic [9:0]         coarse;
   logic [7:0]         index;
-  logic signed [13:0] residual;
-  logic signed [26:0] residual_scaled;
   logic [17:0]        table_cosine;
   logic [17:0]        table_sine;
+  logic signed [7:0]  residual;
+  logic signed [15:0] residual_scaled;
 
   assign coarse = phase[23:14] + {9'd0, phase[13]};
   assign index = coarse[7] ? 8'd128 - {1'b0, coarse[6:0]} : {1'b0, coarse[6:0]};
-  assign residual = $signed(phase[13:0]);
+  assign residual = 8'((15'($signed(phase[13:0])) + 15'sd64) >>> 7);
 
-  // 6,434 / 2^16 is 2 pi / 64, so the residual comes out in units of 2^-18 rad
-  assign residual_scaled = residual * 27'sd6434 + 27'sd32768;
+  // 201 / 128 is 2 pi / 4, so the residual comes out in units of 2^-15 rad
+  assign residual_scaled = residual * 16'sd201 + 16'sd64;
 
   txa_sine_rom u_sine_rom (
-    .index  (index),
-    .cosine (table_cosine),
-    .sine   (table_sine)
+    .index,
+    .cosine(table_cosine),
+    .sine(table_sine)
   );
 
   // STAGE 1
-  logic                valid_1;
-  logic signed [15:0]  sample_i_1;
-  logic signed [15:0]  sample_q_1;
-  logic [2:0]          octant_1;
-  logic [17:0]         cosine_1;
-  logic [17:0]         sine_1;
-  logic signed [10:0]  delta_1;       // 2^-18 rad
+  logic               valid_1;
+  logic signed [15:0] sample_i_1;
+  logic signed [15:0] sample_q_1;
+  logic [2:0]         octant_1;
+  logic [13:0]        cosine_1;      // Q13
+  logic [13:0]        sine_1;
+  logic signed [7:0]  delta_1;       // 2^-15 rad
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -55,17 +56,17 @@ module txa_rotator (
     sample_i_1 <= in_i;
     sample_q_1 <= in_q;
     octant_1 <= coarse[9:7];
-    cosine_1 <= table_cosine;
-    sine_1 <= table_sine;
-    delta_1 <= 11'(residual_scaled >>> 16);
+    cosine_1 <= table_cosine[17:4];
+    sine_1 <= table_sine[17:4];
+    delta_1 <= 8'(residual_scaled >>> 7);
   end
 
   // UNFOLD TO THE FULL TURN
   logic [1:0]         quadrant;
-  logic signed [18:0] octant_cosine;
-  logic signed [18:0] octant_sine;
-  logic signed [18:0] coarse_cosine;
-  logic signed [18:0] coarse_sine;
+  logic signed [14:0] octant_cosine;
+  logic signed [14:0] octant_sine;
+  logic signed [14:0] cosine;
+  logic signed [14:0] sine;
 
   assign quadrant = octant_1[2:1] + {1'b0, octant_1[0]};
   assign octant_cosine = $signed({1'b0, cosine_1});
@@ -74,45 +75,37 @@ module txa_rotator (
   always_comb begin
     case (quadrant)
       2'd0: begin
-        coarse_cosine = octant_cosine;
-        coarse_sine = octant_sine;
+        cosine = octant_cosine;
+        sine = octant_sine;
       end
       2'd1: begin
-        coarse_cosine = -octant_sine;
-        coarse_sine = octant_cosine;
+        cosine = -octant_sine;
+        sine = octant_cosine;
       end
       2'd2: begin
-        coarse_cosine = -octant_cosine;
-        coarse_sine = -octant_sine;
+        cosine = -octant_cosine;
+        sine = -octant_sine;
       end
       default: begin
-        coarse_cosine = octant_sine;
-        coarse_sine = -octant_cosine;
+        cosine = octant_sine;
+        sine = -octant_cosine;
       end
     endcase
   end
 
   // FIRST-ORDER CORRECTION
-  logic signed [11:0] cosine_top;
-  logic signed [11:0] sine_top;
   logic signed [22:0] cosine_shift;
   logic signed [22:0] sine_shift;
-  logic signed [18:0] fine_cosine;
-  logic signed [18:0] fine_sine;
 
-  assign cosine_top = coarse_cosine[18:7];
-  assign sine_top = coarse_sine[18:7];
-  assign cosine_shift = cosine_top * delta_1 + 23'sd1024;
-  assign sine_shift = sine_top * delta_1 + 23'sd1024;
-  assign fine_cosine = coarse_cosine - 19'(sine_shift >>> 11);
-  assign fine_sine = coarse_sine + 19'(cosine_shift >>> 11);
+  assign cosine_shift = cosine * delta_1 + 23'sd16384;
+  assign sine_shift = sine * delta_1 + 23'sd16384;
 
   // STAGE 2
-  logic                valid_2;
-  logic signed [15:0]  sample_i_2;
-  logic signed [15:0]  sample_q_2;
-  logic signed [18:0]  cosine_2;      // Q17
-  logic signed [18:0]  sine_2;
+  logic               valid_2;
+  logic signed [15:0] sample_i_2;
+  logic signed [15:0] sample_q_2;
+  logic signed [15:0] cosine_2;      // Q13
+  logic signed [15:0] sine_2;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -125,28 +118,17 @@ module txa_rotator (
   always_ff @(posedge clk) begin
     sample_i_2 <= sample_i_1;
     sample_q_2 <= sample_q_1;
-    cosine_2 <= fine_cosine;
-    sine_2 <= fine_sine;
+    cosine_2 <= 16'(cosine) - 16'(sine_shift >>> 15);
+    sine_2 <= 16'(sine) + 16'(cosine_shift >>> 15);
   end
 
-  // SPLIT PRODUCTS
-  // Each coefficient is cut at bit 10 so that the products finish over two stages.
-  logic signed [10:0] cosine_low;
-  logic signed [10:0] sine_low;
-  logic signed [8:0]  cosine_high;
-  logic signed [8:0]  sine_high;
-
-  assign cosine_low = $signed({1'b0, cosine_2[9:0]});
-  assign sine_low = $signed({1'b0, sine_2[9:0]});
-  assign cosine_high = cosine_2[18:10];
-  assign sine_high = sine_2[18:10];
-
   // STAGE 3
-  logic                valid_3;
-  logic signed [27:0]  real_low_3;
-  logic signed [25:0]  real_high_3;
-  logic signed [27:0]  imag_low_3;
-  logic signed [25:0]  imag_high_3;
+  // The products are registered apart and cut to bit 8, so that each stage holds one operation.
+  logic               valid_3;
+  logic signed [22:0] i_cosine_3;
+  logic signed [22:0] q_sine_3;
+  logic signed [22:0] q_cosine_3;
+  logic signed [22:0] i_sine_3;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -157,18 +139,18 @@ module txa_rotator (
   end
 
   always_ff @(posedge clk) begin
-    real_low_3 <= 28'(sample_i_2 * cosine_low) + 28'(sample_q_2 * sine_low);
-    real_high_3 <= 26'(sample_i_2 * cosine_high) + 26'(sample_q_2 * sine_high);
-    imag_low_3 <= 28'(sample_q_2 * cosine_low) - 28'(sample_i_2 * sine_low);
-    imag_high_3 <= 26'(sample_q_2 * cosine_high) - 26'(sample_i_2 * sine_high);
+    i_cosine_3 <= 23'(32'(sample_i_2 * cosine_2) >>> 8);
+    q_sine_3 <= 23'(32'(sample_q_2 * sine_2) >>> 8);
+    q_cosine_3 <= 23'(32'(sample_q_2 * cosine_2) >>> 8);
+    i_sine_3 <= 23'(32'(sample_i_2 * sine_2) >>> 8);
   end
 
   // ROUND AND SATURATE
-  logic signed [36:0] real_sum;
-  logic signed [36:0] imag_sum;
+  logic signed [24:0] real_sum;
+  logic signed [24:0] imag_sum;
 
-  assign real_sum = $signed({real_high_3, 10'd0}) + 37'(real_low_3) + 37'sd65536;
-  assign imag_sum = $signed({imag_high_3, 10'd0}) + 37'(imag_low_3) + 37'sd65536;
+  assign real_sum = 25'(i_cosine_3) + 25'(q_sine_3) + 25'sd16;
+  assign imag_sum = 25'(q_cosine_3) - 25'(i_sine_3) + 25'sd16;
 
   function automatic logic [15:0] saturate(input logic signed [19:0] value);
     if (value > 20'sd32767) begin
@@ -189,8 +171,8 @@ module txa_rotator (
   end
 
   always_ff @(posedge clk) begin
-    out_i <= saturate(20'(real_sum >>> 17));
-    out_q <= saturate(20'(imag_sum >>> 17));
+    out_i <= saturate(20'(real_sum >>> 5));
+    out_q <= saturate(20'(imag_sum >>> 5));
   end
 
 endmodule
