@@ -10,62 +10,68 @@ are the testbench's ``+test=`` values and the flow's make targets.
 Plan review
 -----------
 
-=====  ============================================================  ========  ===============================================  =============================
- #     failing case                                                  severity  fix                                              covered by
-=====  ============================================================  ========  ===============================================  =============================
-1      The 512x32 SRAM has port 0's clock, enables and upper         high      Columns are turned so that ``clk0`` faces the    ``check-floorplan``, routed
-       address bits on its west edge and port 1's on its east        spine, and each is set in from the core edge by  run with no open
-       edge. Columns flush with the core edge leave one group        a placement-blocked routing strip of 25 um or
-       unreachable.                                                  more.
-2      A real sign template against the complex GFSK preamble        high      Complex sign template, term ``+/-I +/-Q``.       ``workload``, ``templates``
-       cancels, so the peak picks noise.
-3      A window of 720 offsets lets a P32 burst found at offset      medium    Window by register; a span past the slot sets    ``window``
-       600 end past sample 2,880; the drift fit reads samples that             ``overrun`` and no measurement is made.
-       were never written.
-4      The decimator sat at the north end, past the lanes, so no     high      The decimator is in ``bcast`` at the trunk's     ``workload`` (STF at 64 and
-       lane received the STF stream, and the STF search was not                source and reads two or four samples a cycle;    128 points)
-       budgeted.                                                               the STF search is budgeted.
-5      Only the coarse winner reached the paths, leaving up to       medium    Fine sub-pass at 0.48 kHz; common phase per      ``fine``
-       3.6 kHz of offset and an EVM floor near 24%.                            OFDM symbol.
-6      ``rst_n`` alone cleared one bridge toggle and not the         high      Four-phase handshake; each half applies the      ``reset_core``, ``reset_apb``
-       other, so the core repeated or lost a write.                            other domain's reset synchronously; the pclk
-                                                                               half answers with ``apb_pslverr`` while the core
-                                                                               is in reset.
-7      The lane estimate is optimistic, and "nearest 85,000 cells"   medium    LANES stays 16 (see R3); the lane is made        first synthesis in runs/,
-       could pick 10 lanes and two passes.                                     economical first.                                ``workload``
-8      A registered ``res_ready`` loses or repeats a word when       medium    ``res_ready`` drives the output register's load  ``backpressure``
-       ready drops.                                                            and the skid select directly.
-9      With ``clk_core`` stopped, the sample domain left reset and   medium    The sample domain is released after the core;    ``late_clock``
-       filled the FIFO while its reader was held.                              a full FIFO drops samples and sets
-                                                                               ``overflow``.
-10     The far sinks of ``clk_core`` are about 4.9 mm from the       medium    Trial tree after the first placement; the        ``cts`` (trial tree report)
-       west pin, so insertion at ss may exceed 4.0 ns.                         trunk is redesigned if it reads over 3.5 ns.
-11     Chain 7 began on a ``pclk`` flop, outside sign-off's          medium    Every chain begins and ends on ``clk_core``      scan shift simulation, sign-off
-       window around the mean arrival in shift.                                flops beside the east pins, with lockup latches  ``clocks`` in shift
-                                                                               at each change of tree.
-12     SRAM address and mask pins allow 0.04 ns of slew, which no    medium    A max transition in the SDC, a run-time Liberty  sign-off ``electrical``
-       cell meets, so repair stops.                                            copy for repair, the pins listed as macro pins.
-=====  ============================================================  ========  ===============================================  =============================
+====  ==============================================  ========  ==============================================  ========================
+#     failing case                                    severity  fix                                             covered by
+====  ==============================================  ========  ==============================================  ========================
+1     The 512x32 SRAM has port 0's clock, enables     high      Columns are turned so that ``clk0`` faces the   ``check-floorplan``,
+      and upper address bits on its west edge and               spine, and each is set in from the core edge    routed run with no open
+      port 1's on its east edge. Columns flush with             by a placement-blocked routing strip of 25 um
+      the core edge leave one group unreachable.                or more.
+2     A real sign template against the complex GFSK   high      Complex sign template, term ``+/-I +/-Q``.      ``workload``,
+      preamble cancels, so the peak picks noise.                                                                ``templates``
+3     A window of 720 offsets lets a P32 burst found  medium    Window by register; a span past the slot sets   ``window``
+      at offset 600 end past sample 2,880; the drift            ``overrun`` and no measurement is made.
+      fit reads samples that were never written.
+4     The decimator sat at the north end, past the    high      The decimator is in ``bcast`` at the trunk's    ``workload`` (STF at 64
+      lanes, so no lane received the STF stream, and            source and reads two or four samples a cycle;   and 128 points)
+      the STF search was not budgeted.                          the STF search is budgeted.
+5     Only the coarse winner reached the paths,       medium    Fine sub-pass at 0.48 kHz; the common phase is  ``fine``
+      leaving up to 3.6 kHz of offset and an EVM                tracked per OFDM symbol. The fine offset is
+      floor near 24%.                                           within 1 kHz, not one fine step (see the
+                                                                specification, Accuracy), and 0.9 kHz leaves
+                                                                an EVM floor of about 700 (Q16).
+6     ``rst_n`` alone cleared one bridge toggle and   high      Four-phase handshake; each half applies the     ``reset_core``,
+      not the other, so the core repeated or lost a             other domain's reset synchronously; the pclk    ``reset_apb``
+      write.                                                    half answers with ``apb_pslverr`` while the
+                                                                core is in reset.
+7     The lane estimate is optimistic, and "nearest   medium    LANES stays 16 (see R3); the lane was made      first synthesis in
+      85,000 cells" could pick 10 lanes and two                 economical first, 6,058 to 4,328 cells.         runs/, ``workload``
+      passes.
+8     A registered ``res_ready`` loses or repeats a   medium    ``res_ready`` drives the output register's      ``backpressure``
+      word when ready drops.                                    load and the skid select directly.
+9     With ``clk_core`` stopped, the sample domain    medium    The sample domain is released after the core;   ``late_clock``
+      left reset and filled the FIFO while its                  a full FIFO drops samples and sets
+      reader was held.                                          ``overflow``.
+10    The far sinks of ``clk_core`` are about 4.9 mm  medium    Trial tree after the first placement; the       ``make cts`` (trial tree
+      from the west pin, so insertion at ss may                 trunk is redesigned if it reads over 3.5 ns.    report)
+      exceed 4.0 ns.
+11    Chain 7 began on a ``pclk`` flop, outside       medium    Every chain begins and ends on ``clk_core``     scan shift simulation,
+      sign-off's window around the mean arrival in              flops beside the east pins, with lockup         sign-off ``clocks`` in
+      shift.                                                    latches at each change of tree.                 shift
+12    SRAM address and mask pins allow 0.04 ns of     medium    A max transition in the SDC, a run-time         sign-off ``electrical``
+      slew, which no cell meets, so repair stops.               Liberty copy for repair, the pins listed as
+                                                                macro pins.
+====  ==============================================  ========  ==============================================  ========================
 
 Second reading
 --------------
 
-=====  ============================================================  ========  ===============================================  =============================
- #     failing case                                                  severity  fix                                              covered by
-=====  ============================================================  ========  ===============================================  =============================
-R1     A handset sends the inverse S-field, whose waveform is the    high      Three selections: RFP S-field, PP S-field (Q     ``templates``
-       conjugate of the RFP one; with one legacy template it                   signs inverted) and the STF, latched per slot.
-       cannot be found.
-R2     ``presetn`` alone in mid-write can load some bits of a core   high      Four-phase handshake, held address and data      ``reset_apb``
-       register and not others, or fake a new request.                         without reset, the write done as a whole in one
-                                                                               ``clk_core`` cycle, each half applying the other
-                                                                               reset synchronously.
-R3     Choosing LANES by cell count can pick 15 lanes and two        medium    LANES stays 16; the lane's logic is reduced      first synthesis in runs/,
-       passes, losing every second slot.                                       first; the throughput goals stand.               ``workload``
-R4     A host stall across a bank swap lets the next slot's OFDM     medium    An analysis starts at a swap only after the      ``stall``
-       run overwrite the EVM SRAM under a record that is still                 previous record has left the result memories;
-       being sent.                                                             otherwise the slot is skipped and counted.
-R5     A burst that starts before the window is measured at the      medium    ``edge_first`` flags a peak on the window's      ``window``
-       window's first offset without a flag.                                   first offset; the fine sub-pass stays in the
-                                                                               window.
-=====  ============================================================  ========  ===============================================  =============================
+====  ==============================================  ========  ==============================================  ========================
+#     failing case                                    severity  fix                                             covered by
+====  ==============================================  ========  ==============================================  ========================
+R1    A handset sends the inverse S-field, whose      high      Three selections: RFP S-field, PP S-field (Q    ``templates``
+      waveform is the conjugate of the RFP one; with            signs inverted) and the STF, latched per slot.
+      one legacy template it cannot be found.
+R2    ``presetn`` alone in mid-write can load some    high      Four-phase handshake, held address and data     ``reset_apb``
+      bits of a core register and not others, or                without reset, the write done as a whole in
+      fake a new request.                                       one ``clk_core`` cycle, each half applying the
+                                                                other reset synchronously.
+R3    Choosing LANES by cell count can pick 15 lanes  medium    LANES stays 16; the lane's logic was reduced    first synthesis in
+      and two passes, losing every second slot.                 first; the throughput goals stand.              runs/, ``workload``
+R4    A host stall across a bank swap lets the next   medium    An analysis starts at a swap only after the     ``stall``
+      slot's OFDM run overwrite the EVM SRAM under a            previous record has left the result memories;
+      record that is still being sent.                          otherwise the slot is skipped and counted.
+R5    A burst that starts before the window is        medium    ``edge_first`` flags a peak on the window's     ``window``
+      measured at the window's first offset without             first offset; the fine sub-pass stays in the
+      a flag.                                                   window.
+====  ==============================================  ========  ==============================================  ========================

@@ -14,36 +14,36 @@ gates so that a failed access can end in the first cycle of its access
 phase. ``apb_penable`` is not needed by a slave that holds
 ``apb_pready`` low until it is done, and is not read.
 
-=================  =====  ======  =========  ==========================================
-port               dir    width   clock      function
-=================  =====  ======  =========  ==========================================
-``clk_core``       in     1       --         core clock, 103.68 MHz
-``rst_n``          in     1       async      core and sample reset, active low
-``pclk``           in     1       --         APB clock, 50 MHz
-``presetn``        in     1       async      APB reset, active low
-``apb_psel``       in     1       pclk       APB select
-``apb_penable``    in     1       pclk       APB enable (access phase)
-``apb_pwrite``     in     1       pclk       1 for a write
-``apb_paddr``      in     12      pclk       byte address, bits [1:0] ignored
-``apb_pwdata``     in     32      pclk       write data
-``apb_prdata``     out    32      pclk       read data
-``apb_pready``     out    1       pclk       access complete
-``apb_pslverr``    out    1       pclk       access failed
-``clk_smp``        in     1       --         sample clock, 6.912 MHz, with the samples
-``smp_valid``      in     1       clk_smp    a sample this cycle
-``smp_slot``       in     1       clk_smp    first sample of a slot
-``smp_i``          in     16      clk_smp    I, two's complement
-``smp_q``          in     16      clk_smp    Q, two's complement
-``res_valid``      out    1       clk_core   result word valid
-``res_last``       out    1       clk_core   last word of a record
-``res_data``       out    32      clk_core   result word
-``res_ready``      in     1       clk_core   host takes the word
-``scan_clk``       in     1       --         scan shift clock, 25 MHz
-``scan_en``        in     1       scan_clk   shift enable
-``test_mode``      in     1       static     selects ``scan_clk`` for every tree
-``scan_in``        in     8       scan_clk   chain inputs
-``scan_out``       out    8       scan_clk   chain outputs (0 in the RTL)
-=================  =====  ======  =========  ==========================================
+===============  ===  =====  ========  =========================================
+port             dir  width  clock     function
+===============  ===  =====  ========  =========================================
+``clk_core``     in   1      --        core clock, 103.68 MHz
+``rst_n``        in   1      async     core and sample reset, active low
+``pclk``         in   1      --        APB clock, 50 MHz
+``presetn``      in   1      async     APB reset, active low
+``apb_psel``     in   1      pclk      APB select
+``apb_penable``  in   1      pclk      APB enable (access phase)
+``apb_pwrite``   in   1      pclk      1 for a write
+``apb_paddr``    in   12     pclk      byte address, bits [1:0] ignored
+``apb_pwdata``   in   32     pclk      write data
+``apb_prdata``   out  32     pclk      read data
+``apb_pready``   out  1      pclk      access complete
+``apb_pslverr``  out  1      pclk      access failed
+``clk_smp``      in   1      --        sample clock, 6.912 MHz, with the samples
+``smp_valid``    in   1      clk_smp   a sample this cycle
+``smp_slot``     in   1      clk_smp   first sample of a slot
+``smp_i``        in   16     clk_smp   I, two's complement
+``smp_q``        in   16     clk_smp   Q, two's complement
+``res_valid``    out  1      clk_core  result word valid
+``res_last``     out  1      clk_core  last word of a record
+``res_data``     out  32     clk_core  result word
+``res_ready``    in   1      clk_core  host takes the word
+``scan_clk``     in   1      --        scan shift clock, 25 MHz
+``scan_en``      in   1      scan_clk  shift enable
+``test_mode``    in   1      static    selects ``scan_clk`` for every tree
+``scan_in``      in   8      scan_clk  chain inputs
+``scan_out``     out  8      scan_clk  chain outputs (0 in the RTL)
+===============  ===  =====  ========  =========================================
 
 Sample port
 -----------
@@ -85,18 +85,18 @@ Registers
 
 All registers are 32 bits wide. Unlisted bits read 0 and ignore writes.
 
-=======  ==============  ====  ==============  ========================================================
-offset   name            type  reset           fields
-=======  ==============  ====  ==============  ========================================================
-0x000    ``ID``          RO    0x5458_4131     identification
-0x004    ``CTRL``        RW    0x0000_0000     [0] ``enable``, [2:1] ``burst_type``, [7:4] ``ofdm_symbols``
-0x008    ``WINDOW``      RW    0x0178_0000     [11:0] ``win_start``, [25:16] ``win_count`` (multiple of 4)
-0x00C    ``STATUS``      mix   0x0000_0000     [0] ``overflow`` (W1C), [1] ``busy`` (RO), [2] ``record_lost`` (W1C)
-0x010    ``SLOTS``       RO    0               slot marks seen, wraps
-0x014    ``SKIPPED``     RW    0               slot marks that started no analysis; a write clears it
-0x018    ``LAST_TIME``   RO    0               [11:0] fine timing of the last analysis
-0x01C    ``LAST_FREQ``   RO    0               [23:0] fine offset of the last analysis, signed NCO units
-=======  ==============  ====  ==============  ========================================================
+======  =============  ====  ===========  ====================================================================
+offset  name           type  reset        fields
+======  =============  ====  ===========  ====================================================================
+0x000   ``ID``         RO    0x5458_4131  identification
+0x004   ``CTRL``       RW    0x0000_0000  [0] ``enable``, [2:1] ``burst_type``, [7:4] ``ofdm_symbols``
+0x008   ``WINDOW``     RW    0x0178_0000  [11:0] ``win_start``, [25:16] ``win_count`` (multiple of 4)
+0x00C   ``STATUS``     mix   0x0000_0000  [0] ``overflow`` (W1C), [1] ``busy`` (RO), [2] ``record_lost`` (W1C)
+0x010   ``SLOTS``      RO    0            slot marks seen, wraps
+0x014   ``SKIPPED``    RW    0            slot marks that started no analysis; a write clears it
+0x018   ``LAST_TIME``  RO    0            [11:0] fine timing of the last analysis
+0x01C   ``LAST_FREQ``  RO    0            [23:0] fine offset of the last analysis, signed NCO units
+======  =============  ====  ===========  ====================================================================
 
 ``burst_type`` is 0 for an RFP S-field, 1 for a PP S-field, 2 for an STF
 of 64 points and 3 for 128 points. ``ofdm_symbols`` is S, 2 to 9; other
@@ -109,21 +109,23 @@ Configuration is latched at each bank swap. A write that lands in the same
 Simultaneous events
 ~~~~~~~~~~~~~~~~~~~
 
-==============================================  ==============================================
-case                                             outcome
-==============================================  ==============================================
-``STATUS`` write of 1 to ``overflow`` in the     ``overflow`` stays 1 (set wins)
+============================================  ================================================
+case                                          outcome
+============================================  ================================================
+``STATUS`` write of 1 to ``overflow`` in the  ``overflow`` stays 1 (set wins)
 cycle that an overflow is seen
-``SKIPPED`` write in the cycle of a skip         ``SKIPPED`` reads 1 afterwards
-``CTRL`` or ``WINDOW`` write at a bank swap      the swapped slot uses the old value
-APB access at a bank swap                        served normally; the swap is not delayed
-full sample FIFO                                 the sample is dropped, ``overflow`` is set
-``res_ready`` held low                           the record waits; slot marks meanwhile are
-                                                 skipped and counted in ``SKIPPED``
-window overrun                                   record with ``overrun`` set and no measurement
-``rst_n`` during an APB access                   the access ends with ``apb_pslverr`` = 1
-``presetn`` during an APB access                 the core completes or drops it as a whole
-==============================================  ==============================================
+``SKIPPED`` write in the cycle of a skip      ``SKIPPED`` reads 1 afterwards
+``CTRL`` or ``WINDOW`` write at a bank swap   the swapped slot uses the old value
+APB access at a bank swap                     served normally; the swap is not delayed
+full sample FIFO                              the sample is dropped, ``overflow`` is set
+``res_ready`` held low                        the record waits; slot marks meanwhile are
+                                              skipped and counted in ``SKIPPED``
+window overrun                                record with ``overrun`` set and no measurement
+``rst_n`` during an APB access                the access ends with ``apb_pslverr`` = 1, unless
+                                              the core had answered it before the ``pclk``
+                                              half saw the reset
+``presetn`` during an APB access              the core completes or drops it as a whole
+============================================  ================================================
 
 Result record
 -------------
@@ -131,39 +133,39 @@ Result record
 One record is sent for each analyzed slot, in order, ``res_last`` on its
 last word.
 
-======  ===========================================================================
-word    contents
-======  ===========================================================================
-0       [31:28] 0xA, [27:26] ``burst_type``, [25] ``edge_first``, [24] ``edge_last``,
-        [23] ``overrun``, [22] ``overflow`` seen during the slot, [15:0] slot number
-1       [11:0] fine timing ``t``, [27:16] coarse timing (stream samples)
-2       [23:0] fine carrier offset, signed NCO units (0.41199 Hz), sign-extended
-3       fine peak magnitude
-======  ===========================================================================
+====  =============================================================================
+word  contents
+====  =============================================================================
+0     [31:28] 0xA, [27:26] ``burst_type``, [25] ``edge_first``, [24] ``edge_last``,
+      [23] ``overrun``, [22] ``overflow`` seen during the slot, [15:0] slot number
+1     [11:0] fine timing ``t``, [27:16] coarse timing (stream samples)
+2     [23:0] fine carrier offset, signed NCO units (0.41199 Hz), sign-extended
+3     fine peak magnitude
+====  =============================================================================
 
 With ``overrun`` set the record ends at word 3. Otherwise the GFSK path
 (``burst_type`` 0 or 1) adds:
 
-======  ===========================================================================
-word    contents
-======  ===========================================================================
-4       ``F0``, signed, 6.592 Hz units
-5       ``D_run``
-6       ``D_alt``
-7       ``D_edge``
-8       ``drift``
-9       [5:0] S-field errors
-======  ===========================================================================
+====  ==============================
+word  contents
+====  ==============================
+4     ``F0``, signed, 6.592 Hz units
+5     ``D_run``
+6     ``D_alt``
+7     ``D_edge``
+8     ``drift``
+9     [5:0] S-field errors
+====  ==============================
 
 and the OFDM path (``burst_type`` 2 or 3) adds:
 
-====================  =====================================================
-word                  contents
-====================  =====================================================
-4                     [3:0] S, [15:8] K
-5 to S+3              EVM of data symbols 1 to S-1, Q16
-S+4 to S+K+3          EVM of subcarriers ``-K/2 .. -1, 1 .. K/2``, Q16
-====================  =====================================================
+============  ================================================
+word          contents
+============  ================================================
+4             [3:0] S, [15:8] K
+5 to S+3      EVM of data symbols 1 to S-1, Q16
+S+4 to S+K+3  EVM of subcarriers ``-K/2 .. -1, 1 .. K/2``, Q16
+============  ================================================
 
 The slot number is the value of ``SLOTS`` after the slot's mark, modulo
 2^16.

@@ -11,19 +11,19 @@ Wrappers
 
 Every kit cell that the RTL names sits behind one of these modules.
 
-====================  =============================================================
-module                 contents
-====================  =============================================================
-``txa_sram_512x32``    one ``sky130_sram_2kbyte_1rw1r_32x512_8`` as ``u_macro``,
-                       and the read register of port 1 beside it
-``txa_sram_256x32``    one ``sky130_sram_1kbyte_1rw1r_32x256_8`` as ``u_macro``,
-                       with read registers for port 0 and port 1
-``txa_clock_gate``     ``sky130_fd_sc_hd__sdlclkp_4`` (``SCE`` on ``scan_en``)
-``txa_clock_mux``      ``sky130_fd_sc_hd__mux2_4``, ``scan_clk`` selected by ``test_mode``
-``txa_sync``           two-flop synchronizer, flops ``sync_stage1`` and ``sync_stage2``
-``txa_reset_sync``     reset synchronizer, asynchronous assertion, two flops,
-                       forced inactive by ``test_mode``
-====================  =============================================================
+===================  ===================================================================
+module               contents
+===================  ===================================================================
+``txa_sram_512x32``  one ``sky130_sram_2kbyte_1rw1r_32x512_8`` as ``u_macro``,
+                     and the read register of port 1 beside it
+``txa_sram_256x32``  one ``sky130_sram_1kbyte_1rw1r_32x256_8`` as ``u_macro``,
+                     with read registers for port 0 and port 1
+``txa_clock_gate``   ``sky130_fd_sc_hd__sdlclkp_4`` (``SCE`` on ``scan_en``)
+``txa_clock_mux``    ``sky130_fd_sc_hd__mux2_4``, ``scan_clk`` selected by ``test_mode``
+``txa_sync``         two-flop synchronizer, flops ``sync_stage1`` and ``sync_stage2``
+``txa_reset_sync``   reset synchronizer, asynchronous assertion, two flops,
+                     forced inactive by ``test_mode``
+===================  ===================================================================
 
 SRAM wrappers. Port 0 writes and port 1 reads (the 256x32 also reads on
 port 0). Chip selects and write enables are active high at the wrapper
@@ -63,20 +63,20 @@ Stream source and trunk
 
 ``bcast`` takes one stream command at a time, when ``cmd_ready`` is high:
 
-================  ===========================================================
-signal             meaning
-================  ===========================================================
-``cmd_valid``      pulse: a command
-``cmd_bank``       analysis bank
-``cmd_first``      first stored sample (12 bits)
-``cmd_count``      stream samples to send (12 bits)
-``cmd_decim``      0, 1 or 2: one stream sample from 1, 2 or 4 stored samples
-``cmd_dest``       0 search, 1 GFSK, 2 OFDM
-``cmd_tmpl``       template (``burst_type``), for the search
-``cmd_offset``     stream offset of the first sample, for the search (12 bits)
+=======================================================================  ===========================================================
+signal                                                                   meaning
+=======================================================================  ===========================================================
+``cmd_valid``                                                            pulse: a command
+``cmd_bank``                                                             analysis bank
+``cmd_first``                                                            first stored sample (12 bits)
+``cmd_count``                                                            stream samples to send (12 bits)
+``cmd_decim``                                                            0, 1 or 2: one stream sample from 1, 2 or 4 stored samples
+``cmd_dest``                                                             0 search, 1 GFSK, 2 OFDM
+``cmd_tmpl``                                                             template (``burst_type``), for the search
+``cmd_offset``                                                           stream offset of the first sample, for the search (12 bits)
 ``cmd_pass_first`` first sub-pass of a pass: the lanes clear their best
-``cmd_report``     send no samples; send a report token for the compare chain
-================  ===========================================================
+``cmd_report``                                                           send no samples; send a report token for the compare chain
+=======================================================================  ===========================================================
 
 ``inc_base[23:0]`` and ``inc_step[23:0]`` are static inputs from ``seq``,
 held for at least 40 cycles before a pass starts and through it.

@@ -43,14 +43,14 @@ A slot holds 2,880 samples at 6.912 MS/s (416.67 us), which is exactly
 must deliver the last result word within 43,200 cycles of its bank swap,
 so that every slot is measured.
 
-===================================================  ===============
-phase                                                 budget (cycles)
-===================================================  ===============
-coarse search and fine sub-pass                       26,000
-GFSK or OFDM measurement                              9,000
-result record to the port, ``res_ready`` high          2,000
-margin                                                6,200
-===================================================  ===============
+=============================================  ===============
+phase                                          budget (cycles)
+=============================================  ===============
+coarse search and fine sub-pass                26,000
+GFSK or OFDM measurement                       9,000
+result record to the port, ``res_ready`` high  2,000
+margin                                         6,200
+=============================================  ===============
 
 ``slot_cycles`` is counted from the bank swap to the acceptance of the
 slot's last result word. ``slots_skipped`` counts slot marks at which no
@@ -103,14 +103,14 @@ term of sample ``x`` and tap ``t`` is::
 A real sign template would cancel, because the GFSK phase of the preamble
 sweeps back and forth.
 
-=============  ==========================================  ======  =========
-``burst_type``  template                                    taps    stream
-=============  ==========================================  ======  =========
-0              legacy S-field, fixed part (RFP)             192     1 sample a cycle
-1              legacy S-field, portable part (PP)           192     1 sample a cycle
-2              DECT-2020 STF, 64 points (1.728 MHz)         112     decimated by 4
-3              DECT-2020 STF, 128 points (3.456 MHz)        224     decimated by 2
-=============  ==========================================  ======  =========
+==============  =====================================  ====  ================
+``burst_type``  template                               taps  stream
+==============  =====================================  ====  ================
+0               legacy S-field, fixed part (RFP)       192   1 sample a cycle
+1               legacy S-field, portable part (PP)     192   1 sample a cycle
+2               DECT-2020 STF, 64 points (1.728 MHz)   112   decimated by 4
+3               DECT-2020 STF, 128 points (3.456 MHz)  224   decimated by 2
+==============  =====================================  ====  ================
 
 Legacy S-field. 32 bits sent MSB first: the RFP sends the preamble
 ``0xAAAA`` and the sync word ``0xE98A``, the PP sends their inverse
@@ -283,8 +283,10 @@ feedback bit, ``s[n] = s[n-9] xor s[n-5]``.
 Stream. The OFDM path reads the decimated stream from ``t``. Decimation by
 D sums D consecutive stored samples and divides by D (arithmetic shift),
 stored samples ``D m`` to ``D m + D - 1`` making decimated sample ``m``. The
-path rotates by the found offset as the GFSK path does, at the decimated
-rate.
+path rotates the decimated stream by the found offset,
+``exp(-j 2 pi (f << D) m / 2^24)`` for decimated sample ``m`` from ``t``
+(D = 2 at N = 64 and 1 at N = 128), with the tracked common phase below
+added from the second data symbol on.
 
 FFT window. Symbol s starts at ``7N/4 + s (N + N/8)``; its FFT window
 starts N/16 samples into the cyclic prefix, so timing errors of up to
@@ -314,6 +316,15 @@ a symbol is ``sum_k E_k / (2K)`` and the EVM of a subcarrier is ``sum_s E_k
 at 2^32 - 1. Per-subcarrier sums are kept in the EVM SRAM. The model and
 the RTL may differ by 10% of the value plus 30 units.
 
+Input level
+-----------
+
+The tolerances above hold for bursts whose I and Q peak at 1,000 or more
+(GFSK) and whose rms level is 1,500 or more (OFDM). Below that, rounding
+in the lanes and in the FFT dominates: an RFP burst at a peak of 300 gave
+a magnitude 3.2% off the model, and OFDM bursts at an rms of 150 to 600
+gave EVM figures about 30% above it.
+
 Sequencer
 ---------
 
@@ -335,14 +346,14 @@ seen in the cycle of a slot mark counts toward the slot that ends there.
 Clocks, resets and modes
 ------------------------
 
-=============  =========  ===============================  ============================
-clock           period     source                           domain
-=============  =========  ===============================  ============================
-``clk_core``    9.645 ns   west edge, chip PLL              everything but the two below
-``clk_smp``     144.67 ns  south edge, with the samples     sample port, FIFO write side
-``pclk``        20 ns      west edge                        APB bridge, pclk half
-``scan_clk``    40 ns      east edge                        every flip-flop in shift mode
-=============  =========  ===============================  ============================
+============  =========  ============================  =============================
+clock         period     source                        domain
+============  =========  ============================  =============================
+``clk_core``  9.645 ns   west edge, chip PLL           everything but the two below
+``clk_smp``   144.67 ns  south edge, with the samples  sample port, FIFO write side
+``pclk``      20 ns      west edge                     APB bridge, pclk half
+``scan_clk``  40 ns      east edge                     every flip-flop in shift mode
+============  =========  ============================  =============================
 
 The modes are functional (``test_mode`` = 0, ``scan_en`` = 0) and scan
 shift (``test_mode`` = 1, ``scan_en`` = 1). In each domain a clock mux at
@@ -396,20 +407,20 @@ access is served normally.
 Units
 -----
 
-=========  ================================================================  ===========  ==========
-unit        function                                                          clock        cells
-=========  ================================================================  ===========  ==========
-smp_if      sample port registers, 16-word asynchronous FIFO                  smp / core   1,500
-capture     slot counter, bank swap, writes to the capture bank               core         1,000
-slot_buffer 12 SRAM wrappers, read-data registers, bank read mux               core         2,000
-bcast       stream source, decimator, template ROM, trunk head                core         3,000
-corr_lane   NCO, rotator, four complex accumulators, magnitude, best           core         3,300 each
-peak        end of the compare chain, coarse and fine winners, flags          core         1,500
-gfsk        rotator, filter, discriminator, slicer, least squares              core         6,500
-ofdm        rotator, CP removal, 64/128-point FFT, estimate, equalizer, EVM    core         12,500
-seq         slot sequencer, passes, record formatter, result FIFO             core         2,500
-regs        APB bridge and register file                                      pclk / core  2,500
-clkrst      clock muxes, clock gates, reset synchronizers                     all          200
-=========  ================================================================  ===========  ==========
+================================================================  ===============================================================  ===========  ==========
+unit                                                              function                                                         clock        cells
+================================================================  ===============================================================  ===========  ==========
+smp_if                                                            sample port registers, 16-word asynchronous FIFO                 smp / core   1,500
+capture                                                           slot counter, bank swap, writes to the capture bank              core         1,000
+slot_buffer 12 SRAM wrappers, read-data registers, bank read mux                                                                   core         2,000
+bcast                                                             stream source, decimator, template ROM, trunk head               core         3,000
+corr_lane                                                         NCO, rotator, four complex accumulators, magnitude, best         core         3,300 each
+peak                                                              end of the compare chain, coarse and fine winners, flags         core         1,500
+gfsk                                                              rotator, filter, discriminator, slicer, least squares            core         6,500
+ofdm                                                              rotator, CP removal, 64/128-point FFT, estimate, equalizer, EVM  core         12,500
+seq                                                               slot sequencer, passes, record formatter, result FIFO            core         2,500
+regs                                                              APB bridge and register file                                     pclk / core  2,500
+clkrst                                                            clock muxes, clock gates, reset synchronizers                    all          200
+================================================================  ===============================================================  ===========  ==========
 
 The contracts between the units are in *Hwange-TXA microarchitecture*.

@@ -26,11 +26,12 @@ SLOTS_PER_RUN = 8
 # Largest fine-pass residual in a clean burst, 1 kHz in NCO units
 RESIDUAL = 2427
 
-# Largest stored I or Q of a near full-scale burst
-FULL_SCALE_PEAK = 31000.0
+# Largest stored I or Q of a near full-scale burst, noise included
+FULL_SCALE_PEAK = 30000.0
+FULL_SCALE_LIMIT = 32767
 
 # Named checks that the testbench prints for a case
-TAG_TEMPLATE, TAG_STF, TAG_OVERRUN, TAG_FINE, TAG_EDGE_FIRST, TAG_FULL_SCALE = 1, 2, 3, 4, 5, 6
+TAG_TEMPLATE, TAG_STF, TAG_OVERRUN, TAG_FINE, TAG_EDGE_FIRST, TAG_FULL_SCALE, TAG_LOW_LEVEL = 1, 2, 3, 4, 5, 6, 7
 
 
 class Case:
@@ -139,7 +140,7 @@ def ofdm_slot(rng, burst_type, symbols, position, offset_hz, amplitude=3000.0, n
 def full_scale_slot(burst, position, noise, rng):
     peak = max(np.abs(burst.real).max(), np.abs(burst.imag).max())
     slot = model.build_slot(burst * (FULL_SCALE_PEAK / peak), position, noise, rng)
-    expect(np.abs(slot.real).max() < 32767 and np.abs(slot.imag).max() < 32767, "full scale: clipped")
+    expect(max(np.abs(slot.real).max(), np.abs(slot.imag).max()) < FULL_SCALE_LIMIT, "full scale: clipped")
     return slot
 
 
@@ -201,6 +202,9 @@ def build(gen):
     slot = ofdm_slot(rng, 2, 3, 4 * 40, -9e3)
     gen.add_case("reset_core", Case("reset_core_after", gen.add_samples(slot, "reset_core"),
                                     2, 3, 0, 64), slot)
+    slot = gfsk_slot(rng, 1, 70, -36e3)
+    gen.add_case("reset_core", Case("reset_core_gfsk", gen.add_samples(slot, "reset_core"),
+                                    1, 0, 0, 128), slot)
 
     # Reset of the APB half: two slots whose result does not depend on the window write
     for number in range(2):
@@ -208,11 +212,13 @@ def build(gen):
         gen.add_case("reset_apb", Case("reset_apb_%d" % number, gen.add_samples(slot, "reset_apb"),
                                        0, 0, 0, 128), slot)
 
-    # Clocks: first slot after a late clk_core, then two slots with a FIFO overflow after the burst
-    for number, offset in enumerate((14e3, -26e3, 3e3)):
-        slot = ofdm_slot(rng, 2, 2, 4 * (24 + 8 * number), offset)
+    # Clocks: first slot after a late clk_core, then two slots with a FIFO overflow after the burst.
+    # The last has six symbols and an EVM well above the 30-unit floor, to show the scale for S = 6.
+    plan = [(14e3, 2, 60.0), (-26e3, 2, 60.0), (3e3, 6, 250.0)]
+    for number, (offset, symbols, noise) in enumerate(plan):
+        slot = ofdm_slot(rng, 2, symbols, 4 * (24 + 8 * number), offset, noise=noise)
         gen.add_case("late_clock", Case("late_clock_%d" % number, gen.add_samples(slot, "late_clock"),
-                                    2, 2, 0, 64), slot)
+                                        2, symbols, 0, 64), slot)
 
     # Window edges
     slot = gfsk_slot(rng, 0, 395, 12e3)
@@ -287,15 +293,20 @@ def build(gen):
     gen.add_case("window", Case("full_scale_rfp", gen.add_samples(slot, "full scale"), 0, 0, 0, 256,
                                 true_offset=-41e3 / model.NCO_HZ, true_timing=150, tag=TAG_FULL_SCALE),
                  slot)
-    for name, burst_type, symbols, position, offset in (("full_scale_ofdm64", 2, 5, 70, 37e3),
-                                                        ("full_scale_ofdm128", 3, 6, 90, -48e3)):
+    for name, burst_type, symbols, position, offset in (("full_scale_ofdm64", 2, 8, 20, 37e3),
+                                                        ("full_scale_ofdm128", 3, 7, 60, -48e3)):
         shift = model.decimation(burst_type)
         burst = model.dect2020_burst(burst_type, symbols, rng, 1.0, offset_hz=offset, echo=0.25,
                                      echo_delay=2 << shift, phase0=rng.uniform(0, 2 * np.pi))
-        slot = full_scale_slot(burst, position << shift, 60.0, rng)
+        slot = full_scale_slot(burst, position << shift, 400.0, rng)
         gen.add_case("window", Case(name, gen.add_samples(slot, "full scale"), burst_type, symbols,
                                     0, 128, true_offset=offset / model.NCO_HZ, true_timing=position,
                                     tag=TAG_FULL_SCALE), slot)
+
+    # A low-level RFP burst, where a stray low bit moves the figures
+    slot = gfsk_slot(rng, 0, 40, 19e3, drift_hz=2e3, amplitude=1000.0, noise=20.0)
+    gen.add_case("window", Case("low_level_rfp", gen.add_samples(slot, "low level"), 0, 0, 0, 128,
+                                true_offset=19e3 / model.NCO_HZ, true_timing=40, tag=TAG_LOW_LEVEL), slot)
 
 
 def main():
