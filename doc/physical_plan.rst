@@ -8,7 +8,7 @@ the measurement paths and the result port sit at the north end. These notes
 derive the sizes and margins that the flow settings carry. Figures that come
 from a layout run name the run by the first twelve digits of the SHA-256 of
 its synthesis input list (``build/synth/synth.sum``). All of them come from
-run 56534b3a8f74 (RTL of commit 2d6b625) with the settings as committed.
+run a4b6dc981cc0 (RTL of commit 2d6b625) with the settings as committed.
 
 Outline
 -------
@@ -149,13 +149,13 @@ The far sinks of ``clk_core`` lie about 2.9 mm from the core centre. The
 first trial used the stock tree builder from the centre mux and gave, at ss
 with the 5% derate:
 
-* ``clk_core``: 5.42 to 6.28 ns at register and macro clock pins, 13 to 17
-  buffer levels, 0.87 ns between the earliest and latest pin
-* ``clk_smp``: 3.18 to 3.55 ns, 9 to 10 levels
-* ``pclk``: 2.84 to 3.15 ns, 9 levels
+* ``clk_core``: 5.37 to 6.22 ns at register and macro clock pins, 14 to 18
+  buffer levels, 0.85 ns between the earliest and latest pin
+* ``clk_smp``: 3.03 to 3.36 ns, 9 to 10 levels
+* ``pclk``: 2.89 to 3.20 ns, 8 levels
 
-So ``clk_core`` misses the 3.5 ns trigger, and ``clk_smp`` is 0.05 ns over
-its target. Each stage of the stock binary tree costs about 0.3 ns at ss.
+So ``clk_core`` misses the 3.5 ns trigger, while ``clk_smp`` meets its
+target. Each stage of the stock binary tree costs about 0.3 ns at ss.
 The trunk from the plan replaces the upper levels by long clkbuf_16 spans
 on met4 to taps along the centre line. We estimate that one 800 um span
 costs about 0.45 ns, so three spans reach the far taps.
@@ -195,13 +195,15 @@ Routability
 -----------
 
 Global routing of the trial tree on met1 to met4 still overflows. With the
-layer adjustments 0.45, 0.35, 0.1 and 0.1 the overflow was as below.
+layer adjustments 0.45, 0.35, 0.1 and 0.1 the overflow was as below. The
+first and last rows come from the placement stage before its final repair
+step was added.
 
 ============================================  ===============
 floorplan                                     overflow tracks
 ============================================  ===============
 1,680 um core, lanes 10 um above the SRAMs    48,916
-1,680 um core, 60 um head band                27,014
+1,680 um core, 60 um head band                26,081
 1,800 um core, 60 um head band                22,279
 ============================================  ===============
 

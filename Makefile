@@ -1,0 +1,122 @@
+include tools/tools.mk
+
+export FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT ?= /opt/pdk
+
+TOP := hwange_txa
+BUILD := build
+SYNTH_DIR := $(BUILD)/synth
+PNR_DIR := $(BUILD)/pnr
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
+SC_LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+SRAM_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SRAMS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+SRAM_VIEWS := $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_TT_1p8V_25C.lib)
+RUNTIME_SRAM_VIEWS := $(foreach sram,$(SRAMS),$(PNR_DIR)/lib/$(sram)_TT_1p8V_25C.lib)
+
+RTL_FILES ?= $(shell python3 scripts/rtl_files.py)
+FUNC_SDC := constraints/func.sdc
+NETLIST := $(SYNTH_DIR)/$(TOP).v
+
+export DESIGN_TOP := $(TOP)
+export RTL_FILES
+export SYNTH_THREADS
+export SYNTH_SDC := $(FUNC_SDC)
+export SYNTH_REPORTS := $(SYNTH_DIR)
+export SYNTH_NETLIST := $(NETLIST)
+export SYNTH_LIBS := $(SC_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_VIEWS)
+export TECH_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
+export CELL_LEFS := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)
+export DONT_USE_CELLS := sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*
+export PNR_DIR
+export FUNC_SDC
+export NETLIST
+export SRAM_LIBS := $(RUNTIME_SRAM_VIEWS)
+
+FLOW_COMMON := flow/settings.tcl flow/setup.tcl tools/tools.mk $(FUNC_SDC)
+
+.PHONY: synth floorplan place cts check-floorplan check-floorplan-bad clean-pnr FORCE
+
+synth: $(NETLIST)
+floorplan: $(PNR_DIR)/2_3_pdn.odb
+place: $(PNR_DIR)/3_place.odb
+cts: $(PNR_DIR)/4_cts.odb
+
+# INPUT SUMS
+# A stage's sum file changes only when the content of its inputs does, so a stage whose
+# inputs were rewritten unchanged is not run again.
+define update_sum
+	@mkdir -p $(@D)
+	@sha256sum $(1) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(SYNTH_DIR)/synth.sum: FORCE
+	@test -n "$(RTL_FILES)" || { python3 scripts/rtl_files.py; exit 1; }
+	$(call update_sum,$(RTL_FILES) $(SYNTH_SCRIPT) $(FUNC_SDC) tools/tools.mk)
+
+$(PNR_DIR)/floorplan.sum: $(NETLIST) $(RUNTIME_SRAM_VIEWS) FORCE
+	$(call update_sum,$(NETLIST) $(FLOW_COMMON) flow/floorplan.tcl flow/scan_twins.tcl $(RUNTIME_SRAM_VIEWS))
+
+$(PNR_DIR)/scan.sum: $(PNR_DIR)/2_1_floorplan.odb FORCE
+	$(call update_sum,$(PNR_DIR)/2_1_floorplan.odb $(FLOW_COMMON) flow/scan.tcl flow/scan_twins.tcl)
+
+$(PNR_DIR)/pdn.sum: $(PNR_DIR)/2_2_scan.odb FORCE
+	$(call update_sum,$(PNR_DIR)/2_2_scan.odb $(FLOW_COMMON) flow/pdn.tcl)
+
+$(PNR_DIR)/place.sum: $(PNR_DIR)/2_3_pdn.odb FORCE
+	$(call update_sum,$(PNR_DIR)/2_3_pdn.odb $(FLOW_COMMON) flow/place.tcl)
+
+$(PNR_DIR)/cts.sum: $(PNR_DIR)/3_place.odb FORCE
+	$(call update_sum,$(PNR_DIR)/3_place.odb $(FLOW_COMMON) flow/cts.tcl)
+
+# SYNTHESIS
+$(NETLIST): $(SYNTH_DIR)/synth.sum
+	$(call run_synth,$(SYNTH_DIR)/synth.log)
+
+# RUN-TIME SRAM VIEWS
+# The address and mask pins lose their 0.04 ns limit so that repair can finish. The SDC holds them instead.
+$(PNR_DIR)/lib/%.lib: $(SRAM_DIR)/lib/%.lib
+	@mkdir -p $(@D)
+	sed '/max_transition *: *0\.04 *;/d' $< > $@
+
+# LAYOUT STAGES
+$(PNR_DIR)/2_1_floorplan.odb: $(PNR_DIR)/floorplan.sum
+	$(call run_pnr,flow/floorplan.tcl,$(PNR_DIR)/2_1_floorplan.log)
+
+$(PNR_DIR)/2_2_scan.odb: $(PNR_DIR)/scan.sum
+	$(call run_pnr,flow/scan.tcl,$(PNR_DIR)/2_2_scan.log)
+
+$(PNR_DIR)/2_3_pdn.odb: $(PNR_DIR)/pdn.sum
+	$(call run_pnr,flow/pdn.tcl,$(PNR_DIR)/2_3_pdn.log)
+
+$(PNR_DIR)/3_place.odb: $(PNR_DIR)/place.sum
+	$(call run_pnr,flow/place.tcl,$(PNR_DIR)/3_place.log)
+
+$(PNR_DIR)/4_cts.odb: $(PNR_DIR)/cts.sum
+	$(call run_pnr,flow/cts.tcl,$(PNR_DIR)/4_cts.log)
+
+# CHECKS
+CHECK_DEF ?= $(PNR_DIR)/3_place.def
+CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --settings flow/settings.tcl \
+	--lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(foreach sram,$(SRAMS),--lef $(SRAM_DIR)/lef/$(sram).lef)
+
+check-floorplan: $(CHECK_DEF)
+	$(CHECK_FLOORPLAN) --def $(CHECK_DEF)
+
+# The checker must pass a sound excerpt of the slot buffer and its pins, and reject two spoiled
+# copies of it. In the first u_sram_a2 is turned with clk0 toward the core edge. In the second
+# u_sram_a0 enters its routing strip, u_sram_b1 narrows its channel, a cell sits in a halo,
+# res_valid moved to the south edge and apb_pready to met5.
+EXCERPT_CHECKS := orientation,strips,keepouts,channels,pins,layers
+
+check-floorplan-bad:
+	$(CHECK_FLOORPLAN) --checks $(EXCERPT_CHECKS) --def tests/cases/floorplan/sram_rows_good.def
+	! $(CHECK_FLOORPLAN) --checks $(EXCERPT_CHECKS) --def tests/cases/floorplan/sram_turned_outward.def
+	! $(CHECK_FLOORPLAN) --checks $(EXCERPT_CHECKS) --def tests/cases/floorplan/strip_channel_pins_bad.def
+
+$(PNR_DIR)/3_place.def: $(PNR_DIR)/3_place.odb
+
+clean-pnr:
+	rm -rf $(PNR_DIR)

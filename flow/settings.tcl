@@ -1,0 +1,98 @@
+# DESIGN
+set design_top hwange_txa
+set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
+set sram_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+set slow_lib $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+set site unithd
+set dont_use {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*}
+
+# FLOORPLAN
+set core_width 1680.0
+set core_margin 10.0
+set target_utilization 0.56
+set macro_halo 10.0
+set tap_distance 14
+
+# Slot buffer columns and rows
+set sram_512_master sky130_sram_2kbyte_1rw1r_32x512_8
+set sram_256_master sky130_sram_1kbyte_1rw1r_32x256_8
+set sram_strip 30.0
+set sram_channel 60.0
+set sram_grid 6.9
+set sram_grid_offset 0.8
+set south_height 200.0
+set lane_gap 60.0
+
+# Orientations by row parity, clk0 toward the spine
+set sram_west_orients {MY R180}
+set sram_east_orients {R0 MX}
+
+# OFDM macro offsets from the core's west and north edges
+set sram_chest_x 200.0
+set sram_evm_x 1000.0
+set sram_north_gap 200.0
+
+# Region sizes
+set lane_density 0.55
+set regs_box {250.0 300.0}
+set res_port_box {600.0 60.0}
+
+# Instance name patterns of the units
+set unit_patterns {
+    smp_if      {u_smp_if.*}
+    capture     {u_capture.*}
+    regs        {u_regs.*}
+    peak        {u_peak.*}
+    gfsk        {u_gfsk.*}
+    ofdm        {u_ofdm.*}
+    seq         {u_seq.*}
+    res_port    {u_res_port.*}
+}
+set lane_pattern {u_lane_array.g_lane\[%d\].*}
+set lane_count 16
+
+# Trunk stages, each with the first lane it feeds
+set first_stage_pattern {u_lane_array.u_stage_0.*}
+set stage_pattern {u_lane_array.g_stage\[%d\].*}
+set lanes_per_stage 4
+
+# Clock root muxes
+set clock_roots {
+    core {u_clkrst.u_core_clock_mux.*}
+    smp  {u_clkrst.u_smp_clock_mux.*}
+    apb  {u_clkrst.u_apb_clock_mux.*}
+}
+set clock_root_box 20.0
+
+# Pins, edges by prefix
+set pin_layer_horizontal met3
+set pin_layer_vertical met2
+set south_pins {clk_smp smp_*}
+set north_pins {res_*}
+set west_pins {apb_* rst_n pclk presetn}
+set east_pins {scan_* test_mode}
+set core_clock_pin clk_core
+
+# ROUTING
+set min_routing_layer met1
+set max_routing_layer met4
+
+# POWER GRID
+set rail_width 0.48
+set strap_width 1.6
+set met4_pitch 27.14
+set met5_pitch 27.2
+set supply_pin_length 4.0
+
+# SCAN
+set scan_enable_port scan_en
+
+# PLACEMENT
+set place_density 0.62
+
+# CLOCK TREE
+set cts_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set cts_root_buffer sky130_fd_sc_hd__clkbuf_16
+set cts_max_skew 0.6
+set cts_cluster_size 20
+set cts_cluster_diameter 60

@@ -1,0 +1,46 @@
+source [file join [file dirname [info script]] settings.tcl]
+set out_dir $::env(PNR_DIR)
+
+# LIBRARIES
+read_lef $platform_dir/lef/sky130_fd_sc_hd.tlef
+read_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
+read_lef $sram_dir/lef/$sram_512_master.lef
+read_lef $sram_dir/lef/$sram_256_master.lef
+read_liberty $slow_lib
+
+# The SRAM views are run-time copies without the 0.04 ns pin limit, so that repair can finish.
+foreach lib $::env(SRAM_LIBS) {
+    read_liberty $lib
+}
+
+# STAGE HANDOVER
+proc load_stage {name} {
+    global out_dir
+    read_db $out_dir/$name.odb
+    read_stage_constraints
+}
+
+proc read_stage_constraints {} {
+    global platform_dir
+    read_sdc $::env(FUNC_SDC)
+    source $platform_dir/setRC.tcl
+}
+
+proc save_stage {name {def 0}} {
+    global out_dir
+    write_db $out_dir/$name.odb
+    if {$def} {
+        write_def $out_dir/$name.def
+    }
+}
+
+# One line per endpoint, worst first: slack, start point and end point of the worst setup paths.
+proc report_worst_paths {file count} {
+    set out [open $file w]
+    foreach path_end [find_timing_paths -path_delay max -group_path_count $count -endpoint_path_count 1 -sort_by_slack] {
+        set start [get_full_name [get_property $path_end startpoint]]
+        set end [get_full_name [get_property $path_end endpoint]]
+        puts $out [format "%8.3f  %s  ->  %s" [get_property $path_end slack] $start $end]
+    }
+    close $out
+}
