@@ -20,7 +20,8 @@ set_keep_hierarchy -all -across
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 # BUILD
-synthesize
+# The stages guide the equivalence proof and do not change the netlist.
+synthesize -stages $::env(SYNTH_STAGES)
 
 # REPORTS
 report_design_area > $::env(SYNTH_REPORTS)/area.rpt

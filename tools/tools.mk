@@ -16,3 +16,9 @@ run_pnr = $(PNR) -log $(2) $(1) > /dev/null
 
 # $(call run_synth,LOG)
 run_synth = $(SYNTH) $(SYNTH_SCRIPT) > $(1) 2>&1
+
+# $(call run_reference,REFERENCE,LOG)
+run_reference = $(SYNTH) ref --top $(DESIGN_TOP) $(foreach lib,$(SYNTH_LIBS),--lib $(lib)) --findings $(1).findings -o $(1) $(RTL_FILES) > $(2) 2>&1
+
+# $(call run_equiv,FOLDER,JOB,LOG): the checker refuses linked paths, so FOLDER is a real path with its inputs in FOLDER/in
+run_equiv = cd $(1) && $(EQUIV) --config $(2) > $(3) 2>&1
