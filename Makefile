@@ -25,6 +25,7 @@ export SYNTH_THREADS
 export SYNTH_SDC := $(FUNC_SDC)
 export SYNTH_REPORTS := $(SYNTH_DIR)
 export SYNTH_NETLIST := $(NETLIST)
+export SYNTH_STAGES := $(SYNTH_DIR)/stages
 export SYNTH_LIBS := $(SC_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_VIEWS)
 export TECH_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
 export CELL_LEFS := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)
@@ -120,3 +121,44 @@ $(PNR_DIR)/3_place.def: $(PNR_DIR)/3_place.odb
 
 clean-pnr:
 	rm -rf $(PNR_DIR)
+
+# FUNCTION AND EQUIVALENCE
+SIGNOFF_CONFIG := signoff/hwange_txa.toml
+SIGNOFF_CORES ?= 8
+REAL_BUILD = $(shell mkdir -p $(BUILD) && realpath $(BUILD))
+EQUIV_DIR = $(REAL_BUILD)/equiv
+
+.PHONY: bench function early equiv vectors-check check-place ci
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out $(BUILD)/signoff_bench
+
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff_function
+
+early: $(PNR_DIR)/3_place.def
+	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/3_place.def -j $(SIGNOFF_CORES) --out $(BUILD)/signoff_early
+
+# The reference is written from the RTL and proved against the synthesized netlist with the
+# synthesis stages as hints. Scan is held off, because the synthesized netlist has none yet.
+equiv: $(NETLIST)
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/in
+	cp $(NETLIST) $(EQUIV_DIR)/in/netlist.v
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
+	$(call run_reference,$(EQUIV_DIR)/in/reference.v,$(EQUIV_DIR)/reference.log)
+	sed "s|@LIBS@|$(foreach lib,$(SYNTH_LIBS),'$(abspath $(lib))',)|; s|,]|]|" tools/equiv.yaml > $(EQUIV_DIR)/job.yaml
+	$(call run_equiv,$(EQUIV_DIR),job.yaml,run.log) || { tail -5 $(EQUIV_DIR)/run.log; exit 1; }
+	grep -h "Verdict" $(EQUIV_DIR)/run.log
+
+# The committed vectors must be what their generator writes.
+vectors-check:
+	rm -rf $(BUILD)/vectors
+	python3 model/gen_cases.py --out $(BUILD)/vectors > /dev/null
+	diff -r -x floorplan $(BUILD)/vectors tests/cases
+
+# A placed stage must be legal, with every supply joined and every endpoint constrained.
+check-place: $(PNR_DIR)/3_place.odb
+	CHECK_STAGE=3_place $(call run_pnr,flow/check_stage.tcl,$(PNR_DIR)/3_place_check.log)
+
+ci: vectors-check function synth place check-place check-floorplan check-floorplan-bad early equiv

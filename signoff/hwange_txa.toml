@@ -2,6 +2,9 @@ include = "signoff/hwange_txa.limits.toml"
 design = "design.json"
 patience = 3
 
+[files]
+synth = "build/synth/hwange_txa.v"
+
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
