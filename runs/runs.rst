@@ -1,0 +1,22 @@
+Hwange-TXA runs
+===============
+
+One row for each run that decided something. A run is named by the RTL
+commit it was built from and its stage. Setup figures are at ss in func
+mode with scan flops, 5% derate and 0.3 ns of uncertainty; hold is at the
+same corner unless a row says otherwise. A dash is a figure that the run
+did not produce.
+
+===================  ===========  =========  =========  =========  ========  =====  =============  ===================================
+run                  stage        WNS (ns)   TNS (ns)   hold (ns)  overflow  DRC    cells, area    note
+===================  ===========  =========  =========  =========  ========  =====  =============  ===================================
+a6f5a40-synth        synthesis    --         --         --         --        --     177,809        first count, lane 6,058 cells
+2d6b625-place        placement    -0.39      -0.77      --         --        --     127,633        economical lanes, GFSK, OFDM; 57.6%
+2d6b625-cts-trial    trial tree   -0.57      -1.39      -0.17      26,081    --     127,633        clk_core insertion 5.37 to 6.22 ns
+===================  ===========  =========  =========  =========  ========  =====  =============  ===================================
+
+Records
+-------
+
+* ``first_synthesis.rst``: cells by unit and the choice of LANES
+* ``first_placement.rst``: placed timing, the trial clock tree and congestion
