@@ -159,10 +159,9 @@ Limits
   the RTL would not be seen.
 * ``rst_n`` is lowered 3 ns after the second edge of the read's access
   phase. Lowered 23 to 75 ns after that edge, the read was seen to end
-  normally with its data, against the interface's table of simultaneous
-  events. The Resets section lets a waiting access end normally until the
-  ``pclk`` half sees the reset, and does not say which wins when both come
-  at the same edge, so that case is not checked.
+  normally with its data, which the interface's table of simultaneous
+  events allows when the core answered before the ``pclk`` half saw the
+  reset. Which wins when both come at the same edge is not checked.
 * Accesses set up two to four ``pclk`` cycles after ``rst_n`` rises are
   not checked, because their outcome depends on the phase of the clocks.
 * The record accuracy is checked from an amplitude of 1,000 (GFSK) and an
@@ -170,8 +169,8 @@ Limits
   tolerances on this RTL and are not in the plan. An RFP burst at 300
   gave a peak magnitude 3.2% below the model's, and DECT-2020 bursts
   without noise at an rms of 600 (128 points) and 150 (64 points) gave
-  EVM words about 30% above the model's. The specification does not give the
-  input range that its tolerances cover.
+  EVM words about 30% above the model's. *Hwange-TXA specification*,
+  section Input level, now states the range that its tolerances cover.
 * Data symbols 18 dB stronger than the DRS (EVM near 3,200,000) read 12%
   to 14% below the model's EVM. Up to 14 dB they agree. This case is not
   in the plan.
