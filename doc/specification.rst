@@ -52,6 +52,16 @@ result record to the port, ``res_ready`` high  2,000
 margin                                         6,200
 =============================================  ===============
 
+The search budget follows from the window. A sub-pass streams the L taps
+plus three samples, and commands follow each other about 8 cycles apart,
+so a P32 window of 376 offsets (94 sub-passes of 203 cycles) takes about
+19,100 cycles, and an STF window of 128 decimated offsets at 128 points
+(32 sub-passes of 235 cycles) about 7,500. The measurements were timed in
+the units' own testbenches: the GFSK path needs about 3,030 cycles (2,502
+samples and 503 to finish), and the OFDM path 3,657 cycles at N = 64 and
+6,646 at N = 128, both with S = 9. The testbench's workload measured at
+most 22,439 cycles for a whole slot.
+
 ``slot_cycles`` is counted from the bank swap to the acceptance of the
 slot's last result word. ``slots_skipped`` counts slot marks at which no
 analysis was started.
@@ -373,10 +383,15 @@ Resets
 ~~~~~~
 
 ``rst_n`` asserts asynchronously in the ``clk_core`` and ``clk_smp``
-domains. The ``clk_core`` reset synchronizer releases the core two edges
-after ``rst_n`` rises. The ``clk_smp`` domain is released by a synchronizer
-of the core's synchronized reset, so the FIFO never fills while its
-reader is held. ``presetn`` asserts in the ``pclk`` domain alone.
+domains. The ``clk_core`` reset synchronizer releases ``regs`` and the
+reading side of the sample FIFO two edges after ``rst_n`` rises. Every other
+region of the core (each group of four lanes, ``bcast``, ``slot_buffer``,
+``capture``, ``peak``, ``gfsk``, ``ofdm``, ``seq`` and ``res_port``) passes
+that reset through a synchronizer of its own, so all of them leave reset
+together two edges later. The ``clk_smp`` domain is released by a
+synchronizer of the core's synchronized reset two ``clk_smp`` edges later,
+which is after every region, so the FIFO never fills while its reader is
+held. ``presetn`` asserts in the ``pclk`` domain alone.
 
 The APB bridge uses a four-phase handshake, so that a reset of either half
 can only lower a request or an acknowledge and never creates one. Each
