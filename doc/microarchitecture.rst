@@ -4,7 +4,10 @@ Hwange-TXA microarchitecture
 These are the contracts between the units of *Hwange-TXA specification*.
 Every signal is in the ``clk_core`` domain unless its unit says otherwise.
 "Cycle c" is the cycle after rising edge c. A pulse is high for exactly one
-cycle. Unless a unit states a latency, outputs are registered.
+cycle. Unless a unit states a latency, outputs are registered. Every unit
+but ``smp_if``, ``regs`` and ``clkrst`` takes ``core_rst_n`` and
+``test_mode`` and passes the reset through a ``txa_reset_sync`` of its own
+(``lane_array`` has one for each group of four lanes).
 
 Wrappers
 --------
@@ -48,9 +51,11 @@ Sample path
 ``capture``
   Pops the FIFO and writes the capture bank: ``wr_en``, ``wr_bank`` (0 for
   A), ``wr_ram[2:0]`` (0 to 5), ``wr_addr[8:0]``, ``wr_data[31:0]``. At a slot
-  mark it reads ``analyzer_idle`` from ``seq`` in the same cycle; when it is
-  high it swaps and pulses ``swap`` with ``analysis_bank``, otherwise it
-  pulses ``skip``. ``slot_mark`` pulses at every mark.
+  mark it reads its own register of ``analyzer_idle``, one cycle late; when
+  it is high it swaps and pulses ``swap`` with ``analysis_bank``, otherwise
+  it pulses ``skip``. After a swap it swaps again only once that register has
+  fallen, because ``seq`` lowers ``analyzer_idle`` two cycles after ``swap``.
+  ``slot_mark`` pulses at every mark.
 
 ``slot_buffer``
   Write port as above. Read port from ``bcast``: ``rd_en``, ``rd_bank``,
@@ -146,10 +151,12 @@ Sequencer and ports
 -------------------
 
 ``seq``
-  Holds ``analyzer_idle``, latches the configuration at ``swap``, runs the
-  passes, serves path requests, formats the record into the result FIFO
-  (8 words) and reads path results. Status to ``regs``: ``busy``,
-  ``last_timing``, ``last_freq``.
+  Registers ``swap``, ``analysis_bank``, ``slot_mark`` and
+  ``overflow_event`` as they arrive from the south edge and acts on all four
+  one cycle later. Holds ``analyzer_idle``, latches the configuration at
+  ``swap``, runs the passes, serves path requests, formats the record into
+  the result FIFO (8 words) and reads path results. Status to ``regs``:
+  ``busy``, ``last_timing``, ``last_freq``.
 
 ``res_port``
   The output register and its skid register at the north pins.

@@ -386,9 +386,11 @@ Resets
 domains. The ``clk_core`` reset synchronizer releases ``regs`` and the
 reading side of the sample FIFO two edges after ``rst_n`` rises. Every other
 region of the core (each group of four lanes, ``bcast``, ``slot_buffer``,
-``capture``, ``peak``, ``gfsk``, ``ofdm``, ``seq`` and ``res_port``) passes
-that reset through a synchronizer of its own, so all of them leave reset
-together two edges later. The ``clk_smp`` domain is released by a
+``capture``, ``peak``, ``gfsk``, ``ofdm`` and ``seq``) passes that reset
+through a synchronizer of its own, so all of them leave reset together two
+edges later. ``res_port``, at the north edge, takes its reset from the
+synchronizer of ``seq`` beside it through one more, and leaves reset two
+edges after the others, before any result can reach it. The ``clk_smp`` domain is released by a
 synchronizer of the core's synchronized reset two ``clk_smp`` edges later,
 which is after every region, so the FIFO never fills while its reader is
 held. ``presetn`` asserts in the ``pclk`` domain alone.

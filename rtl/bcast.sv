@@ -3,7 +3,8 @@ module bcast
   import txa_pkg::*;
 (
   input  logic             clk,
-  input  logic             rst_n,
+  input  logic             core_rst_n,
+  input  logic             test_mode,
   input  logic             cmd_valid,
   input  logic             cmd_bank,
   input  logic [11:0]      cmd_first,
@@ -23,6 +24,16 @@ module bcast
   input  logic [0:5][31:0] rd_data,
   output trunk_t           trunk
 );
+
+  // LOCAL RESET
+  logic rst_n;
+
+  txa_reset_sync u_reset_sync (
+    .clk       (clk),
+    .rst_n_in  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (rst_n)
+  );
 
   typedef enum logic [1:0] {
     IDLE,

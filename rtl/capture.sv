@@ -1,7 +1,8 @@
 // Slot counter and writes of incoming samples into the capture bank.
 module capture (
   input  logic        clk,
-  input  logic        rst_n,
+  input  logic        core_rst_n,
+  input  logic        test_mode,
   input  logic        fifo_valid,
   input  logic        fifo_slot,
   input  logic [31:0] fifo_data,
@@ -18,6 +19,16 @@ module capture (
   output logic        slot_mark
 );
 
+  // LOCAL RESET
+  logic rst_n;
+
+  txa_reset_sync u_reset_sync (
+    .clk       (clk),
+    .rst_n_in  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (rst_n)
+  );
+
   localparam logic [8:0] LAST_ADDRESS = 9'd479;
 
   logic       slot_open;      // a slot mark has been seen since reset
@@ -27,6 +38,8 @@ module capture (
   logic [8:0] word_index;
   logic       mark;
   logic       store;
+  logic       idle_seen;      // analyzer_idle, one cycle late
+  logic       swap_pending;   // swapped, and idle_seen has not fallen since
   logic       swap_now;
   logic       target_bank;
   logic [2:0] target_ram;
@@ -35,10 +48,26 @@ module capture (
   // EVERY WORD IS TAKEN
   assign fifo_pop = fifo_valid;
   assign mark = fifo_valid && fifo_slot;
-  // The sequencer lowers analyzer_idle one cycle after a swap, so a mark
-  // right behind it must not swap again.
-  assign swap_now = mark && slot_open && analyzer_idle && !swap;
+  assign swap_now = mark && slot_open && idle_seen && !swap_pending;
   assign store = mark || (fifo_valid && slot_open && !slot_full);
+
+  // IDLE FLAG FROM THE SEQUENCER
+  // Both ways between here and seq carry one register at each end, so the
+  // idle flag seen here stays high for three cycles after a swap. Marks in
+  // that time are skipped, as the analyzer is already busy.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      idle_seen <= 1'b0;
+      swap_pending <= 1'b0;
+    end else begin
+      idle_seen <= analyzer_idle;
+      if (swap_now) begin
+        swap_pending <= 1'b1;
+      end else if (!idle_seen) begin
+        swap_pending <= 1'b0;
+      end
+    end
+  end
 
   // A mark stores sample 0 of the new slot, into the bank after the swap.
   assign target_bank = swap_now ? ~capture_bank : capture_bank;

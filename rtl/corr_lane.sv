@@ -51,14 +51,22 @@ module corr_lane
   // NCO
   // The phase restarts at the first sample of every sub-pass and the
   // samples of a sub-pass come on consecutive cycles, so it may advance
-  // freely in between.
+  // freely in between. first and decim reach four lanes from one trunk
+  // stage, so they only select at the end. The step is kept from the first
+  // sample, and phase 0 has a table of its own.
   logic [23:0] phase_next;
-  logic [23:0] phase_now;
+  logic [23:0] first_step;
+  logic [23:0] step;
 
-  assign phase_now = trunk.first ? 24'd0 : phase_next;
+  assign first_step = inc_in << trunk.decim;
 
   always_ff @(posedge lane_clk) begin
-    phase_next <= phase_now + (inc_in << trunk.decim);
+    if (trunk.first) begin
+      step <= first_step;
+      phase_next <= first_step;
+    end else begin
+      phase_next <= phase_next + step;
+    end
   end
 
   // ROTATION TABLE
@@ -70,8 +78,10 @@ module corr_lane
   logic [7:0] index;
   logic [9:0] table_difference;
   logic [9:0] table_sum;
+  logic [9:0] zero_difference;
+  logic [9:0] zero_sum;
 
-  assign coarse = phase_now[23:14] + {9'd0, phase_now[13]};
+  assign coarse = phase_next[23:14] + {9'd0, phase_next[13]};
   assign octant = coarse[9:7];
   assign index = octant[0] ? 8'd128 - {1'b0, coarse[6:0]} : {1'b0, coarse[6:0]};
 
@@ -79,6 +89,12 @@ module corr_lane
     .index         (index),
     .cos_minus_sin (table_difference),
     .cos_plus_sin  (table_sum)
+  );
+
+  txa_lane_rom u_zero_rom (
+    .index         (8'd0),
+    .cos_minus_sin (zero_difference),
+    .cos_plus_sin  (zero_sum)
   );
 
   // STAGE 1
@@ -112,9 +128,15 @@ module corr_lane
     tap_1 <= '{first: trunk.tap_first, last: trunk.tap_last, ti: trunk.ti, tq: trunk.tq};
     sample_i_1 <= trunk.i[15:4];
     sample_q_1 <= trunk.q[15:4];
-    factor_d_1 <= octant[0] ? table_sum : table_difference;
-    factor_u_1 <= octant[0] ? table_difference : table_sum;
-    quadrant_1 <= octant[2:1] + {1'b0, octant[0]};
+    if (trunk.first) begin
+      factor_d_1 <= zero_difference;
+      factor_u_1 <= zero_sum;
+      quadrant_1 <= 2'd0;
+    end else begin
+      factor_d_1 <= octant[0] ? table_sum : table_difference;
+      factor_u_1 <= octant[0] ? table_difference : table_sum;
+      quadrant_1 <= octant[2:1] + {1'b0, octant[0]};
+    end
   end
 
   // TERM SUMS

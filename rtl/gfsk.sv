@@ -3,7 +3,8 @@ module gfsk
   import txa_pkg::*;
 (
   input  logic        clk,
-  input  logic        rst_n,
+  input  logic        core_rst_n,
+  input  logic        test_mode,
   input  logic        scan_en,
   /* verilator lint_off UNUSEDSIGNAL */
   input  trunk_t      trunk,
@@ -24,6 +25,16 @@ module gfsk
   output logic [31:0] drift,
   output logic [5:0]  sfield_errors
 );
+
+  // LOCAL RESET
+  logic rst_n;
+
+  txa_reset_sync u_reset_sync (
+    .clk       (clk),
+    .rst_n_in  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (rst_n)
+  );
 
   // Zeros shifted through both delay lines before the request, so the filter starts from rest.
   localparam int FLUSH_CYCLES = 17;

@@ -41,6 +41,7 @@ module hwange_txa #(
   logic smp_clk;
   logic apb_clk;
   logic core_rst_n;
+  logic seq_rst_n;                 // sequencer region, after its synchronizer
   logic smp_rst_n;
   logic apb_rst_n;
   logic core_reset_seen_pclk;
@@ -169,7 +170,8 @@ module hwange_txa #(
 
   capture u_capture (
     .clk           (core_clk),
-    .rst_n         (core_rst_n),
+    .core_rst_n    (core_rst_n),
+    .test_mode     (test_mode),
     .fifo_valid    (fifo_valid),
     .fifo_slot     (fifo_slot),
     .fifo_data     (fifo_data),
@@ -187,22 +189,24 @@ module hwange_txa #(
   );
 
   slot_buffer u_slot_buffer (
-    .clk     (core_clk),
-    .rst_n   (core_rst_n),
-    .wr_en   (wr_en),
-    .wr_bank (wr_bank),
-    .wr_ram  (wr_ram),
-    .wr_addr (wr_addr),
-    .wr_data (wr_data),
-    .rd_en   (rd_en),
-    .rd_bank (rd_bank),
-    .rd_addr (rd_addr),
-    .rd_data (rd_data)
+    .clk        (core_clk),
+    .core_rst_n (core_rst_n),
+    .test_mode  (test_mode),
+    .wr_en      (wr_en),
+    .wr_bank    (wr_bank),
+    .wr_ram     (wr_ram),
+    .wr_addr    (wr_addr),
+    .wr_data    (wr_data),
+    .rd_en      (rd_en),
+    .rd_bank    (rd_bank),
+    .rd_addr    (rd_addr),
+    .rd_data    (rd_data)
   );
 
   bcast u_bcast (
     .clk            (core_clk),
-    .rst_n          (core_rst_n),
+    .core_rst_n     (core_rst_n),
+    .test_mode      (test_mode),
     .cmd_valid      (cmd_valid),
     .cmd_bank       (cmd_bank),
     .cmd_first      (cmd_first),
@@ -224,17 +228,19 @@ module hwange_txa #(
   );
 
   lane_array #(.LANES(LANES)) u_lane_array (
-    .clk       (core_clk),
-    .rst_n     (core_rst_n),
-    .scan_en   (scan_en),
-    .trunk_in  (trunk_head),
-    .trunk_out (trunk_tail),
-    .chain_out (chain_tail)
+    .clk        (core_clk),
+    .core_rst_n (core_rst_n),
+    .test_mode  (test_mode),
+    .scan_en    (scan_en),
+    .trunk_in   (trunk_head),
+    .trunk_out  (trunk_tail),
+    .chain_out  (chain_tail)
   );
 
   peak u_peak (
     .clk           (core_clk),
-    .rst_n         (core_rst_n),
+    .core_rst_n    (core_rst_n),
+    .test_mode     (test_mode),
     .chain_in      (chain_tail),
     .pass_start    (pass_start),
     .pass_fine     (pass_fine),
@@ -251,7 +257,8 @@ module hwange_txa #(
 
   gfsk u_gfsk (
     .clk           (core_clk),
-    .rst_n         (core_rst_n),
+    .core_rst_n    (core_rst_n),
+    .test_mode     (test_mode),
     .scan_en       (scan_en),
     .trunk         (trunk_tail),
     .start         (gfsk_start),
@@ -271,7 +278,8 @@ module hwange_txa #(
 
   ofdm u_ofdm (
     .clk       (core_clk),
-    .rst_n     (core_rst_n),
+    .core_rst_n(core_rst_n),
+    .test_mode (test_mode),
     .scan_en   (scan_en),
     .trunk     (trunk_tail),
     .start     (ofdm_start),
@@ -290,7 +298,9 @@ module hwange_txa #(
 
   seq #(.LANES(LANES)) u_seq (
     .clk                (core_clk),
-    .rst_n              (core_rst_n),
+    .core_rst_n         (core_rst_n),
+    .test_mode          (test_mode),
+    .region_rst_n       (seq_rst_n),
     .swap               (swap),
     .analysis_bank      (analysis_bank),
     .slot_mark          (slot_mark),
@@ -382,9 +392,12 @@ module hwange_txa #(
     .win_count      (win_count)
   );
 
+  // The result port lies at the north edge, far from the core's synchronizer,
+  // so its own synchronizer takes the reset from the sequencer's beside it.
   res_port u_res_port (
     .clk        (core_clk),
-    .rst_n      (core_rst_n),
+    .core_rst_n (seq_rst_n),
+    .test_mode  (test_mode),
     .word_valid (word_valid),
     .word_data  (word_data),
     .word_last  (word_last),

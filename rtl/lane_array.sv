@@ -5,7 +5,8 @@ module lane_array
   parameter int LANES = 16
 ) (
   input  logic   clk,
-  input  logic   rst_n,
+  input  logic   core_rst_n,
+  input  logic   test_mode,
   input  logic   scan_en,
   input  trunk_t trunk_in,
   output trunk_t trunk_out,
@@ -14,12 +15,16 @@ module lane_array
 
   localparam int GROUPS = (LANES + 3) / 4;
 
+  // Each group of four lanes has its own reset synchronizer. It is named
+  // under the group's first lane, so that it is placed in that lane's region.
+  logic group_rst_n [GROUPS];
+
   // TRUNK
   trunk_t group_trunk [GROUPS + 1];
 
   trunk_stage u_stage_0 (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (group_rst_n[0]),
     .trunk_in  (trunk_in),
     .trunk_out (group_trunk[0])
   );
@@ -27,7 +32,7 @@ module lane_array
   for (genvar g = 1; g <= GROUPS; g++) begin : g_stage
     trunk_stage u_stage (
       .clk       (clk),
-      .rst_n     (rst_n),
+      .rst_n     (group_rst_n[(g < GROUPS) ? g : GROUPS - 1]),
       .trunk_in  (group_trunk[g - 1]),
       .trunk_out (group_trunk[g])
     );
@@ -47,9 +52,18 @@ module lane_array
   end
 
   for (genvar k = 0; k < LANES; k++) begin : g_lane
+    if (k % 4 == 0) begin : g_group
+      txa_reset_sync u_reset_sync (
+        .clk       (clk),
+        .rst_n_in  (core_rst_n),
+        .test_mode (test_mode),
+        .rst_n_out (group_rst_n[k / 4])
+      );
+    end
+
     corr_lane #(.LANE_INDEX(k)) u_lane (
       .clk       (clk),
-      .rst_n     (rst_n),
+      .rst_n     (group_rst_n[k / 4]),
       .scan_en   (scan_en),
       .trunk     (group_trunk[k / 4]),
       .inc_in    (lane_inc[k]),

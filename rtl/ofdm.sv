@@ -1,7 +1,8 @@
 // OFDM measurement path: rotator, FFT, channel estimate, equalizer and EVM.
 module ofdm (
   input  logic            clk,
-  input  logic            rst_n,
+  input  logic            core_rst_n,
+  input  logic            test_mode,
   input  logic            scan_en,
   input  txa_pkg::trunk_t trunk,
   input  logic            start,
@@ -19,6 +20,16 @@ module ofdm (
 );
 
   import txa_pkg::*;
+
+  // LOCAL RESET
+  logic rst_n;
+
+  txa_reset_sync u_reset_sync (
+    .clk       (clk),
+    .rst_n_in  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (rst_n)
+  );
 
   localparam int FFT_WIDTH = 18;
 
@@ -40,6 +51,7 @@ module ofdm (
   logic        busy;
   logic        path_clk;
   logic        wide;             // N = 128
+  logic [3:0]  symbols_held;
   logic [3:0]  symbol_total;
   logic [3:0]  symbol;
   logic [23:0] increment;
@@ -156,6 +168,11 @@ module ofdm (
   logic        errors_start;
   logic        errors_done;
 
+  // S comes from seq unchanged through the slot, so a plain register takes the long wire.
+  always_ff @(posedge clk) begin
+    symbols_held <= symbols;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= S_IDLE;
@@ -188,7 +205,7 @@ module ofdm (
         S_IDLE: begin
           if (start) begin
             wide <= n128;
-            symbol_total <= symbols < 4'd2 ? 4'd2 : (symbols > 4'd9 ? 4'd9 : symbols);
+            symbol_total <= symbols_held < 4'd2 ? 4'd2 : (symbols_held > 4'd9 ? 4'd9 : symbols_held);
             increment <= n128 ? {freq[22:0], 1'b0} : {freq[21:0], 2'b0};
             window <= n128 ? 12'd232 : 12'd116;
             symbol <= '0;
@@ -348,7 +365,6 @@ module ofdm (
   logic               drs;
   logic               equalizer_read_en;
   logic [7:0]         equalizer_read_addr;
-  logic [31:0]        equalizer_read_data;
   logic               equalizer_write_en;
   logic [7:0]         equalizer_write_addr;
   logic [31:0]        equalizer_write_data;
@@ -359,7 +375,6 @@ module ofdm (
   logic [31:0]        evm_rd1_data;
 
   assign drs = symbol == 4'd0;
-  assign equalizer_read_data = drs ? evm_rd1_data : chest_rd1_data;
 
   ofdm_equalizer u_equalizer (
     .clk(path_clk),
@@ -373,7 +388,8 @@ module ofdm (
     .fft_im,
     .read_en(equalizer_read_en),
     .read_addr(equalizer_read_addr),
-    .read_data(equalizer_read_data),
+    .drs_data(evm_rd1_data[1:0]),
+    .coefficient_data(chest_rd1_data),
     .write_en(equalizer_write_en),
     .write_addr(equalizer_write_addr),
     .write_data(equalizer_write_data),

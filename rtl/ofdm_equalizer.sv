@@ -11,7 +11,8 @@ module ofdm_equalizer (
   input  logic signed [15:0] fft_im,
   output logic               read_en,
   output logic [7:0]         read_addr,
-  input  logic [31:0]        read_data,
+  input  logic [1:0]         drs_data,          // DRS bits, read in symbol 0
+  input  logic [31:0]        coefficient_data,  // C, read in the data symbols
   output logic               write_en,
   output logic [7:0]         write_addr,
   output logic [31:0]        write_data,
@@ -59,15 +60,43 @@ module ofdm_equalizer (
   end
 
   // CHANNEL ESTIMATE, H = Y conj(X) / 2
+  // The DRS bits come from the far EVM memory, so Y re + Y im and Y re - Y im
+  // are formed a cycle ahead and the bits only pick one of them and its sign.
   logic               flip_re;
   logic               flip_im;
+  logic signed [16:0] pair_sum;
+  logic signed [16:0] pair_difference;
   logic signed [16:0] estimate_re;
   logic signed [16:0] estimate_im;
 
-  assign flip_re = read_data[1];
-  assign flip_im = read_data[0];
-  assign estimate_re = (flip_re ? -17'(y_re[1]) : 17'(y_re[1])) + (flip_im ? -17'(y_im[1]) : 17'(y_im[1]));
-  assign estimate_im = (flip_re ? -17'(y_im[1]) : 17'(y_im[1])) - (flip_im ? -17'(y_re[1]) : 17'(y_re[1]));
+  always_ff @(posedge clk) begin
+    pair_sum <= 17'(y_re[0]) + 17'(y_im[0]);
+    pair_difference <= 17'(y_re[0]) - 17'(y_im[0]);
+  end
+
+  assign flip_re = drs_data[1];
+  assign flip_im = drs_data[0];
+
+  always_comb begin
+    case ({flip_re, flip_im})
+      2'b00: begin
+        estimate_re = pair_sum;
+        estimate_im = -pair_difference;
+      end
+      2'b01: begin
+        estimate_re = pair_difference;
+        estimate_im = pair_sum;
+      end
+      2'b10: begin
+        estimate_re = -pair_difference;
+        estimate_im = -pair_sum;
+      end
+      default: begin
+        estimate_re = -pair_sum;
+        estimate_im = pair_difference;
+      end
+    endcase
+  end
 
   // EQUALIZE, Z = Y C with C = {exponent, re, im}
   logic [3:0]         exponent [3];
@@ -80,8 +109,8 @@ module ofdm_equalizer (
 
   assign product_a_re = y_re[1];
   assign product_a_im = y_im[1];
-  assign product_b_re = 16'($signed(read_data[27:14]));
-  assign product_b_im = 16'($signed(read_data[13:0]));
+  assign product_b_re = 16'($signed(coefficient_data[27:14]));
+  assign product_b_im = 16'($signed(coefficient_data[13:0]));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -92,7 +121,7 @@ module ofdm_equalizer (
   end
 
   always_ff @(posedge clk) begin
-    exponent[0] <= read_data[31:28];
+    exponent[0] <= coefficient_data[31:28];
     exponent[1] <= exponent[0];
     exponent[2] <= exponent[1];
     data_word[0] <= word_delay[1];

@@ -82,11 +82,17 @@ module ofdm_evm (
   end
 
   // DE-ROTATE, Z' = Z exp(-j angle)
-  // Z enters the multiplier two cycles after each issue and the error seven cycles after,
+  // Z is registered beside the multiplier, because the EVM memory sits far from it. Z then
+  // enters the multiplier three cycles after each issue and the error eight cycles after,
   // so the two never meet.
+  logic [31:0]        z_held;
   logic               square_turn;
   logic signed [16:0] rotated_re;
   logic signed [16:0] rotated_im;
+
+  always_ff @(posedge clk) begin
+    z_held <= z_data;
+  end
 
   always_ff @(posedge clk) begin
     rotated_re <= 17'(product_re[32:14] + 19'(product_re[13]));
@@ -116,20 +122,20 @@ module ofdm_evm (
   end
 
   // |E|^2 is the real part of E conj(E).
-  assign square_turn = pipe_valid[6];
-  assign product_a_re = square_turn ? error_re : $signed(z_data[31:16]);
-  assign product_a_im = square_turn ? error_im : $signed(z_data[15:0]);
+  assign square_turn = pipe_valid[7];
+  assign product_a_re = square_turn ? error_re : $signed(z_held[31:16]);
+  assign product_a_im = square_turn ? error_im : $signed(z_held[15:0]);
   assign product_b_re = square_turn ? error_re : rotation_re;
   assign product_b_im = square_turn ? -error_im : rotation_im;
   assign error_power = product_re[30:8];
 
   // SUBCARRIER SUMS
-  // The old sum is read eight cycles after Z, so that it meets the error power.
+  // The old sum is read nine cycles after Z, so that it meets the error power.
   logic [26:0] old_sum;
   logic [26:0] new_sum;
 
-  assign sum_read_en = pipe_valid[7] && !first;
-  assign sum_read_addr = {1'b0, pipe_word[7]};
+  assign sum_read_en = pipe_valid[8] && !first;
+  assign sum_read_addr = {1'b0, pipe_word[8]};
   assign old_sum = first ? '0 : sum_data[26:0];
 
   ofdm_adder #(
@@ -159,7 +165,7 @@ module ofdm_evm (
       symbol_sum <= '0;
     end else if (start) begin
       symbol_sum <= '0;
-    end else if (pipe_valid[9]) begin
+    end else if (pipe_valid[10]) begin
       symbol_sum <= symbol_next;
     end
   end
@@ -202,18 +208,18 @@ module ofdm_evm (
   // WRITE
   always_comb begin
     write_en = 1'b0;
-    write_addr = {1'b0, pipe_word[10]};
+    write_addr = {1'b0, pipe_word[11]};
     write_data = {5'b0, sum_register};
     if (tail_delay[2]) begin
       write_en = 1'b1;
       write_addr = SYMBOL_BASE + 8'(symbol);
       write_data = scaled;
     end else if (last) begin
-      write_en = pipe_valid[12];
-      write_addr = {1'b0, pipe_word[12]};
+      write_en = pipe_valid[13];
+      write_addr = {1'b0, pipe_word[13]};
       write_data = scaled;
     end else begin
-      write_en = pipe_valid[10];
+      write_en = pipe_valid[11];
     end
   end
 

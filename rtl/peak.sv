@@ -3,7 +3,8 @@ module peak
   import txa_pkg::*;
 (
   input  logic        clk,
-  input  logic        rst_n,
+  input  logic        core_rst_n,
+  input  logic        test_mode,
   input  chain_t      chain_in,
   input  logic        pass_start,
   input  logic        pass_fine,
@@ -17,6 +18,16 @@ module peak
   output logic [31:0] fine_mag,
   output logic        result_valid
 );
+
+  // LOCAL RESET
+  logic rst_n;
+
+  txa_reset_sync u_reset_sync (
+    .clk       (clk),
+    .rst_n_in  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (rst_n)
+  );
 
   // PASS SETTINGS
   logic        fine;
@@ -35,6 +46,24 @@ module peak
     end
   end
 
+  // CHAIN INPUT
+  // The chain arrives from the top lane row, so it is registered here before the multiplier.
+  chain_t chain_held;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      chain_held.valid <= 1'b0;
+    end else begin
+      chain_held.valid <= chain_in.valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    chain_held.mag <= chain_in.mag;
+    chain_held.offset <= chain_in.offset;
+    chain_held.lane <= chain_in.lane;
+  end
+
   // LANE FREQUENCY
   logic        valid_1;
   logic [31:0] mag_1;
@@ -45,15 +74,15 @@ module peak
     if (!rst_n) begin
       valid_1 <= 1'b0;
     end else begin
-      valid_1 <= chain_in.valid;
+      valid_1 <= chain_held.valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (chain_in.valid) begin
-      mag_1 <= chain_in.mag;
-      offset_1 <= chain_in.offset;
-      lane_offset_1 <= 24'(step * 24'(chain_in.lane));
+    if (chain_held.valid) begin
+      mag_1 <= chain_held.mag;
+      offset_1 <= chain_held.offset;
+      lane_offset_1 <= 24'(step * 24'(chain_held.lane));
     end
   end
 

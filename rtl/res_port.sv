@@ -1,7 +1,8 @@
 // Result port output register with a skid register behind it.
 module res_port (
   input  logic        clk,
-  input  logic        rst_n,
+  input  logic        core_rst_n,
+  input  logic        test_mode,
   input  logic        word_valid,
   input  logic [31:0] word_data,
   input  logic        word_last,
@@ -11,6 +12,16 @@ module res_port (
   output logic [31:0] res_data,
   input  logic        res_ready
 );
+
+  // LOCAL RESET
+  logic rst_n;
+
+  txa_reset_sync u_reset_sync (
+    .clk       (clk),
+    .rst_n_in  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (rst_n)
+  );
 
   logic        skid_valid;
   logic        skid_last;
@@ -64,8 +75,10 @@ module res_port (
     end
   end
 
+  // An empty skid register follows the upstream word in every cycle, which
+  // keeps res_ready off its enables.
   always_ff @(posedge clk) begin
-    if (!res_ready && !skid_valid) begin
+    if (!skid_valid) begin
       skid_data <= word_data;
       skid_last <= word_last;
     end

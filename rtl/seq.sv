@@ -3,7 +3,9 @@ module seq #(
   parameter int LANES = 16
 ) (
   input  logic        clk,
-  input  logic        rst_n,
+  input  logic        core_rst_n,
+  input  logic        test_mode,
+  output logic        region_rst_n,       // for res_port's synchronizer
 
   input  logic        swap,
   input  logic        analysis_bank,
@@ -76,6 +78,18 @@ module seq #(
 );
 
   import txa_pkg::*;
+
+  // LOCAL RESET
+  logic rst_n;
+
+  txa_reset_sync u_reset_sync (
+    .clk       (clk),
+    .rst_n_in  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (rst_n)
+  );
+
+  assign region_rst_n = rst_n;
 
   // SEARCH GRID
   localparam int PASSES = (LANES >= 16) ? 1 : (16 + LANES - 1) / LANES;
@@ -173,6 +187,8 @@ module seq #(
   logic [7:0]  read_index;
   logic        read_subcarriers;
   logic [7:0]  subcarrier_total;
+  logic [7:0]  read_total;
+  logic [7:0]  symbol_read_last;
   logic [2:0]  read_pending;
   logic [2:0]  read_last_pending;
   logic        read_issue;
@@ -183,10 +199,36 @@ module seq #(
   logic [2:0]  fifo_write_pointer;
   logic [2:0]  fifo_read_pointer;
   logic [3:0]  fifo_count;
+  logic        fifo_full;
   logic        fifo_push;
   logic        fifo_pop;
   logic [32:0] fifo_push_word;
   logic        record_done;
+
+  // SLOT EVENTS FROM THE SOUTH EDGE
+  // capture and the sample FIFO sit at the far end of the die, so their
+  // events are registered here before any logic. Every event takes the same
+  // delay, which keeps marks, swaps and overflows in order.
+  logic swap_seen;
+  logic bank_seen;
+  logic mark_seen;
+  logic overflow_seen;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      swap_seen <= 1'b0;
+      mark_seen <= 1'b0;
+      overflow_seen <= 1'b0;
+    end else begin
+      swap_seen <= swap;
+      mark_seen <= slot_mark;
+      overflow_seen <= overflow_event;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    bank_seen <= analysis_bank;
+  end
 
   // SLOT CONFIGURATION
   assign count_field = (win_count == '0) ? 10'd4 : win_count;
@@ -205,8 +247,8 @@ module seq #(
   assign ofdm_span = 12'd112 + {5'd0, symbols_field, 3'd0} + {2'd0, symbols_field, 6'd0};
 
   always_ff @(posedge clk) begin
-    if (swap) begin
-      slot_bank <= analysis_bank;
+    if (swap_seen) begin
+      slot_bank <= bank_seen;
       slot_type <= burst_type;
       slot_symbols <= symbols_field;
       slot_win_start <= win_start;
@@ -234,11 +276,13 @@ module seq #(
     end
   end
 
-  // Window limits settle during the grid hold, long before their first use
+  // Window limits and read counts settle during the grid hold, long before their first use
   always_ff @(posedge clk) begin
     slot_win_last <= slot_win_start + {2'd0, slot_count_field} - 12'd1;
     slot_fine_last <= slot_win_start + {2'd0, slot_count_field} - 12'd4;
     slot_subpasses <= slot_count_field[9:2] + {7'd0, (slot_count_field[1:0] != 2'd0)};
+    read_total <= {4'd0, slot_symbols} - 8'd1 + subcarrier_total;
+    symbol_read_last <= {4'd0, slot_symbols} - 8'd2;
   end
 
   // SLOT NUMBER AND OVERFLOW
@@ -251,15 +295,15 @@ module seq #(
       slot_number <= '0;
       slot_overflow <= 1'b0;
     end else begin
-      if (slot_mark) begin
+      if (mark_seen) begin
         slot_count <= slot_count + 16'd1;
         capture_overflow <= 1'b0;
-      end else if (overflow_event) begin
+      end else if (overflow_seen) begin
         capture_overflow <= 1'b1;
       end
-      if (swap) begin
+      if (swap_seen) begin
         slot_number <= slot_count;
-        slot_overflow <= capture_overflow || overflow_event;
+        slot_overflow <= capture_overflow || overflow_seen;
       end
     end
   end
@@ -337,7 +381,7 @@ module seq #(
 
       case (state)
         S_IDLE: begin
-          if (swap) begin
+          if (swap_seen) begin
             pass_number <= '0;
             fine_pass <= 1'b0;
             inc_base <= COARSE_BASE;
@@ -505,8 +549,8 @@ module seq #(
       analyzer_idle <= 1'b0;
       busy <= 1'b0;
     end else begin
-      analyzer_idle <= enable && (state == S_IDLE) && !swap;
-      busy <= (state != S_IDLE) || swap;
+      analyzer_idle <= enable && (state == S_IDLE) && !swap_seen;
+      busy <= (state != S_IDLE) || swap_seen;
     end
   end
 
@@ -529,7 +573,7 @@ module seq #(
 
   assign subcarrier_total = slot_type[0] ? 8'd112 : 8'd56;
   assign header_last = overrun ? 4'd3 : (slot_type[1] ? 4'd4 : 4'd9);
-  assign header_push = (state == S_HEADER) && (fifo_count != 4'(FIFO_DEPTH));
+  assign header_push = (state == S_HEADER) && !fifo_full;
 
   // OFDM RESULT READS
   // A read is issued only while the FIFO has room for it and for every read
@@ -554,14 +598,14 @@ module seq #(
       read_pending <= {read_pending[1:0], ofdm_res_rd};
       read_last_pending <= {read_last_pending[1:0], ofdm_res_rd && read_remaining == '0};
       if (state == S_HEADER) begin
-        read_remaining <= {4'd0, slot_symbols} - 8'd1 + subcarrier_total;
+        read_remaining <= read_total;
         read_index <= '0;
         read_subcarriers <= 1'b0;
       end else if (read_issue) begin
         read_remaining <= read_remaining - 8'd1;
         ofdm_res_sel <= read_subcarriers;
         ofdm_res_index <= read_index;
-        if (!read_subcarriers && read_index == {4'd0, slot_symbols} - 8'd2) begin
+        if (!read_subcarriers && read_index == symbol_read_last) begin
           read_subcarriers <= 1'b1;
           read_index <= '0;
         end else begin
@@ -591,6 +635,7 @@ module seq #(
       fifo_write_pointer <= '0;
       fifo_read_pointer <= '0;
       fifo_count <= '0;
+      fifo_full <= 1'b0;
     end else begin
       if (fifo_push) begin
         fifo_write_pointer <= fifo_write_pointer + 3'd1;
@@ -600,8 +645,10 @@ module seq #(
       end
       if (fifo_push && !fifo_pop) begin
         fifo_count <= fifo_count + 4'd1;
+        fifo_full <= (fifo_count == 4'(FIFO_DEPTH - 1));
       end else if (fifo_pop && !fifo_push) begin
         fifo_count <= fifo_count - 4'd1;
+        fifo_full <= 1'b0;
       end
     end
   end

@@ -1,7 +1,8 @@
 // Two banks of six 512x32 SRAMs holding the capture and analysis slots.
 module slot_buffer (
   input  logic             clk,
-  input  logic             rst_n,
+  input  logic             core_rst_n,
+  input  logic             test_mode,
   input  logic             wr_en,
   input  logic             wr_bank,
   input  logic [2:0]       wr_ram,
@@ -12,6 +13,16 @@ module slot_buffer (
   input  logic [0:5][8:0]  rd_addr,
   output logic [0:5][31:0] rd_data
 );
+
+  // LOCAL RESET
+  logic rst_n;
+
+  txa_reset_sync u_reset_sync (
+    .clk       (clk),
+    .rst_n_in  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (rst_n)
+  );
 
   logic [5:0]        write_enable_a;
   logic [5:0]        write_enable_b;
