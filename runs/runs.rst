@@ -13,6 +13,7 @@ run                  stage        WNS (ns)   TNS (ns)   hold (ns)  overflow  DRC
 a6f5a40-synth        synthesis    --         --         --         --        --     177,809        first count, lane 6,058 cells
 2d6b625-place        placement    -0.39      -0.77      --         --        --     127,633        economical lanes, GFSK, OFDM; 57.6%
 2d6b625-cts-trial    trial tree   -0.57      -1.39      -0.17      26,081    --     127,633        clk_core insertion 5.37 to 6.22 ns
+a40637e-place        placement    +0.62      0.00       +0.19      --        --     125,245        local reset synchronizers; -1.45 before repair
 ===================  ===========  =========  =========  =========  ========  =====  =============  ===================================
 
 Records
@@ -20,3 +21,4 @@ Records
 
 * ``first_synthesis.rst``: cells by unit and the choice of LANES
 * ``first_placement.rst``: placed timing, the trial clock tree and congestion
+* ``placement_fixes.rst``: the RTL fixes for the placed long paths
