@@ -9,6 +9,7 @@ PNR := laypnr -threads $(PNR_THREADS) -no_splash -exit
 
 # SIMULATION AND EQUIVALENCE
 SIM := poppy
+SIM_THREADS := 4
 EQUIV := eqcheck
 
 # $(call run_pnr,SCRIPT,LOG)
@@ -22,3 +23,10 @@ run_reference = $(SYNTH) ref --top $(DESIGN_TOP) $(foreach lib,$(SYNTH_LIBS),--l
 
 # $(call run_equiv,FOLDER,JOB,LOG): the checker refuses linked paths, so FOLDER is a real path with its inputs in FOLDER/in
 run_equiv = cd $(1) && $(EQUIV) --config $(2) > $(3) 2>&1
+
+# $(call run_sim,TOP,SOURCES AND PLUSARGS,LOG)
+# Four states, with the kit's functional cell models.
+run_sim = $(SIM) sim --threads $(SIM_THREADS) --top $(1) -DFUNCTIONAL -DUNIT_DELAY= $(2) > $(3) 2>&1
+
+# $(call run_gate_sim,TOP,SOURCES AND PLUSARGS,LOG)
+run_gate_sim = $(SIM) sim --threads $(SIM_THREADS) --top $(1) -nospecify -DFUNCTIONAL -DUNIT_DELAY= $(2) > $(3) 2>&1
