@@ -56,11 +56,17 @@ module res_port (
     if (output_load) begin
       if (skid_valid) begin
         res_data <= skid_data;
-        res_last <= skid_last;
       end else begin
         res_data <= word_data;
-        res_last <= word_last;
       end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      res_last <= 1'b0;
+    end else if (output_load && (skid_valid || word_taken)) begin
+      res_last <= skid_valid ? skid_last : word_last;
     end
   end
 
