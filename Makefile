@@ -106,16 +106,18 @@ CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --settings flow/settings.tc
 check-floorplan: $(CHECK_DEF)
 	$(CHECK_FLOORPLAN) --def $(CHECK_DEF)
 
-# The checker must pass a sound excerpt of the slot buffer and its pins, and reject two spoiled
+# The checker must pass a sound excerpt of the slot buffer and its pins, and reject three spoiled
 # copies of it. In the first u_sram_a2 is turned with clk0 toward the core edge. In the second
 # u_sram_a0 enters its routing strip, u_sram_b1 narrows its channel, a cell sits in a halo,
-# res_valid moved to the south edge and apb_pready to met5.
+# res_valid moved to the south edge and apb_pready to met5. The third holds the slot buffer twice,
+# 7.4 mm2 with halos.
 EXCERPT_CHECKS := orientation,strips,keepouts,channels,pins,layers
 
 check-floorplan-bad:
 	$(CHECK_FLOORPLAN) --checks $(EXCERPT_CHECKS) --def tests/cases/floorplan/sram_rows_good.def
 	! $(CHECK_FLOORPLAN) --checks $(EXCERPT_CHECKS) --def tests/cases/floorplan/sram_turned_outward.def
 	! $(CHECK_FLOORPLAN) --checks $(EXCERPT_CHECKS) --def tests/cases/floorplan/strip_channel_pins_bad.def
+	! $(CHECK_FLOORPLAN) --checks area --def tests/cases/floorplan/area_over.def
 
 $(PNR_DIR)/3_place.def: $(PNR_DIR)/3_place.odb
 
@@ -134,7 +136,7 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out $(BUILD)/signoff_bench
 
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff_function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out $(BUILD)/signoff_function
 
 early: $(PNR_DIR)/3_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/3_place.def -j $(SIGNOFF_CORES) --out $(BUILD)/signoff_early
@@ -162,3 +164,46 @@ check-place: $(PNR_DIR)/3_place.odb
 	CHECK_STAGE=3_place $(call run_pnr,flow/check_stage.tcl,$(PNR_DIR)/3_place_check.log)
 
 ci: vectors-check function synth place check-place check-floorplan check-floorplan-bad early equiv
+
+# SCAN SHIFT SIMULATION
+# Every chain of the SCAN_STAGE netlist must shift a stream with the length that the scan stage reported.
+SCAN_STAGE ?= 4_cts
+SCAN_NETLIST = $(PNR_DIR)/$(SCAN_STAGE).v
+SCAN_CHAINS = $(PNR_DIR)/reports/2_2_scan_chains.rpt
+SCAN_BAD_DIR = $(PNR_DIR)/scan_bad
+CELL_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v \
+	$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
+SRAM_MODELS := $(foreach sram,$(SRAMS),tb/models/$(sram).v)
+chain_lengths = $(shell awk 'NR > 1 {printf "+chain%d=%d ", $$1, $$2}' $(SCAN_CHAINS))
+
+.PHONY: scan-sim scan-sim-bad reset-sim reset-sim-bad
+
+$(SCAN_NETLIST): $(PNR_DIR)/$(SCAN_STAGE).odb flow/scan_netlist.tcl
+	SCAN_STAGE=$(SCAN_STAGE) $(call run_pnr,flow/scan_netlist.tcl,$(PNR_DIR)/$(SCAN_STAGE)_netlist.log)
+
+scan-sim: $(SCAN_NETLIST)
+	$(call run_gate_sim,scan_shift_tb,$(CELL_MODELS) $(SRAM_MODELS) $< scripts/scan_shift_tb.sv $(chain_lengths),$(PNR_DIR)/scan_sim.log)
+	grep "^scan:" $(PNR_DIR)/scan_sim.log
+
+# The bad copy cuts chain 3 in the middle, where one flop's SCD goes back to its own Q.
+scan-sim-bad: $(SCAN_NETLIST)
+	@mkdir -p $(SCAN_BAD_DIR)
+	python3 scripts/break_scan_link.py --chains $(PNR_DIR)/scan_chains.tsv --chain 3 $< > $(SCAN_BAD_DIR)/$(SCAN_STAGE).v
+	! $(call run_gate_sim,scan_shift_tb,$(CELL_MODELS) $(SRAM_MODELS) $(SCAN_BAD_DIR)/$(SCAN_STAGE).v scripts/scan_shift_tb.sv $(chain_lengths),$(SCAN_BAD_DIR)/scan_sim.log)
+	grep "chain 3 does not shift" $(SCAN_BAD_DIR)/scan_sim.log
+
+# FOUR-STATE RESET SIMULATION
+SIM_DIR ?= $(BUILD)/sim
+RESET_BAD_DIR = $(SIM_DIR)/reset_bad
+
+reset-sim:
+	@mkdir -p $(SIM_DIR)
+	$(call run_sim,reset_x_tb,$(CELL_MODELS) $(SRAM_MODELS) $(RTL_FILES) scripts/reset_x_tb.sv,$(SIM_DIR)/reset_sim.log)
+	grep "^reset:" $(SIM_DIR)/reset_sim.log
+
+# The bad copy of the APB half resets apb_pslverr to X.
+reset-sim-bad:
+	@mkdir -p $(RESET_BAD_DIR)
+	sed "0,/apb_pslverr <= 1'b0;/s//apb_pslverr <= 1'bx;/" rtl/apb_pclk_half.sv > $(RESET_BAD_DIR)/apb_pclk_half.sv
+	! $(call run_sim,reset_x_tb,$(CELL_MODELS) $(SRAM_MODELS) $(filter-out rtl/apb_pclk_half.sv,$(RTL_FILES)) $(RESET_BAD_DIR)/apb_pclk_half.sv scripts/reset_x_tb.sv,$(RESET_BAD_DIR)/reset_sim.log)
+	grep "apb_pslverr = x" $(RESET_BAD_DIR)/reset_sim.log

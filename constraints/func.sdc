@@ -56,6 +56,16 @@ set_input_delay {*}$apb_edge -min 0.0 $apb_inputs
 set_output_delay {*}$apb_edge -max 8.0 $apb_outputs
 set_output_delay {*}$apb_edge -min 0.0 $apb_outputs
 
+# SCAN PORTS
+# The chains are idle here, but their ends beside the east pins sit on the clk_core tree in both modes.
+# The ports are timed against clk_core with the shape of the shift budgets (half the period at most,
+# 0 at least), so that the flow, which reads only this file, repairs their hold.
+set scan_half_period [expr {9.645 / 2}]
+set_input_delay {*}$core_edge -max $scan_half_period [get_ports {scan_in[*]}]
+set_input_delay {*}$core_edge -min 0.0 [get_ports {scan_in[*]}]
+set_output_delay {*}$core_edge -max $scan_half_period [get_ports {scan_out[*]}]
+set_output_delay {*}$core_edge -min 0.0 [get_ports {scan_out[*]}]
+
 # RESETS
 # rst_n asserts asynchronously in the clk_core and clk_smp domains and is released through synchronizers,
 # so it is bounded at the core period and has no hold check.

@@ -38,6 +38,12 @@ set_input_delay {*}$scan_edge -min 0.0 [get_ports {scan_in[*]}]
 set_output_delay {*}$scan_edge -max 20.0 [get_ports {scan_out[*]}]
 set_output_delay {*}$scan_edge -min 0.0 [get_ports {scan_out[*]}]
 
+# FUNCTIONAL INPUTS OF THE SCAN FLOPS
+# scan_en selects SCD at every scan flop, so D and DE capture nothing in shift. Without this their
+# paths between the three trees, now all on scan_clk, would call for hold buffers on every crossing.
+set scan_flops [get_cells -filter "ref_name =~ sky130_fd_sc_hd__sdf* || ref_name =~ sky130_fd_sc_hd__sedf*"]
+set_false_path -to [get_pins -of_objects $scan_flops -filter "name == D || name == DE"]
+
 # FUNCTIONAL PORTS
 # The tester holds the functional inputs and ignores the functional outputs during shift, so they
 # are bounded like asynchronous signals at the core period and have no hold check.

@@ -2,7 +2,12 @@
 set design_top hwange_txa
 set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
 set sram_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
-set slow_lib $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+set cell_lib_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+set slow_lib $cell_lib_dir/sky130_fd_sc_hd__ss_100C_1v60.lib
+set corner_libs [dict create \
+    slow $slow_lib \
+    typical $cell_lib_dir/sky130_fd_sc_hd__tt_025C_1v80.lib \
+    fast $cell_lib_dir/sky130_fd_sc_hd__ff_n40C_1v95.lib]
 set site unithd
 set dont_use {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*}
 
@@ -11,6 +16,7 @@ set core_width 1680.0
 set core_margin 10.0
 set target_utilization 0.56
 set macro_halo 10.0
+set max_placed_area_mm2 7.0              ;# cells, taps and macros with halos
 set tap_distance 14
 
 # Slot buffer columns and rows
@@ -91,8 +97,26 @@ set scan_enable_port scan_en
 set place_density 0.62
 
 # CLOCK TREE
+set trunk_buffer sky130_fd_sc_hd__clkbuf_16
+set clock_root_mux sky130_fd_sc_hd__mux2_8
+set trunk_taps 8
+set trunk_max_span 800.0
 set cts_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set cts_root_buffer sky130_fd_sc_hd__clkbuf_16
 set cts_max_skew 0.6
-set cts_cluster_size 20
-set cts_cluster_diameter 60
+set cts_cluster_size 30
+set cts_cluster_diameter 100
+
+# TIMING REPAIR
+set repair_corners {slow fast}
+set setup_margin 0.05
+set hold_margin 0.05
+
+# ROUTING
+set layer_adjustments {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
+set diode_cell sky130_fd_sc_hd__diode_2
+set antenna_iterations 5
+set antenna_margin 30
+set sram_antenna_gate_area 0.06
+set fill_cells {sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4
+    sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}

@@ -7,7 +7,7 @@ import re
 import subprocess
 import sys
 
-CHECKS = ("utilization", "strips", "keepouts", "channels", "orientation", "pins", "layers")
+CHECKS = ("utilization", "area", "strips", "keepouts", "channels", "orientation", "pins", "layers")
 
 
 def read_settings(path):
@@ -174,6 +174,25 @@ class Checker:
               f"{macros:.0f} um2, core {core:.0f} um2, target {target})")
         if abs(utilization - target) > self.tolerance:
             self.fail("utilization", f"{utilization:.3f} is not within {self.tolerance} of {target}")
+
+    def check_area(self):
+        # Standard cells, taps and macros with their halos, against the specification's 7 mm2
+        halo = float(self.settings["macro_halo"])
+        area = 0.0
+        for comp in self.design["components"]:
+            master = comp[1]
+            if master not in self.sizes:
+                self.fail("area", f"no LEF size for {master}")
+                continue
+            width, height = self.sizes[master]
+            if master.startswith("sky130_sram"):
+                area += (width + 2 * halo) * (height + 2 * halo)
+            elif "__fill" not in master and "__decap" not in master:
+                area += width * height
+        limit = float(self.settings["max_placed_area_mm2"])
+        print(f"area: {area / 1e6:.3f} mm2 of cells, taps and macros with halos (at most {limit} mm2)")
+        if area / 1e6 > limit:
+            self.fail("area", f"{area / 1e6:.3f} mm2 is over {limit} mm2")
 
     def check_strips(self):
         strip = float(self.settings["sram_strip"])
