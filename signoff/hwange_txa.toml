@@ -2,16 +2,30 @@ include = "signoff/hwange_txa.limits.toml"
 design = "design.json"
 patience = 3
 
-[files]
-synth = "build/synth/hwange_txa.v"
+[vars]
+synth = "build/synth"
+pnr = "build/pnr"
 
+[files]
+synth = "$synth/hwange_txa.v"
+def = "$pnr/6_final.def"
+gds = "$pnr/6_final.gds"
+
+# The layout uses run-time copies of the SRAM abstracts with a gate area on every input pin,
+# so that antenna repair protects the nets into the macros.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "$pnr/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "$pnr/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
+
+[[timing.macro_pin]]
+name = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
+reason = "the SRAM view allows 0.04 ns of slew on its address and mask pins, which no cell meets at any corner; the SDC holds them to its own limit"
 
 [[mode]]
 name = "func"
