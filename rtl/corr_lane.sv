@@ -202,8 +202,9 @@ module corr_lane
   // ACCUMULATORS
   // A negation is an inverted operand with a carry in, so the loop stays
   // one add and select.
-  logic signed [ACC_BITS-1:0] acc_re [4];
-  logic signed [ACC_BITS-1:0] acc_im [4];
+  // Packed, so that no tool reads the four accumulators on their four clocks as one memory.
+  logic [3:0][ACC_BITS-1:0]   acc_re;
+  logic [3:0][ACC_BITS-1:0]   acc_im;
   logic                       acc_done;  // accumulator 0 complete, the others follow a cycle apart
 
   always_ff @(posedge lane_clk or negedge rst_n) begin
