@@ -57,14 +57,13 @@ set_output_delay {*}$apb_edge -max 8.0 $apb_outputs
 set_output_delay {*}$apb_edge -min 0.0 $apb_outputs
 
 # SCAN PORTS
-# The chains are idle here, but their ends beside the east pins sit on the clk_core tree in both modes.
-# The ports are timed against clk_core with the shape of the shift budgets (half the period at most,
-# 0 at least), so that the flow, which reads only this file, repairs their hold.
-set scan_half_period [expr {9.645 / 2}]
-set_input_delay {*}$core_edge -max $scan_half_period [get_ports {scan_in[*]}]
-set_input_delay {*}$core_edge -min 0.0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core_edge -max $scan_half_period [get_ports {scan_out[*]}]
-set_output_delay {*}$core_edge -min 0.0 [get_ports {scan_out[*]}]
+# The chains do not shift in functional mode, so the scan ports carry nothing there. They are bounded
+# at the core period like asynchronous signals, which keeps the chain ends near the east pins, and
+# have no hold check.
+set_max_delay 9.645 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+set_false_path -hold -from [get_ports {scan_in[*]}]
+set_max_delay 9.645 -ignore_clock_latency -to [get_ports {scan_out[*]}]
+set_false_path -hold -to [get_ports {scan_out[*]}]
 
 # RESETS
 # rst_n asserts asynchronously in the clk_core and clk_smp domains and is released through synchronizers,

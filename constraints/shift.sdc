@@ -41,6 +41,8 @@ set_output_delay {*}$scan_edge -min 0.0 [get_ports {scan_out[*]}]
 # FUNCTIONAL INPUTS OF THE SCAN FLOPS
 # scan_en selects SCD at every scan flop, so D and DE capture nothing in shift. Without this their
 # paths between the three trees, now all on scan_clk, would call for hold buffers on every crossing.
+# make scan-proof proves it: each scan cell's next state ignores D and DE while SCE is 1, and every
+# SCE pin of the layout is driven from scan_en through buffers alone.
 set scan_flops [get_cells -filter "ref_name =~ sky130_fd_sc_hd__sdf* || ref_name =~ sky130_fd_sc_hd__sedf*"]
 set_false_path -to [get_pins -of_objects $scan_flops -filter "name == D || name == DE"]
 

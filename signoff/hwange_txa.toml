@@ -53,6 +53,18 @@ reason = "registers are word aligned, no register holds these data bits, and the
 
 # CROSSINGS
 [[crossing]]
+scheme = "static"
+modes = ["func"]
+from = ["scan_in*"]
+reason = "scan data, which the flops take only while scan_en is 1; bounded at the core period"
+
+[[crossing]]
+scheme = "static"
+modes = ["shift"]
+from = ["smp_valid", "smp_slot", "smp_i*", "smp_q*", "res_ready", "apb_psel", "apb_penable", "apb_pwrite", "apb_paddr*", "apb_pwdata*"]
+reason = "the tester holds the functional inputs still while the chains shift; bounded at the core period"
+
+[[crossing]]
 scheme = "reset"
 modes = ["func"]
 from = ["rst_n", "presetn"]
