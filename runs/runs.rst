@@ -14,6 +14,7 @@ a6f5a40-synth        synthesis    --         --         --         --        -- 
 2d6b625-place        placement    -0.39      -0.77      --         --        --     127,633        economical lanes, GFSK, OFDM; 57.6%
 2d6b625-cts-trial    trial tree   -0.57      -1.39      -0.17      26,081    --     127,633        clk_core insertion 5.37 to 6.22 ns
 a40637e-place        placement    +0.62      0.00       +0.19      --        --     125,245        local reset synchronizers; -1.45 before repair
+a40637e-signoff1     sign-off     -4.52      -172.9     +0.080     0         227    1,518,388 um2  scan ports mis-timed in func; see record
 ===================  ===========  =========  =========  =========  ========  =====  =============  ===================================
 
 Records
@@ -22,3 +23,4 @@ Records
 * ``first_synthesis.rst``: cells by unit and the choice of LANES
 * ``first_placement.rst``: placed timing, the trial clock tree and congestion
 * ``placement_fixes.rst``: the RTL fixes for the placed long paths
+* ``first_signoff.rst``: the first whole sign-off of a routed layout
