@@ -14,6 +14,7 @@ SRAM_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 SRAMS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 SRAM_VIEWS := $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_TT_1p8V_25C.lib)
 RUNTIME_SRAM_VIEWS := $(foreach sram,$(SRAMS),$(PNR_DIR)/lib/$(sram)_TT_1p8V_25C.lib)
+RUNTIME_SRAM_LEFS := $(foreach sram,$(SRAMS),$(PNR_DIR)/lef/$(sram).lef)
 
 RTL_FILES ?= $(shell python3 scripts/rtl_files.py)
 FUNC_SDC := constraints/func.sdc
@@ -34,15 +35,20 @@ export PNR_DIR
 export FUNC_SDC
 export NETLIST
 export SRAM_LIBS := $(RUNTIME_SRAM_VIEWS)
+export SRAM_LEFS := $(RUNTIME_SRAM_LEFS)
 
 FLOW_COMMON := flow/settings.tcl flow/setup.tcl tools/tools.mk $(FUNC_SDC)
 
-.PHONY: synth floorplan place cts check-floorplan check-floorplan-bad clean-pnr FORCE
+.PHONY: synth floorplan place cts route finish gds gds-bad eco corner-figures pictures check-floorplan check-floorplan-bad clean-pnr FORCE
 
 synth: $(NETLIST)
 floorplan: $(PNR_DIR)/2_3_pdn.odb
 place: $(PNR_DIR)/3_place.odb
 cts: $(PNR_DIR)/4_cts.odb
+route: $(PNR_DIR)/5_route.odb
+finish: $(PNR_DIR)/6_final.odb
+gds: $(PNR_DIR)/6_final.gds
+eco: $(PNR_DIR)/7_eco.odb
 
 # INPUT SUMS
 # A stage's sum file changes only when the content of its inputs does, so a stage whose
@@ -57,8 +63,8 @@ $(SYNTH_DIR)/synth.sum: FORCE
 	@test -n "$(RTL_FILES)" || { python3 scripts/rtl_files.py; exit 1; }
 	$(call update_sum,$(RTL_FILES) $(SYNTH_SCRIPT) $(FUNC_SDC) tools/tools.mk)
 
-$(PNR_DIR)/floorplan.sum: $(NETLIST) $(RUNTIME_SRAM_VIEWS) FORCE
-	$(call update_sum,$(NETLIST) $(FLOW_COMMON) flow/floorplan.tcl flow/scan_twins.tcl $(RUNTIME_SRAM_VIEWS))
+$(PNR_DIR)/floorplan.sum: $(NETLIST) $(RUNTIME_SRAM_VIEWS) $(RUNTIME_SRAM_LEFS) FORCE
+	$(call update_sum,$(NETLIST) $(FLOW_COMMON) flow/floorplan.tcl flow/scan_twins.tcl $(RUNTIME_SRAM_VIEWS) $(RUNTIME_SRAM_LEFS))
 
 $(PNR_DIR)/scan.sum: $(PNR_DIR)/2_1_floorplan.odb FORCE
 	$(call update_sum,$(PNR_DIR)/2_1_floorplan.odb $(FLOW_COMMON) flow/scan.tcl flow/scan_twins.tcl)
@@ -72,6 +78,18 @@ $(PNR_DIR)/place.sum: $(PNR_DIR)/2_3_pdn.odb FORCE
 $(PNR_DIR)/cts.sum: $(PNR_DIR)/3_place.odb FORCE
 	$(call update_sum,$(PNR_DIR)/3_place.odb $(FLOW_COMMON) flow/cts.tcl)
 
+$(PNR_DIR)/route.sum: $(PNR_DIR)/4_cts.odb FORCE
+	$(call update_sum,$(PNR_DIR)/4_cts.odb $(FLOW_COMMON) flow/route.tcl)
+
+$(PNR_DIR)/finish.sum: $(PNR_DIR)/5_route.odb FORCE
+	$(call update_sum,$(PNR_DIR)/5_route.odb $(FLOW_COMMON) flow/finish.tcl)
+
+$(PNR_DIR)/gds.sum: $(PNR_DIR)/6_final.def FORCE
+	$(call update_sum,$(PNR_DIR)/6_final.def scripts/gds_merge.py $(RUNTIME_SRAM_LEFS))
+
+$(PNR_DIR)/eco.sum: $(PNR_DIR)/6_final.odb FORCE
+	$(call update_sum,$(PNR_DIR)/6_final.odb $(FLOW_COMMON) flow/eco.tcl)
+
 # SYNTHESIS
 $(NETLIST): $(SYNTH_DIR)/synth.sum
 	$(call run_synth,$(SYNTH_DIR)/synth.log)
@@ -81,6 +99,14 @@ $(NETLIST): $(SYNTH_DIR)/synth.sum
 $(PNR_DIR)/lib/%.lib: $(SRAM_DIR)/lib/%.lib
 	@mkdir -p $(@D)
 	sed '/max_transition *: *0\.04 *;/d' $< > $@
+
+# RUN-TIME SRAM ABSTRACTS
+# Every input pin gets a gate area, so that antenna repair protects the nets into the macros.
+SRAM_ANTENNA_GATE_AREA := 0.06
+
+$(PNR_DIR)/lef/%.lef: $(SRAM_DIR)/lef/%.lef
+	@mkdir -p $(@D)
+	awk '{ print } /DIRECTION INPUT/ { print "      ANTENNAGATEAREA $(SRAM_ANTENNA_GATE_AREA) ;" }' $< > $@
 
 # LAYOUT STAGES
 $(PNR_DIR)/2_1_floorplan.odb: $(PNR_DIR)/floorplan.sum
@@ -97,6 +123,54 @@ $(PNR_DIR)/3_place.odb: $(PNR_DIR)/place.sum
 
 $(PNR_DIR)/4_cts.odb: $(PNR_DIR)/cts.sum
 	$(call run_pnr,flow/cts.tcl,$(PNR_DIR)/4_cts.log)
+
+$(PNR_DIR)/5_route.odb: $(PNR_DIR)/route.sum
+	$(call run_pnr,flow/route.tcl,$(PNR_DIR)/5_route.log)
+
+$(PNR_DIR)/6_final.odb: $(PNR_DIR)/finish.sum
+	$(call run_pnr,flow/finish.tcl,$(PNR_DIR)/6_final.log)
+
+$(PNR_DIR)/6_final.def: $(PNR_DIR)/6_final.odb
+
+$(PNR_DIR)/7_eco.odb: $(PNR_DIR)/eco.sum
+	$(call run_pnr,flow/eco.tcl,$(PNR_DIR)/7_eco.log)
+
+# GDS
+# KLayout streams the final DEF and merges the kit's layouts of the cells and the SRAMs.
+CELL_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+SRAM_GDS := $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
+
+$(PNR_DIR)/6_final.gds: $(PNR_DIR)/gds.sum
+	python3 scripts/gds_merge.py --def $(PNR_DIR)/6_final.def --tech $(PLATFORM_DIR)/sky130hd.lyt \
+		--lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef --lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
+		$(foreach lef,$(RUNTIME_SRAM_LEFS),--lef $(lef)) \
+		$(foreach gds,$(CELL_GDS) $(SRAM_GDS),--gds $(gds)) --out $@ > $(PNR_DIR)/6_final_gds.log 2>&1
+
+# The merge must stop when a cell of the DEF has no layout, here the SRAMs left out.
+gds-bad: $(PNR_DIR)/6_final.def
+	! python3 scripts/gds_merge.py --def $(PNR_DIR)/6_final.def --tech $(PLATFORM_DIR)/sky130hd.lyt \
+		--lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef --lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
+		$(foreach lef,$(RUNTIME_SRAM_LEFS),--lef $(lef)) --gds $(CELL_GDS) --out $(PNR_DIR)/gds_bad.gds
+
+# CORNER FIGURES
+# Clock insertion and skew, setup and hold of FIGURES_STAGE, one session a corner.
+FIGURES_STAGE ?= 4_cts
+FIGURES_CORNERS := slow typical fast
+
+corner-figures: $(PNR_DIR)/$(FIGURES_STAGE).odb
+	@mkdir -p $(PNR_DIR)/reports
+	$(foreach corner,$(FIGURES_CORNERS),FIGURES_STAGE=$(FIGURES_STAGE) FIGURES_CORNER=$(corner) \
+		FIGURES_REPORT=$(PNR_DIR)/reports/$(FIGURES_STAGE)_$(corner).rpt \
+		$(call run_pnr,scripts/corner_figures.tcl,$(PNR_DIR)/$(FIGURES_STAGE)_$(corner).log) &&) true
+	cat $(foreach corner,$(FIGURES_CORNERS),$(PNR_DIR)/reports/$(FIGURES_STAGE)_$(corner).rpt)
+
+# PICTURES
+# Cells coloured by unit over the whole die, and the crowded gcells of the route stage in red.
+pictures: $(PNR_DIR)/5_1_grt.def
+	python3 scripts/layout_picture.py --def $(PNR_DIR)/5_1_grt.def $(foreach sram,$(SRAMS),--lef $(SRAM_DIR)/lef/$(sram).lef) \
+		--congestion $(PNR_DIR)/reports/5_1_congestion.rpt --scale 3 --out $(PNR_DIR)/reports/5_1_grt.png
+
+$(PNR_DIR)/5_1_grt.def: $(PNR_DIR)/5_route.odb
 
 # CHECKS
 CHECK_DEF ?= $(PNR_DIR)/3_place.def
@@ -163,7 +237,7 @@ vectors-check:
 check-place: $(PNR_DIR)/3_place.odb
 	CHECK_STAGE=3_place $(call run_pnr,flow/check_stage.tcl,$(PNR_DIR)/3_place_check.log)
 
-ci: vectors-check function synth place check-place check-floorplan check-floorplan-bad early equiv
+ci: vectors-check function reset-sim reset-sim-bad synth place check-place check-floorplan check-floorplan-bad scan-proof scan-proof-bad early equiv
 
 # SCAN SHIFT SIMULATION
 # Every chain of the SCAN_STAGE netlist must shift a stream with the length that the scan stage reported.
@@ -207,3 +281,16 @@ reset-sim-bad:
 	sed "0,/apb_pslverr <= 1'b0;/s//apb_pslverr <= 1'bx;/" rtl/apb_pclk_half.sv > $(RESET_BAD_DIR)/apb_pclk_half.sv
 	! $(call run_sim,reset_x_tb,$(CELL_MODELS) $(SRAM_MODELS) $(filter-out rtl/apb_pclk_half.sv,$(RTL_FILES)) $(RESET_BAD_DIR)/apb_pclk_half.sv scripts/reset_x_tb.sv,$(RESET_BAD_DIR)/reset_sim.log)
 	grep "apb_pslverr = x" $(RESET_BAD_DIR)/reset_sim.log
+
+# SHIFT-MODE FALSE PATH PROOF
+SCAN_PROOF = python3 scripts/scan_mux_proof.py --liberty $(SC_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib
+PROOF_DEF ?= $(PNR_DIR)/3_place.def
+
+.PHONY: scan-proof scan-proof-bad
+
+scan-proof: $(PROOF_DEF)
+	$(SCAN_PROOF) --def $(PROOF_DEF)
+
+# The bad library's scan flop still passes D through while SCE is 1.
+scan-proof-bad:
+	! python3 scripts/scan_mux_proof.py --liberty tests/cases/scan_proof/mux_ignored.lib

@@ -7,8 +7,10 @@ south edge, the slot buffer and the lane array follow the data north, and
 the measurement paths and the result port sit at the north end. These notes
 derive the sizes and margins that the flow settings carry. Figures that come
 from a layout run name the run by the first twelve digits of the SHA-256 of
-its synthesis input list (``build/synth/synth.sum``). All of them come from
-run a4b6dc981cc0 (RTL of commit 2d6b625) with the settings as committed.
+its synthesis input list (``build/synth/synth.sum``). The outline figures
+come from run a4b6dc981cc0 (RTL of commit 2d6b625), and the clock, route
+and finish figures from run 3f6182c6dba7 (RTL of commit b280d6e), with the
+settings as committed.
 
 Outline
 -------
@@ -131,40 +133,104 @@ edge.
 Clocks
 ------
 
-Each domain's clock mux is the root of its tree. The ``clk_core`` mux is
-held at the core centre, the others beside their clock pins.
+Each domain's clock mux is the root of its tree. The ``clk_smp`` and
+``pclk`` muxes sit beside their clock pins, and the tree builder works
+from them. The sample domain's reset synchronizer is placed with
+``smp_if`` in the south region, because the ``clk_smp`` tree otherwise
+reached 3 mm north for its two flops and read 3.98 ns at ss. The
+``clk_core`` mux is held at the core centre through placement and moved
+by the clock tree stage.
 
 ==========  ==================  ==========  ===============================
 clock       insertion           skew        note
 ==========  ==================  ==========  ===============================
-clk_core    4.0 ns              0.6 ns      at every corner, with the trunk
-                                            redesigned if the trial tree
-                                            reads over 3.5 ns at ss
+clk_core    4.0 ns              0.6 ns      at every corner
 clk_smp     3.5 ns                          kept short because the sample
                                             inputs have 5 ns of minimum
                                             delay at the pin
 ==========  ==================  ==========  ===============================
 
-The far sinks of ``clk_core`` lie about 2.9 mm from the core centre. The
-first trial used the stock tree builder from the centre mux and gave, at ss
-with the 5% derate:
+The first trial used the stock tree builder from the mux at the core
+centre and gave 5.37 to 6.22 ns on ``clk_core`` at ss. Of the 19,992
+sinks only 3,406 hang directly on the root. The rest sit behind 93 clock
+gates: 28 on the root, 64 accumulator gates inside the lane gates and one
+line gate inside the GFSK gate. The stock tree reached the gates 2.4 ns
+before its last register and then padded their branches.
 
-* ``clk_core``: 5.37 to 6.22 ns at register and macro clock pins, 14 to 18
-  buffer levels, 0.85 ns between the earliest and latest pin
-* ``clk_smp``: 3.03 to 3.36 ns, 9 to 10 levels
-* ``pclk``: 2.89 to 3.20 ns, 8 levels
+Trunk
+~~~~~
 
-So ``clk_core`` misses the 3.5 ns trigger, while ``clk_smp`` meets its
-target. Each stage of the stock binary tree costs about 0.3 ns at ss.
-The trunk from the plan replaces the upper levels by long clkbuf_16 spans
-on met4 to taps along the centre line. We estimate that one 800 um span
-costs about 0.45 ns, so three spans reach the far taps.
+At ss one clkbuf_16 stage that drives a few hundred fF of wire costs 0.65
+to 0.9 ns, a clock gate 0.55 ns and a fork buffer 0.35 ns. A tree of 300
+to 2,300 sinks below one cell takes four or five levels, 1.5 to 1.8 ns.
+The pin and the mux take another 1.0 ns, which leaves room for one stage
+between the mux and the taps. A balanced binary trunk along the centre
+line was built first. It needed five clkbuf_16 stages to reach eight
+taps, 2.3 ns at ss, and was dropped. The trunk is built as follows:
 
-Of the 19,992 ``clk_core`` sinks only about 3,300 hang directly on the
-root. The rest sit behind 93 clock gates, and the stock tree pads every
-branch to the slowest gated one. A trunk that leaves the gated branches to
-separate trees (tried once, not kept) gave 4.4 to 9.3 ns, so the trunk must
-carry the clock gates at its taps and balance their branches.
+* The root mux moves to the ``clk_core`` pin and is sized up to mux2_8,
+  so that it drives the 830 um to the centre itself. A clkbuf_16 at the
+  pin ahead of the mux at the centre cost 0.5 ns more. The routing strip
+  and the top SRAM row leave no rows beside the pin, so the mux lands in
+  the first rows above the slot buffer, about 100 um north of it.
+* The core is cut into eight bands of 736 um. Each band has a tap on the
+  centre line at its middle, and each tap has its own clkbuf_16 driver at
+  the core centre, so that every tap is one stage from the mux.
+* The two outer taps are pulled in to 2,100 um from the centre. Over the
+  full 2,573 um their drivers broke the 0.75 ns slew limit at ss after
+  routing (0.79 ns with wires of twice the width, 0.86 ns at three times).
+* Trunk nets carry a rule of twice the width and spacing, and they are
+  kept from sizing and buffering.
+
+Taps
+~~~~
+
+* Every clock gate on the root moves to the tap nearest to the mean height
+  of its registers, nested gates included, up to 60 um off the centre
+  line toward them.
+* A gate with nested gates keeps them on its output beside it, and its own
+  registers move behind a clkbuf_16 fork buffer. Without the fork a nested
+  gate ends up at a leaf of its parent's tree, and the GFSK filter
+  registers read 7.8 ns.
+* Registers and macros that no gate serves move to a free clkbuf_16 at the
+  nearest tap, so each SRAM clock pin shares one tree with its read
+  register.
+* The tree builder then works on the 8 free nets and the 93 gated and fork
+  nets, with clusters of up to 40 sinks and 150 um.
+* The builder balances each of these nets on its own, and small trees came
+  out up to 1 ns early. Each tree whose latest register lies more than
+  0.3 ns before the latest of ``clk_core`` gets one clkbuf_4 at its root
+  for every 0.3 ns it lacks.
+
+Figures
+~~~~~~~
+
+The figures are from the routed and extracted layout, one session a
+corner, with the 5% derate. Skew is taken between the earliest early
+arrival and the latest late one, and spread between late arrivals alone.
+
+========  ==========  ====================  ==========  ==========
+corner    clock       insertion             skew        spread
+========  ==========  ====================  ==========  ==========
+slow      clk_core    3.45 to 4.60 ns       1.14 ns     0.78 ns
+typical   clk_core    1.93 to 2.64 ns       0.72 ns     0.51 ns
+fast      clk_core    1.30 to 1.82 ns       0.52 ns     0.38 ns
+slow      clk_smp     2.80 to 3.15 ns       0.35 ns     0.06 ns
+typical   clk_smp     1.56 to 1.79 ns       0.23 ns     0.06 ns
+fast      clk_smp     1.06 to 1.23 ns       0.17 ns     0.06 ns
+slow      pclk        1.48 to 1.65 ns       0.17 ns     0.02 ns
+========  ==========  ====================  ==========  ==========
+
+``clk_core`` meets 4.0 ns at tt and ff and misses it at ss by 0.6 ns. At
+ss the latest path is made of the pin (0.24 ns), the mux (0.8 ns), a tap
+driver (0.65 to 0.9 ns), a gate and its fork (0.9 ns) and four or five
+levels of tree (1.5 to 1.8 ns). Reaching 4.0 ns at ss would take the
+trees below the gates one level shallower, which needs the gates at their
+registers rather than on the centre line, or a split of the largest gated
+nets (2,340 sinks behind the 64-point FFT stage). The skew target of
+0.6 ns is met at ff only. About a third of the skew at ss is the derate
+between early and late arrivals, and the rest is the 0.3 ns balance window
+and the spread inside the larger trees.
 
 Power grid
 ----------
@@ -194,22 +260,138 @@ local to their rings.
 Routability
 -----------
 
-Global routing of the trial tree on met1 to met4 still overflows. With the
-layer adjustments 0.45, 0.35, 0.1 and 0.1 the overflow was as below. The
-first and last rows come from the placement stage before its final repair
-step was added.
+The overflow above the slot buffer came from placement, not from the
+floorplan. Timing-driven global placement buffers and sizes as it goes,
+and its new buffers join no region. The legalizer kept them out of every
+region, so in the trial run about 28,600 um2 of buffers went into the
+spine and the head band, up to 2.8 mm from where the placer had put them.
+Among them were the root buffers of the scan enable tree and the repair
+buffers of the long nets into the lanes, the FFT and the GFSK path, and a
+fan of wires left the top of the spine for the whole north half. With the
+scan enable tree (1,879 nets) taken out of the trial tree's global route,
+its overflow fell from 27,857 to 1,336 tracks.
 
-============================================  ===============
-floorplan                                     overflow tracks
-============================================  ===============
-1,680 um core, lanes 10 um above the SRAMs    48,916
-1,680 um core, 60 um head band                26,081
-1,800 um core, 60 um head band                22,279
-============================================  ===============
+Global placement therefore runs twice. The first pass keeps the regions
+and adds no buffer. The regions are then removed, and an incremental
+timing-driven pass buffers and sizes from where the units stand. Without
+the regions that pass pulls some lane logic into the spine beside the top
+SRAM row, and the spine's met2 there is the most crowded place left. Two
+blockages over it were tried and dropped. A partial one at 30% density
+failed the placement check, which counts every tap under it as misplaced.
+A soft one moved the logic into the spine below the top row and raised the
+overflow to 10,791 tracks, 133% at the tightest gcell.
 
-Most of what is left sits in the 500 um above the slot buffer, where the
-spine, the write pins of row 5, the first lane rows and the scan enable
-tree meet.
+The figures below are tracks over the capacity left by the layer
+adjustments 0.45, 0.35, 0.1 and 0.1 on met1 to met4, and the share of
+detailed routing's capacity at the tightest gcell.
+
+================================================  ===============  ===========
+run                                               overflow tracks  tightest
+================================================  ===============  ===========
+trial tree, one timed placement pass              27,857           261%
+trial tree, scan enable tree left out             1,336
+two placement passes, after the trunk             4,851            115%
+================================================  ===============  ===========
+
+The overflow that is left lies over the adjusted capacity only: every one
+of its gcell edges still has free tracks, 88% of it is on met2, and the
+detailed router closes with no violation. Adjustments of 0.3 and 0.2 on
+met1 and met2 still left 604 tracks, so the figure does not reach zero by
+the adjustments alone.
+
+Route and finish
+----------------
+
+Each stage reads the database of the one before, writes its own database
+and a DEF, and runs again only when the content of its inputs changes
+(``make route``, ``make finish``, ``make gds``). Every stage after the
+tree reads the constraints with the clock tree counted as built, so that
+the port budgets follow the mean register arrival. Repair runs with the
+slow (ss_100C_1v60) and fast (ff_n40C_1v95) cell views loaded together,
+each with the typical SRAM view.
+
+* Clock tree stage: the trunk and the trees, then design repair, setup
+  repair with a margin of 0.05 ns and hold repair with a margin of 0.1 ns.
+  The first hold margin of 0.05 ns left two scan paths in a lane 0.04 ns
+  short at ff after extraction.
+* Global route on met1 to met4, with the layer adjustments set in this
+  stage only, because the placer reads them too. Design, setup and hold
+  repair follow on the global routes, then an incremental route.
+* Antennas: ``repair_antennas`` with a diode and a margin of 30%. The SRAM
+  abstracts are run-time copies whose input pins carry
+  ``ANTENNAGATEAREA 0.06``, so the nets into the macros are judged too.
+* Detailed route on met1 to met4, then ``check_antennas``.
+* Finish: decap and fill cells, global connections, and the final reports
+  on extracted parasitics.
+* GDS: KLayout streams the final DEF with the technology and cell LEFs,
+  replaces every cell by its layout from the kit's cell and SRAM GDS, and
+  copies the top's pin shapes from datatype 16 to datatype 20. A cell that
+  no GDS holds stops the merge (``make gds-bad`` shows this with the SRAM
+  layouts left out).
+
+The stages gave the figures below. Placement is timed at ss alone, the
+later stages at ss and ff with both views in one session. Setup and hold
+are the worst slacks. The design area holds the cells, the taps and the
+macros, before fill.
+
+============  ==========  ==========  ===============  ==========  ===================
+stage         setup       hold        overflow tracks  router DRC  design area
+============  ==========  ==========  ===============  ==========  ===================
+placement     0.53 ns     0.18 ns                                  5.36 mm2 (54%)
+clock tree    0.23 ns     0.10 ns                                  5.40 mm2 (55%)
+global route  0.00 ns     0.10 ns     4,851
+final         0.13 ns     0.10 ns                      0           5.42 mm2 (55%)
+============  ==========  ==========  ===============  ==========  ===================
+
+One session a corner, the final layout meets setup at ss, tt and ff, and
+its worst hold is 0.31 ns at ss, 0.16 ns at tt and 0.10 ns at ff. After
+the repair with diodes and jumpers the antenna check finds no violation.
+By the flow's own
+extraction four inputs of the scan enable tree are 0.02 ns over the
+0.75 ns slew limit.
+
+Sign-off's timing of the same layout (slack and electrical only) found
+setup met with 0.08 ns at ss, but two faults the flow does not see:
+
+* Slew at ss on 2,650 pins: 2,226 ``SCE`` pins and 143 inputs of the scan
+  enable tree, 248 SRAM address pins, and 33 others, among them the free
+  buffers of the two outer taps. Sign-off's wire capacitance is higher
+  than the flow's extraction, and the scan enable nets are constant under
+  case analysis, so the flow's repair sees no slew on them. Keeping half of
+  every slew limit in hand during repair was tried and changed nothing
+  (2,417 pins). Both need the flow's parasitics from the kit's own rules.
+* Output hold in shift mode on 34 of the 76 APB outputs, worst
+  ``apb_prdata`` by 1.11 ns at ss. The ports count from the mean arrival
+  of ``scan_clk``, which the ``clk_core`` registers set near 5 ns, while
+  the APB registers are clocked 2 ns earlier through the ``pclk`` mux. The
+  flow repairs the functional mode only.
+
+``make corner-figures FIGURES_STAGE=6_final`` gives the clock and timing
+figures of a stage at ss, tt and ff, one session a corner, as sign-off
+times them. With both repair corners in one session the port budgets of
+an earlier run were timed against an ideal clock, because the constraints
+had been read before the tree was counted as built, and hold repair put
+seven delay cells on ``res_ready``.
+
+ECOs
+----
+
+``make eco`` takes the finished database (``6_final``) and repairs the
+violations that are left, then routes only what changed.
+
+* Parasitics come from sign-off's SPEF files where ``ECO_SPEF_DIR`` names
+  their folder, one file a corner, and from extraction otherwise.
+* Fill is removed, and design, setup and hold repair run inside an
+  incremental global route. ``ECO_SETUP_MARGIN`` can ask for more setup
+  slack than the flow's margin. Hold repair aims at 0 ns here, because the
+  flow's 0.1 ns margin added 1,535 buffers to a layout that met hold.
+* Unchanged cells are locked while new and resized cells are legalized.
+* The wires of every net on a new or resized cell are removed, and the
+  detailed router draws them again. Fill and global connections follow.
+
+A test round with ``ECO_SETUP_MARGIN=0.3`` resized 431 cells and added
+one hold buffer, and the router drew the 1,358 touched nets again in 3 s
+with no violation. The worst setup slack rose from 0.13 to 0.25 ns.
 
 Scan
 ----

@@ -16,10 +16,13 @@ foreach port {test_mode scan_en} {
 }
 
 # GLOBAL PLACEMENT
-global_placement -timing_driven -density $place_density
+# The first pass spreads the units in their regions and adds no buffer. Timing-driven placement
+# buffers and sizes as it goes, and the legalizer kept those buffers out of every region, so the
+# scan enable tree and the long nets were rooted in the spine under the lanes and overflowed there.
+global_placement -timing_driven -keep_resize_below_overflow 0 -density $place_density
 
 # The clock root muxes are legalized and fixed inside their small regions before the regions go,
-# so that repair cannot walk them away from the core centre and their clock pins.
+# so that repair cannot walk them away from their clock pins.
 detailed_placement
 set block [ord::get_db_block]
 foreach {root pattern} $clock_roots {
@@ -39,6 +42,11 @@ foreach group [$block getGroups] {
 foreach region [$block getRegions] {
     odb::dbRegion_destroy $region
 }
+
+# TIMED PLACEMENT
+# Without the regions, the timed pass buffers and sizes from where the units stand.
+global_placement -incremental -timing_driven -density $place_density
+detailed_placement
 
 # REPAIR AND LEGALIZE
 estimate_parasitics -placement

@@ -43,9 +43,10 @@ set lane_density 0.55
 set regs_box {250.0 300.0}
 set res_port_box {600.0 60.0}
 
-# Instance name patterns of the units
+# Instance name patterns of the units. The sample domain's reset synchronizer goes with smp_if,
+# or the clk_smp tree reaches 3 mm north for its two flops.
 set unit_patterns {
-    smp_if      {u_smp_if.*}
+    smp_if      {u_smp_if.* u_clkrst.u_smp_reset_sync.*}
     capture     {u_capture.*}
     regs        {u_regs.*}
     peak        {u_peak.*}
@@ -100,23 +101,28 @@ set place_density 0.62
 set trunk_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_root_mux sky130_fd_sc_hd__mux2_8
 set trunk_taps 8
-set trunk_max_span 800.0
+set trunk_max_reach 2100.0
+set tap_spread 60.0
 set cts_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set cts_root_buffer sky130_fd_sc_hd__clkbuf_16
 set cts_max_skew 0.6
-set cts_cluster_size 30
-set cts_cluster_diameter 100
+set balance_buffer sky130_fd_sc_hd__clkbuf_4
+set balance_window 0.3
+set balance_step 0.3
+set cts_cluster_size 40
+set cts_cluster_diameter 150
 
 # TIMING REPAIR
 set repair_corners {slow fast}
 set setup_margin 0.05
-set hold_margin 0.05
+set hold_margin 0.1
+set eco_hold_margin 0.0
 
 # ROUTING
 set layer_adjustments {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
 set diode_cell sky130_fd_sc_hd__diode_2
 set antenna_iterations 5
 set antenna_margin 30
-set sram_antenna_gate_area 0.06
+set fill_prefix FILL_
 set fill_cells {sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4
     sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}

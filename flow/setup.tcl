@@ -4,13 +4,27 @@ set out_dir $::env(PNR_DIR)
 # LIBRARIES
 read_lef $platform_dir/lef/sky130_fd_sc_hd.tlef
 read_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
-read_lef $sram_dir/lef/$sram_512_master.lef
-read_lef $sram_dir/lef/$sram_256_master.lef
-read_liberty $slow_lib
+
+# The SRAM abstracts are run-time copies whose input pins carry a gate area for antenna repair.
+foreach lef $::env(SRAM_LEFS) {
+    read_lef $lef
+}
 
 # The SRAM views are run-time copies without the 0.04 ns pin limit, so that repair can finish.
-foreach lib $::env(SRAM_LIBS) {
-    read_liberty $lib
+# They are typical only, so every corner reads the same ones.
+if {[info exists use_repair_corners]} {
+    define_corners {*}$repair_corners
+    foreach corner $repair_corners {
+        read_liberty -corner $corner [dict get $corner_libs $corner]
+        foreach lib $::env(SRAM_LIBS) {
+            read_liberty -corner $corner $lib
+        }
+    }
+} else {
+    read_liberty $slow_lib
+    foreach lib $::env(SRAM_LIBS) {
+        read_liberty $lib
+    }
 }
 
 # STAGE HANDOVER
