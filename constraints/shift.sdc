@@ -47,14 +47,17 @@ set scan_flops [get_cells -filter "ref_name =~ sky130_fd_sc_hd__sdf* || ref_name
 set_false_path -to [get_pins -of_objects $scan_flops -filter "name == D || name == DE"]
 
 # FUNCTIONAL PORTS
-# The tester holds the functional inputs and ignores the functional outputs during shift. They are
-# timed against scan_clk with the scan ports' budget, which bounds every path from and to them.
+# The tester holds the functional inputs and ignores the functional outputs during shift. The
+# inputs are timed against scan_clk with the scan ports' budget.
 set functional_inputs [get_ports {smp_valid smp_slot smp_i[*] smp_q[*] res_ready apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
 set functional_outputs [get_ports {res_valid res_last res_data[*] apb_prdata[*] apb_pready apb_pslverr}]
 set_input_delay {*}$scan_edge -max 20.0 $functional_inputs
 set_input_delay {*}$scan_edge -min 0.0 $functional_inputs
-set_output_delay {*}$scan_edge -max 20.0 $functional_outputs
-set_output_delay {*}$scan_edge -min 0.0 $functional_outputs
+
+# The outputs come from registers on all three trees, and the tester ignores them, so they are only
+# bounded at the core period, with no hold check.
+set_max_delay 9.645 -ignore_clock_latency -to $functional_outputs
+set_false_path -hold -to $functional_outputs
 
 # RESETS
 # The tester holds rst_n and presetn high during shift, but both still reach the reset synchronizers'

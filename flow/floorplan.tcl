@@ -34,9 +34,14 @@ foreach inst [$block getInsts] {
 set tap_share [expr {0.46 / (2.0 * $tap_distance)}]
 set core_area [expr {($cell_area + (1 - $tap_share) * $macro_area) / ($target_utilization - $tap_share)}]
 set row_height 2.72
-set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
-puts [format "floorplan: cells %.0f um2, macros with halos %.0f um2, core %.1f x %.1f um" \
-    $cell_area $macro_area $core_width $core_height]
+set sized_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
+puts [format "floorplan: cells %.0f um2, macros with halos %.0f um2, %.0f um of core height at the target" \
+    $cell_area $macro_area $sized_height]
+
+# The outline was fixed at RTL freeze from the measured area.
+set core_height $frozen_core_height
+puts [format "floorplan: core %.1f x %.1f um, %.1f%% utilization with halos" $core_width $core_height \
+    [expr {100.0 * ($cell_area + (1 - $tap_share) * $macro_area) / ($core_width * $core_height) + 100.0 * $tap_share}]]
 
 # OUTLINE
 set die_width [expr {$core_width + 2 * $core_margin}]

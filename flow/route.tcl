@@ -23,7 +23,20 @@ puts "route: global route before repair"
 report_tns
 report_wns
 report_worst_slack -min
+
+# SCAN ENABLE SLEW
+# scan_en is constant in functional mode, where the timer sees no slew on its tree, and the scan
+# stage keeps the tree from placement's hands. Its case analysis and the tree's dont_touch are
+# lifted while the design is repaired, so the long branches get stronger drivers.
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match scan_en_tree_* [$inst getName]]} {
+        $inst setDoNotTouch 0
+    }
+}
+unset_case_analysis [get_ports scan_en]
 repair_design -case_ports
+set_case_analysis 0 [get_ports scan_en]
+
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

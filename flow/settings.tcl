@@ -13,6 +13,7 @@ set dont_use {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_s
 
 # FLOORPLAN
 set core_width 1680.0
+set frozen_core_height 5883.36            ;# fixed at RTL freeze, 2,163 rows
 set core_margin 10.0
 set target_utilization 0.56
 set macro_halo 10.0

@@ -51,8 +51,8 @@ what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
 reason = "registers are word aligned, no register holds these data bits, and the bridge starts an access from apb_psel and holds apb_pready low until done"
 
-# The specification budgets the functional ports in func only. In shift the tester holds the inputs
-# and ignores the outputs, and they take the scan ports' budget against scan_clk.
+# The specification budgets the functional ports in func only. In shift the tester holds the inputs,
+# which take the scan ports' budget against scan_clk.
 [[timing.port]]
 name = "smp_*"
 modes = ["shift"]
@@ -64,15 +64,9 @@ modes = ["shift"]
 input_ns = [0.0, 20.0]
 
 [[timing.port]]
-name = "res_*"
-modes = ["shift"]
-output_ns = [0.0, 20.0]
-
-[[timing.port]]
 name = "apb_*"
 modes = ["shift"]
 input_ns = [0.0, 20.0]
-output_ns = [0.0, 20.0]
 
 # CROSSINGS
 [[crossing]]
