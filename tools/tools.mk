@@ -30,3 +30,6 @@ run_sim = $(SIM) sim --threads $(SIM_THREADS) --top $(1) -DFUNCTIONAL -DUNIT_DEL
 
 # $(call run_gate_sim,TOP,SOURCES AND PLUSARGS,LOG)
 run_gate_sim = $(SIM) sim --threads $(SIM_THREADS) --top $(1) -nospecify -DFUNCTIONAL -DUNIT_DELAY= $(2) > $(3) 2>&1
+
+# $(call run_reference_without,REFERENCE,PORT,LOG): the reference without an output that the RTL ties off
+run_reference_without = $(SYNTH) ref --top $(DESIGN_TOP) $(foreach lib,$(SYNTH_LIBS),--lib $(lib)) --remove-port $(2) --findings $(1).findings -o $(1) $(RTL_FILES) > $(3) 2>&1
