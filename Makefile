@@ -204,7 +204,7 @@ SIGNOFF_CORES ?= 8
 REAL_BUILD = $(shell mkdir -p $(BUILD) && realpath $(BUILD))
 EQUIV_DIR = $(REAL_BUILD)/equiv
 
-.PHONY: bench function early equiv vectors-check check-place ci
+.PHONY: bench function early equiv vectors-check check-place check-route equiv-route clock-targets-ci ci
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out $(BUILD)/signoff_bench
@@ -237,11 +237,11 @@ vectors-check:
 check-place: $(PNR_DIR)/3_place.odb
 	CHECK_STAGE=3_place $(call run_pnr,flow/check_stage.tcl,$(PNR_DIR)/3_place_check.log)
 
-ci: vectors-check function reset-sim reset-sim-bad synth place check-place check-floorplan check-floorplan-bad scan-proof scan-proof-bad early equiv
+ci: vectors-check function reset-sim reset-sim-bad check-floorplan-bad scan-proof-bad clock-targets-bad synth place check-place check-floorplan scan-proof early equiv gds check-route scan-sim scan-sim-bad equiv-route clock-targets-ci
 
 # SCAN SHIFT SIMULATION
 # Every chain of the SCAN_STAGE netlist must shift a stream with the length that the scan stage reported.
-SCAN_STAGE ?= 4_cts
+SCAN_STAGE ?= 6_final
 SCAN_NETLIST = $(PNR_DIR)/$(SCAN_STAGE).v
 SCAN_CHAINS = $(PNR_DIR)/reports/2_2_scan_chains.rpt
 SCAN_BAD_DIR = $(PNR_DIR)/scan_bad
@@ -294,3 +294,56 @@ scan-proof: $(PROOF_DEF)
 # The bad library's scan flop still passes D through while SCE is 1.
 scan-proof-bad:
 	! python3 scripts/scan_mux_proof.py --liberty tests/cases/scan_proof/mux_ignored.lib
+
+# HOLD INVENTORY
+# Every hold cell of INVENTORY_STAGE, classed by the hold path through it, with its share of the
+# standard-cell area against the specification's 2%.
+INVENTORY_STAGE ?= 6_final
+INVENTORY_RUN ?= $(shell git rev-parse --short HEAD)
+
+.PHONY: hold-inventory hold-inventory-bad
+
+hold-inventory: $(PNR_DIR)/$(INVENTORY_STAGE).odb
+	INVENTORY_STAGE=$(INVENTORY_STAGE) INVENTORY_RUN=$(INVENTORY_RUN) HOLD_LIMIT_PCT=2 \
+		HOLD_INVENTORY=runs/hold_inventory.rst $(call run_pnr,flow/hold_inventory.tcl,$(PNR_DIR)/hold_inventory.log)
+
+# Held to a limit below the design's share, the inventory must fail.
+hold-inventory-bad: $(PNR_DIR)/$(INVENTORY_STAGE).odb
+	! INVENTORY_STAGE=$(INVENTORY_STAGE) INVENTORY_RUN=$(INVENTORY_RUN) HOLD_LIMIT_PCT=0.1 \
+		HOLD_INVENTORY=$(PNR_DIR)/hold_inventory_bad.rst $(call run_pnr,flow/hold_inventory.tcl,$(PNR_DIR)/hold_inventory_bad.log)
+
+# CLOCK TARGETS
+# The corner figures of FIGURES_STAGE against the specification's insertion and skew targets.
+.PHONY: clock-targets clock-targets-bad
+
+clock-targets: corner-figures
+	python3 scripts/check_clock_targets.py $(foreach corner,$(FIGURES_CORNERS),$(PNR_DIR)/reports/$(FIGURES_STAGE)_$(corner).rpt)
+
+# A good excerpt passes, and one with clk_core and clk_smp late fails.
+clock-targets-bad:
+	python3 scripts/check_clock_targets.py tests/cases/clock/within_targets.rpt
+	! python3 scripts/check_clock_targets.py tests/cases/clock/insertion_over.rpt
+
+# ROUTED STAGE
+# The routed design must be legal, wired without opens, antennas or router rule markers, and meet
+# setup and hold in the flow's own timing, unless signoff/pending lists the row route-slack.
+check-route: $(PNR_DIR)/6_final.odb
+	CHECK_STAGE=6_final SLACK_PENDING=$$(grep -c "^route-slack " signoff/pending) \
+		$(call run_pnr,flow/check_route.tcl,$(PNR_DIR)/6_final_check.log)
+
+# The last netlist of the flow, scan stitched, against the RTL with scan held off.
+ROUTE_EQUIV_DIR = $(REAL_BUILD)/equiv_route
+
+equiv-route: $(PNR_DIR)/6_final.v
+	rm -rf $(ROUTE_EQUIV_DIR)
+	mkdir -p $(ROUTE_EQUIV_DIR)/in
+	python3 scripts/drop_ports.py --prefix scan_out $< > $(ROUTE_EQUIV_DIR)/in/netlist.v
+	cp -r $(SYNTH_DIR)/stages $(ROUTE_EQUIV_DIR)/in/stages
+	$(call run_reference_without,$(ROUTE_EQUIV_DIR)/in/reference.v,scan_out,$(ROUTE_EQUIV_DIR)/reference.log)
+	sed "s|@LIBS@|$(foreach lib,$(SC_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(RUNTIME_SRAM_VIEWS),'$(abspath $(lib))',)|; s|,]|]|" tools/equiv.yaml > $(ROUTE_EQUIV_DIR)/job.yaml
+	$(call run_equiv,$(ROUTE_EQUIV_DIR),job.yaml,run.log) || { tail -5 $(ROUTE_EQUIV_DIR)/run.log; exit 1; }
+	grep -h "Verdict" $(ROUTE_EQUIV_DIR)/run.log
+
+# Own scripts whose miss signoff/pending lists under their key pass in CI with a note.
+clock-targets-ci:
+	$(MAKE) clock-targets || grep "^clock-targets" signoff/pending

@@ -30,7 +30,13 @@ foreach clock {clk_core clk_smp pclk} {
     set late {}
     set early {}
     set names {}
-    foreach pin [all_registers -clock $clock -rise_clock $clock -clock_pins] {
+    set sinks [all_registers -clock $clock -rise_clock $clock -clock_pins]
+    if {$clock eq "clk_core"} {
+        # The SRAMs run on clk_core; their clock pins count as sinks too.
+        set srams [get_cells -filter "ref_name =~ sky130_sram_*" *]
+        set sinks [concat $sinks [get_pins -of_objects $srams -filter "name =~ clk*"]]
+    }
+    foreach pin $sinks {
         set max [get_property $pin arrival_max_rise]
         set min [get_property $pin arrival_min_rise]
         if {$max eq "" || $min eq ""} continue
