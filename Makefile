@@ -231,7 +231,8 @@ equiv: $(NETLIST)
 vectors-check:
 	rm -rf $(BUILD)/vectors
 	python3 model/gen_cases.py --out $(BUILD)/vectors > /dev/null
-	diff -r -x floorplan $(BUILD)/vectors tests/cases
+	for file in $(BUILD)/vectors/*; do cmp $$file tests/cases/$$(basename $$file) || exit 1; done
+	for file in tests/cases/*.hex; do test -f $(BUILD)/vectors/$$(basename $$file) || { echo "stale $$file"; exit 1; }; done
 
 # A placed stage must be legal, with every supply joined and every endpoint constrained.
 check-place: $(PNR_DIR)/3_place.odb

@@ -35,12 +35,13 @@ scan twins, because the swap comes right after the floorplan.
   row area
 * core area = (cells + (1 - t) x macros) / (0.56 - t)
 
-In that run the netlist had 127,633 cells with 1,331,531 um2 at
-scan size, which gives a core of 9.87 mm2, so 1,680 x 5,875 um after
-rounding to rows and a die of 1,700 x 5,895 um (1:3.5). The height moves
-with the netlist until the RTL is frozen. The planned 6.3 mm2 of cells,
-taps and macros with halos gives 11.3 mm2 at 56%, about 1,680 x 6,710 um,
-which is the 1:4 outline.
+The outline was fixed at RTL freeze (commit 1d5a200) from the frozen
+netlist, 124,020 cells: the core is 1,680 x 5,883.36 um (2,163 rows,
+9.88 mm2) and the die 1,700 x 5,903.36 um (10.04 mm2, about 1:3.5), at
+56.0% utilization with halos. The planned 6.3 mm2 of cells, taps and
+macros with halos would have given 11.3 mm2 at 56%, about 1,680 x
+6,710 um, the 1:4 outline; the design came out smaller, so the outline is
+shorter.
 
 Slot buffer
 -----------
@@ -397,6 +398,16 @@ Scan
 ----
 
 Every flop is swapped for its scan twin right after the floorplan, with
-``SCE`` on ``scan_en``. Until the chains are stitched, each ``SCD`` takes
-the flop's own ``Q``, which gives each output the one extra load that the
-chain will add. Placed timing therefore includes the scan mux.
+``SCE`` on ``scan_en``. After a first global placement the scan stage
+stitches eight chains by location: chains 0 to 6 hold clk_core flops,
+chain 7 the clk_smp and pclk flops between clk_core stretches, with a
+lockup latch at each of its four changes of tree. Every chain begins and
+ends on clk_core flops beside the east pins, and no chain ends on a
+synchronizer's first stage. The chains hold 2,647 or 2,648 flops each.
+``scan_en`` drives a buffer tree that the scan stage builds by location;
+the route stage repairs its slew with the case analysis lifted, because
+the timer sees no slew on a constant net.
+
+``make scan-sim`` flushes a pattern through every chain of the routed
+netlist, and ``make scan-proof`` proves the false path to ``D`` and ``DE``
+in shift mode.
