@@ -70,12 +70,6 @@ input_ns = [0.0, 20.0]
 
 # CROSSINGS
 [[crossing]]
-scheme = "static"
-modes = ["func"]
-from = ["scan_in*"]
-reason = "scan data, which the flops take only while scan_en is 1; bounded at the core period"
-
-[[crossing]]
 scheme = "reset"
 modes = ["func"]
 from = ["rst_n", "presetn"]
