@@ -347,4 +347,13 @@ equiv-route: $(PNR_DIR)/6_final.v
 
 # Own scripts whose miss signoff/pending lists under their key pass in CI with a note.
 clock-targets-ci:
-	$(MAKE) clock-targets || grep "^clock-targets" signoff/pending
+	$(MAKE) clock-targets FIGURES_STAGE=6_final || grep "^clock-targets" signoff/pending
+
+# WHOLE SIGN-OFF
+# The command judges the routed design; the project's own scripts follow, each run even if another
+# misses, so that every miss shows.
+.PHONY: signoff
+
+signoff: gds
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
+	$(MAKE) -k scan-sim reset-sim clock-targets hold-inventory check-floorplan FIGURES_STAGE=6_final CHECK_DEF=$(PNR_DIR)/6_final.def

@@ -42,9 +42,9 @@ Plan review
 9     With ``clk_core`` stopped, the sample domain    medium    The sample domain is released after the core;   ``late_clock``
       left reset and filled the FIFO while its                  a full FIFO drops samples and sets
       reader was held.                                          ``overflow``.
-10    The far sinks of ``clk_core`` are about 4.9 mm  medium    Trial tree after the first placement; the       ``make cts`` (trial tree
-      from the west pin, so insertion at ss may                 trunk is redesigned if it reads over 3.5 ns.    report)
-      exceed 4.0 ns.
+10    The far sinks of ``clk_core`` are about 4.9 mm  medium    Trial tree after the first placement; the       ``make clock-targets``;
+      from the west pin, so insertion at ss may                 trunk was redesigned (taps driven from the      still open at 4.59 ns
+      exceed 4.0 ns.                                            core centre, gates at the taps).
 11    Chain 7 began on a ``pclk`` flop, outside       medium    Every chain begins and ends on ``clk_core``     scan shift simulation,
       sign-off's window around the mean arrival in              flops beside the east pins, with lockup         sign-off ``clocks`` in
       shift.                                                    latches at each change of tree.                 shift

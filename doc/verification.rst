@@ -179,8 +179,12 @@ Limits
 Mutants
 -------
 
-The sign-off draw catches 22 of 30 mutants over all modules (26 are
-required) and 15 of 20 in control logic (14 required). The ``S = 6``
+The sign-off draw catches 21 of 30 mutants over all modules (26 are
+required) in the run on the frozen RTL (1d5a200-signoff2); an earlier
+draw on the RTL before the timing fixes caught 22 of 30, and 15 of 20 in
+control logic (14 required). Two survivors of the later draw are new and
+not yet answered: bit 21 of lane 0's increment step stuck at 0, and the
+peak unit's fine flag inverted at a pass start. The ``S = 6``
 slot, the low-level burst and the 256 skipped marks were added for
 mutants that had survived. The rest survive every test we could write
 within the stated tolerances. The reasons below come from reading the
