@@ -46,6 +46,37 @@ repair_design -case_ports
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 
+# ANTENNA DIODES
+# The router's own check passes a few long wires into SRAM address pins that sign-off's antenna
+# check fails. Each net that ECO_ANTENNA_REPORT (sign-off's antenna report) names gets a diode
+# beside its macro pin.
+if {[info exists ::env(ECO_ANTENNA_REPORT)]} {
+    set channel [open $::env(ECO_ANTENNA_REPORT)]
+    set report_text [read $channel]
+    close $channel
+    set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
+    set diodes 0
+    foreach {line name} [regexp -all -inline -line {^Net: (\S+)} $report_text] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            error "eco: the antenna report names $name, which is not in 6_final"
+        }
+        set anchor [lindex [$net getITerms] 0]
+        foreach iterm [$net getITerms] {
+            if {[[[$iterm getInst] getMaster] isBlock]} {
+                set anchor $iterm
+            }
+        }
+        set box [$anchor getBBox]
+        set diode [odb::dbInst_create $block $diode_master eco_antenna_diode_$diodes]
+        $diode setLocation [$box xMin] [$box yMin]
+        $diode setPlacementStatus PLACED
+        [$diode findITerm DIODE] connect $net
+        incr diodes
+    }
+    puts "eco: $diodes antenna diodes"
+}
+
 set changed {}
 set kept {}
 foreach inst [$block getInsts] {
