@@ -15,6 +15,8 @@ a6f5a40-synth        synthesis    --         --         --         --        -- 
 2d6b625-cts-trial    trial tree   -0.57      -1.39      -0.17      26,081    --     127,633        clk_core insertion 5.37 to 6.22 ns
 a40637e-place        placement    +0.62      0.00       +0.19      --        --     125,245        local reset synchronizers; -1.45 before repair
 a40637e-signoff1     sign-off     -4.52      -172.9     +0.080     0         227    1,518,388 um2  scan ports mis-timed in func; see record
+1d5a200-signoff2     sign-off     +0.071     0.00       +0.094     0         183    1,528,831 um2  frozen RTL; see record
+1d5a200-eco          ECO          --         --         --         --        0      --             antenna diode; antenna and routing pass
 ===================  ===========  =========  =========  =========  ========  =====  =============  ===================================
 
 Records
@@ -24,3 +26,6 @@ Records
 * ``first_placement.rst``: placed timing, the trial clock tree and congestion
 * ``placement_fixes.rst``: the RTL fixes for the placed long paths
 * ``first_signoff.rst``: the first whole sign-off of a routed layout
+* ``final_signoff.rst``: the whole sign-off of the frozen design
+* ``hold_inventory.rst``: the hold cells of the frozen design, generated
+* ``signoff.csv``: the recorded figures, written by the sign-off command
