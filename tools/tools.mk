@@ -33,3 +33,11 @@ run_gate_sim = $(SIM) sim --threads $(SIM_THREADS) --top $(1) -nospecify -DFUNCT
 
 # $(call run_reference_without,REFERENCE,PORT,LOG): the reference without an output that the RTL ties off
 run_reference_without = $(SYNTH) ref --top $(DESIGN_TOP) $(foreach lib,$(SYNTH_LIBS),--lib $(lib)) --remove-port $(2) --findings $(1).findings -o $(1) $(RTL_FILES) > $(3) 2>&1
+
+# TOOL CHECK
+.PHONY: tools-check
+
+tools-check:
+	@for tool in $(SYNTH) $(firstword $(PNR)) $(SIM) $(EQUIV); do \
+		command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
