@@ -15,43 +15,7 @@ set x1 [expr {[$core xMax] / double($dbu)}]
 set y1 [expr {[$core yMax] / double($dbu)}]
 set middle_x [expr {($x0 + $x1) / 2}]
 set middle_y [expr {($y0 + $y1) / 2}]
-set trunk_master [$db findMaster $trunk_buffer]
-
-proc net_loads {net} {
-    set loads {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] || ![$iterm isOutputSignal]} {
-            lappend loads $iterm
-        }
-    }
-    return $loads
-}
-
-proc net_driver {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return [$iterm getInst]
-        }
-    }
-    return NULL
-}
-
-proc is_clock_gate {inst} {
-    string match *dlclkp* [[$inst getMaster] getName]
-}
-
-# A trunk cell is placed where the plan puts it, and drives a new clock net named after it.
-proc trunk_cell {name x y input} {
-    global block dbu trunk_master
-    set inst [odb::dbInst_create $block $trunk_master $name]
-    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-    $inst setPlacementStatus PLACED
-    [$inst findITerm A] connect $input
-    set output [odb::dbNet_create $block ${name}_net]
-    $output setSigType CLOCK
-    [$inst findITerm X] connect $output
-    return $output
-}
+source [file join [file dirname [info script]] clock_tree.tcl]
 
 proc clock_root {name} {
     global block clock_roots
@@ -64,42 +28,64 @@ proc clock_root {name} {
     error "cts: no clock root matches $pattern"
 }
 
-proc move_to {inst x y} {
-    global dbu
-    $inst setPlacementStatus PLACED
-    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-}
-
 # ROOT MUX
 # The root mux moves from the core centre to the clk_core pin and is sized up, so that it drives the
-# wire to the tap drivers at the centre itself. A buffer at the pin ahead of the mux at the centre
-# cost 0.5 ns more at ss. The routing strip and the top SRAM row leave no rows beside the pin, so
-# the legalizer takes the mux to the first rows above the slot buffer, about 100 um north of it.
+# wire to the tap drivers at the centre itself. A clkbuf_16 beside it gained nothing at ss, because
+# the mux takes 0.4 ns even into one load. The routing strip and the top SRAM row leave no rows
+# beside the pin, so the legalizer takes the mux to the first rows above the slot buffer, about
+# 100 um north of it.
+set pin_y [lindex [pin_place [lindex [[[$block findBTerm $core_clock_pin] getNet] getITerms] 0]] 1]
 set mux [clock_root core]
 $mux swapMaster [$db findMaster $clock_root_mux]
-move_to $mux [expr {$x0 + $clock_root_box}] $middle_y
-set port_net [[$block findBTerm $core_clock_pin] getNet]
-set trunk_nets [list $port_net]
+move_to $mux [expr {$x0 + $clock_root_box}] $pin_y
+set root_net [[$mux findITerm X] getNet]
+set trunk_cells {}
+set trunk_nets [list [[$block findBTerm $core_clock_pin] getNet] $root_net]
+
+# Placement repair buffered some gate outputs as data nets. Those buffers go, so that every sink
+# is reached through the cells of the tree alone.
+proc remove_buffers {net} {
+    set removed 0
+    foreach iterm [net_loads $net] {
+        set inst [$iterm getInst]
+        if {[is_clock_gate $inst]} {
+            incr removed [remove_buffers [output_net $inst]]
+        } elseif {[string match {*__buf_*} [[$inst getMaster] getName]]} {
+            set output [output_net $inst]
+            foreach load [net_loads $output] {
+                $load disconnect
+                $load connect $net
+            }
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $output
+            incr removed
+        }
+    }
+    if {$removed} {
+        incr removed [remove_buffers $net]
+    }
+    return $removed
+}
+puts "cts: [remove_buffers $root_net] buffers removed from the gated nets"
 
 # TRUNK
 # Each of the trunk_taps taps sits on the centre line at the middle of a band of equal height and
 # has its own driver at the core centre, so that every tap is one clkbuf_16 from the mux. A balanced
-# binary trunk was tried first and took five such stages to its taps, 2.3 ns at ss.
-# The two outer taps are pulled in to trunk_max_reach from the centre, because their drivers broke
-# the 0.75 ns slew limit after routing over the full 2.6 mm.
-set root_net [[$mux findITerm X] getNet]
+# binary trunk took five such stages to its taps, 2.3 ns at ss. The two outer taps are pulled in to
+# trunk_max_reach from the centre, because their drivers broke the 0.75 ns slew limit after routing
+# over the full 2.6 mm.
 set tap_nets {}
 set tap_y {}
 set band [expr {($y1 - $y0) / $trunk_taps}]
 for {set tap 0} {$tap < $trunk_taps} {incr tap} {
     set y [expr {$y0 + ($tap + 0.5) * $band}]
     set y [expr {max($middle_y - $trunk_max_reach, min($middle_y + $trunk_max_reach, $y))}]
-    set net [trunk_cell clk_core_tap${tap}_driver $middle_x $middle_y $root_net]
-    lappend tap_nets $net
+    set driver [tree_cell $trunk_buffer clk_core_tap${tap}_driver $middle_x $middle_y $root_net]
+    lappend trunk_cells $driver
+    lappend tap_nets [output_net $driver]
     lappend tap_y $y
-    lappend trunk_nets $net
+    lappend trunk_nets [output_net $driver]
 }
-lappend trunk_nets $root_net
 puts "cts: [llength $tap_nets] taps at y [join [lmap y $tap_y {format %.0f $y}] {, }]"
 
 proc nearest_tap {y} {
@@ -113,128 +99,152 @@ proc nearest_tap {y} {
     return $best
 }
 
-proc centre {inst} {
-    global dbu
-    set box [$inst getBBox]
-    list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+# A head sits on its tap, up to tap_spread off the centre line toward its sinks, because a hundred
+# heads on one spot crowd the tap's gcells.
+proc tap_place {x y} {
+    global middle_x tap_spread tap_y
+    list [expr {$middle_x + max(-$tap_spread, min($tap_spread, $x - $middle_x))}] [lindex $tap_y [nearest_tap $y]]
 }
 
-# Mean place of the registers behind a gate, nested gates included.
-proc sink_centre {gate} {
-    set sum_x 0.0
-    set sum_y 0.0
-    set count 0
-    set nets [list [[$gate findITerm GCLK] getNet]]
-    while {[llength $nets]} {
-        set nets [lassign $nets net]
-        foreach iterm [net_loads $net] {
-            set inst [$iterm getInst]
-            if {[is_clock_gate $inst]} {
-                lappend nets [[$inst findITerm GCLK] getNet]
-            } else {
-                lassign [centre $inst] x y
-                set sum_x [expr {$sum_x + $x}]
-                set sum_y [expr {$sum_y + $y}]
-                incr count
-            }
-        }
-    }
-    if {!$count} {
-        return [centre $gate]
-    }
-    list [expr {$sum_x / $count}] [expr {$sum_y / $count}]
-}
-
-# TAPS
-# Each tap drives the clock gates whose registers lie nearest to it, moved onto the tap, and one
-# free buffer for the registers and macros that no gate serves. A gate sits up to tap_spread off
-# the centre line toward its registers, because a hundred gates and forks on one spot left the
-# tap of the lanes the most crowded gcells of the die. A gate with nested gates keeps
-# these on its output beside it, and its own registers move behind a fork buffer, so that no
-# nested gate ends up at the leaves of its parent's tree.
-set free_nets {}
-for {set tap 0} {$tap < [llength $tap_nets]} {incr tap} {
-    lappend free_nets [trunk_cell clk_core_tap${tap}_free $middle_x [lindex $tap_y $tap] [lindex $tap_nets $tap]]
-}
-
-proc fork_registers {gate x y} {
-    global block trunk_nets
-    set gated [[$gate findITerm GCLK] getNet]
-    set registers {}
-    set nested {}
-    foreach iterm [net_loads $gated] {
-        if {[is_clock_gate [$iterm getInst]]} {
-            lappend nested [$iterm getInst]
+# Every sink below a gate, nested gates included, with its place.
+proc gate_sinks {gate} {
+    set items {}
+    foreach iterm [net_loads [output_net $gate]] {
+        set inst [$iterm getInst]
+        if {[is_clock_gate $inst]} {
+            lappend items {*}[gate_sinks $inst]
         } else {
-            lappend registers $iterm
+            lappend items [list $iterm {*}[pin_place $iterm]]
         }
     }
-    if {![llength $nested]} {
-        return [list $gated]
-    }
-    set name [string map {. _ \\ {} [ _ ] _} [$gate getName]]_fork
-    set fork [trunk_cell $name $x $y $gated]
-    lappend trunk_nets $gated
-    foreach iterm $registers {
-        $iterm disconnect
-        $iterm connect $fork
-    }
-    set nets [list $fork]
-    foreach inst $nested {
-        move_to $inst $x $y
-        lappend nets {*}[fork_registers $inst $x $y]
-    }
-    return $nets
+    return $items
 }
 
-set gated_nets {}
-set moved_gates 0
-set moved_sinks 0
+# Number of levels that build_levels gives the items, without building them.
+proc level_count {items} {
+    global leaf_spec twig_spec twig_fanout
+    set level 0
+    while {$level < 1 || [llength $items] > $twig_fanout} {
+        lassign [expr {$level ? $twig_spec : $leaf_spec}] master limit span
+        set groups [split_groups $items $limit $span]
+        if {$level > 0 && [llength $groups] == [llength $items]} {
+            set groups [split_groups $items $limit 1e9]
+        }
+        set items [lmap group $groups {list {} {*}[group_centre $group]}]
+        incr level
+    }
+    return $level
+}
+
+proc level_specs {count} {
+    global leaf_spec twig_spec
+    set specs [list $leaf_spec]
+    for {set level 1} {$level < $count} {incr level} {
+        lappend specs $twig_spec
+    }
+    return $specs
+}
+
+# A gate drives only short wires: the cells of the level below it stand beside it and drive the
+# long wires themselves.
+proc build_below {net items depth name beside} {
+    global twig_fanout tree_cells dbu
+    set levels [build_levels $net $items [level_specs $depth] $twig_fanout clk_core_$name]
+    foreach level $levels {
+        lappend tree_cells {*}$level
+    }
+    if {$beside ne ""} {
+        set box [$beside getBBox]
+        foreach cell [lindex $levels end] {
+            move_to $cell [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]
+        }
+    }
+}
+
+# HEADS
+# A head is a clock gate or a free buffer on a tap. Below a head every sink passes the same number
+# of cells: a gate with nested gates drives these and a fork buffer for its own registers, and
+# all of them get as many levels as the largest needs.
+set heads {}
+set tree_cells {}
+set free_items {}
 foreach iterm [net_loads $root_net] {
     set inst [$iterm getInst]
     if {[string match clk_core_tap* [$inst getName]]} continue
-    if {[is_clock_gate $inst]} {
-        lassign [sink_centre $inst] sink_x sink_y
-        set tap [nearest_tap $sink_y]
-        set x [expr {$middle_x + max(-$tap_spread, min($tap_spread, $sink_x - $middle_x))}]
-        set y [lindex $tap_y $tap]
-        $iterm disconnect
-        $iterm connect [lindex $tap_nets $tap]
-        move_to $inst $x $y
-        lappend gated_nets {*}[fork_registers $inst $x $y]
-        incr moved_gates
-    } else {
-        set tap [nearest_tap [lindex [centre $inst] 1]]
-        $iterm disconnect
-        $iterm connect [lindex $free_nets $tap]
-        incr moved_sinks
+    if {![is_clock_gate $inst]} {
+        lappend free_items [list $iterm {*}[pin_place $iterm]]
+        continue
+    }
+    lassign [group_centre [gate_sinks $inst]] sink_x sink_y
+    lassign [tap_place $sink_x $sink_y] x y
+    move_to $inst $x $y
+    $iterm disconnect
+    $iterm connect [lindex $tap_nets [nearest_tap $sink_y]]
+    lappend heads $inst
+    set parts {}
+    set own {}
+    foreach load [net_loads [output_net $inst]] {
+        if {[is_clock_gate [$load getInst]]} {
+            set nested [$load getInst]
+            move_to $nested $x $y
+            lappend parts [list [output_net $nested] [gate_sinks $nested] [clean_name [$nested getName]] $nested]
+        } else {
+            lappend own [list $load {*}[pin_place $load]]
+        }
+    }
+    set gate_name [clean_name [$inst getName]]
+    if {[llength $parts] && [llength $own]} {
+        set fork [tree_cell $trunk_buffer clk_core_${gate_name}_fork $x $y [output_net $inst]]
+        lappend tree_cells $fork
+        foreach item $own {
+            [lindex $item 0] disconnect
+            [lindex $item 0] connect [output_net $fork]
+        }
+        lappend parts [list [output_net $fork] $own ${gate_name}_fork {}]
+    } elseif {[llength $own]} {
+        lappend parts [list [output_net $inst] $own $gate_name $inst]
+    }
+    set depth 1
+    foreach part $parts {
+        set depth [expr {max($depth, [level_count [lindex $part 1]])}]
+    }
+    foreach part $parts {
+        lassign $part net items name beside
+        build_below $net $items $depth $name $beside
     }
 }
-puts "cts: $moved_gates clock gates and $moved_sinks free sinks moved to the taps, [llength $gated_nets] gated nets"
 
-# The trunk buffers are legalized once near their places and then fixed.
-detailed_placement
-foreach net $trunk_nets {
-    set driver [net_driver $net]
-    if {$driver ne "NULL" && [string match clk_core_* [$driver getName]]} {
-        $driver setPlacementStatus FIRM
-    }
+# The registers and macros that no gate serves go by tap and by side of the centre line, each
+# such group behind a head buffer.
+set free_groups [dict create]
+foreach item $free_items {
+    lassign $item iterm x y
+    dict lappend free_groups [nearest_tap $y],[expr {$x < $middle_x}] $item
 }
-foreach net $free_nets {
-    [net_driver $net] setPlacementStatus FIRM
+dict for {key group} $free_groups {
+    lassign [split $key ,] tap west
+    lassign [group_centre $group] sink_x sink_y
+    lassign [tap_place $sink_x $sink_y] x y
+    set head [tree_cell $trunk_buffer clk_core_tap${tap}_free$west $x [lindex $tap_y $tap] [lindex $tap_nets $tap]]
+    lappend heads $head
+    build_below [output_net $head] $group [level_count $group] tap${tap}_free$west {}
+}
+puts "cts: [llength $heads] heads, [llength $tree_cells] cells below them"
+
+# The trunk and the heads are legalized once near their places and then fixed.
+detailed_placement
+foreach cell [concat $trunk_cells $heads] {
+    $cell setPlacementStatus FIRM
 }
 
 # TRUNK ROUTING RULE
 create_ndr -name clock_trunk -width *2 -spacing *2
 foreach net $trunk_nets {
     assign_ndr -ndr clock_trunk -net [$net getName]
-    set_dont_touch [$net getName]
 }
 
-# TREES BELOW THE TAPS
-# Every gated net is listed, or the registers behind it get no tree. The sample and APB clocks
-# are built in the same call from their root muxes.
-set tree_nets [concat $free_nets $gated_nets]
+# SAMPLE AND APB TREES
+set tree_nets {}
 foreach root {smp apb} {
     lappend tree_nets [[[clock_root $root] findITerm X] getNet]
 }
@@ -250,50 +260,22 @@ read_stage_constraints
 set_propagated_clock [all_clocks]
 
 # TREE BALANCE
-# The builder balances each listed net on its own, so small trees end up to 1 ns early. Each tree
-# whose latest register lies more than balance_window before the latest of clk_core gets delay
-# buffers at its root, one for every balance_step it lacks.
-proc tree_latest {net} {
-    set latest 0.0
-    set nets [list $net]
-    while {[llength $nets]} {
-        set nets [lassign $nets net]
-        foreach iterm [net_loads $net] {
-            set inst [$iterm getInst]
-            set output [$inst findITerm X]
-            if {$output ne "NULL" && [[$output getNet] getSigType] eq "CLOCK" && [string match clkbuf* [$inst getName]]} {
-                lappend nets [$output getNet]
-            } elseif {[[$iterm getMTerm] getName] in {CLK clk0 clk1 GATE_N}} {
-                set arrival [get_property [get_pins [$iterm getName /]] arrival_max_rise]
-                if {$arrival ne "" && $arrival > $latest} {
-                    set latest $arrival
-                }
-            }
-        }
-    }
-    return $latest
-}
-
 estimate_parasitics -placement
-set balanced_nets [concat $free_nets $gated_nets]
-set latest_of [dict create]
-foreach net $balanced_nets {
-    dict set latest_of [$net getName] [tree_latest $net]
-}
-set target [expr {[tcl::mathfunc::max {*}[dict values $latest_of]] - $balance_window}]
-set delay_cells {}
-foreach net $balanced_nets {
-    set steps [expr {int(($target - [dict get $latest_of [$net getName]]) / $balance_step)}]
-    for {set step 0} {$step < $steps} {incr step} {
-        set name [string map {. _ \\ {} [ _ ] _} [$net getName]]_delay$step
-        lappend delay_cells [insert_buffer -net [$net getName] -buffer_cell $balance_buffer -buffer_name $name -net_name ${name}_net]
-    }
-}
-foreach cell $delay_cells {
+balance_heads $heads $head_quantile
+detailed_placement
+estimate_parasitics -placement
+lassign [tree_levels $tree_cells] twigs leaves
+balance_cells $twigs $twig_sizes $leaf_quantile $twig_slew_limit
+detailed_placement
+estimate_parasitics -placement
+balance_cells $leaves $leaf_sizes $leaf_quantile $leaf_slew_limit
+detailed_placement
+foreach cell [get_cells clk_core_*] {
     set_dont_touch $cell
 }
-puts [format "cts: %d delay buffers balance the trees to %.2f ns at the slow corner" [llength $delay_cells] $target]
-detailed_placement
+foreach net [lrange $trunk_nets 1 end] {
+    set_dont_touch [$net getName]
+}
 
 # TIMING REPAIR
 estimate_parasitics -placement
