@@ -33,6 +33,15 @@ foreach {root pattern} $clock_roots {
     }
 }
 
+# The sample domain's reset synchronizer stays in the sample interface's region. Without its region
+# the timed pass drew it 2.4 mm north toward the core's reset logic, and the clk_smp tree followed.
+foreach inst [$block getInsts] {
+    if {[string match $smp_reset_sync_pattern [string map {\\ {}} [$inst getName]]]} {
+        $inst setPlacementStatus FIRM
+        $inst setDoNotTouch 1
+    }
+}
+
 # The regions have done their work once the units are spread. The legalizer keeps every cell that
 # joins no group out of them, which would drive repair and clock buffers into the few free rows,
 # so they are removed before any buffer is added.

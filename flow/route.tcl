@@ -9,6 +9,43 @@ set_propagated_clock [all_clocks]
 set report_dir $out_dir/reports
 file mkdir $report_dir
 
+# SRAM INPUT BUFFERS
+# The SRAM abstracts carry no antenna figures of their own, and a long met3 wire into an address
+# pin broke the antenna rule in the GDS while the router's check passed it (u_sram_b1 addr1[4],
+# side-area ratio 2,752 against 400). Every SRAM input whose driver stands more than
+# sram_pin_reach away gets a buffer beside the pin, so that the long wire ends on a cell's gate.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set sram_buffers 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        set driver NULL
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+                set driver $other
+            }
+        }
+        if {$driver eq "NULL" || [string match *conb* [[[$driver getInst] getMaster] getName]]} continue
+        set pin [$iterm getBBox]
+        set from [[$driver getInst] getBBox]
+        set reach [expr {(abs([$pin xCenter] - [$from xCenter]) + abs([$pin yCenter] - [$from yCenter])) / double($dbu)}]
+        if {$reach <= $sram_pin_reach} continue
+        set load [get_pins [$iterm getName /]]
+        if {[llength $load] != 1} {
+            error "route: [$iterm getName /] matches [llength $load] pins"
+        }
+        insert_buffer -load_pins $load -buffer_cell $sram_pin_buffer \
+            -location [list [expr {[$pin xCenter] / double($dbu)}] [expr {[$pin yCenter] / double($dbu)}]] \
+            -buffer_name sram_input -net_name sram_input
+        incr sram_buffers
+    }
+}
+detailed_placement
+puts "route: $sram_buffers SRAM inputs buffered"
+
 # GLOBAL ROUTE
 # The adjustments are set here and not before placement, because the placer reads them too and
 # would swell the cells.
@@ -25,17 +62,18 @@ report_wns
 report_worst_slack -min
 
 # SCAN ENABLE SLEW
-# scan_en is constant in functional mode, where the timer sees no slew on its tree, and the scan
-# stage keeps the tree from placement's hands. Its case analysis and the tree's dont_touch are
-# lifted while the design is repaired, so the long branches get stronger drivers.
+# scan_en and test_mode are constant in functional mode, where the timer sees no slew on their
+# trees, and the scan stage keeps the scan_en tree from placement's hands. The case analysis and
+# the tree's dont_touch are lifted while the design is repaired, so the long branches get
+# stronger drivers.
 foreach inst [[ord::get_db_block] getInsts] {
     if {[string match scan_en_tree_* [$inst getName]]} {
         $inst setDoNotTouch 0
     }
 }
-unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -case_ports
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
