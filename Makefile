@@ -39,7 +39,11 @@ export SRAM_LEFS := $(RUNTIME_SRAM_LEFS)
 
 FLOW_COMMON := flow/settings.tcl flow/setup.tcl tools/tools.mk $(FUNC_SDC)
 
-.PHONY: synth floorplan place cts route finish gds gds-bad eco corner-figures pictures check-floorplan check-floorplan-bad clean-pnr FORCE
+.PHONY: synth floorplan place cts route finish gds gds-bad eco corner-figures clock-budget pictures check-floorplan check-floorplan-bad clean-pnr FORCE
+
+# The ECO stage is the last stage of the layout: the GDS, the sign-off files and the checks of the
+# routed design take its database.
+FINAL_STAGE := 7_eco
 
 synth: $(NETLIST)
 floorplan: $(PNR_DIR)/2_3_pdn.odb
@@ -47,7 +51,7 @@ place: $(PNR_DIR)/3_place.odb
 cts: $(PNR_DIR)/4_cts.odb
 route: $(PNR_DIR)/5_route.odb
 finish: $(PNR_DIR)/6_final.odb
-gds: $(PNR_DIR)/6_final.gds
+gds: $(PNR_DIR)/$(FINAL_STAGE).gds
 eco: $(PNR_DIR)/7_eco.odb
 
 # INPUT SUMS
@@ -76,7 +80,7 @@ $(PNR_DIR)/place.sum: $(PNR_DIR)/2_3_pdn.odb FORCE
 	$(call update_sum,$(PNR_DIR)/2_3_pdn.odb $(FLOW_COMMON) flow/place.tcl)
 
 $(PNR_DIR)/cts.sum: $(PNR_DIR)/3_place.odb FORCE
-	$(call update_sum,$(PNR_DIR)/3_place.odb $(FLOW_COMMON) flow/cts.tcl)
+	$(call update_sum,$(PNR_DIR)/3_place.odb $(FLOW_COMMON) flow/cts.tcl flow/clock_tree.tcl)
 
 $(PNR_DIR)/route.sum: $(PNR_DIR)/4_cts.odb FORCE
 	$(call update_sum,$(PNR_DIR)/4_cts.odb $(FLOW_COMMON) flow/route.tcl)
@@ -84,11 +88,11 @@ $(PNR_DIR)/route.sum: $(PNR_DIR)/4_cts.odb FORCE
 $(PNR_DIR)/finish.sum: $(PNR_DIR)/5_route.odb FORCE
 	$(call update_sum,$(PNR_DIR)/5_route.odb $(FLOW_COMMON) flow/finish.tcl)
 
-$(PNR_DIR)/gds.sum: $(PNR_DIR)/6_final.def FORCE
-	$(call update_sum,$(PNR_DIR)/6_final.def scripts/gds_merge.py $(RUNTIME_SRAM_LEFS))
+$(PNR_DIR)/gds.sum: $(PNR_DIR)/$(FINAL_STAGE).def FORCE
+	$(call update_sum,$(PNR_DIR)/$(FINAL_STAGE).def scripts/gds_merge.py $(RUNTIME_SRAM_LEFS))
 
 $(PNR_DIR)/eco.sum: $(PNR_DIR)/6_final.odb FORCE
-	$(call update_sum,$(PNR_DIR)/6_final.odb $(FLOW_COMMON) flow/eco.tcl)
+	$(call update_sum,$(PNR_DIR)/6_final.odb $(FLOW_COMMON) flow/eco.tcl flow/clock_tree.tcl)
 
 # SYNTHESIS
 $(NETLIST): $(SYNTH_DIR)/synth.sum
@@ -135,20 +139,22 @@ $(PNR_DIR)/6_final.def: $(PNR_DIR)/6_final.odb
 $(PNR_DIR)/7_eco.odb: $(PNR_DIR)/eco.sum
 	$(call run_pnr,flow/eco.tcl,$(PNR_DIR)/7_eco.log)
 
+$(PNR_DIR)/7_eco.def: $(PNR_DIR)/7_eco.odb
+
 # GDS
 # KLayout streams the final DEF and merges the kit's layouts of the cells and the SRAMs.
 CELL_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
 SRAM_GDS := $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
 
-$(PNR_DIR)/6_final.gds: $(PNR_DIR)/gds.sum
-	python3 scripts/gds_merge.py --def $(PNR_DIR)/6_final.def --tech $(PLATFORM_DIR)/sky130hd.lyt \
+$(PNR_DIR)/$(FINAL_STAGE).gds: $(PNR_DIR)/gds.sum
+	python3 scripts/gds_merge.py --def $(PNR_DIR)/$(FINAL_STAGE).def --tech $(PLATFORM_DIR)/sky130hd.lyt \
 		--lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef --lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
 		$(foreach lef,$(RUNTIME_SRAM_LEFS),--lef $(lef)) \
-		$(foreach gds,$(CELL_GDS) $(SRAM_GDS),--gds $(gds)) --out $@ > $(PNR_DIR)/6_final_gds.log 2>&1
+		$(foreach gds,$(CELL_GDS) $(SRAM_GDS),--gds $(gds)) --out $@ > $(PNR_DIR)/$(FINAL_STAGE)_gds.log 2>&1
 
 # The merge must stop when a cell of the DEF has no layout, here the SRAMs left out.
-gds-bad: $(PNR_DIR)/6_final.def
-	! python3 scripts/gds_merge.py --def $(PNR_DIR)/6_final.def --tech $(PLATFORM_DIR)/sky130hd.lyt \
+gds-bad: $(PNR_DIR)/$(FINAL_STAGE).def
+	! python3 scripts/gds_merge.py --def $(PNR_DIR)/$(FINAL_STAGE).def --tech $(PLATFORM_DIR)/sky130hd.lyt \
 		--lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef --lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
 		$(foreach lef,$(RUNTIME_SRAM_LEFS),--lef $(lef)) --gds $(CELL_GDS) --out $(PNR_DIR)/gds_bad.gds
 
@@ -163,6 +169,13 @@ corner-figures: $(PNR_DIR)/$(FIGURES_STAGE).odb
 		FIGURES_REPORT=$(PNR_DIR)/reports/$(FIGURES_STAGE)_$(corner).rpt \
 		$(call run_pnr,scripts/corner_figures.tcl,$(PNR_DIR)/$(FIGURES_STAGE)_$(corner).log) &&) true
 	cat $(foreach corner,$(FIGURES_CORNERS),$(PNR_DIR)/reports/$(FIGURES_STAGE)_$(corner).rpt)
+
+# The latest and the earliest clk_core and clk_smp sink of FIGURES_STAGE at ss, stage by stage.
+clock-budget: $(PNR_DIR)/$(FIGURES_STAGE).odb
+	@mkdir -p $(PNR_DIR)/reports
+	BUDGET_STAGE=$(FIGURES_STAGE) BUDGET_REPORT=$(PNR_DIR)/reports/$(FIGURES_STAGE)_clock_budget.rpt \
+		$(call run_pnr,scripts/clock_budget.tcl,$(PNR_DIR)/$(FIGURES_STAGE)_clock_budget.log)
+	cat $(PNR_DIR)/reports/$(FIGURES_STAGE)_clock_budget.rpt
 
 # PICTURES
 # Cells coloured by unit over the whole die, and the crowded gcells of the route stage in red.
@@ -242,7 +255,7 @@ ci: vectors-check function reset-sim reset-sim-bad check-floorplan-bad scan-proo
 
 # SCAN SHIFT SIMULATION
 # Every chain of the SCAN_STAGE netlist must shift a stream with the length that the scan stage reported.
-SCAN_STAGE ?= 6_final
+SCAN_STAGE ?= $(FINAL_STAGE)
 SCAN_NETLIST = $(PNR_DIR)/$(SCAN_STAGE).v
 SCAN_CHAINS = $(PNR_DIR)/reports/2_2_scan_chains.rpt
 SCAN_BAD_DIR = $(PNR_DIR)/scan_bad
@@ -299,7 +312,7 @@ scan-proof-bad:
 # HOLD INVENTORY
 # Every hold cell of INVENTORY_STAGE, classed by the hold path through it, with its share of the
 # standard-cell area against the specification's 2%.
-INVENTORY_STAGE ?= 6_final
+INVENTORY_STAGE ?= $(FINAL_STAGE)
 INVENTORY_RUN ?= $(shell git rev-parse --short HEAD)
 
 .PHONY: hold-inventory hold-inventory-bad
@@ -328,14 +341,14 @@ clock-targets-bad:
 # ROUTED STAGE
 # The routed design must be legal, wired without opens, antennas or router rule markers, and meet
 # setup and hold in the flow's own timing, unless signoff/pending lists the row route-slack.
-check-route: $(PNR_DIR)/6_final.odb
-	CHECK_STAGE=6_final SLACK_PENDING=$$(grep -c "^route-slack " signoff/pending) \
-		$(call run_pnr,flow/check_route.tcl,$(PNR_DIR)/6_final_check.log)
+check-route: $(PNR_DIR)/$(FINAL_STAGE).odb
+	CHECK_STAGE=$(FINAL_STAGE) SLACK_PENDING=$$(grep -c "^route-slack " signoff/pending) \
+		$(call run_pnr,flow/check_route.tcl,$(PNR_DIR)/$(FINAL_STAGE)_check.log)
 
 # The last netlist of the flow, scan stitched, against the RTL with scan held off.
 ROUTE_EQUIV_DIR = $(REAL_BUILD)/equiv_route
 
-equiv-route: $(PNR_DIR)/6_final.v
+equiv-route: $(PNR_DIR)/$(FINAL_STAGE).v
 	rm -rf $(ROUTE_EQUIV_DIR)
 	mkdir -p $(ROUTE_EQUIV_DIR)/in
 	python3 scripts/drop_ports.py --prefix scan_out $< > $(ROUTE_EQUIV_DIR)/in/netlist.v
@@ -347,7 +360,7 @@ equiv-route: $(PNR_DIR)/6_final.v
 
 # Own scripts whose miss signoff/pending lists under their key pass in CI with a note.
 clock-targets-ci:
-	$(MAKE) clock-targets FIGURES_STAGE=6_final || grep "^clock-targets" signoff/pending
+	$(MAKE) clock-targets FIGURES_STAGE=$(FINAL_STAGE) || grep "^clock-targets" signoff/pending
 
 # WHOLE SIGN-OFF
 # The command judges the routed design; the project's own scripts follow, each run even if another
@@ -356,4 +369,4 @@ clock-targets-ci:
 
 signoff: gds
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
-	$(MAKE) -k scan-sim reset-sim clock-targets hold-inventory check-floorplan FIGURES_STAGE=6_final CHECK_DEF=$(PNR_DIR)/6_final.def
+	$(MAKE) -k scan-sim reset-sim clock-targets hold-inventory check-floorplan FIGURES_STAGE=$(FINAL_STAGE) CHECK_DEF=$(PNR_DIR)/$(FINAL_STAGE).def

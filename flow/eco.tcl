@@ -10,15 +10,7 @@ file mkdir $report_dir
 set block [ord::get_db_block]
 
 # PARASITICS
-# Sign-off's own parasitics are read where they are given, one file a corner, else the routed
-# database is extracted here.
-if {[info exists ::env(ECO_SPEF_DIR)]} {
-    foreach corner $repair_corners {
-        read_spef -corner $corner $::env(ECO_SPEF_DIR)/$corner.spef
-    }
-} else {
-    extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
-}
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 puts "eco: before repair"
 report_tns
 report_wns
@@ -39,43 +31,14 @@ foreach inst [$block getInsts] {
 }
 
 # REPAIR
-# ECO_SETUP_MARGIN asks for more setup slack than the flow's margin, to aim at paths that meet.
-set eco_setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : $setup_margin}]
+# scan_en and test_mode are constant in functional mode, where the timer sees no slew on their
+# trees, so their case analysis is lifted while the design is repaired.
 global_route -start_incremental
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -case_ports
-repair_timing -setup -setup_margin $eco_setup_margin
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
-
-# ANTENNA DIODES
-# The router's own check passes a few long wires into SRAM address pins that sign-off's antenna
-# check fails. Each net that ECO_ANTENNA_REPORT (sign-off's antenna report) names gets a diode
-# beside its macro pin.
-if {[info exists ::env(ECO_ANTENNA_REPORT)]} {
-    set channel [open $::env(ECO_ANTENNA_REPORT)]
-    set report_text [read $channel]
-    close $channel
-    set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
-    set diodes 0
-    foreach {line name} [regexp -all -inline -line {^Net: (\S+)} $report_text] {
-        set net [$block findNet $name]
-        if {$net eq "NULL"} {
-            error "eco: the antenna report names $name, which is not in 6_final"
-        }
-        set anchor [lindex [$net getITerms] 0]
-        foreach iterm [$net getITerms] {
-            if {[[[$iterm getInst] getMaster] isBlock]} {
-                set anchor $iterm
-            }
-        }
-        set box [$anchor getBBox]
-        set diode [odb::dbInst_create $block $diode_master eco_antenna_diode_$diodes]
-        $diode setLocation [$box xMin] [$box yMin]
-        $diode setPlacementStatus PLACED
-        [$diode findITerm DIODE] connect $net
-        incr diodes
-    }
-    puts "eco: $diodes antenna diodes"
-}
 
 set changed {}
 set kept {}

@@ -71,6 +71,7 @@ set clock_roots {
     apb  {u_clkrst.u_apb_clock_mux.*}
 }
 set clock_root_box 20.0
+set smp_reset_sync_pattern {u_clkrst.u_smp_reset_sync.*}
 
 # Pins, edges by prefix
 set pin_layer_horizontal met3
@@ -99,19 +100,33 @@ set scan_enable_port scan_en
 set place_density 0.62
 
 # CLOCK TREE
-set trunk_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_root_mux sky130_fd_sc_hd__mux2_8
+set trunk_buffer sky130_fd_sc_hd__clkbuf_16
 set trunk_taps 8
 set trunk_max_reach 2100.0
 set tap_spread 60.0
+set twig_spec {sky130_fd_sc_hd__clkbuf_16 10 600.0}  ;# cell, most loads, largest span in um
+set leaf_spec {sky130_fd_sc_hd__clkbuf_8 28 150.0}
+set twig_fanout 12
 set cts_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set cts_root_buffer sky130_fd_sc_hd__clkbuf_16
 set cts_max_skew 0.6
-set balance_buffer sky130_fd_sc_hd__clkbuf_4
-set balance_window 0.3
-set balance_step 0.3
 set cts_cluster_size 40
 set cts_cluster_diameter 150
+
+# Balance
+set delay_ladder {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_1
+    sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkdlybuf4s18_2 sky130_fd_sc_hd__clkdlybuf4s25_2
+    sky130_fd_sc_hd__clkdlybuf4s50_2}
+set delay_chain_step 0.95                 ;# clkdlybuf4s50_2 at ss
+set leaf_sizes {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set twig_sizes {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set head_quantile 0.95
+set leaf_quantile 0.5
+set balance_tolerance 0.03
+set balance_rounds 5
+set leaf_slew_limit 0.23
+set twig_slew_limit 0.5
 
 # TIMING REPAIR
 set repair_corners {slow fast}
@@ -121,6 +136,8 @@ set eco_hold_margin 0.0
 
 # ROUTING
 set layer_adjustments {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
+set sram_pin_buffer sky130_fd_sc_hd__buf_4
+set sram_pin_reach 50.0
 set diode_cell sky130_fd_sc_hd__diode_2
 set antenna_iterations 5
 set antenna_margin 30

@@ -8,8 +8,8 @@ pnr = "build/pnr"
 
 [files]
 synth = "$synth/hwange_txa.v"
-def = "$pnr/6_final.def"
-gds = "$pnr/6_final.gds"
+def = "$pnr/7_eco.def"
+gds = "$pnr/7_eco.gds"
 
 # The layout uses run-time copies of the SRAM abstracts with a gate area on every input pin,
 # so that antenna repair protects the nets into the macros.
