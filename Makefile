@@ -37,7 +37,7 @@ export NETLIST
 export SRAM_LIBS := $(RUNTIME_SRAM_VIEWS)
 export SRAM_LEFS := $(RUNTIME_SRAM_LEFS)
 
-FLOW_COMMON := flow/settings.tcl flow/setup.tcl tools/tools.mk $(FUNC_SDC)
+FLOW_COMMON := flow/settings.tcl flow/setup.tcl flow/extract.tcl flow/wire_rc.tcl tools/tools.mk $(FUNC_SDC)
 
 .PHONY: synth floorplan place cts route finish gds gds-bad eco corner-figures clock-budget pictures check-floorplan check-floorplan-bad clean-pnr FORCE
 
@@ -210,6 +210,37 @@ $(PNR_DIR)/3_place.def: $(PNR_DIR)/3_place.odb
 
 clean-pnr:
 	rm -rf $(PNR_DIR)
+
+# WIRE MODEL
+# flow/wire_rc.tcl is fitted to sign-off's parasitics at ss of the final stage, and the flow's own
+# extraction of that stage must agree with them on long nets. RC_SIGNOFF is the sign-off run's folder.
+RC_DIR := $(BUILD)/rc_correlation
+RC_SIGNOFF ?= $(BUILD)/signoff/$(TOP)
+RC_SPEF = $(RC_SIGNOFF)/parasitics/ss_100C_1v60.spef
+RC_CORRELATION = python3 scripts/rc_correlation.py --def $(PNR_DIR)/$(FINAL_STAGE).def --lef $(TECH_LEF) \
+	$(foreach lef,$(RUNTIME_SRAM_LEFS),--lef $(lef)) --signoff $(RC_SPEF)
+
+.PHONY: rc-correlation rc-correlation-bad
+
+rc-correlation: $(PNR_DIR)/$(FINAL_STAGE).def $(PNR_DIR)/3_place.def $(RC_SPEF)
+	@mkdir -p $(RC_DIR)
+	RC_DIR=$(RC_DIR) RC_STAGE=3_place RC_PARASITICS=placement RC_WIRE_RC=flow/wire_rc.tcl \
+		$(call run_pnr,flow/rc_correlation.tcl,$(RC_DIR)/3_place_placement.log)
+	RC_DIR=$(RC_DIR) RC_STAGE=$(FINAL_STAGE) RC_PARASITICS=extract \
+		$(call run_pnr,flow/rc_correlation.tcl,$(RC_DIR)/$(FINAL_STAGE)_extract.log)
+	$(RC_CORRELATION) --compare extract=$(RC_DIR)/extract_slow.spef --require extract \
+		--steiner $(PNR_DIR)/3_place.def:$(RC_DIR)/3_place_placement.spef:flow/wire_rc.tcl \
+		--write-tcl flow/wire_rc.tcl > $(RC_DIR)/correlation.txt 2>&1 || { cat $(RC_DIR)/correlation.txt; exit 1; }
+	cat $(RC_DIR)/correlation.txt
+
+# The platform's pattern rules give far less wire resistance than sign-off's, so the check must
+# fail on them.
+rc-correlation-bad: $(PNR_DIR)/$(FINAL_STAGE).def $(RC_SPEF)
+	@mkdir -p $(RC_DIR)
+	RC_DIR=$(RC_DIR) RC_STAGE=$(FINAL_STAGE) RC_PARASITICS=platform \
+		$(call run_pnr,flow/rc_correlation.tcl,$(RC_DIR)/$(FINAL_STAGE)_platform.log)
+	! $(RC_CORRELATION) --compare platform=$(RC_DIR)/$(FINAL_STAGE)_platform.spef --require platform > $(RC_DIR)/bad.txt 2>&1
+	grep "platform: median resistance ratio" $(RC_DIR)/bad.txt
 
 # FUNCTION AND EQUIVALENCE
 SIGNOFF_CONFIG := signoff/hwange_txa.toml

@@ -31,7 +31,7 @@ if {$markers > 0} {
 
 # SLACK
 # Negative slack fails unless signoff/pending lists the stage's slack row.
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+extract_corners slow
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
 puts [format "check_route: %s worst setup %.3f ns, worst hold %.3f ns" $stage $setup $hold]

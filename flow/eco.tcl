@@ -10,7 +10,7 @@ file mkdir $report_dir
 set block [ord::get_db_block]
 
 # PARASITICS
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+extract_corners $repair_corners
 puts "eco: before repair"
 report_tns
 report_wns
@@ -91,7 +91,7 @@ global_connect
 save_stage 7_eco 1
 
 # REPORTS
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+extract_corners $repair_corners
 puts "eco: after repair"
 report_design_area
 report_tns

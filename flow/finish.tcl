@@ -18,7 +18,7 @@ save_stage 6_final 1
 
 # REPORTS
 # Extraction drops the router's patches, so it runs only after the database and the DEF are written.
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+extract_corners $repair_corners
 puts "finish: extracted"
 report_design_area
 report_tns

@@ -1,5 +1,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 set out_dir $::env(PNR_DIR)
+set wire_rc [file join [file dirname [info script]] wire_rc.tcl]
+source [file join [file dirname [info script]] extract.tcl]
 
 # LIBRARIES
 read_lef $platform_dir/lef/sky130_fd_sc_hd.tlef
@@ -35,9 +37,9 @@ proc load_stage {name} {
 }
 
 proc read_stage_constraints {} {
-    global platform_dir
+    global wire_rc
     read_sdc $::env(FUNC_SDC)
-    source $platform_dir/setRC.tcl
+    source $wire_rc
 }
 
 proc save_stage {name {def 0}} {

@@ -4,7 +4,7 @@ set ::clock_tree_built 1
 load_stage $stage
 set_propagated_clock [all_clocks]
 if {[regexp {^[567]_} $stage]} {
-    extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+    extract_corner slow
 } else {
     estimate_parasitics -placement
 }

@@ -16,7 +16,7 @@ set_propagated_clock [all_clocks]
 if {$stage eq "5_1_grt"} {
     estimate_parasitics -global_routing
 } elseif {[regexp {^[567]_} $stage]} {
-    extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+    extract_corner $corner
 } else {
     estimate_parasitics -placement
 }
