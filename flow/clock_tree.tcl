@@ -206,7 +206,6 @@ proc balance_heads {heads share} {
     set middle [expr {[llength $delay_ladder] / 2}]
     foreach head $heads {
         set lack [expr {$target - [dict get $latest [$head getName]]}]
-        puts [format "clock_tree: head %-60s latest %.3f ns" [$head getName] [dict get $latest [$head getName]]]
         if {$lack <= $balance_tolerance} continue
         set input [clock_input $head]
         lassign [pin_place $input] x y
@@ -248,7 +247,7 @@ proc balance_heads {heads share} {
         lassign $chain head cell step best_step
         $cell swapMaster [$db findMaster [lindex $delay_ladder $best_step]]
     }
-    puts [format "clock_tree: %d heads delayed toward %.3f ns" [dict size $chains] $target]
+    puts [format "clock_tree: %d of %d cells delayed toward %.3f ns" [dict size $chains] [llength $heads] $target]
     return $target
 }
 

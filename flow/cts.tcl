@@ -2,7 +2,7 @@ set use_repair_corners 1
 source [file join [file dirname [info script]] setup.tcl]
 load_stage 3_place
 set_dont_use $dont_use
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_routing_layer-$max_routing_layer
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 set db [ord::get_db]
@@ -261,13 +261,23 @@ set_propagated_clock [all_clocks]
 
 # TREE BALANCE
 estimate_parasitics -placement
+# The heads are balanced by delay chains at their inputs, then in the same way the cells that they
+# drive, and last the leaves by their size.
 balance_heads $heads $head_quantile
 detailed_placement
 estimate_parasitics -placement
-lassign [tree_levels $tree_cells] twigs leaves
-balance_cells $twigs $twig_sizes $leaf_quantile $twig_slew_limit
+set below_heads {}
+foreach head $heads {
+    foreach iterm [net_loads [output_net $head]] {
+        if {[is_tree_cell [$iterm getInst]]} {
+            lappend below_heads [$iterm getInst]
+        }
+    }
+}
+balance_heads $below_heads $head_quantile
 detailed_placement
 estimate_parasitics -placement
+lassign [tree_levels $tree_cells] twigs leaves
 balance_cells $leaves $leaf_sizes $leaf_quantile $leaf_slew_limit
 detailed_placement
 foreach cell [get_cells clk_core_*] {

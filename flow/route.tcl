@@ -3,7 +3,7 @@ source [file join [file dirname [info script]] setup.tcl]
 set ::clock_tree_built 1
 load_stage 4_cts
 set_dont_use $dont_use
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_routing_layer-$max_routing_layer
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set_propagated_clock [all_clocks]
 set report_dir $out_dir/reports

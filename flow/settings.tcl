@@ -85,6 +85,7 @@ set core_clock_pin clk_core
 # ROUTING
 set min_routing_layer met1
 set max_routing_layer met4
+set clock_min_routing_layer met3          ;# tree nets above the leaves, whose slew the trunk's length sets
 
 # POWER GRID
 set rail_width 0.48
@@ -120,13 +121,11 @@ set delay_ladder {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2 sky130_fd_
     sky130_fd_sc_hd__clkdlybuf4s50_2}
 set delay_chain_step 0.95                 ;# clkdlybuf4s50_2 at ss
 set leaf_sizes {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
-set twig_sizes {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set head_quantile 0.95
 set leaf_quantile 0.5
 set balance_tolerance 0.03
 set balance_rounds 5
 set leaf_slew_limit 0.23
-set twig_slew_limit 0.5
 
 # TIMING REPAIR
 set repair_corners {slow fast}
