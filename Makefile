@@ -30,7 +30,7 @@ export SYNTH_STAGES := $(SYNTH_DIR)/stages
 export SYNTH_LIBS := $(SC_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_VIEWS)
 export TECH_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
 export CELL_LEFS := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)
-export DONT_USE_CELLS := sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*
+export DONT_USE_CELLS := sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__and2_0
 export PNR_DIR
 export FUNC_SDC
 export NETLIST
@@ -66,6 +66,7 @@ endef
 $(SYNTH_DIR)/synth.sum: FORCE
 	@test -n "$(RTL_FILES)" || { python3 scripts/rtl_files.py; exit 1; }
 	$(call update_sum,$(RTL_FILES) $(SYNTH_SCRIPT) $(FUNC_SDC) tools/tools.mk)
+	@echo "dont_use $(DONT_USE_CELLS)" >> $@.new
 
 $(PNR_DIR)/floorplan.sum: $(NETLIST) $(RUNTIME_SRAM_VIEWS) $(RUNTIME_SRAM_LEFS) FORCE
 	$(call update_sum,$(NETLIST) $(FLOW_COMMON) flow/floorplan.tcl flow/scan_twins.tcl $(RUNTIME_SRAM_VIEWS) $(RUNTIME_SRAM_LEFS))
@@ -241,6 +242,14 @@ rc-correlation-bad: $(PNR_DIR)/$(FINAL_STAGE).def $(RC_SPEF)
 		$(call run_pnr,flow/rc_correlation.tcl,$(RC_DIR)/$(FINAL_STAGE)_platform.log)
 	! $(RC_CORRELATION) --compare platform=$(RC_DIR)/$(FINAL_STAGE)_platform.spef --require platform > $(RC_DIR)/bad.txt 2>&1
 	grep "platform: median resistance ratio" $(RC_DIR)/bad.txt
+
+# NPC.2 CASES
+# and2_0 beside a decap and beside o21ai_0 must break npc.2 in the kit's deck, and2_1 in its place
+# must not, and the marker script must reject a marker that no cell explains.
+.PHONY: drc-cases
+
+drc-cases:
+	tests/cases/drc/run_cases.sh $(BUILD)/drc_cases
 
 # FUNCTION AND EQUIVALENCE
 SIGNOFF_CONFIG := signoff/hwange_txa.toml

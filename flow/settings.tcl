@@ -9,7 +9,8 @@ set corner_libs [dict create \
     typical $cell_lib_dir/sky130_fd_sc_hd__tt_025C_1v80.lib \
     fast $cell_lib_dir/sky130_fd_sc_hd__ff_n40C_1v95.lib]
 set site unithd
-set dont_use {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*}
+# and2_0 draws npc 0.16 um inside a side edge, which breaks npc.2 beside a decap and several cells.
+set dont_use {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__and2_0}
 
 # FLOORPLAN
 set core_width 1680.0
