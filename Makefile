@@ -291,7 +291,7 @@ vectors-check:
 check-place: $(PNR_DIR)/3_place.odb
 	CHECK_STAGE=3_place $(call run_pnr,flow/check_stage.tcl,$(PNR_DIR)/3_place_check.log)
 
-ci: vectors-check function reset-sim reset-sim-bad check-floorplan-bad scan-proof-bad clock-targets-bad synth place check-place check-floorplan scan-proof early equiv gds check-route scan-sim scan-sim-bad equiv-route clock-targets-ci
+ci: vectors-check function lane-range lane-range-bad lane-words-bad reset-sim reset-sim-bad check-floorplan-bad scan-proof-bad clock-targets-bad synth place check-place check-floorplan scan-proof early equiv gds check-route scan-sim scan-sim-bad equiv-route clock-targets-ci
 
 # SCAN SHIFT SIMULATION
 # Every chain of the SCAN_STAGE netlist must shift a stream with the length that the scan stage reported.
@@ -410,3 +410,5 @@ clock-targets-ci:
 signoff: gds
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
 	$(MAKE) -k scan-sim reset-sim clock-targets hold-inventory check-floorplan FIGURES_STAGE=$(FINAL_STAGE) CHECK_DEF=$(PNR_DIR)/$(FINAL_STAGE).def
+
+include tb/lane_range.mk

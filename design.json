@@ -109,7 +109,8 @@
       "+test=fine",
       "+test=apb",
       "+test=templates",
-      "+test=stall"
+      "+test=stall",
+      "+test=figures"
     ],
     "timescale": "1ns/1ps"
   },

@@ -163,14 +163,54 @@ sub-pass for first offset ``o`` streams ``L + 3`` samples ``x[o .. o+L+2]``
 (L taps, in stream samples) with template tap ``c[s]`` beside sample ``s``.
 Accumulator ``j`` (0 to 3) restarts at stream sample ``s = j`` and adds the
 term of sample ``s`` with tap ``c[s - j]`` until ``s = j + L - 1``, so it
-tests offset ``o + j``. Each component is a 32-bit two's complement add
-and select. When accumulator ``j`` completes, the lane forms its magnitude::
+tests offset ``o + j``.
 
-    a_i = sat16(acc_re >>> 10),  a_q = sat16(acc_im >>> 10)
-    mag = a_i * a_i + a_q * a_q                   (32 bits, unsigned)
+Rotation. The lane cuts each stream sample to 12 bits, ``c_i = x_i >>> 4``
+and ``c_q = x_q >>> 4``. Stream sample ``s`` of a sub-pass has the phase ``p
+= s * (inc << D) mod 2^24``, which is rounded to one of 1,024 points a turn,
+``n = (p[23:14] + p[13]) mod 1024``. With the octant ``m = n div 128`` and
+``r = n mod 128``, the table index is ``k = r`` in an even octant and ``k =
+128 - r`` in an odd one, and the sample is turned by ``q = ((m + 1) div 2)
+mod 4`` quarter turns. The table holds, for ``k`` = 0 to 128::
 
-and keeps it if it is strictly greater than the best of the pass so far,
-with its offset. Ties keep the earlier offset.
+    d_k = round(512 * (cos(k pi / 512) - sin(k pi / 512)))
+    u_k = round(512 * (cos(k pi / 512) + sin(k pi / 512)))
+
+With ``(f_d, f_u) = (d_k, u_k)`` in an even octant and ``(u_k, d_k)`` in an
+odd one, the lane forms the sum and the difference of the rotated sample's
+parts in units of 8 of the 16-bit sample::
+
+    plus  = (c_i * f_d + c_q * f_u + 128) >>> 8
+    minus = (c_i * f_u - c_q * f_d + 128) >>> 8
+
+and turns ``(plus, minus)`` into ``(-minus, plus)`` once for each quarter
+turn. The terms of section Templates are then:
+
+======  ======  ===========  ===========
+``ti``  ``tq``  ``term_re``  ``term_im``
+======  ======  ===========  ===========
+0       0       ``plus``     ``-minus``
+0       1       ``minus``    ``plus``
+1       0       ``-minus``   ``-plus``
+1       1       ``-plus``    ``minus``
+======  ======  ===========  ===========
+
+Widths. A 16-bit sample has ``|x_i| + |x_q| <= 65,536``, so a term is at
+most 8,192 units (``d_k + u_k <= 1,024`` at every ``k``, so the table's
+rounding cannot make it larger). The longest template has 224 taps, so no
+sum exceeds 224 * 8,192 = 1,835,008 in magnitude, which is below 2^21 =
+2,097,152. Terms are 15 bits wide, and each accumulator component is a
+22-bit two's complement add and select, with 12.5% of its range to spare.
+When accumulator ``j`` completes, the lane forms its magnitude::
+
+    a_i = acc_re >>> 7,  a_q = acc_im >>> 7
+    mag = a_i * a_i + a_q * a_q                   (29 bits, unsigned)
+
+``acc >>> 7`` in these units is ``acc >>> 10`` in units of the 16-bit
+sample. It stays within +/-14,336, so it needs no saturation, and the
+magnitude stays below 2^29. The lane keeps the magnitude if it is strictly
+greater than the best of the pass so far, with its offset. Ties keep the
+earlier offset.
 
 Coarse pass
 ~~~~~~~~~~~

@@ -8,7 +8,9 @@ slot (2,880 I/Q samples with a legacy P32 burst or a DECT-2020 burst at a
 known timing and offset), runs the search and the measurement as
 specified, and writes the slot and its expected record as hex files. The
 testbench drives the slots through the sample port, programs the
-registers over APB, and compares every result word with the model.
+registers over APB, and compares every result word with the model. A
+directed run checks the range of the lane accumulators at full scale
+(section Lane range).
 
 Reference model
 ---------------
@@ -20,9 +22,14 @@ The model generates:
   parameters);
 * DECT-2020 bursts at N = 64 and 128 (STF, DRS from the LFSR, random QPSK
   data, carrier offset, a two-path channel and noise);
-* the analysis: coarse and fine search with the specified tie rules, the
-  GFSK figures and the OFDM EVM, in floating point after the integer steps
-  that the specification fixes (decimation, filter, magnitude).
+* a real signal that changes sign at every sample, and pure tones;
+* the STF at 128 points reduced to the signs of its template at full
+  scale, for the lane range run;
+* the analysis: the coarse and fine search with the lane arithmetic of
+  *Hwange-TXA specification*, section Sub-pass, and its tie rules, the
+  GFSK figures and the OFDM EVM. The GFSK and OFDM paths are modelled in
+  floating point after the integer steps that the specification fixes
+  (decimation, filter).
 
 The GFSK figures follow the path as specified. The filter runs on the
 samples from ``t`` as stored, starting from zero, and ``f >>> 4`` is
@@ -31,36 +38,54 @@ the drift use ``F0`` after its division. For OFDM the model rotates the
 decimated stream by the found offset and tracks the common phase from one
 data symbol to the next.
 
-The lanes cut samples to 12 bits and rotate with a table, so each lane
-magnitude may be 2% off the model's. Near the peak many lanes and offsets
-lie that close, and any result within 1 - 0.98 / 1.02 (3.9%) of the best
-one can win in the RTL. The model therefore lists every coarse and fine
-result within 3.9% of the best, and computes the whole record for each.
-The testbench takes the result whose timing word and offset word equal the
-RTL's, and compares the other words with it. A timing or offset outside
-that list fails. A GFSK case has up to 140 such results, an OFDM case up
-to 8.
+The model's search is bit-true. It cuts, rotates, rounds and sums exactly
+as the lanes do, and applies the tie rules of the lanes, the compare chain
+and the fine sub-pass, so it predicts one result for each slot. The
+testbench compares the timing word, the offset word and the peak magnitude
+with it exactly. A timing or offset that differs from the model's fails at
+once, because every later figure of that record is then moot.
 
 ``model/gen_cases.py`` writes the vectors to ``tests/cases`` from fixed
 seeds: one sample file per slot, one case file per analyzed slot (its
 configuration, the burst's true timing and offset, and the expected
-records) and ``index.hex``, which lists the cases of each run.
+record), ``index.hex``, which lists the cases of each run, and
+``lane_stf128.hex`` for the lane range run. ``make vectors-check``
+regenerates them and compares.
 
 Tolerances
 ----------
 
-====================================  ===========================================
-record word                           check
-====================================  ===========================================
-header, timing, offset                exact (slot number and overflow flag set
-                                      by the testbench)
-fine peak magnitude                   2%
-``F0``, ``D_run``, ``D_alt``,          2 units
-``D_edge``
-``drift``                             1% or 8 units, whichever is larger
-S-field errors, OFDM word 4           exact
-EVM words                             10% plus 30 units
-====================================  ===========================================
+A word is compared exactly where the specification fixes its arithmetic
+bit by bit, and within a tolerance only where it leaves the rounding free.
+
+=================================  ====================  ==========================================
+record word                        check                 reason
+=================================  ====================  ==========================================
+header                             exact                 flags and fields (slot number and overflow
+                                                         flag set by the testbench)
+coarse and fine timing, offset,    exact                 the lanes, the compare chain and the fine
+fine peak magnitude                                      grid are specified bit by bit
+``F0``, ``D_run``, ``D_alt``,      2 units               the specification leaves the
+``D_edge``                                               discriminator's rounding free
+``drift``                          1% or 8 units,        the same
+                                   whichever is larger
+S-field errors, OFDM word 4        exact                 counts and fields
+EVM words                          10% plus 30 units     the rotator, FFT, equalizer and scaling
+                                                         round freely
+=================================  ====================  ==========================================
+
+In the half-turn case every discriminator step is an angle of exactly pi,
+whose sign the specification leaves open. Its ``F0`` may lie within 2
+units of the model's value or of that value less a whole turn (2^20
+units). The model takes +pi.
+
+In the silent-symbol case every data subcarrier is 0 after the FFT, so
+``Z'_k`` is 0 and each error is ``|Q(0)|^2`` = 2 whatever the channel
+estimate is. Every EVM word is then 65,536 by the specification's
+formulas. The words keep the EVM tolerance, because the scaling rounds
+freely, and the RTL gives 65,536 for each subcarrier and 65,520 for each
+symbol (a run of the testbench that prints every word, in
+``build/verif_work``).
 
 Besides the model, the testbench compares the found timing and offset with
 the burst as it was made. The workload's and the full-scale bursts must be
@@ -79,8 +104,8 @@ previous record has been checked.
 Some checks hold in every run that plays case slots. Early in each slot,
 ``STATUS.busy`` must be high exactly when the previous slot's record is
 still expected. After the last record of ``workload``, ``window``,
-``fine`` and ``templates``, ``LAST_TIME`` and ``LAST_FREQ`` must equal its
-timing and offset words with the unlisted bits at 0.
+``fine``, ``templates`` and ``figures``, ``LAST_TIME`` and ``LAST_FREQ``
+must equal its timing and offset words with the unlisted bits at 0.
 
 The resets fall 1 ns after the start of a run. With ``rst_n`` low from
 time 0 the asynchronous resets saw no edge, and from a random start the
@@ -119,7 +144,10 @@ run               checks                                                      re
                   31,000 with noise, and an RFP burst at an amplitude of
                   1,000
 ``fine``          offsets midway between coarse grid points, RFP and both     5            1 kHz from the burst's offset,
-                  FFT sizes, fine accuracy against the burst's offset                      record words as above
+                  FFT sizes, fine accuracy against the burst's offset. An                  record words as above
+                  RFP burst at -56.2 kHz, below the lowest coarse
+                  hypothesis, which lane 0 wins in the coarse pass and
+                  lane 4 in the fine one
 ``apb``           register map, reset values, refused accesses, unlisted      none         exact, sweeps by order only
                   bits, SKIPPED write swept across skips, CTRL write swept
                   across swaps. A mark with ``enable`` low starts no
@@ -133,19 +161,66 @@ run               checks                                                      re
                   counted, and the slot after it is analyzed. Then 256
                   short slots behind a held record carry ``SKIPPED`` and
                   ``SLOTS`` past their low byte
+``figures``       inputs whose figures follow from the specification alone.   none         record words as above, ``F0``
+                  Real samples of +/-20,000 that change sign at every                      of the half turns with either
+                  sample, so that every discriminator step is a half turn.                 sign
+                  Pure tones at -45 and -10 kHz. A DECT-2020 burst at 128
+                  points whose DRS is 42 dB below its STF and whose two
+                  data symbols are zero, so that every EVM word is 0 dB
 ================  ==========================================================  ===========  ===============================
 
 Each covering check prints its name when it passes (``template_sign``,
 ``stf_search``, ``lanes_throughput``, ``registered_ready``, ``rst_n_apb``,
 ``fifo_reader``, ``presetn_write_whole``, ``late_core_clock``,
 ``overflow_sticky``, ``window_overrun``, ``edge_first``, ``full_scale``,
-``low_level``, ``fine_residual``, ``pp_template``, ``stall_swap``,
-``skipped_carry``, ``enable_low_mark``, ``enable_low_in_progress``).
+``low_level``, ``fine_residual``, ``half_turn``, ``tone``,
+``silent_symbols``, ``pp_template``, ``stall_swap``, ``skipped_carry``,
+``enable_low_mark``, ``enable_low_in_progress``).
 Every run has a watchdog (``+watchdog_us``, 7 ms by default) and ends
 with ``BENCH PASS`` or ``BENCH FAIL``.
 
 Each new check was seen to fail once on a deliberately wrong expectation,
-in a copy of the testbench or of the case files.
+in a copy of the testbench or of the case files. The exact search words,
+the half turns, the tones and the silent symbols were seen to fail on the
+mutants that they answer (section Mutants).
+
+Lane range
+----------
+
+A directed run, ``tb/lane_range.sv``, shows that the 22-bit accumulators
+of *Hwange-TXA specification*, section Sub-pass, hold the largest sum at
+full scale. It drives a lane array of 16 lanes, all at hypothesis 0, so
+that every sample takes table entry 0. One pass of four sub-passes
+streams the STF at 128 points reduced to the signs of its template at full
+scale (+32,767 or -32,768, ``tests/cases/lane_stf128.hex``), its inverse,
+and the same turned a quarter either way, so that both parts reach both
+ends of their range. The taps come from the template ROM that the stream
+source reads. Every tap then adds 8,188 to 8,192 units, against the bound
+of 8,192.
+
+The bench follows each part of the 64 complex accumulators with a 64-bit
+copy that adds the lane's own term, and the two must agree after every
+add. It
+also compares each final sum with the formulas of the specification,
+checks the chain's winner, and fails if the largest sum stays below 224 *
+8,188 (short of full scale) or exceeds the accumulator's range.
+
+=========================  ===================================================
+``make`` target            result, run ``build/verif_lane`` on the working tree
+                           on top of commit ``a939073``
+=========================  ===================================================
+``lane-range``             largest sum 1,834,588 of the bound 1,835,008, within
+                           the 22-bit limit of 2,097,151, 57,344 adds checked,
+                           no error
+``lane-range-bad``         the same run held to 21 bits fails, first with lane 0
+                           accumulator 0 at 1,056,510 ("beyond 21 bits")
+``lane-words-bad``         tap 100 of the STF template inverted in a copy of the
+                           ROM fails, largest sum 1,818,208 ("short of full
+                           scale")
+=========================  ===================================================
+
+A copy of the lane with 21-bit accumulators was also seen to fail, the
+accumulator wrapping to -1,040,642 where its wide copy held 1,056,510.
 
 Limits
 ------
@@ -164,13 +239,14 @@ Limits
   reset. Which wins when both come at the same edge is not checked.
 * Accesses set up two to four ``pclk`` cycles after ``rst_n`` rises are
   not checked, because their outcome depends on the phase of the clocks.
-* The record accuracy is checked from an amplitude of 1,000 (GFSK) and an
-  rms of 3,000 (OFDM) up to full scale. Lower levels fail the stated
-  tolerances on this RTL and are not in the plan. An RFP burst at 300
-  gave a peak magnitude 3.2% below the model's, and DECT-2020 bursts
-  without noise at an rms of 600 (128 points) and 150 (64 points) gave
-  EVM words about 30% above the model's. *Hwange-TXA specification*,
-  section Input level, now states the range that its tolerances cover.
+* The GFSK figures and the EVM words are checked from an amplitude of
+  1,000 (GFSK) and an rms of 3,000 (OFDM) up to full scale. DECT-2020
+  bursts without noise at an rms of 600 (128 points) and 150 (64 points)
+  gave EVM words about 30% above the model's, and lower levels are not in
+  the plan. *Hwange-TXA specification*, section Input level, states the
+  range that its tolerances cover. The silent-symbol case lies outside
+  that range on purpose, because its EVM does not depend on the level. The
+  search words are exact in every case of the plan.
 * Data symbols 18 dB stronger than the DRS (EVM near 3,200,000) read 12%
   to 14% below the model's EVM. Up to 14 dB they agree. This case is not
   in the plan.
@@ -179,36 +255,64 @@ Limits
 Mutants
 -------
 
-The sign-off draw catches 21 of 30 mutants over all modules (26 are
-required) in the run on the frozen RTL (1d5a200-signoff2); an earlier
-draw on the RTL before the timing fixes caught 22 of 30, and 15 of 20 in
-control logic (14 required). Two survivors of the later draw are new and
-not yet answered: bit 21 of lane 0's increment step stuck at 0, and the
-peak unit's fine flag inverted at a pass start. The ``S = 6``
-slot, the low-level burst and the 256 skipped marks were added for
-mutants that had survived. The rest survive every test we could write
-within the stated tolerances. The reasons below come from reading the
-RTL, and the error sizes are estimates, except where a run is named:
+The sign-off draw catches 26 of 30 mutants over all modules (26
+required) and 16 of 20 in control logic (14 required, two more proved
+equivalent). These figures come from ``signoff run
+signoff/hwange_txa.toml --only lock,design,bench,mutants -j 4`` on the
+frozen RTL with the testbench and model described here (run
+a437d00-mutants). The frozen design's sign-off caught 21 of 30 (run
+1d5a200-signoff2).
 
-=================================  ==================================================
-mutant                             reason
-=================================  ==================================================
-GFSK ``engine_zero``               differs only for a phase step of exactly 180
-                                   degrees, whose sign the specification leaves open
-EVM carrier-sum propagate bit      most likely a propagate bit of the prefix tree
-                                   that no generate term uses (not proved)
-lane 15 accumulator bit 6          below 0.1% of the magnitude
-lane 4 rotation table index        an angle error of 3 degrees on some samples,
-                                   well below the 2% magnitude tolerance
-GFSK ``sfield_errors`` load        the count changes only during a GFSK measurement
-CORDIC tail bit 18                 no change seen in trial runs at amplitudes from
-                                   300 to 30,000
-FFT butterfly bit 2, equalizer     below the 30-unit EVM floor at every level where
-magnitude bit 1                    the RTL meets the EVM tolerance
-``word_index`` on overrun          reloaded before the header is sent
-``coarse_mag`` update              one coarse result a slot with 16 lanes
-lane 3 ``search_sample``           a lane's sums restart at every sub-pass
-GFSK filter ``out_valid`` reset    not seen in ``reset_core``, whose ``rst_n`` falls
-                                   in a GFSK measurement
-APB ``state <= IDLE`` bit 0        ``IDLE`` is 0, so the mutant changes nothing
-=================================  ==================================================
+==========================================  ===========  =======================================
+mutant                                      before       now
+==========================================  ===========  =======================================
+lane 0 ``step`` bit 21 stuck at 0           survived     caught by ``fine`` (exact search words)
+GFSK ``engine_zero`` without its real part  survived     caught by ``figures`` (half turns)
+CORDIC tail bit 18 of ``y_first - x``       survived     caught by ``figures`` (tones)
+128-point FFT stage, butterfly ``a_re[2]``  survived     caught by ``figures`` (silent symbols)
+lane 4 rotation table index bit 3           survived     caught by ``stall`` (exact search words)
+==========================================  ===========  =======================================
+
+The exact search words catch the lane mutants wherever the mutated lane
+wins. The tones catch the CORDIC tail because every step of a pure tone
+takes the same path through it, so its error, 1 to 5 units, no longer
+averages out over the 416 bits. The zero data symbols catch the butterfly
+because any stray FFT output is magnified by the weak DRS's equalizer
+coefficients, which left the subcarrier EVM words down to 35,766 against
+65,536.
+
+The four survivors of each draw change no record that the specification
+defines. We found the reasons by reading the RTL and by running copies of
+it with each mutant in ``build/verif_work``:
+
+=====================================  ============================================================
+mutant                                 reason
+=====================================  ============================================================
+EVM subcarrier sum, a pass-through     Propagate bits below a level's span feed only other
+propagate bit of the prefix adder      propagate bits, which no carry reads. With all of them held
+(``ofdm_adder.sv``, line 29)           at 0 the 27-bit adder is proved equal to the original by a
+                                       SAT proof, and the same proof fails with one live propagate
+                                       bit held at 0.
+``peak`` fine flag inverted when no    The flag then toggles in every cycle between pass starts.
+pass starts                            Every chain result reaches ``peak`` an even number of cycles
+                                       after its pass start (90 plus L + 10 for each sub-pass, L =
+                                       112, 192 or 224), so the flag holds its loaded value whenever
+                                       a result arrives. A copy that printed the count saw 212 to
+                                       20,290 cycles, all even.
+GFSK ``sfield_errors`` loaded in       The count is final before the measurement finishes, and the
+every cycle                            record reads it before the next measurement can start. No
+                                       record word changed in any run.
+equalizer common phase, ``z_re[1]``    The common-phase sum loses at most 2 units on a subcarrier
+stuck at 1 in ``-z_re``                of about 8,000, a phase error far below the free rounding of
+                                       the EVM. EVM words moved by one unit.
+``peak`` coarse magnitude loaded when  ``coarse_mag`` is only compared between coarse passes, and
+no result is taken                     16 lanes need one pass.
+lane 3 ``search_sample`` for every     The lane then also clocks the measurement streams. Its best
+stream                                 is cleared at the next pass, which always ends with
+                                       magnitudes, so no output changes.
+GFSK filter ``out_valid`` never reset  A stale valid meets only the start of the next measurement,
+                                       which restarts the path and flushes 17 zero samples first.
+lane 4 ``pipeline_busy``, first three  The lane's clock then runs while it is idle. When it is busy
+terms inverted                         a later term of the same OR holds it on, because every
+                                       sub-pass streams more than three samples.
+=====================================  ============================================================

@@ -115,11 +115,6 @@ def template(burst_type):
     return sign_template(stf_waveform(fft_points(burst_type)))
 
 
-def template_conj(burst_type):
-    ti, tq = template(burst_type)
-    return (1 - 2 * ti) - 1j * (1 - 2 * tq)
-
-
 # OFDM WAVEFORM
 def drs_values(points):
     """QPSK values of the DRS in subcarrier order -K/2 .. -1, 1 .. K/2."""
@@ -194,6 +189,12 @@ def gfsk_burst(burst_type, rng, amplitude, index=0.5, offset_hz=0.0, drift_hz=0.
     return amplitude * np.exp(1j * (phase + phase0)), bits
 
 
+def sign_burst(burst_type):
+    """The template's own signs at full scale, so that every tap adds its largest term."""
+    ti, tq = template(burst_type)
+    return np.where(ti == 1, -32768, 32767) + 1j * np.where(tq == 1, -32768, 32767)
+
+
 def slot_words(slot):
     re = slot.real.astype(np.int64) & 0xFFFF
     im = slot.imag.astype(np.int64) & 0xFFFF
@@ -216,23 +217,69 @@ def wrap24(value):
 
 
 # SEARCH
-def sat16(value):
-    return np.clip(value, -32768, 32767)
+CUT_SHIFT = 4             # samples are cut to 12 bits
+TABLE_SCALE = 1 << 9      # cos - sin and cos + sin of the octant, 1,024 points a turn
+ACC_BITS = 22
+SCALE_SHIFT = 7           # acc >>> 7 in lane units is the 16-bit sample's acc >>> 10
+
+
+def lane_table():
+    angle = np.arange(129) * math.pi / 512.0
+    difference = np.round(TABLE_SCALE * (np.cos(angle) - np.sin(angle))).astype(np.int64)
+    total = np.round(TABLE_SCALE * (np.cos(angle) + np.sin(angle))).astype(np.int64)
+    return difference, total
+
+
+TABLE_DIFFERENCE, TABLE_SUM = lane_table()
+
+
+def lane_rotation(sample_i, sample_q, phase):
+    """Rounded re + im and re - im of the cut samples rotated by exp(-j 2 pi phase / 2^24)."""
+    point = ((phase >> 14) + ((phase >> 13) & 1)) & 1023
+    octant = point >> 7
+    odd = octant & 1
+    index = np.where(odd == 1, 128 - (point & 127), point & 127)
+    quadrant = ((octant >> 1) + odd) & 3
+    factor_d = np.where(odd == 1, TABLE_SUM[index], TABLE_DIFFERENCE[index])
+    factor_u = np.where(odd == 1, TABLE_DIFFERENCE[index], TABLE_SUM[index])
+    plus = (sample_i * factor_d + sample_q * factor_u + 128) >> 8
+    minus = (sample_i * factor_u - sample_q * factor_d + 128) >> 8
+
+    # a quarter turn takes (plus, minus) to (-minus, plus)
+    plus, minus = (np.select([quadrant == 0, quadrant == 1, quadrant == 2], [plus, -minus, -plus], minus),
+                   np.select([quadrant == 0, quadrant == 1, quadrant == 2], [minus, plus, -minus], -plus))
+    return plus, minus
+
+
+def lane_terms(plus, minus, ti, tq):
+    sign = 1 - 2 * ti
+    same = ti == tq
+    return np.where(same, sign * plus, sign * minus), np.where(same, -sign * minus, sign * plus)
 
 
 def lane_magnitudes(stream, taps, offsets, first_offsets, incs, shift):
-    """Magnitude of every (offset, hypothesis) as the lanes form it; rows are offsets."""
-    length = len(taps)
-    window = np.lib.stride_tricks.sliding_window_view(stream, length)[offsets]
-    omega = 2.0 * math.pi * (np.asarray(incs, dtype=float) * (1 << shift)) / 2 ** NCO_BITS
-    u = np.arange(length)
-    rotated_taps = taps[None, :] * np.exp(-1j * omega[:, None] * u[None, :])
-    corr = window @ rotated_taps.T
-    lead = (np.asarray(offsets) - np.asarray(first_offsets))[:, None]
-    acc = corr * np.exp(-1j * omega[None, :] * lead)
-    a_i = sat16(np.floor(acc.real / 1024.0)).astype(np.int64)
-    a_q = sat16(np.floor(acc.imag / 1024.0)).astype(np.int64)
-    return a_i * a_i + a_q * a_q
+    """Magnitude of every (offset, hypothesis) exactly as the lanes form it; rows are offsets."""
+    ti, tq = taps
+    length = len(ti)
+    offsets = np.asarray(offsets)
+    sample_i = stream.real.astype(np.int64) >> CUT_SHIFT
+    sample_q = stream.imag.astype(np.int64) >> CUT_SHIFT
+    index = offsets[:, None] + np.arange(length)[None, :]
+    position = (offsets - np.asarray(first_offsets))[:, None] + np.arange(length)[None, :]
+    mags = np.zeros((len(offsets), len(incs)), dtype=np.int64)
+    for lane, inc in enumerate(incs):
+        step = (int(inc) << shift) & 0xFFFFFF
+        plus, minus = lane_rotation(sample_i[index], sample_q[index], (position * step) & 0xFFFFFF)
+        term_re, term_im = lane_terms(plus, minus, ti[None, :], tq[None, :])
+        acc_re = term_re.sum(axis=1)
+        acc_im = term_im.sum(axis=1)
+        limit = 1 << (ACC_BITS - 1)
+        if np.abs(acc_re).max() >= limit or np.abs(acc_im).max() >= limit:
+            raise ValueError("lane sum outside %d bits" % ACC_BITS)
+        a_i = acc_re >> SCALE_SHIFT
+        a_q = acc_im >> SCALE_SHIFT
+        mags[:, lane] = a_i * a_i + a_q * a_q
+    return mags
 
 
 def pass_winner(mags, offsets):
@@ -243,36 +290,32 @@ def pass_winner(mags, offsets):
     return int(offsets[row]), lane, int(best)
 
 
-def candidates(mags, offsets, margin):
-    best = mags.max()
-    rows, lanes = np.nonzero(mags >= best * (1.0 - margin))
-    return [(int(offsets[r]), int(k), int(mags[r, k])) for r, k in zip(rows, lanes)]
-
-
 def coarse_search(stream, burst_type, win_start, win_count):
-    taps = template_conj(burst_type)
     shift = decimation(burst_type)
     offsets = np.arange(win_start, win_start + win_count)
     firsts = win_start + 4 * ((offsets - win_start) // 4)
-    incs = COARSE_BASE + COARSE_STEP * np.arange(LANES)
-    return lane_magnitudes(stream, taps, offsets, firsts, incs, shift), offsets, incs
+    incs = [wrap24(COARSE_BASE + COARSE_STEP * lane) for lane in range(LANES)]
+    return lane_magnitudes(stream, template(burst_type), offsets, firsts, incs, shift), offsets, incs
 
 
 def fine_grid(coarse_freq):
     base = coarse_freq - 8 * FINE_STEP + FINE_STEP // 2
-    return base + FINE_STEP * np.arange(LANES)
+    return [wrap24(base + FINE_STEP * lane) for lane in range(LANES)]
 
 
 def fine_search(stream, burst_type, win_start, win_count, coarse_offset, coarse_freq):
-    taps = template_conj(burst_type)
     shift = decimation(burst_type)
     first = min(max(coarse_offset - 1, win_start), win_start + win_count - 4)
     offsets = np.arange(first, first + 4)
     incs = fine_grid(coarse_freq)
-    return lane_magnitudes(stream, taps, offsets, np.full(4, first), incs, shift), offsets, incs
+    return lane_magnitudes(stream, template(burst_type), offsets, np.full(4, first), incs, shift), offsets, incs
 
 
 # GFSK MEASUREMENT
+def sat16(value):
+    return np.clip(value, -32768, 32767)
+
+
 def fir(samples):
     re = np.round(samples.real).astype(np.int64)
     im = np.round(samples.imag).astype(np.int64)
@@ -288,7 +331,10 @@ def trunc_div(num, den):
 def gfsk_measure(slot, timing, freq, burst_type):
     filtered = fir(slot[timing: timing + GFSK_SPAN])
     disc = np.zeros(len(filtered))
-    disc[1:] = np.angle(filtered[1:] * np.conj(filtered[:-1])) * 2 ** 20 / (2 * math.pi)
+    product = filtered[1:] * np.conj(filtered[:-1])
+
+    # a half turn counts as +pi, also where the product's imaginary part is a negative zero
+    disc[1:] = np.arctan2(product.imag + 0.0, product.real) * 2 ** 20 / (2 * math.pi)
 
     # offset removed after the discriminator, in 1/16 units
     f16 = disc[6 * np.arange(P32_BITS) + 10] - (wrap24(freq) >> 4)
@@ -358,45 +404,27 @@ def qpsk(z):
 
 
 # RECORD
-MAG_TOLERANCE = 0.02
 DRIFT_FLOOR = 8
 
-# Every lane magnitude may be 2% off, so a result within 3.9% of the best can still win.
-MAG_MARGIN = 1.0 - (1.0 - MAG_TOLERANCE) / (1.0 + MAG_TOLERANCE)
+
+def search(slot, burst_type, win_start, win_count):
+    """Coarse offset and lane, then fine offset, NCO units, lane and magnitude of a slot."""
+    stream = decimate(slot, decimation(burst_type))
+    mags, offsets, incs = coarse_search(stream, burst_type, win_start, win_count)
+    coarse_offset, coarse_lane, _ = pass_winner(mags, offsets)
+    coarse_freq = incs[coarse_lane]
+    mags, offsets, incs = fine_search(stream, burst_type, win_start, win_count, coarse_offset, coarse_freq)
+    timing, lane, mag = pass_winner(mags, offsets)
+    return coarse_offset, coarse_lane, timing, incs[lane], lane, mag
 
 
-def analyze(slot, burst_type, win_start, win_count_field, symbols_field, margin=MAG_MARGIN):
-    """Expected records of a slot, one for each result the search may settle on.
-
-    The first entry is the model's own result. Each record is a list of
-    (value, absolute tolerance, relative tolerance, signed) tuples.
-    """
+def analyze(slot, burst_type, win_start, win_count_field, symbols_field):
+    """Expected record of a slot, a list of (value, absolute tolerance, relative tolerance, signed)."""
     win_count = effective_count(win_count_field)
     symbols = effective_symbols(symbols_field)
-    shift = decimation(burst_type)
-    stream = decimate(slot, shift)
-
-    mags, offsets, incs = coarse_search(stream, burst_type, win_start, win_count)
-    coarse_best = pass_winner(mags, offsets)
-    coarse_list = [coarse_best] + [c for c in candidates(mags, offsets, margin) if c != coarse_best]
-
-    records = []
-    seen = set()
-    for coarse_offset, coarse_lane, _ in coarse_list:
-        coarse_freq = int(incs[coarse_lane])
-        fmags, foffsets, fincs = fine_search(stream, burst_type, win_start, win_count,
-                                             coarse_offset, coarse_freq)
-        fine_best = pass_winner(fmags, foffsets)
-        fine_list = [fine_best] + [c for c in candidates(fmags, foffsets, margin) if c != fine_best]
-        for timing, lane, mag in fine_list:
-            freq = int(fincs[lane])
-            key = (coarse_offset, timing, freq)
-            if key in seen:
-                continue
-            seen.add(key)
-            records.append(make_record(slot, stream, burst_type, win_start, win_count, symbols,
-                                       coarse_offset, timing, freq, mag))
-    return records
+    stream = decimate(slot, decimation(burst_type))
+    coarse_offset, _, timing, freq, _, mag = search(slot, burst_type, win_start, win_count)
+    return make_record(slot, stream, burst_type, win_start, win_count, symbols, coarse_offset, timing, freq, mag)
 
 
 def make_record(slot, stream, burst_type, win_start, win_count, symbols,
@@ -409,7 +437,7 @@ def make_record(slot, stream, burst_type, win_start, win_count, symbols,
         (header, 0, 0, False),
         ((coarse_offset << 16) | timing, 0, 0, False),
         (freq & 0xFFFFFFFF, 0, 0, True),
-        (mag, 0, MAG_TOLERANCE, False),
+        (mag, 0, 0, False),
     ]
     if overrun:
         return record
