@@ -75,14 +75,16 @@ proc tree_cell {master_name name x y input} {
 # GROUPS
 # Items are {iterm x y}. A group is split at its median along its longer side until it holds at
 # most limit items within span microns, so the groups of one level come out nearly equal. A group
-# of a quarter of the limit or less is not split for its span, because a leaf with one far sink
-# came 0.6 ns early.
+# of a quarter of the limit or less is not split for up to twice the span, because a leaf with one
+# far sink came 0.6 ns early. Beyond that its wire broke the clock-pin slew (0.24 ns at tt over
+# 730 um from a clkbuf_16).
 proc split_groups {items limit span} {
     set xs [lmap item $items {lindex $item 1}]
     set ys [lmap item $items {lindex $item 2}]
     set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {[llength $items] <= $limit && (max($width, $height) <= $span || 4 * [llength $items] <= $limit)} {
+    set extent [expr {max($width, $height)}]
+    if {[llength $items] <= $limit && ($extent <= $span || (4 * [llength $items] <= $limit && $extent <= 2 * $span))} {
         return [list $items]
     }
     set axis [expr {$width >= $height ? 1 : 2}]
@@ -265,7 +267,7 @@ proc balance_cells {cells sizes share slew_limit} {
             set slew [load_slew $cell]
             if {($slew > $slew_limit || $error > $balance_tolerance) && $step < [llength $sizes] - 1} {
                 incr step
-            } elseif {$error < -$balance_tolerance && $step > 0 && $slew < 0.8 * $slew_limit} {
+            } elseif {$error < -$balance_tolerance && $step > 0 && $slew < 0.5 * $slew_limit} {
                 incr step -1
             } else {
                 continue
@@ -276,6 +278,28 @@ proc balance_cells {cells sizes share slew_limit} {
         puts [format "clock_tree: round %d resized %d of %d cells toward %.3f ns" $round $moved [llength $cells] $target]
         if {!$moved} break
         estimate_parasitics -placement
+    }
+    upsize_for_slew $cells $sizes $slew_limit
+}
+
+# A cell one size down drives about twice the slew, and the last round is never timed again, so
+# every cell still over slew_limit goes up until it is under. On a routed stage the extracted
+# parasitics stay, since an estimate would replace them.
+proc upsize_for_slew {cells sizes slew_limit {estimate 1}} {
+    global db
+    for {set round 0} {$round < [llength $sizes]} {incr round} {
+        set moved 0
+        foreach cell $cells {
+            set step [lsearch $sizes [[$cell getMaster] getName]]
+            if {$step < 0 || $step >= [llength $sizes] - 1 || [load_slew $cell] <= $slew_limit} continue
+            swap_master $cell [lindex $sizes [incr step]]
+            incr moved
+        }
+        puts [format "clock_tree: %d cells sized up for slew over %.3f ns" $moved $slew_limit]
+        if {!$moved} break
+        if {$estimate} {
+            estimate_parasitics -placement
+        }
     }
 }
 
@@ -297,4 +321,13 @@ proc tree_levels {cells} {
 
 proc is_tree_cell {inst} {
     expr {[is_clock_gate $inst] || [string match clk_core_* [$inst getName]]}
+}
+
+# Tree cells are kept from repair once the tree is built, which also stops a change of master.
+proc swap_master {cell master} {
+    global db
+    set kept [$cell isDoNotTouch]
+    $cell setDoNotTouch 0
+    $cell swapMaster [$db findMaster $master]
+    $cell setDoNotTouch $kept
 }

@@ -70,7 +70,7 @@ puts "cts: [remove_buffers $root_net] buffers removed from the gated nets"
 
 # TRUNK
 # Each of the trunk_taps taps sits on the centre line at the middle of a band of equal height and
-# has its own driver at the core centre, so that every tap is one clkbuf_16 from the mux. A balanced
+# has its own driver at the core centre, so that every near tap is one clkbuf_16 from the mux. A balanced
 # binary trunk took five such stages to its taps, 2.3 ns at ss. The two outer taps are pulled in to
 # trunk_max_reach from the centre, because their drivers broke the 0.75 ns slew limit after routing
 # over the full 2.6 mm.
@@ -82,9 +82,20 @@ for {set tap 0} {$tap < $trunk_taps} {incr tap} {
     set y [expr {max($middle_y - $trunk_max_reach, min($middle_y + $trunk_max_reach, $y))}]
     set driver [tree_cell $trunk_buffer clk_core_tap${tap}_driver $middle_x $middle_y $root_net]
     lappend trunk_cells $driver
-    lappend tap_nets [output_net $driver]
+    set tap_net [output_net $driver]
+    lappend trunk_nets $tap_net
+
+    # A tap far from the centre gets a repeater halfway. Its driver alone gave the far heads
+    # 0.81 ns of slew at ss after routing over 1,950 um, and the repeater costs less delay than
+    # the second half of the wire saves.
+    if {abs($y - $middle_y) > $tap_repeat_reach} {
+        set repeater [tree_cell $trunk_buffer clk_core_tap${tap}_repeater $middle_x [expr {($y + $middle_y) / 2}] $tap_net]
+        lappend trunk_cells $repeater
+        set tap_net [output_net $repeater]
+        lappend trunk_nets $tap_net
+    }
+    lappend tap_nets $tap_net
     lappend tap_y $y
-    lappend trunk_nets [output_net $driver]
 }
 puts "cts: [llength $tap_nets] taps at y [join [lmap y $tap_y {format %.0f $y}] {, }]"
 

@@ -9,6 +9,9 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set report_dir $out_dir/reports
 file mkdir $report_dir
 set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+source [file join [file dirname [info script]] clock_tree.tcl]
 
 # PARASITICS
 extract_corners $repair_corners
@@ -31,6 +34,12 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
+# CLOCK LEAVES
+# The leaves were sized on the placement estimate, and some drive more slew once routed than the
+# clock pins allow. Those go up a size on the extracted wires, before repair sees the new arrivals.
+set clock_cells [lmap inst [$block getInsts] {expr {[string match clk_core_* [$inst getName]] ? $inst : [continue]}}]
+upsize_for_slew [lindex [tree_levels $clock_cells] 1] $leaf_sizes $leaf_slew_limit 0
+
 # REPAIR
 # scan_en and test_mode are constant in functional mode, where the timer sees no slew on their
 # trees, so their case analysis is lifted while the design is repaired.
@@ -40,6 +49,7 @@ repair_design -case_ports
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
+restore_port_buffers
 
 set changed {}
 set kept {}

@@ -15,6 +15,17 @@ foreach port {test_mode scan_en} {
     insert_buffer -net $port -buffer_cell sky130_fd_sc_hd__buf_4 -buffer_name ${port}_input -net_name ${port}_buffered
 }
 
+# The chain heads take scan_in against the mean scan_clk arrival, so a head on a late branch of
+# the tree missed hold in shift by 0.11 ns at ss, and the functional constraints that repair reads
+# never time that path. Each scan_in buffer is a delay cell instead, kept from repair, because shift
+# setup has half the scan_clk period to spare.
+foreach bterm [[ord::get_db_block] getBTerms] {
+    if {![string match scan_in* [$bterm getName]]} continue
+    set buffer [[lindex [[$bterm getNet] getITerms] 0] getInst]
+    $buffer swapMaster [[ord::get_db] findMaster $scan_input_cell]
+    $buffer setDoNotTouch 1
+}
+
 # GLOBAL PLACEMENT
 # The first pass spreads the units in their regions and adds no buffer. Timing-driven placement
 # buffers and sizes as it goes, and the legalizer kept those buffers out of every region, so the
@@ -80,6 +91,7 @@ improve_placement
 # so the design repair runs once more at the end.
 estimate_parasitics -placement
 repair_design -case_ports
+restore_port_buffers
 detailed_placement
 check_placement
 

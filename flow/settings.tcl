@@ -95,6 +95,11 @@ set met4_pitch 27.14
 set met5_pitch 27.2
 set supply_pin_length 4.0
 
+# PORTS
+set clock_ports {clk_core clk_smp pclk scan_clk}
+set port_buffer sky130_fd_sc_hd__buf_2
+set scan_input_cell sky130_fd_sc_hd__clkdlybuf4s25_2   ;# about 0.6 ns at ss on each scan_in
+
 # SCAN
 set scan_enable_port scan_en
 
@@ -106,6 +111,7 @@ set clock_root_mux sky130_fd_sc_hd__mux2_8
 set trunk_buffer sky130_fd_sc_hd__clkbuf_16
 set trunk_taps 8
 set trunk_max_reach 2100.0
+set tap_repeat_reach 1500.0
 set tap_spread 60.0
 set twig_spec {sky130_fd_sc_hd__clkbuf_16 10 600.0}  ;# cell, most loads, largest span in um
 set leaf_spec {sky130_fd_sc_hd__clkbuf_8 28 150.0}

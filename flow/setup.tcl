@@ -42,6 +42,25 @@ proc read_stage_constraints {} {
     source $wire_rc
 }
 
+# Setup repair takes out buffers, and now and then the buffer of an input port. Every input
+# that meets logic directly, clock pins aside, gets a buffer back.
+proc restore_port_buffers {} {
+    global clock_ports port_buffer
+    set block [ord::get_db_block]
+    set restored 0
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        if {[$bterm getIoType] ne "INPUT" || $name in $clock_ports} continue
+        set loads [[$bterm getNet] getITerms]
+        if {[llength $loads] == 1 && [string match *buf* [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
+        set clean [string map {[ _ ] {}} $name]
+        insert_buffer -net [[$bterm getNet] getName] -buffer_cell $port_buffer -buffer_name ${clean}_input_again \
+            -net_name ${clean}_buffered_again
+        incr restored
+    }
+    puts "port buffers restored: $restored"
+}
+
 proc save_stage {name {def 0}} {
     global out_dir
     write_db $out_dir/$name.odb
