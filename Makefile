@@ -254,6 +254,7 @@ drc-cases:
 # FUNCTION AND EQUIVALENCE
 SIGNOFF_CONFIG := signoff/hwange_txa.toml
 SIGNOFF_CORES ?= 8
+SIGNOFF_FLAGS ?=
 REAL_BUILD = $(shell mkdir -p $(BUILD) && realpath $(BUILD))
 EQUIV_DIR = $(REAL_BUILD)/equiv
 
@@ -408,7 +409,8 @@ clock-targets-ci:
 .PHONY: signoff
 
 signoff: gds
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	$(MAKE) -k scan-sim reset-sim clock-targets hold-inventory check-floorplan FIGURES_STAGE=$(FINAL_STAGE) CHECK_DEF=$(PNR_DIR)/$(FINAL_STAGE).def
 
 include tb/lane_range.mk
+include handoff.mk

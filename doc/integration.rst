@@ -1,0 +1,571 @@
+Hwange-TXA integration notes
+============================
+
+Hwange-TXA goes into the chip top as a hard macro, ``hwange_txa``, a flat
+sky130hd block of 1,700 x 5,903.36 um with fourteen SRAMs (twelve of
+512x32 and two of 256x32). Its signals use met1 to met4, and its supply
+grid met4 and met5. ``make handoff`` builds the views from the final
+layout, ``make handoff-check`` loads them as the top would, and
+``make handoff-doc`` writes the tables below from those runs. Each table
+names its run by the commit and the layout that the views were taken
+from, and the power tables also name the sign-off run whose activity and
+drop analysis they use.
+
+Views
+-----
+
+The views are written to ``build/handoff`` (``HANDOFF_DIR``) and are not
+committed.
+
+=====================  =====================================  ==========================================
+view                   file in ``build/handoff``              contents
+=====================  =====================================  ==========================================
+layout                 ``hwange_txa.gds``                     the merged GDS of the final stage, which
+                                                              sign-off judges
+netlist                ``hwange_txa.v``                       without taps, fill and decap, and without
+                                                              supply pins
+netlist with supplies  ``hwange_txa.pg.v``                    every cell, taps, fill and decap included,
+                                                              with ``VDD`` and ``VSS``
+parasitics             ``spef/hwange_txa_{ss,tt,ff}.spef``    one file a corner, extracted as sign-off
+                                                              does
+constraints            ``sdc/hwange_txa_{func,shift}.sdc``    both modes, read without any project file
+abstract               ``hwange_txa.lef``                     outline, pins, supply pins, obstructions
+timing models          ``lib/hwange_txa_MODE_CORNER.lib``     func and shift at ss, tt and ff
+hold inventory         ``hold_inventory.rst``                 a copy of ``runs/hold_inventory.rst``,
+                                                              which names its own run and stage
+=====================  =====================================  ==========================================
+
+The parasitics are extracted from the final DEF with the kit's rules from
+its calibre decks (max at ss, nom at tt, min at ff) and the kit's
+resistance for each via cut, as sign-off extracts them.
+
+Each timing model is written in a session with only its corner loaded,
+because a fast view written beside the slow one takes the slow delays and
+hides hold. The models come from the mode's constraints without
+``set_driving_cell``, since the driver of a clock port would otherwise be
+counted into every arc. A comment at the head of each model says whether
+any port path passes through an SRAM, whose view is typical only.
+
+.. handoff-doc: views
+
+From run d34d90c (layout build/t4/7_eco). The parasitics at tt are the same as those of sign-off's extraction in ``build/hh/so``, except for the date line. No port path of any model passes through an SRAM.
+
+.. handoff-doc: end
+
+The hand-off SDC is the project's constraints with the reference
+registers of the port budgets written out by name, and without the line
+that sources the sign-off procedures. These registers are the ones nearest
+the mean clock arrival at all three corners. The file keeps the comments
+of its source, and with them the reason for each exception.
+
+Placement and pins
+------------------
+
+The block is placed unrotated (N), so that its interfaces face the rest of
+the chip as planned. Samples enter from the south and results leave to the
+north. The APB, the core clock and the resets come from the west, and the
+scan ports sit on the east edge. The views were checked in that
+orientation only.
+
+Pins on the west and east edges are on met3, and pins on the north and
+south edges on met2. Positions are the pin centres along the edge, counted
+from the block's south-west corner.
+
+.. handoff-doc: pins
+
+From run d34d90c (layout build/t4/7_eco), ``build/hh/handoff/hwange_txa.lef``.
+
+=====  =================  ====================  ===  =====  ======================  ============
+edge   interface          port                  dir  layer  centre (um)             shape (um)
+=====  =================  ====================  ===  =====  ======================  ============
+west   core clock, reset  ``clk_core``          in   met3   y 2,951.54              0.8 x 0.3
+west   APB                ``pclk``              in   met3   y 3,845.06              0.8 x 0.3
+west   APB                ``apb_pwdata[31:0]``  in   met3   y 3,846.42 to 4,142.90  0.8 x 0.3
+west   APB                ``apb_penable``       in   met3   y 3,860.02              0.8 x 0.3
+west   APB                ``apb_paddr[11:0]``   in   met3   y 3,861.38 to 4,106.18  0.8 x 0.3
+west   APB                ``presetn``           in   met3   y 4,019.14              0.8 x 0.3
+west   core clock, reset  ``rst_n``             in   met3   y 4,050.42              0.8 x 0.3
+west   APB                ``apb_pready``        out  met3   y 4,055.86              0.8 x 0.3
+west   APB                ``apb_psel``          in   met3   y 4,057.22              0.8 x 0.3
+west   APB                ``apb_pslverr``       out  met3   y 4,059.94              0.8 x 0.3
+west   APB                ``apb_prdata[31:0]``  out  met3   y 4,061.30 to 4,112.98  0.8 x 0.3
+west   APB                ``apb_pwrite``        in   met3   y 4,080.34              0.8 x 0.3
+north  result port        ``res_data[31:0]``    out  met2   x 755.55 to 933.11      0.14 x 0.485
+north  result port        ``res_ready``         in   met2   x 772.11                0.14 x 0.485
+north  result port        ``res_valid``         out  met2   x 774.87                0.14 x 0.485
+north  result port        ``res_last``          out  met2   x 776.71                0.14 x 0.485
+east   scan               ``scan_in[7:0]``      in   met3   y 2,751.62 to 3,148.74  0.8 x 0.3
+east   scan               ``scan_clk``          in   met3   y 3,008.66              0.8 x 0.3
+east   scan               ``test_mode``         in   met3   y 3,092.98              0.8 x 0.3
+east   scan               ``scan_out[7:0]``     out  met3   y 3,132.42 to 3,141.94  0.8 x 0.3
+east   scan               ``scan_en``           in   met3   y 3,150.10              0.8 x 0.3
+south  sample port        ``smp_valid``         in   met2   x 745.43                0.14 x 0.485
+south  sample port        ``smp_q[15:0]``       in   met2   x 773.95 to 956.11      0.14 x 0.485
+south  sample port        ``smp_i[15:0]``       in   met2   x 788.67 to 957.03      0.14 x 0.485
+south  sample port        ``smp_slot``          in   met2   x 824.55                0.14 x 0.485
+south  sample port        ``clk_smp``           in   met2   x 1,149.31              0.14 x 0.485
+=====  =================  ====================  ===  =====  ======================  ============
+
+.. handoff-doc: end
+
+Supply
+~~~~~~
+
+``VDD`` and ``VSS`` have no pins inside the block. Each met5 strap runs
+across the whole width, and both of its ends are pins at the west and the
+east edges. The top continues the straps at the same heights, or joins its
+met5 grid to these ends, on both edges. Sign-off's drop analysis fed the
+grid at these points, and a top that feeds only one edge will see more
+drop than the figures under Power.
+
+.. handoff-doc: supply
+
+From run d34d90c (layout build/t4/7_eco), ``build/hh/handoff/hwange_txa.lef``. The met5 straps number 216 for VDD, 216 for VSS.
+
+===  ====  =====  ====  =================  ==========  ==========
+net  edge  layer  pins  lower edge y (um)  pitch (um)  shape (um)
+===  ====  =====  ====  =================  ==========  ==========
+VDD  west  met5   216   37.28 to 5,885.28  27.2        4 x 1.6
+VDD  east  met5   216   37.28 to 5,885.28  27.2        4 x 1.6
+VSS  west  met5   216   23.68 to 5,871.68  27.2        4 x 1.6
+VSS  east  met5   216   23.68 to 5,871.68  27.2        4 x 1.6
+===  ====  =====  ====  =================  ==========  ==========
+
+.. handoff-doc: end
+
+Obstructions
+~~~~~~~~~~~~
+
+.. handoff-doc: obstructions
+
+From run d34d90c (layout build/t4/7_eco), ``build/hh/handoff/hwange_txa.lef``.
+
+=====  =========================================
+layer  obstruction
+=====  =========================================
+nwell  the whole block
+pwell  the whole block
+li1    the whole block
+met1   the whole block
+met2   the whole block
+met3   the whole block
+met4   the whole block
+met5   432 straps, 1.6 um wide, x 4.0 to 1,696.0
+=====  =========================================
+
+.. handoff-doc: end
+
+The top must not route met1 to met4 over the block. On met5 only the
+straps are obstructed, and the top may route between them.
+
+Clocks
+------
+
+Each clock enters on its own pin, and its tree is built inside the block
+from a clock mux at the root, which selects ``scan_clk`` when
+``test_mode`` is 1.
+
+==============  =========  ==========================================
+clock           pin edge   source that the block expects
+==============  =========  ==========================================
+``clk_core``    west       the chip PLL, 103.68 MHz
+``clk_smp``     south      forwarded with the samples, 6.912 MHz
+``pclk``        west       the APB clock, 50 MHz
+``scan_clk``    east       the tester, 25 MHz, in shift mode only
+==============  =========  ==========================================
+
+The insertion delays below run from a sharp edge at each clock pin to the
+clock pins of the registers and SRAMs, with the block's 5% derate. The
+port budgets count from a reference register near the mean arrival, whose
+early and late arrival at each corner is given too. The top balances its
+own trees to these figures. Its ``clk_core`` and ``pclk`` registers on the
+result and APB ports should see their clock about as late as the
+reference register does. The samples must be launched from the
+``clk_smp`` that travels with them, because their budget counts from the
+pin.
+
+.. handoff-doc: clocks
+
+From run d34d90c (layout build/t4/7_eco), rising arrivals in ns at the register and SRAM clock pins, from a sharp edge at the clock pin.
+
+============  ======  ======  ========  =====  ======  ======================
+clock         corner  sinks   earliest  mean   latest  reference early / late
+============  ======  ======  ========  =====  ======  ======================
+``clk_core``  ss      20,580  2.999     3.769  4.243   3.581 / 3.958
+``clk_core``  tt      20,580  1.648     2.047  2.329   1.945 / 2.150
+``clk_core``  ff      20,580  1.083     1.342  1.540   1.275 / 1.409
+``clk_smp``   ss      586     1.681     1.862  1.971   1.765 / 1.951
+``clk_smp``   tt      586     0.919     1.024  1.084   0.975 / 1.077
+``clk_smp``   ff      586     0.611     0.686  0.727   0.653 / 0.722
+``pclk``      ss      77      1.280     1.395  1.471   1.326 / 1.465
+``pclk``      tt      77      0.693     0.759  0.800   0.721 / 0.797
+``pclk``      ff      77      0.464     0.510  0.538   0.485 / 0.536
+``scan_clk``  ss      21,243  4.053     5.279  5.859   5.016 / 5.543
+``scan_clk``  tt      21,243  2.221     2.876  3.215   2.732 / 3.020
+``scan_clk``  ff      21,243  1.441     1.875  2.110   1.781 / 1.969
+============  ======  ======  ========  =====  ======  ======================
+
+.. handoff-doc: end
+
+The timing models carry these latencies as clock tree paths without the
+derate. A top that derates the model's delays by 5% each way, as the block
+does, gets the same earliest and latest arrivals.
+
+When one clock stops, the rest of the block behaves as follows.
+
+* With ``clk_core`` stopped, the core and the reading side of the sample
+  FIFO stand still. Samples still enter on ``clk_smp`` until the 16-word
+  FIFO is full, and later samples are dropped. Each dropped sample toggles
+  the overflow event, which the core only sees when ``clk_core`` runs
+  again, so after an even number of drops ``overflow`` can stay clear. An
+  APB access waits for the core, and ``apb_pready`` stays low until
+  ``clk_core`` runs again.
+* With ``clk_smp`` stopped, no sample and no slot mark arrive, and no
+  analysis starts. An analysis in progress completes and its record is
+  sent. The registers stay accessible.
+* With ``pclk`` stopped, no register access can be made. The core goes on
+  analyzing with the configuration latched at the last bank swap.
+* ``scan_clk`` is used in shift mode only and may stay low in functional
+  mode.
+
+Each reset synchronizer needs edges of its own clock to release its
+domain. A domain whose clock is stopped stays in reset after its reset
+input rises, and the sample domain stays in reset until the core has left
+it.
+
+Resets
+------
+
+``rst_n`` resets the core and the sample domain, and ``presetn`` the APB
+half of the bridge. Both assert asynchronously and are released through
+synchronizers. After ``rst_n`` rises the domains leave reset in this
+order:
+
+1. ``regs`` and the reading side of the sample FIFO, two ``clk_core``
+   edges later;
+2. every other region of the core, two edges after that;
+3. ``res_port``, two edges after the other regions and before any result
+   can reach it;
+4. the sample domain, after the core, at most four ``clk_core`` and three
+   ``clk_smp`` edges after ``rst_n`` rises, so the FIFO never fills while
+   its reader is held.
+
+Each reset has this effect when it comes alone.
+
+* ``rst_n`` returns the core, the sample domain and the registers to
+  their reset values, and the FIFO contents and a partly captured slot are
+  lost. Two ``pclk`` edges later the APB half sees the core in reset, and
+  from then on it answers each access at once with ``apb_pslverr`` = 1
+  and ``apb_prdata`` = 0, an access that was waiting included. An access
+  that the core had answered before the ``pclk`` half saw the reset ends
+  normally.
+* ``presetn`` returns the APB half to idle. An access that the core had
+  taken is completed as a whole, and one that it had not taken is lost.
+  The core registers keep their values.
+
+A reset pulse must last at least four cycles of the slower clock of the
+domains that it resets. After ``rst_n`` an access whose setup phase is in
+the first ``pclk`` cycle fails, and one set up five or more ``pclk``
+cycles later is served. After ``presetn`` alone the first access is
+served.
+
+Port budgets
+------------
+
+A budget is the external delay that the block allows at its pin. For an
+input it is the time after the clock edge at which the data may arrive,
+and for an output the time before the next edge at which the top needs
+it. The clocks and the budgets of the specification are in
+``signoff/hwange_txa.limits.toml``. In shift mode the tester holds the
+functional inputs, and ``signoff/hwange_txa.toml`` times them against
+``scan_clk`` with the scan ports' budget. ``constraints/func.sdc`` and
+``constraints/shift.sdc`` set these figures. Every port is driven by
+``sky130_fd_sc_hd__buf_2`` and loaded with 20 fF.
+
+.. handoff-doc: periods
+
+============  =====  ===========  =============================
+clock         mode   period (ns)  uncertainty setup / hold (ns)
+============  =====  ===========  =============================
+``clk_core``  func   9.645        0.30 / 0.05
+``clk_smp``   func   144.670      0.30 / 0.05
+``pclk``      func   20.000       0.30 / 0.05
+``scan_clk``  shift  40.000       0.30 / 0.05
+============  =====  ===========  =============================
+
+.. handoff-doc: end
+
+.. handoff-doc: budgets
+
+=====  =============  =========  ========  ========  ======================  ==========================
+mode   ports          direction  min (ns)  max (ns)  counted from            given in
+=====  =============  =========  ========  ========  ======================  ==========================
+func   ``smp_*``      input      5.0       65.0      the clock pin           ``hwange_txa.limits.toml``
+func   ``res_ready``  input      0.0       4.3       the reference register  ``hwange_txa.limits.toml``
+func   ``res_*``      output     0.0       3.9       the reference register  ``hwange_txa.limits.toml``
+func   ``apb_*``      input      0.0       9.0       the reference register  ``hwange_txa.limits.toml``
+func   ``apb_*``      output     0.0       8.0       the reference register  ``hwange_txa.limits.toml``
+shift  ``scan_in*``   input      0.0       20.0      the reference register  ``hwange_txa.limits.toml``
+shift  ``scan_out*``  output     0.0       20.0      the reference register  ``hwange_txa.limits.toml``
+shift  ``smp_*``      input      0.0       20.0      the reference register  ``hwange_txa.toml``
+shift  ``res_ready``  input      0.0       20.0      the reference register  ``hwange_txa.toml``
+shift  ``apb_*``      input      0.0       20.0      the reference register  ``hwange_txa.toml``
+=====  =============  =========  ========  ========  ======================  ==========================
+
+.. handoff-doc: end
+
+The sample inputs count from the ``clk_smp`` pin, because the samples
+arrive with that clock. The other budgets count from the reference
+register of the port's clock (see Clocks). In shift mode the functional
+inputs reach only the ``D`` and ``DE`` pins of scan flops, which shift
+mode does not time, so the slack table shows them as false.
+
+The slack below comes from the routed layout with the sign-off extraction
+and the project's constraints, one session a mode and corner, as sign-off
+times it. A negative figure is a miss of the budget at the block's pin.
+
+.. handoff-doc: slack
+
+From run d34d90c (layout build/t4/7_eco), routed timing with the sign-off extraction, worst slack in ns.
+
+=====  =============  ===  ========  ========  ========  =======  =======  =======
+mode   ports          dir  setup ss  setup tt  setup ff  hold ss  hold tt  hold ff
+=====  =============  ===  ========  ========  ========  =======  =======  =======
+func   ``smp_*``      in   80.230    79.919    79.770    3.197    3.967    4.281
+func   ``res_ready``  in   2.014     3.494     4.062     1.192    0.489    0.341
+func   ``res_*``      out  3.600     4.495     4.812     0.549    0.274    0.158
+func   ``apb_*``      in   8.248     9.205     9.884     0.594    0.241    0.118
+func   ``apb_*``      out  10.138    10.873    11.169    0.869    0.419    0.249
+shift  ``scan_in*``   in   17.620    18.555    18.945    -0.107   -0.055   -0.045
+shift  ``scan_out*``  out  18.104    18.873    19.201    0.694    0.256    0.154
+shift  ``smp_*``      in   false     false     false     false    false    false
+shift  ``res_ready``  in   false     false     false     false    false    false
+shift  ``apb_*``      in   false     false     false     false    false    false
+=====  =============  ===  ========  ========  ========  =======  =======  =======
+
+.. handoff-doc: end
+
+Loading check
+~~~~~~~~~~~~~
+
+``make handoff-check`` builds an empty top with one placed instance of the
+block, reads the abstract and one timing model with the kit's technology,
+cells and corner library, and checks:
+
+* the outline against the frozen one of ``flow/settings.tcl``;
+* every signal pin against its planned edge and layer;
+* that every met5 strap ends in a supply pin at both edges, and that met1
+  to met4 are obstructed over the whole block;
+* each port group against its budget, one path for setup and one for
+  hold, with the top's clocks at the specification's periods and
+  uncertainties.
+
+The top's slack through the model is compared with the block's slack in
+the session that wrote the model, which has no input drivers either. The
+model must not read better than the block, within 5 ps of rounding. It has
+no common path pessimism removal between the reference register and the
+register that launches or captures, so a group counted from the reference
+register may read worse by up to that register's early to late spread
+(the last column of the clock table). The model's delay arcs are not
+derated while its setup and hold arcs are, and the check derates cell and
+net delays by 5% each way, as the block's constraints do.
+
+The check also reads each hand-off SDC on its own with the block's
+netlist. What the timer then holds must equal what it held after reading
+the project's constraints, and the file must source nothing and name no
+path of the build machine.
+
+.. handoff-doc: check
+
+From run d34d90c (layout build/t4/7_eco), ``make handoff-check``.
+
+=======================  ======  ======  ======================  ================================
+model                    result  checks  model minus block (ns)  worst slack of false groups (ns)
+=======================  ======  ======  ======================  ================================
+``hwange_txa_func_ss``   PASS    10      -0.105 to 0.000         none
+``hwange_txa_func_tt``   PASS    10      -0.047 to +0.001        none
+``hwange_txa_func_ff``   PASS    10      -0.032 to 0.000         none
+``hwange_txa_shift_ss``  FAIL    4       -0.285 to 0.000         +0.639
+``hwange_txa_shift_tt``  FAIL    4       -0.121 to 0.000         +0.285
+``hwange_txa_shift_ff``  FAIL    4       -0.101 to 0.000         +0.145
+=======================  ======  ======  ======================  ================================
+
+========================  ======  ================  =======================
+hand-off SDC              result  commands as read  from the project's file
+========================  ======  ================  =======================
+``hwange_txa_func.sdc``   PASS    612               612
+``hwange_txa_shift.sdc``  PASS    495               495
+========================  ======  ================  =======================
+
+The check found these faults:
+
+* ``hwange_txa_shift_ss``: scan_in* (in) misses its hold budget by 0.296 ns in hwange_txa_shift_ss
+* ``hwange_txa_shift_tt``: scan_in* (in) misses its hold budget by 0.170 ns in hwange_txa_shift_tt
+* ``hwange_txa_shift_ff``: scan_in* (in) misses its hold budget by 0.122 ns in hwange_txa_shift_ff
+
+.. handoff-doc: end
+
+``make handoff-check-bad`` spoils three copies, and each must fail with
+its own fault and no other. In the abstract ``res_valid`` is moved to the
+east edge, the ss model of func loses the setup arc of ``res_ready``, and
+the hand-off SDC of func loses the hold exception of ``rst_n``.
+
+Scan
+----
+
+All flops are scan flops, and eight chains run from ``scan_in[k]`` to
+``scan_out[k]``. Chain 7 also crosses the ``clk_smp`` and ``pclk`` flops,
+with a lockup latch (``sky130_fd_sc_hd__dlxtn_1``) after the last flop of
+each tree. The chains begin and end on ``clk_core`` flops.
+
+.. handoff-doc: chains
+
+From run d34d90c (layout build/t4/7_eco), ``build/t4/reports/2_2_scan_chains.rpt``.
+
+=====  ==============  ===============  =====  =======  ===================================================================
+chain  in              out              flops  lockups  trees from head to tail
+=====  ==============  ===============  =====  =======  ===================================================================
+0      ``scan_in[0]``  ``scan_out[0]``  2,648  0        ``clk_core``
+1      ``scan_in[1]``  ``scan_out[1]``  2,648  0        ``clk_core``
+2      ``scan_in[2]``  ``scan_out[2]``  2,648  0        ``clk_core``
+3      ``scan_in[3]``  ``scan_out[3]``  2,648  0        ``clk_core``
+4      ``scan_in[4]``  ``scan_out[4]``  2,648  0        ``clk_core``
+5      ``scan_in[5]``  ``scan_out[5]``  2,648  0        ``clk_core``
+6      ``scan_in[6]``  ``scan_out[6]``  2,647  0        ``clk_core``
+7      ``scan_in[7]``  ``scan_out[7]``  2,648  4        ``clk_core`` > ``clk_smp`` > ``clk_core`` > ``pclk`` > ``clk_core``
+=====  ==============  ===============  =====  =======  ===================================================================
+
+.. handoff-doc: end
+
+In shift mode all trees run on ``scan_clk``, so both ends of every chain
+take it through the ``clk_core`` tree. The top connects the scan ports as
+follows.
+
+* ``scan_clk`` comes from the tester's shift clock, with a period of
+  40 ns or more. It may stay low in functional mode.
+* ``test_mode`` is static, 1 for the whole test and 0 in functional mode.
+  It selects ``scan_clk`` at every tree root and holds the synchronized
+  resets inactive. ``rst_n`` and ``presetn`` still reach the reset
+  synchronizers, and the tester holds them high during shift.
+* ``scan_en`` is 1 while the chains shift and 0 in functional mode. It
+  drives a buffer tree inside the block. Both modes hold it constant, and
+  its change between shift and capture is not timed at block level. The
+  tester must let it settle well before the next ``scan_clk`` edge.
+* ``scan_in`` and ``scan_out`` are timed against ``scan_clk`` with 20 ns
+  of budget each way. In functional mode they carry nothing and are only
+  bounded.
+
+Power
+-----
+
+The workload is the testbench run that sign-off uses for power, played on
+the routed netlist. Its activity is annotated on the pins, and each corner
+is computed with its cell library and parasitics. The SRAMs count by their
+Liberty views, which are typical only. Their power is therefore the same
+at each corner, and the totals at ss and ff are estimates.
+
+.. handoff-doc: power
+
+From run d34d90c (layout build/t4/7_eco), mW on the workload at each corner.
+
+======  ========  =========  =======  =====  ==========  =====  ==================
+corner  internal  switching  leakage  cells  SRAM views  total  pins annotated
+======  ========  =========  =======  =====  ==========  =====  ==================
+ss      34.6      24.8       0.916    60.4   76.9        137.3  579,467 of 579,546
+tt      44.2      30.3       0.002    74.5   76.9        151.4  579,467 of 579,546
+ff      50.4      34.1       0.003    84.4   76.9        161.3  579,467 of 579,546
+======  ========  =========  =======  =====  ==========  =====  ==================
+
+.. handoff-doc: end
+
+Sign-off computes its power at tt. To the SRAM views it adds the
+full-access power that its configuration sets for the drop analysis,
+3 mW for each 512x32 and 2 mW for each 256x32 SRAM. The static drop comes
+from sign-off's analysis at that power, with ideal supplies at the met5
+strap ends. The chip allows 3% of 1.8 V on each rail, and the top's own
+drop up to the strap ends adds to the block's.
+
+.. handoff-doc: drop
+
+From run d34d90c (layout build/t4/7_eco) and its sign-off run ``build/hh/so``. Sign-off computed 191.4 mW at tt, of which 116.9 mW are the SRAMs: 76.9 mW from their views and 40.0 mW of full-access power from its configuration.
+
+=======  ================  =============  ===========  ===================  ==========================================================================
+rail     static drop (mV)  of the supply  chip budget  share of the budget  worst at
+=======  ================  =============  ===========  ===================  ==========================================================================
+``VDD``  2.41              0.134%         3%           4.5%                 ``clk_core_u_lane_array_g_lane_8__u_lane_g_acc_2__u_acc_gate_u_cell_l1_0``
+``VSS``  2.54              0.141%         3%           4.7%                 ``clk_core_tap6_driver``
+=======  ================  =============  ===========  ===================  ==========================================================================
+
+.. handoff-doc: end
+
+Exceptions the top must keep
+----------------------------
+
+The hand-off SDC carries every exception of the block with its reason. A
+top that times the block flat, with the netlist, the parasitics and that
+SDC, keeps them all, among them the bounds of the crossings between
+``clk_core``, ``clk_smp`` and ``pclk`` and the shift-mode false path to
+the ``D`` and ``DE`` pins of the scan flops. A top that times the block by
+its models sees only the boundary and must add these at the ports.
+
+=====  ==========================================  ==============================================
+mode   exception                                   why the top keeps it
+=====  ==========================================  ==============================================
+func   ``test_mode`` = 0 and ``scan_en`` = 0       the func models assume them
+shift  ``test_mode`` = 1 and ``scan_en`` = 1       the shift models assume them
+both   ``rst_n`` and ``presetn`` bounded at        asynchronous, released through synchronizers
+       9.645 ns, no hold check                     inside the block
+func   ``scan_in`` and ``scan_out`` bounded at     the chains do not shift in func, and the model
+       9.645 ns, no hold check                     drops the bound on ``scan_out``
+shift  false path from the functional inputs       they reach only ``D`` and ``DE`` of scan flops,
+                                                   which shift does not time
+shift  functional outputs bounded at 9.645 ns,     the tester ignores them, and the model drops
+       no hold check                               this bound
+both   5% derate early and late on cell and net    the model's delay arcs are not derated
+       delays
+=====  ==========================================  ==============================================
+
+The models leave out the exceptions that are given with ``-to`` or
+``-through``. In shift mode they therefore time the functional inputs
+into the data pins of the scan flops, which the block does not (the last
+column of the loading check's table). The top must cut those paths, as
+the false path row above says. ``make scan-proof`` proves that each scan flop ignores ``D`` and
+``DE`` while ``scan_en`` is 1.
+
+The crossings between ``clk_core``, ``clk_smp`` and ``pclk`` lie inside
+the block, bounded at the core period with no hold check. The top treats
+the three clocks as asynchronous to each other at the block's pins, and
+times each port against the clock of its group only.
+
+Open at block level
+-------------------
+
+These were not checked at block level, and the top must check them or
+carry the risk.
+
+* A port group that misses its budget in the slack table, and any fault
+  that the loading check lists, is open. The top must close it in its own
+  timing, for example with delay on its side of the port.
+* SRAM paths at ss and ff. The SRAMs have a typical view only, derated by
+  10% each way, so the paths into and out of them are estimates away from
+  tt. The header of each model says whether any port path rests on these
+  views.
+* Flat timing. The block's slack is its own, against budgets that count
+  from its reference registers. Its hold inside was not timed with the
+  top's real clock arrival, and the top's trees must reach the block's
+  pins with the skew that the budgets assume.
+* The loading check times the models without input drivers, and the
+  top's real drivers change the input slew. The slack table, which has
+  the ``buf_2`` drivers, shows the difference.
+* Capture mode (``test_mode`` = 1, ``scan_en`` = 0) is not timed, and
+  neither is the switch of ``scan_en``.
+* The items open in ``signoff/pending`` hold for the handed-off block
+  too.
+* Antennas at the block's pins. The abstract carries the gate and metal
+  areas of the pins from the layout, and the top's antenna repair must
+  read them.
+* The drop figure assumes ideal supplies at the strap ends on both edges,
+  and counts the SRAMs at the configuration's full-access power.
+* The activity comes from a run without cell delays, and glitch power is
+  left out.
+* The views were loaded unrotated only.
