@@ -179,12 +179,44 @@ clock-budget: $(PNR_DIR)/$(FIGURES_STAGE).odb
 	cat $(PNR_DIR)/reports/$(FIGURES_STAGE)_clock_budget.rpt
 
 # PICTURES
-# Cells coloured by unit over the whole die, and the crowded gcells of the route stage in red.
-pictures: $(PNR_DIR)/5_1_grt.def
-	python3 scripts/layout_picture.py --def $(PNR_DIR)/5_1_grt.def $(foreach sram,$(SRAMS),--lef $(SRAM_DIR)/lef/$(sram).lef) \
-		--congestion $(PNR_DIR)/reports/5_1_congestion.rpt --scale 3 --out $(PNR_DIR)/reports/5_1_grt.png
+# The pictures draw the stage files that PNR_DIR already holds and never start a stage, so a
+# missing file stops the script, not the flow.
+PICTURE_DIR = $(PNR_DIR)/reports
+PICTURES := layout.png clock_tree.png congestion.png
+PICTURES_WORK ?= $(BUILD)/pictures_work
+PICTURE_LEFS = $(TECH_LEF) $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(RUNTIME_SRAM_LEFS)
 
-$(PNR_DIR)/5_1_grt.def: $(PNR_DIR)/5_route.odb
+.PHONY: pictures-doc pictures-bad
+
+pictures:
+	@mkdir -p $(PICTURE_DIR)
+	python3 scripts/layout_picture.py metals --gds $(PNR_DIR)/$(FINAL_STAGE).gds --settings flow/settings.tcl \
+		$(foreach sram,$(SRAMS),--macro $(sram)) --width 400 --out $(PICTURE_DIR)/layout.png
+	python3 scripts/clock_picture.py --def $(PNR_DIR)/$(FINAL_STAGE).def $(foreach lef,$(PICTURE_LEFS),--lef $(lef)) \
+		--width 600 --out $(PICTURE_DIR)/clock_tree.png
+	python3 scripts/layout_picture.py cells --def $(PNR_DIR)/5_1_grt.def $(foreach lef,$(RUNTIME_SRAM_LEFS),--lef $(lef)) \
+		--congestion $(PNR_DIR)/reports/5_1_congestion.rpt --scale 3 --out $(PICTURE_DIR)/congestion.png
+
+pictures-doc: pictures
+	cp $(foreach picture,$(PICTURES),$(PICTURE_DIR)/$(picture)) doc/pictures/
+
+# Each script must stop without a picture on a GDS cut short, on the placed stage, which has no
+# clock tree yet, and on a congestion report cut inside a record.
+pictures-bad:
+	@mkdir -p $(PICTURES_WORK)
+	rm -f $(PICTURES_WORK)/bad_*.png
+	head -c 1000000 $(PNR_DIR)/$(FINAL_STAGE).gds > $(PICTURES_WORK)/bad_cut.gds
+	! python3 scripts/layout_picture.py metals --gds $(PICTURES_WORK)/bad_cut.gds --settings flow/settings.tcl \
+		$(foreach sram,$(SRAMS),--macro $(sram)) --out $(PICTURES_WORK)/bad_layout.png 2> $(PICTURES_WORK)/bad_layout.log
+	grep "Unexpected end-of-file" $(PICTURES_WORK)/bad_layout.log
+	! python3 scripts/clock_picture.py --def $(PNR_DIR)/3_place.def $(foreach lef,$(PICTURE_LEFS),--lef $(lef)) \
+		--out $(PICTURES_WORK)/bad_clock_tree.png 2> $(PICTURES_WORK)/bad_clock_tree.log
+	grep "has no clk_core trunk" $(PICTURES_WORK)/bad_clock_tree.log
+	head -n 1001 $(PNR_DIR)/reports/5_1_congestion.rpt > $(PICTURES_WORK)/bad_congestion.rpt
+	! python3 scripts/layout_picture.py cells --def $(PNR_DIR)/5_1_grt.def --congestion $(PICTURES_WORK)/bad_congestion.rpt \
+		--out $(PICTURES_WORK)/bad_congestion.png 2> $(PICTURES_WORK)/bad_congestion.log
+	grep "cut short" $(PICTURES_WORK)/bad_congestion.log
+	test -z "$$(ls $(PICTURES_WORK)/bad_*.png 2> /dev/null)"
 
 # CHECKS
 CHECK_DEF ?= $(PNR_DIR)/3_place.def
