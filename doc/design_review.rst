@@ -75,3 +75,24 @@ R5    A burst that starts before the window is        medium    ``edge_first`` f
       measured at the window's first offset without             first offset; the fine sub-pass stays in the
       a flag.                                                   window.
 ====  ==============================================  ========  ==============================================  ========================
+
+Findings on the frozen design
+-----------------------------
+
+====  ==============================================  ========  ==============================================  ========================
+#     failing case                                    severity  fix                                             covered by
+====  ==============================================  ========  ==============================================  ========================
+A     The specification gave each lane component a    high      The largest sum follows from the term bound,    ``make lane-range``,
+      32-bit add and ``sat16(acc >>> 10)``, while               224 x 8,192 = 1,835,008, below 2^21. The        ``lane-range-bad``,
+      the lanes use 15-bit terms, 22-bit                        22-bit accumulators hold it with 12.5% to       ``lane-words-bad``;
+      accumulators and ``>>> 7``. A full-scale STF              spare, so the RTL stands, and the               largest sum 1,834,588
+      at 128 points sums 224 terms.                             specification now states the lane's widths.
+B     A clean checkout built a different layout,      high      The ECO stage takes nothing from outside the    ``make gds`` from a
+      because the ECO stage read antenna nets and               flow and is the last stage; the sign-off        clean build folder;
+      parasitics from an earlier sign-off run.                  files point at its output. The antenna cause    sign-off ``antenna``
+                                                                (a long met3 run into an SRAM address pin)
+                                                                is fixed by input buffers beside the SRAM pins.
+C     The README picture and figures came from        low       The picture is the final routed layout, and     README, ``runs/``
+      several runs (a placement before the freeze,              every figure names the run of the final
+      hold +0.080 against +0.094 ns).                           database it comes from.
+====  ==============================================  ========  ==============================================  ========================

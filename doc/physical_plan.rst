@@ -180,58 +180,99 @@ taps, 2.3 ns at ss, and was dropped. The trunk is built as follows:
 * The two outer taps are pulled in to 2,100 um from the centre. Over the
   full 2,573 um their drivers broke the 0.75 ns slew limit at ss after
   routing (0.79 ns with wires of twice the width, 0.86 ns at three times).
+* The four taps more than 1,500 um from the centre get a clkbuf_16
+  repeater halfway. Their drivers alone gave the far heads up to 0.81 ns
+  of slew at ss in sign-off, and with the repeater the worst tap load sees
+  0.48 ns in the flow's extraction.
 * Trunk nets carry a rule of twice the width and spacing, and they are
   kept from sizing and buffering.
 
-Taps
-~~~~
+Heads and levels
+~~~~~~~~~~~~~~~~
 
 * Every clock gate on the root moves to the tap nearest to the mean height
   of its registers, nested gates included, up to 60 um off the centre
-  line toward them.
+  line toward them. These gates and the free buffers below are the
+  heads, 44 in all.
 * A gate with nested gates keeps them on its output beside it, and its own
   registers move behind a clkbuf_16 fork buffer. Without the fork a nested
   gate ends up at a leaf of its parent's tree, and the GFSK filter
   registers read 7.8 ns.
-* Registers and macros that no gate serves move to a free clkbuf_16 at the
-  nearest tap, so each SRAM clock pin shares one tree with its read
-  register.
-* The tree builder then works on the 8 free nets and the 93 gated and fork
-  nets, with clusters of up to 40 sinks and 150 um.
-* The builder balances each of these nets on its own, and small trees came
-  out up to 1 ns early. Each tree whose latest register lies more than
-  0.3 ns before the latest of ``clk_core`` gets one clkbuf_4 at its root
-  for every 0.3 ns it lacks.
+* Registers and macros that no gate serves go to a free clkbuf_16 head at
+  the nearest tap, one for each side of the centre line, so each SRAM
+  clock pin shares one tree with its read registers.
+* Below a head every sink passes the same number of cells. Leaves are
+  clkbuf_8 for up to 28 sinks within 150 um, and twigs clkbuf_16 for up to
+  10 cells within 600 um, with levels added until at most 12 remain. A
+  group of up to 7 sinks may span 300 um, so that a lone far sink does not
+  get a leaf of its own. The
+  cells of the first level stand beside the gate, so that the gate drives
+  short wires only. The ``clk_smp`` and ``pclk`` trees are built by the
+  stock builder.
+* The tree is balanced level by level at ss on the placement estimate.
+  Heads that end more than 30 ps before the 95th percentile get a chain of
+  delay cells at their input, from clkbuf_4 up to clkdlybuf4s50_2, chosen
+  over five rounds. The cells directly below the heads are balanced the
+  same way, and then every leaf is sized between clkbuf_2 and clkbuf_16
+  toward the median, while the slew at its sinks stays under 0.23 ns.
+  A leaf goes down a size only below half that slew, and every leaf still
+  over it at the end goes up again. The ECO stage repeats that last step on
+  the extracted wires.
+* Tree nets that reach no register route on met3 and met4, because on the
+  lower layers the tap nets gave 0.86 ns of slew at the chain cells at
+  their ends.
+
+Budget
+~~~~~~
+
+``make clock-budget`` traces the latest and the earliest ``clk_core``
+sink at ss through the routed and extracted layout (run a437d00-eco):
+
+=======================  =================  =================
+stage                    latest sink (ns)   earliest sink (ns)
+=======================  =================  =================
+pin to root mux          0.26               0.23
+mux and wire to centre   0.85               0.77
+tap driver and tap net   0.69               0.64
+balance chain            0.62               0.47
+head (gate or buffer)    0.46               0.27
+balance chain at fork    0.30               0.22
+fork and twigs           1.03               0.43
+leaf and its wire        0.46               0.34
+total                    4.66               3.38
+=======================  =================  =================
+
+The latest sink is a lane register (``g_lane[2]``), and the earliest an
+SRAM read register of the slot buffer. The trunk takes 1.69 to 2.15 ns to
+the heads. Chains sized on the placement estimate came out too long on
+some heads after routing, so the latest sink lies behind 0.92 ns of
+balance cells. ``runs/clock_tree_attempts.rst`` compares the four trees
+that were tried.
 
 Figures
 ~~~~~~~
 
 The figures are from the routed and extracted layout, one session a
-corner, with the 5% derate. Skew is taken between the earliest early
-arrival and the latest late one, and spread between late arrivals alone.
+corner, with the 5% derate (run a437d00-eco). Skew is taken between the
+earliest early arrival and the latest late one, and spread between late
+arrivals alone.
 
 ========  ==========  ====================  ==========  ==========
 corner    clock       insertion             skew        spread
 ========  ==========  ====================  ==========  ==========
-slow      clk_core    3.45 to 4.60 ns       1.14 ns     0.78 ns
-typical   clk_core    1.93 to 2.64 ns       0.72 ns     0.51 ns
-fast      clk_core    1.30 to 1.82 ns       0.52 ns     0.38 ns
-slow      clk_smp     2.80 to 3.15 ns       0.35 ns     0.06 ns
-typical   clk_smp     1.56 to 1.79 ns       0.23 ns     0.06 ns
-fast      clk_smp     1.06 to 1.23 ns       0.17 ns     0.06 ns
-slow      pclk        1.48 to 1.65 ns       0.17 ns     0.02 ns
+slow      clk_core    3.38 to 4.66 ns       1.29 ns     0.93 ns
+typical   clk_core    1.84 to 2.52 ns       0.68 ns     0.49 ns
+fast      clk_core    1.21 to 1.67 ns       0.46 ns     0.33 ns
+slow      clk_smp     1.94 to 2.26 ns       0.32 ns     0.12 ns
+typical   clk_smp     1.06 to 1.24 ns       0.18 ns     0.07 ns
+fast      clk_smp     0.70 to 0.83 ns       0.13 ns     0.05 ns
+slow      pclk        1.56 to 1.76 ns       0.19 ns     0.03 ns
 ========  ==========  ====================  ==========  ==========
 
-``clk_core`` meets 4.0 ns at tt and ff and misses it at ss by 0.6 ns. At
-ss the latest path is made of the pin (0.24 ns), the mux (0.8 ns), a tap
-driver (0.65 to 0.9 ns), a gate and its fork (0.9 ns) and four or five
-levels of tree (1.5 to 1.8 ns). Reaching 4.0 ns at ss would take the
-trees below the gates one level shallower, which needs the gates at their
-registers rather than on the centre line, or a split of the largest gated
-nets (2,340 sinks behind the 64-point FFT stage). The skew target of
-0.6 ns is met at ff only. About a third of the skew at ss is the derate
-between early and late arrivals, and the rest is the 0.3 ns balance window
-and the spread inside the larger trees.
+``clk_core`` meets 4.0 ns at tt and ff and misses it at ss by 0.66 ns.
+Its skew meets 0.6 ns at ff only. Reaching 4.0 ns at ss would need a
+trunk of about 1.2 ns to every head and trees one level shallower below
+the largest gates.
 
 Power grid
 ----------
