@@ -40,6 +40,16 @@ foreach inst [$block getInsts] {
 set clock_cells [lmap inst [$block getInsts] {expr {[string match clk_core_* [$inst getName]] ? $inst : [continue]}}]
 upsize_for_slew [lindex [tree_levels $clock_cells] 1] $leaf_sizes $leaf_slew_limit 0
 
+# SCAN INPUTS
+# The hand-off models are timed with the ports driven without slew, as a top may drive them, and
+# the shift hold budget of scan_in was then 35 ps short at ss behind clkdlybuf4s25_2. Each scan_in
+# delay cell goes one step up, and shift setup keeps more than 16 ns.
+foreach bterm [$block getBTerms] {
+    if {[string match scan_in* [$bterm getName]]} {
+        swap_master [[lindex [[$bterm getNet] getITerms] 0] getInst] $scan_input_eco_cell
+    }
+}
+
 # REPAIR
 # scan_en and test_mode are constant in functional mode, where the timer sees no slew on their
 # trees, so their case analysis is lifted while the design is repaired.

@@ -99,6 +99,7 @@ set supply_pin_length 4.0
 set clock_ports {clk_core clk_smp pclk scan_clk}
 set port_buffer sky130_fd_sc_hd__buf_2
 set scan_input_cell sky130_fd_sc_hd__clkdlybuf4s25_2   ;# about 0.6 ns at ss on each scan_in
+set scan_input_eco_cell sky130_fd_sc_hd__clkdlybuf4s50_2
 
 # SCAN
 set scan_enable_port scan_en
