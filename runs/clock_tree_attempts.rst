@@ -4,8 +4,8 @@ clk_core tree attempts
 The ``clk_core`` targets are an insertion of 4.0 ns and a skew of 0.6 ns
 at ss, tt and ff in func mode, with the SRAM clock pins counted. The
 frozen design missed both at ss with the first tree (run 1d5a200-signoff2,
-4.589 ns and 1.330 ns). Four structures were tried on the same frozen RTL
-and floorplan. Each was judged at the clock tree stage first and routed
+4.589 ns and 1.330 ns). Four structures and a set of routed fixes were tried
+on the same frozen RTL and floorplan. Each was judged at the clock tree stage first and routed
 only when it looked better there. The figures come from ``make
 corner-figures`` on the stage named, one corner a session. Skew is taken
 between the earliest early arrival and the latest late arrival, with the
@@ -43,6 +43,21 @@ Attempts
     come from the kit's extraction rules, which sign-off uses, and they
     are higher.
 
+(e) Routed slew fixes (run b547fde-eco). The release run 0922dba-release
+    keeps this tree and its figures. Structure (d) with a repeater halfway on the four
+    taps beyond 1,500 um, leaves sized down only below half the slew limit
+    and sized up again on the extracted wires in the ECO stage, and small
+    leaf groups held to 300 um. It was made for sign-off's slew checks,
+    which it passes (``runs/layout_misses.rst``), and it lowered the skew
+    at every corner.
+
+A further trial stepped the last cell of every chain along the delay
+ladder again in the ECO stage, on the extracted wires, toward the same
+quantile as in the tree stage. It moved 17 head chains and 130 chains
+below them, and the latest sink at ss rose from 4.631 to 5.182 ns with
+the skew from 1.116 to 1.170 ns (layout build/t6 on the flow between
+commits d34d90c and b547fde), so it was dropped.
+
 Figures
 -------
 
@@ -53,11 +68,12 @@ run     stage         ss late / skew   tt late / skew   ff late / skew
 (b)     4_cts         6.36 / --        --               --
 (c)     7_eco         4.251 / 1.244    2.419 / 0.707    1.658 / 0.489
 (d)     7_eco         4.663 / 1.289    2.521 / 0.682    1.667 / 0.456
+(e)     7_eco         4.808 / 1.059    2.611 / 0.570    1.712 / 0.383
 ======  ============  ===============  ===============  ===============
 
-Rows (a) and (c) were measured with the platform's pattern rules, and row
-(d) with the kit's rules. ``clk_smp`` stays within its 3.5 ns in every
-run (2.263 ns at ss in (d)).
+Rows (a) and (c) were measured with the platform's pattern rules, and rows
+(d) and (e) with the kit's rules. ``clk_smp`` stays within its 3.5 ns in every
+run (2.149 ns at ss in (e)).
 
 Cause
 -----
@@ -95,6 +111,8 @@ What remains
 Reaching 4.0 ns at ss would need a trunk of about 1.2 ns to every head,
 which a single stage from the centre cannot give over 2.1 mm, and trees
 one level shallower below the largest gates. Balancing the chains again
-on the routed parasitics in the ECO stage would address the head window
-but not the insertion. ``clock-targets`` stays a pending row with the
-figures of (d).
+on the routed parasitics made both figures worse (the trial above).
+``clock-targets`` stays a pending row with the figures of (e). In (e) the
+latest sink moved to a GFSK register in the far north, behind a repeated
+tap and a fork net of 1,745 um (``doc/physical_plan.rst``, section
+Clocks).

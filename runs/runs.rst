@@ -1,11 +1,13 @@
 Hwange-TXA runs
 ===============
 
-One row for each run that decided something. A run is named by the RTL
-commit it was built from and its stage. Setup figures are at ss in func
-mode with scan flops, 5% derate and 0.3 ns of uncertainty; hold is at the
-same corner unless a row says otherwise. A dash is a figure that the run
-did not produce.
+One row for each run that decided something. A run is named by the
+commit it was built from and its stage. The RTL is frozen at 1d5a200, and
+later commits change the flow and the checks. Setup figures are at ss in
+func mode with scan flops, 5% derate and 0.3 ns of uncertainty. Hold is at
+the same corner up to 1d5a200-eco, and from a437d00-eco on it is the worst
+of both modes at every corner. A dash is a figure that the run did not
+produce.
 
 ===================  ===========  =========  =========  =========  ========  =====  =============  ===================================
 run                  stage        WNS (ns)   TNS (ns)   hold (ns)  overflow  DRC    cells, area    note
@@ -17,6 +19,10 @@ a40637e-place        placement    +0.62      0.00       +0.19      --        -- 
 a40637e-signoff1     sign-off     -4.52      -172.9     +0.080     0         227    1,518,388 um2  scan ports mis-timed in func; see record
 1d5a200-signoff2     sign-off     +0.071     0.00       +0.094     0         183    1,528,831 um2  frozen RTL; see record
 1d5a200-eco          ECO          --         --         --         --        0      --             antenna diode; antenna and routing pass
+a437d00-eco          sign-off     +0.233     0.00       -0.109     --        0      --             antenna, drc, electrical, slack, clocks
+b547fde-eco          sign-off     +0.360     0.00       +0.058     --        --     --             same without drc; all four pass
+5e0e26e-signoff      sign-off     +0.360     0.00       +0.058     --        0      5,350,236 um2  SIGNOFF PASS from a clean clone
+0922dba-release      sign-off     +0.360     0.00       +0.093     --        0      5,350,226 um2  release 1.0, SIGNOFF PASS, recorded
 ===================  ===========  =========  =========  =========  ========  =====  =============  ===================================
 
 Records
@@ -27,5 +33,10 @@ Records
 * ``placement_fixes.rst``: the RTL fixes for the placed long paths
 * ``first_signoff.rst``: the first whole sign-off of a routed layout
 * ``final_signoff.rst``: the whole sign-off of the frozen design
-* ``hold_inventory.rst``: the hold cells of the frozen design, generated
+* ``rc_correlation.rst``: the flow's wire parasitics against sign-off's
+* ``npc2_drc.rst``: the npc.2 markers beside ``and2_0`` and their fix
+* ``layout_misses.rst``: the sign-off misses of the a437d00 layout
+* ``clock_tree_attempts.rst``: the ``clk_core`` tree structures compared
+* ``release_1_0.rst``: the release run
+* ``hold_inventory.rst``: the hold cells of the released layout, generated
 * ``signoff.csv``: the recorded figures, written by the sign-off command
