@@ -48,7 +48,7 @@ any port path passes through an SRAM, whose view is typical only.
 
 .. handoff-doc: views
 
-From run d34d90c (layout build/t4/7_eco). The parasitics at tt are the same as those of sign-off's extraction in ``build/hh/so``, except for the date line. No port path of any model passes through an SRAM.
+From run 0922dba (layout build/pnr/7_eco). The parasitics at ss and tt and ff are the same as those of sign-off's extraction in ``build/signoff/hwange_txa``, except for the date line. No port path of any model passes through an SRAM.
 
 .. handoff-doc: end
 
@@ -73,7 +73,7 @@ from the block's south-west corner.
 
 .. handoff-doc: pins
 
-From run d34d90c (layout build/t4/7_eco), ``build/hh/handoff/hwange_txa.lef``.
+From run 0922dba (layout build/pnr/7_eco), ``build/handoff/hwange_txa.lef``.
 
 =====  =================  ====================  ===  =====  ======================  ============
 edge   interface          port                  dir  layer  centre (um)             shape (um)
@@ -120,7 +120,7 @@ drop than the figures under Power.
 
 .. handoff-doc: supply
 
-From run d34d90c (layout build/t4/7_eco), ``build/hh/handoff/hwange_txa.lef``. The met5 straps number 216 for VDD, 216 for VSS.
+From run 0922dba (layout build/pnr/7_eco), ``build/handoff/hwange_txa.lef``. The met5 straps number 216 for VDD, 216 for VSS.
 
 ===  ====  =====  ====  =================  ==========  ==========
 net  edge  layer  pins  lower edge y (um)  pitch (um)  shape (um)
@@ -138,7 +138,7 @@ Obstructions
 
 .. handoff-doc: obstructions
 
-From run d34d90c (layout build/t4/7_eco), ``build/hh/handoff/hwange_txa.lef``.
+From run 0922dba (layout build/pnr/7_eco), ``build/handoff/hwange_txa.lef``.
 
 =====  =========================================
 layer  obstruction
@@ -186,23 +186,23 @@ pin.
 
 .. handoff-doc: clocks
 
-From run d34d90c (layout build/t4/7_eco), rising arrivals in ns at the register and SRAM clock pins, from a sharp edge at the clock pin.
+From run 0922dba (layout build/pnr/7_eco), rising arrivals in ns at the register and SRAM clock pins, from a sharp edge at the clock pin.
 
 ============  ======  ======  ========  =====  ======  ======================
 clock         corner  sinks   earliest  mean   latest  reference early / late
 ============  ======  ======  ========  =====  ======  ======================
-``clk_core``  ss      20,580  2.999     3.769  4.243   3.581 / 3.958
-``clk_core``  tt      20,580  1.648     2.047  2.329   1.945 / 2.150
-``clk_core``  ff      20,580  1.083     1.342  1.540   1.275 / 1.409
-``clk_smp``   ss      586     1.681     1.862  1.971   1.765 / 1.951
-``clk_smp``   tt      586     0.919     1.024  1.084   0.975 / 1.077
-``clk_smp``   ff      586     0.611     0.686  0.727   0.653 / 0.722
-``pclk``      ss      77      1.280     1.395  1.471   1.326 / 1.465
-``pclk``      tt      77      0.693     0.759  0.800   0.721 / 0.797
-``pclk``      ff      77      0.464     0.510  0.538   0.485 / 0.536
-``scan_clk``  ss      21,243  4.053     5.279  5.859   5.016 / 5.543
-``scan_clk``  tt      21,243  2.221     2.876  3.215   2.732 / 3.020
-``scan_clk``  ff      21,243  1.441     1.875  2.110   1.781 / 1.969
+``clk_core``  ss      20,580  3.353     3.790  4.411   3.601 / 3.980
+``clk_core``  tt      20,580  1.846     2.079  2.429   1.975 / 2.183
+``clk_core``  ff      20,580  1.202     1.366  1.592   1.298 / 1.435
+``clk_smp``   ss      586     1.600     1.756  1.855   1.669 / 1.844
+``clk_smp``   tt      586     0.873     0.965  1.020   0.917 / 1.013
+``clk_smp``   ff      586     0.583     0.648  0.685   0.615 / 0.680
+``pclk``      ss      77      1.381     1.515  1.598   1.440 / 1.591
+``pclk``      tt      77      0.739     0.812  0.857   0.772 / 0.853
+``pclk``      ff      77      0.493     0.542  0.573   0.515 / 0.570
+``scan_clk``  ss      21,243  3.644     5.688  6.458   5.404 / 5.972
+``scan_clk``  tt      21,243  1.963     3.114  3.546   2.959 / 3.270
+``scan_clk``  ff      21,243  1.275     2.030  2.308   1.929 / 2.131
 ============  ======  ======  ========  =====  ======  ======================
 
 .. handoff-doc: end
@@ -326,18 +326,18 @@ times it. A negative figure is a miss of the budget at the block's pin.
 
 .. handoff-doc: slack
 
-From run d34d90c (layout build/t4/7_eco), routed timing with the sign-off extraction, worst slack in ns.
+From run 0922dba (layout build/pnr/7_eco), routed timing with the sign-off extraction, worst slack in ns.
 
 =====  =============  ===  ========  ========  ========  =======  =======  =======
 mode   ports          dir  setup ss  setup tt  setup ff  hold ss  hold tt  hold ff
 =====  =============  ===  ========  ========  ========  =======  =======  =======
-func   ``smp_*``      in   80.230    79.919    79.770    3.197    3.967    4.281
-func   ``res_ready``  in   2.014     3.494     4.062     1.192    0.489    0.341
-func   ``res_*``      out  3.600     4.495     4.812     0.549    0.274    0.158
-func   ``apb_*``      in   8.248     9.205     9.884     0.594    0.241    0.118
-func   ``apb_*``      out  10.138    10.873    11.169    0.869    0.419    0.249
-shift  ``scan_in*``   in   17.620    18.555    18.945    -0.107   -0.055   -0.045
-shift  ``scan_out*``  out  18.104    18.873    19.201    0.694    0.256    0.154
+func   ``smp_*``      in   79.879    79.737    79.654    3.326    4.032    4.322
+func   ``res_ready``  in   0.815     2.930     3.745     1.956    0.946    0.615
+func   ``res_*``      out  3.551     4.489     4.818     0.618    0.315    0.193
+func   ``apb_*``      in   7.981     9.095     9.813     0.596    0.243    0.120
+func   ``apb_*``      out  10.330    10.993    11.242    0.873    0.425    0.254
+shift  ``scan_in*``   in   16.078    17.765    18.444    0.564    0.326    0.214
+shift  ``scan_out*``  out  18.108    18.888    19.192    0.725    0.259    0.133
 shift  ``smp_*``      in   false     false     false     false    false    false
 shift  ``res_ready``  in   false     false     false     false    false    false
 shift  ``apb_*``      in   false     false     false     false    false    false
@@ -377,17 +377,17 @@ path of the build machine.
 
 .. handoff-doc: check
 
-From run d34d90c (layout build/t4/7_eco), ``make handoff-check``.
+From run 0922dba (layout build/pnr/7_eco), ``make handoff-check``.
 
 =======================  ======  ======  ======================  ================================
 model                    result  checks  model minus block (ns)  worst slack of false groups (ns)
 =======================  ======  ======  ======================  ================================
-``hwange_txa_func_ss``   PASS    10      -0.105 to 0.000         none
-``hwange_txa_func_tt``   PASS    10      -0.047 to +0.001        none
-``hwange_txa_func_ff``   PASS    10      -0.032 to 0.000         none
-``hwange_txa_shift_ss``  FAIL    4       -0.285 to 0.000         +0.639
-``hwange_txa_shift_tt``  FAIL    4       -0.121 to 0.000         +0.285
-``hwange_txa_shift_ff``  FAIL    4       -0.101 to 0.000         +0.145
+``hwange_txa_func_ss``   PASS    10      -0.125 to 0.000         none
+``hwange_txa_func_tt``   PASS    10      -0.067 to 0.000         none
+``hwange_txa_func_ff``   PASS    10      -0.044 to 0.000         none
+``hwange_txa_shift_ss``  PASS    4       -0.322 to 0.000         +1.315
+``hwange_txa_shift_tt``  PASS    4       -0.143 to 0.000         +0.661
+``hwange_txa_shift_ff``  PASS    4       -0.092 to 0.000         +0.383
 =======================  ======  ======  ======================  ================================
 
 ========================  ======  ================  =======================
@@ -397,11 +397,7 @@ hand-off SDC              result  commands as read  from the project's file
 ``hwange_txa_shift.sdc``  PASS    495               495
 ========================  ======  ================  =======================
 
-The check found these faults:
-
-* ``hwange_txa_shift_ss``: scan_in* (in) misses its hold budget by 0.296 ns in hwange_txa_shift_ss
-* ``hwange_txa_shift_tt``: scan_in* (in) misses its hold budget by 0.170 ns in hwange_txa_shift_tt
-* ``hwange_txa_shift_ff``: scan_in* (in) misses its hold budget by 0.122 ns in hwange_txa_shift_ff
+The check found no fault.
 
 .. handoff-doc: end
 
@@ -420,7 +416,7 @@ each tree. The chains begin and end on ``clk_core`` flops.
 
 .. handoff-doc: chains
 
-From run d34d90c (layout build/t4/7_eco), ``build/t4/reports/2_2_scan_chains.rpt``.
+From run 0922dba (layout build/pnr/7_eco), ``build/pnr/reports/2_2_scan_chains.rpt``.
 
 =====  ==============  ===============  =====  =======  ===================================================================
 chain  in              out              flops  lockups  trees from head to tail
@@ -466,14 +462,14 @@ at each corner, and the totals at ss and ff are estimates.
 
 .. handoff-doc: power
 
-From run d34d90c (layout build/t4/7_eco), mW on the workload at each corner.
+From run 0922dba (layout build/pnr/7_eco), mW on the workload at each corner.
 
 ======  ========  =========  =======  =====  ==========  =====  ==================
 corner  internal  switching  leakage  cells  SRAM views  total  pins annotated
 ======  ========  =========  =======  =====  ==========  =====  ==================
-ss      34.6      24.8       0.916    60.4   76.9        137.3  579,467 of 579,546
-tt      44.2      30.3       0.002    74.5   76.9        151.4  579,467 of 579,546
-ff      50.4      34.1       0.003    84.4   76.9        161.3  579,467 of 579,546
+ss      35.4      24.5       0.910    60.8   76.9        137.7  570,659 of 570,738
+tt      45.1      30.0       0.002    75.1   76.9        152.1  570,659 of 570,738
+ff      51.4      33.8       0.003    85.2   76.9        162.1  570,659 of 570,738
 ======  ========  =========  =======  =====  ==========  =====  ==================
 
 .. handoff-doc: end
@@ -487,14 +483,14 @@ drop up to the strap ends adds to the block's.
 
 .. handoff-doc: drop
 
-From run d34d90c (layout build/t4/7_eco) and its sign-off run ``build/hh/so``. Sign-off computed 191.4 mW at tt, of which 116.9 mW are the SRAMs: 76.9 mW from their views and 40.0 mW of full-access power from its configuration.
+From run 0922dba (layout build/pnr/7_eco) and its sign-off run ``build/signoff/hwange_txa``. Sign-off computed 192.1 mW at tt, of which 116.9 mW are the SRAMs: 76.9 mW from their views and 40.0 mW of full-access power from its configuration.
 
-=======  ================  =============  ===========  ===================  ==========================================================================
+=======  ================  =============  ===========  ===================  =======================
 rail     static drop (mV)  of the supply  chip budget  share of the budget  worst at
-=======  ================  =============  ===========  ===================  ==========================================================================
-``VDD``  2.41              0.134%         3%           4.5%                 ``clk_core_u_lane_array_g_lane_8__u_lane_g_acc_2__u_acc_gate_u_cell_l1_0``
-``VSS``  2.54              0.141%         3%           4.7%                 ``clk_core_tap6_driver``
-=======  ================  =============  ===========  ===================  ==========================================================================
+=======  ================  =============  ===========  ===================  =======================
+``VDD``  2.42              0.135%         3%           4.5%                 ``clk_core_tap4_free1``
+``VSS``  2.38              0.132%         3%           4.4%                 ``clk_core_tap4_free1``
+=======  ================  =============  ===========  ===================  =======================
 
 .. handoff-doc: end
 

@@ -226,53 +226,63 @@ Budget
 ~~~~~~
 
 ``make clock-budget`` traces the latest and the earliest ``clk_core``
-sink at ss through the routed and extracted layout (run a437d00-eco):
+sink at ss through the routed and extracted layout (run 0922dba-release):
 
-=======================  =================  =================
-stage                    latest sink (ns)   earliest sink (ns)
-=======================  =================  =================
-pin to root mux          0.26               0.23
-mux and wire to centre   0.85               0.77
-tap driver and tap net   0.69               0.64
-balance chain            0.62               0.47
-head (gate or buffer)    0.46               0.27
-balance chain at fork    0.30               0.22
-fork and twigs           1.03               0.43
-leaf and its wire        0.46               0.34
-total                    4.66               3.38
-=======================  =================  =================
+==========================  =================  =================
+stage                       latest sink (ns)   earliest sink (ns)
+==========================  =================  =================
+pin to root mux             0.25               0.22
+mux and wire to centre      0.85               0.77
+tap driver and its net      0.75               0.71
+tap repeater and its net    0.62
+balance chain                                  1.01
+head (gate or buffer)       0.44               0.41
+fork and twigs              1.47               0.42
+leaf and its wire           0.44               0.21
+total                       4.81               3.75
+==========================  =================  =================
 
-The latest sink is a lane register (``g_lane[2]``), and the earliest an
-SRAM read register of the slot buffer. The trunk takes 1.69 to 2.15 ns to
-the heads. Chains sized on the placement estimate came out too long on
-some heads after routing, so the latest sink lies behind 0.92 ns of
-balance cells. ``runs/clock_tree_attempts.rst`` compares the four trees
-that were tried.
+The latest sink is a GFSK register in the far north. The GFSK gate has no
+chain, but its fork drives 1,745 um to the twig above its registers. The
+earliest sink is a slot buffer read register behind a free head whose
+chain takes 1.01 ns. The trunk takes 1.7 to 2.5 ns to the heads, the
+repeated taps the longest. ``runs/clock_tree_attempts.rst`` compares the
+four trees that were tried.
+
+.. image:: pictures/clock_tree.png
+   :width: 300
+
+The picture shows the routed ``clk_core`` tree of run 0922dba-release,
+drawn by ``scripts/clock_picture.py`` from the net routes: the trunk in
+red from the west pin through the root mux to the tap drivers at the core
+centre and on to the taps, the heads and their nets in orange, the first
+and second levels below the heads in green and purple, the leaf nets in
+pale blue and the SRAMs in grey.
 
 Figures
 ~~~~~~~
 
 The figures are from the routed and extracted layout, one session a
-corner, with the 5% derate (run a437d00-eco). Skew is taken between the
-earliest early arrival and the latest late one, and spread between late
-arrivals alone.
+corner, with the 5% derate (run 0922dba-release). Skew is taken between
+the earliest early arrival and the latest late one, and spread between
+late arrivals alone.
 
 ========  ==========  ====================  ==========  ==========
 corner    clock       insertion             skew        spread
 ========  ==========  ====================  ==========  ==========
-slow      clk_core    3.38 to 4.66 ns       1.29 ns     0.93 ns
-typical   clk_core    1.84 to 2.52 ns       0.68 ns     0.49 ns
-fast      clk_core    1.21 to 1.67 ns       0.46 ns     0.33 ns
-slow      clk_smp     1.94 to 2.26 ns       0.32 ns     0.12 ns
-typical   clk_smp     1.06 to 1.24 ns       0.18 ns     0.07 ns
-fast      clk_smp     0.70 to 0.83 ns       0.13 ns     0.05 ns
-slow      pclk        1.56 to 1.76 ns       0.19 ns     0.03 ns
+slow      clk_core    3.75 to 4.81 ns       1.06 ns     0.66 ns
+typical   clk_core    2.04 to 2.61 ns       0.57 ns     0.36 ns
+fast      clk_core    1.33 to 1.71 ns       0.38 ns     0.24 ns
+slow      clk_smp     1.86 to 2.15 ns       0.29 ns     0.10 ns
+typical   clk_smp     1.01 to 1.17 ns       0.17 ns     0.06 ns
+fast      clk_smp     0.67 to 0.79 ns       0.12 ns     0.04 ns
+slow      pclk        1.66 to 1.87 ns       0.20 ns     0.03 ns
 ========  ==========  ====================  ==========  ==========
 
-``clk_core`` meets 4.0 ns at tt and ff and misses it at ss by 0.66 ns.
-Its skew meets 0.6 ns at ff only. Reaching 4.0 ns at ss would need a
-trunk of about 1.2 ns to every head and trees one level shallower below
-the largest gates.
+``clk_core`` meets 4.0 ns and 0.6 ns at tt and ff. At ss it misses the
+insertion by 0.81 ns and the skew by 0.46 ns. Reaching 4.0 ns at ss would
+need a trunk of about 1.2 ns to every head and trees one level shallower
+below the largest gates.
 
 Power grid
 ----------
