@@ -345,6 +345,14 @@ trial tree, scan enable tree left out             1,336
 two placement passes, after the trunk             4,851            115%
 ================================================  ===============  ===========
 
+.. image:: pictures/congestion.png
+   :width: 300
+
+The picture shows the cells of the global route stage of run
+0922dba-release coloured by unit, with the gcells that the router lists
+over the adjusted capacity in red, brighter for larger overflow. Most of
+them lie in the spine between the top row of slot buffer SRAMs.
+
 The overflow that is left lies over the adjusted capacity only: every one
 of its gcell edges still has free tracks, 88% of it is on met2, and the
 detailed router closes with no violation. Adjustments of 0.3 and 0.2 on
