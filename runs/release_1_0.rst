@@ -67,13 +67,47 @@ ss, which the b547fde layout missed by 35 ps in that check, now has
 +0.350 ns. CI's ``.ci/run`` passed on the same commit in another clean
 clone with an empty home folder and ``SIGNOFF_CORES=4`` in 26 minutes.
 
+Release bars
+------------
+
+Run dd6c721-release judged the same layout against the release bars.
+Commit dd6c721 is 0922dba with documents and records added, and no change
+to the RTL, the constraints, the flow or the scripts. It was cloned clean,
+with an empty build folder, into a folder beside the project's locked
+limits, so that the lock check had them to compare. Its command lines,
+in the clone's root::
+
+    make signoff SIGNOFF_CORES=14 SIGNOFF_FLAGS=--release
+    make handoff handoff-check handoff-check-bad handoff-doc handoff-doc-bad pictures-doc PNR_THREADS=8
+
+Synthesis took 30 seconds, the layout to the ECO stage and its GDS 4
+minutes on 8 threads, the sign-off 65 minutes on 14 cores (its drc check
+alone 3,899 s) and the project's own scripts 1 minute; the hand-off
+targets took 9 minutes. From the sign-off report::
+
+    PASS  lock         2 of 2 items passed
+    PASS  record       18 of 18 items passed
+    SIGNOFF PASS hwange_txa: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The other 28 checks passed as in run 0922dba-release. Every figure of
+the report equals the recorded one in ``runs/signoff.csv`` (setup
++0.359502 ns, hold +0.093195 ns, 192.06 mW, 1,554,339 um2 of cells,
+6,034,188 um of wire). The project's own scripts printed the same lines
+as above, clock-targets failing at ss alone with the same figures, and
+the hold inventory they wrote differed from ``runs/hold_inventory.rst``
+only in the run's name. The hand-off targets passed, the loading check
+for all six models and both SDC files, and the tables that
+``handoff-doc`` wrote into ``doc/integration.rst`` differed from the
+committed ones only in the run's name, so the committed files keep
+0922dba.
+
 What was not run
 ----------------
 
-* The sign-off lock check compares the project with the locked limits in
-  the folder beside the checkout, which the clone does not have, so it
-  reported N/A. ``signoff lock`` on the working tree of the same commit
-  passed.
+* In run 0922dba-release the sign-off lock check had no locked limits
+  beside the clone and reported N/A, and ``signoff lock`` on the working
+  tree of the same commit passed. Run dd6c721-release, with the locked
+  limits beside its clone, passed the check.
 * The configuration freezes nothing and lists no rebuilt view, no fault
   and no hardened level, so ``frozen``, ``rebuilt``, ``faults`` and
   ``levels`` had nothing to judge.

@@ -23,6 +23,7 @@ a437d00-eco          sign-off     +0.233     0.00       -0.109     --        0  
 b547fde-eco          sign-off     +0.360     0.00       +0.058     --        --     --             same without drc; all four pass
 5e0e26e-signoff      sign-off     +0.360     0.00       +0.058     --        0      5,350,236 um2  SIGNOFF PASS from a clean clone
 0922dba-release      sign-off     +0.360     0.00       +0.093     --        0      5,350,226 um2  release 1.0, SIGNOFF PASS, recorded
+dd6c721-release      sign-off     +0.360     0.00       +0.093     --        0      5,350,226 um2  --release bars, SIGNOFF PASS, lock
 ===================  ===========  =========  =========  =========  ========  =====  =============  ===================================
 
 Records
