@@ -60,36 +60,16 @@ proc clean_name {name} {
     string map {. _ \\ {} [ _ ] _ / _} $name
 }
 
-# A new tree cell is placed at x y, driven by input unless that is empty, and drives a new clock
-# net named after it.
+# A new tree cell is placed at x y, driven by input, and drives a new clock net named after it.
 proc tree_cell {master_name name x y input} {
     global block db
     set inst [odb::dbInst_create $block [$db findMaster $master_name] $name]
     move_to $inst $x $y
-    if {$input ne ""} {
-        [clock_input $inst] connect $input
-    }
+    [clock_input $inst] connect $input
     set output [odb::dbNet_create $block ${name}_net]
     $output setSigType CLOCK
     [$inst findITerm X] connect $output
     return $inst
-}
-
-# A copy of a clock gate takes the same enable and test inputs and drives a new clock net. Its
-# clock input is left open for the level above.
-proc clone_gate {gate suffix x y} {
-    global block
-    set copy [odb::dbInst_create $block [$gate getMaster] [$gate getName]$suffix]
-    move_to $copy $x $y
-    foreach iterm [$gate getITerms] {
-        set net [$iterm getNet]
-        if {![$iterm isInputSignal] || $net eq "NULL" || [[$iterm getMTerm] getName] eq "CLK"} continue
-        [$copy findITerm [[$iterm getMTerm] getName]] connect $net
-    }
-    set output [odb::dbNet_create $block [clean_name [$copy getName]]_net]
-    $output setSigType CLOCK
-    [$copy findITerm GCLK] connect $output
-    return $copy
 }
 
 # GROUPS
@@ -123,6 +103,51 @@ proc group_centre {items} {
         set sum_y [expr {$sum_y + [lindex $item 2]}]
     }
     list [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+}
+
+# LEVELS
+# The items below a driver get one level of cells for each spec {master limit span} in turn, and
+# further levels of the last spec while more than top_limit remain. Every item below the driver
+# thus passes the same number of cells. The new cells are returned by level, leaves first.
+proc build_levels {driver_net items specs top_limit prefix} {
+    set levels {}
+    set level 0
+    while {1} {
+        if {$level >= [llength $specs] && [llength $items] <= $top_limit} {
+            break
+        }
+        lassign [lindex $specs [expr {min($level, [llength $specs] - 1)}]] master limit span
+        set cells {}
+        set next_items {}
+        set index 0
+        set groups [split_groups $items $limit $span]
+        if {$level > 0 && [llength $groups] == [llength $items]} {
+            # Items too far apart for the span are grouped by count alone.
+            set groups [split_groups $items $limit 1e9]
+        }
+        foreach group $groups {
+            lassign [group_centre $group] x y
+            set inst [tree_cell $master ${prefix}_l${level}_$index $x $y $driver_net]
+            set output [output_net $inst]
+            foreach item $group {
+                set iterm [lindex $item 0]
+                $iterm disconnect
+                $iterm connect $output
+            }
+            lappend cells $inst
+            lappend next_items [list [clock_input $inst] $x $y]
+            incr index
+        }
+        lappend levels $cells
+        set items $next_items
+        incr level
+    }
+    foreach item $items {
+        set iterm [lindex $item 0]
+        $iterm disconnect
+        $iterm connect $driver_net
+    }
+    return $levels
 }
 
 # ARRIVALS
@@ -164,72 +189,68 @@ proc load_slew {inst} {
 }
 
 # BALANCE
-# In each group, heads whose latest sink is more than balance_tolerance before the group's target
-# get a chain of delay cells at their input. The last cell of each chain then moves along
-# delay_ladder, round by round, and each head keeps the cell that came nearest its target.
+# Heads whose latest sink is more than balance_tolerance before the target get a chain of delay
+# cells at their input. The last cell of each chain then moves along delay_ladder, round by round,
+# and each head keeps the cell that came nearest the target.
 proc quantile {values share} {
     set sorted [lsort -real $values]
     lindex $sorted [expr {int(round($share * ([llength $sorted] - 1)))}]
 }
 
-proc balance_heads {groups share} {
+proc balance_heads {heads share} {
     global db delay_ladder delay_chain_step balance_tolerance balance_rounds
+    set latest [dict create]
+    foreach head $heads {
+        dict set latest [$head getName] [latest_below $head]
+    }
+    set target [quantile [dict values $latest] $share]
     set chains [dict create]
     set middle [expr {[llength $delay_ladder] / 2}]
-    set count 0
-    foreach heads $groups {
-        set latest [dict create]
-        foreach head $heads {
-            dict set latest [$head getName] [latest_below $head]
+    foreach head $heads {
+        set lack [expr {$target - [dict get $latest [$head getName]]}]
+        if {$lack <= $balance_tolerance} continue
+        set input [clock_input $head]
+        lassign [pin_place $input] x y
+        set masters [lrepeat [expr {int($lack / $delay_chain_step)}] [lindex $delay_ladder end]]
+        lappend masters [lindex $delay_ladder $middle]
+        set step 0
+        foreach master $masters {
+            set cell [tree_cell $master clk_core_[clean_name [$head getName]]_delay$step $x $y [$input getNet]]
+            $input disconnect
+            $input connect [output_net $cell]
+            incr step
         }
-        set target [quantile [dict values $latest] $share]
-        incr count [llength $heads]
-        foreach head $heads {
-            set lack [expr {$target - [dict get $latest [$head getName]]}]
-            if {$lack <= $balance_tolerance} continue
-            set input [clock_input $head]
-            lassign [pin_place $input] x y
-            set masters [lrepeat [expr {int($lack / $delay_chain_step)}] [lindex $delay_ladder end]]
-            lappend masters [lindex $delay_ladder $middle]
-            set step 0
-            foreach master $masters {
-                set cell [tree_cell $master clk_core_[clean_name [$head getName]]_delay$step $x $y [$input getNet]]
-                $input disconnect
-                $input connect [output_net $cell]
-                incr step
-            }
-            dict set chains [$head getName] [list $head $cell $target $middle {} 1e9]
-        }
+        dict set chains [$head getName] [list $head $cell $middle {} 1e9]
     }
     for {set round 0} {$round < $balance_rounds && [dict size $chains]} {incr round} {
         estimate_parasitics -placement
         set moved 0
         dict for {name chain} $chains {
-            lassign $chain head cell target step best_step best_error
+            lassign $chain head cell step best_step best_error
             set error [expr {[latest_below $head] - $target}]
             if {abs($error) < abs($best_error)} {
                 set best_step $step
                 set best_error $error
             }
-            set last $step
             if {$error > $balance_tolerance && $step > 0} {
                 incr step -1
             } elseif {$error < -$balance_tolerance && $step < [llength $delay_ladder] - 1} {
                 incr step
             }
-            if {$step != $last} {
+            if {$step != [lindex $chain 2]} {
                 $cell swapMaster [$db findMaster [lindex $delay_ladder $step]]
                 incr moved
             }
-            dict set chains $name [list $head $cell $target $step $best_step $best_error]
+            dict set chains $name [list $head $cell $step $best_step $best_error]
         }
         if {!$moved} break
     }
     dict for {name chain} $chains {
-        lassign $chain head cell target step best_step
+        lassign $chain head cell step best_step
         $cell swapMaster [$db findMaster [lindex $delay_ladder $best_step]]
     }
-    puts [format "clock_tree: %d of %d cells in %d groups delayed" [dict size $chains] $count [llength $groups]]
+    puts [format "clock_tree: %d of %d cells delayed toward %.3f ns" [dict size $chains] [llength $heads] $target]
+    return $target
 }
 
 # Each cell is sized along sizes toward the target: a late cell goes up, an early one down while

@@ -70,38 +70,26 @@ puts "cts: [remove_buffers $root_net] buffers removed from the gated nets"
 
 # TRUNK
 # Each of the trunk_taps taps sits on the centre line at the middle of a band of equal height and
-# has a line of its own from the root mux: a clkbuf_16 driver beside the mux and repeaters at most
-# trunk_step apart, east to the centre line and then north or south to the tap. The mux thus
-# drives short wires only. When it drove 940 um to all tap drivers at the core centre, that net
-# took 1.0 ns at ss. The two outer taps are pulled in to trunk_max_reach from the centre, as in
-# the first trunk, to keep their repeaters within the band of registers.
-set root_x [expr {$x0 + $clock_root_box}]
-set root_y $pin_y
-proc trunk_point {distance y} {
-    global root_x root_y middle_x
-    set east [expr {$middle_x - $root_x}]
-    if {$distance <= $east} {
-        return [list [expr {$root_x + $distance}] $root_y]
-    }
-    set rise [expr {$distance - $east}]
-    list $middle_x [expr {$y >= $root_y ? $root_y + $rise : $root_y - $rise}]
-}
-
+# has its own driver at the core centre, so that every near tap is one clkbuf_16 from the mux. A balanced
+# binary trunk took five such stages to its taps, 2.3 ns at ss. The two outer taps are pulled in to
+# trunk_max_reach from the centre, because their drivers broke the 0.75 ns slew limit after routing
+# over the full 2.6 mm.
 set tap_nets {}
 set tap_y {}
 set band [expr {($y1 - $y0) / $trunk_taps}]
 for {set tap 0} {$tap < $trunk_taps} {incr tap} {
     set y [expr {$y0 + ($tap + 0.5) * $band}]
     set y [expr {max($middle_y - $trunk_max_reach, min($middle_y + $trunk_max_reach, $y))}]
-    set length [expr {$middle_x - $root_x + abs($y - $root_y)}]
-    set stages [expr {max(1, int(ceil($length / $trunk_step)))}]
-    set driver [tree_cell $trunk_buffer clk_core_tap${tap}_driver $root_x $root_y $root_net]
+    set driver [tree_cell $trunk_buffer clk_core_tap${tap}_driver $middle_x $middle_y $root_net]
     lappend trunk_cells $driver
     set tap_net [output_net $driver]
     lappend trunk_nets $tap_net
-    for {set stage 1} {$stage < $stages} {incr stage} {
-        lassign [trunk_point [expr {$stage * $length / $stages}] $y] x repeater_y
-        set repeater [tree_cell $trunk_buffer clk_core_tap${tap}_repeater$stage $x $repeater_y $tap_net]
+
+    # A tap far from the centre gets a repeater halfway. Its driver alone gave the far heads
+    # 0.81 ns of slew at ss after routing over 1,950 um, and the repeater costs less delay than
+    # the second half of the wire saves.
+    if {abs($y - $middle_y) > $tap_repeat_reach} {
+        set repeater [tree_cell $trunk_buffer clk_core_tap${tap}_repeater $middle_x [expr {($y + $middle_y) / 2}] $tap_net]
         lappend trunk_cells $repeater
         set tap_net [output_net $repeater]
         lappend trunk_nets $tap_net
@@ -129,78 +117,68 @@ proc tap_place {x y} {
     list [expr {$middle_x + max(-$tap_spread, min($tap_spread, $x - $middle_x))}] [lindex $tap_y [nearest_tap $y]]
 }
 
-# LEVELS BELOW THE TAPS
-# Every sink passes exactly three cells below its tap: an end driver beside the tap, a twig and a
-# leaf. A clock gate on the root is the twig of its own registers, and it is copied once for each
-# twig group, so that no gate drives a wire across its whole unit. A nested gate is the leaf of
-# its registers and is copied once for each leaf group in the same way. Registers that no gate
-# serves get clkbuf_16 twigs and clkbuf_8 leaves.
-proc sink_items {net} {
-    set own {}
-    set nested {}
-    foreach iterm [net_loads $net] {
+# Every sink below a gate, nested gates included, with its place.
+proc gate_sinks {gate} {
+    set items {}
+    foreach iterm [net_loads [output_net $gate]] {
         set inst [$iterm getInst]
         if {[is_clock_gate $inst]} {
-            lappend nested $inst
+            lappend items {*}[gate_sinks $inst]
         } else {
-            lappend own [list $iterm {*}[pin_place $iterm]]
+            lappend items [list $iterm {*}[pin_place $iterm]]
         }
     }
-    list $own $nested
+    return $items
 }
 
-# Each group of items gets a cell from maker, called with the group's index and centre, and the
-# items move to that cell's output. The inputs of the new cells are returned as items.
-proc drive_groups {items spec maker} {
-    lassign $spec limit span
-    set cells {}
-    set index 0
-    foreach group [split_groups $items $limit $span] {
-        lassign [group_centre $group] x y
-        set cell [{*}$maker $index $x $y]
-        set output [output_net $cell]
-        foreach item $group {
-            set iterm [lindex $item 0]
-            set net [$iterm getNet]
-            if {$net ne $output} {
-                if {$net ne "NULL"} {
-                    $iterm disconnect
-                }
-                $iterm connect $output
-            }
+# Number of levels that build_levels gives the items, without building them.
+proc level_count {items} {
+    global leaf_spec twig_spec twig_fanout
+    set level 0
+    while {$level < 1 || [llength $items] > $twig_fanout} {
+        lassign [expr {$level ? $twig_spec : $leaf_spec}] master limit span
+        set groups [split_groups $items $limit $span]
+        if {$level > 0 && [llength $groups] == [llength $items]} {
+            set groups [split_groups $items $limit 1e9]
         }
-        lappend cells [list [clock_input $cell] $x $y]
-        incr index
+        set items [lmap group $groups {list {} {*}[group_centre $group]}]
+        incr level
     }
-    return $cells
+    return $level
 }
 
-proc new_buffer {master prefix index x y} {
-    global tree_cells
-    set cell [tree_cell $master ${prefix}_$index $x $y ""]
-    lappend tree_cells $cell
-    return $cell
-}
-
-# The first group keeps the gate itself.
-proc gate_copy {gate index x y} {
-    global gate_copies
-    if {$index == 0} {
-        move_to $gate $x $y
-        set copy $gate
-    } else {
-        set copy [clone_gate $gate _clone$index $x $y]
+proc level_specs {count} {
+    global leaf_spec twig_spec
+    set specs [list $leaf_spec]
+    for {set level 1} {$level < $count} {incr level} {
+        lappend specs $twig_spec
     }
-    lappend gate_copies $copy
-    return $copy
+    return $specs
 }
 
-set gate_copies {}
+# A gate drives only short wires: the cells of the level below it stand beside it and drive the
+# long wires themselves.
+proc build_below {net items depth name beside} {
+    global twig_fanout tree_cells dbu
+    set levels [build_levels $net $items [level_specs $depth] $twig_fanout clk_core_$name]
+    foreach level $levels {
+        lappend tree_cells {*}$level
+    }
+    if {$beside ne ""} {
+        set box [$beside getBBox]
+        foreach cell [lindex $levels end] {
+            move_to $cell [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]
+        }
+    }
+}
+
+# HEADS
+# A head is a clock gate or a free buffer on a tap. Below a head every sink passes the same number
+# of cells: a gate with nested gates drives these and a fork buffer for its own registers, and
+# all of them get as many levels as the largest needs.
+set heads {}
 set tree_cells {}
-set twig_items {}
-set leaf_cells {}
 set free_items {}
-set gate_count 0
 foreach iterm [net_loads $root_net] {
     set inst [$iterm getInst]
     if {[string match clk_core_tap* [$inst getName]]} continue
@@ -208,64 +186,61 @@ foreach iterm [net_loads $root_net] {
         lappend free_items [list $iterm {*}[pin_place $iterm]]
         continue
     }
-    incr gate_count
-    set name [clean_name [$inst getName]]
-    lassign [sink_items [output_net $inst]] own nested
-    set leaves [drive_groups $own $leaf_spec [list new_buffer $leaf_buffer clk_core_${name}_leaf]]
-    foreach cell $leaves {
-        lappend leaf_cells [[lindex $cell 0] getInst]
-    }
-    foreach gate $nested {
-        lassign [sink_items [output_net $gate]] items deeper
-        if {[llength $deeper]} {
-            error "cts: [$gate getName] holds a third level of clock gates"
+    lassign [group_centre [gate_sinks $inst]] sink_x sink_y
+    lassign [tap_place $sink_x $sink_y] x y
+    move_to $inst $x $y
+    $iterm disconnect
+    $iterm connect [lindex $tap_nets [nearest_tap $sink_y]]
+    lappend heads $inst
+    set parts {}
+    set own {}
+    foreach load [net_loads [output_net $inst]] {
+        if {[is_clock_gate [$load getInst]]} {
+            set nested [$load getInst]
+            move_to $nested $x $y
+            lappend parts [list [output_net $nested] [gate_sinks $nested] [clean_name [$nested getName]] $nested]
+        } else {
+            lappend own [list $load {*}[pin_place $load]]
         }
-        lappend leaves {*}[drive_groups $items $nested_spec [list gate_copy $gate]]
     }
-    lappend twig_items {*}[drive_groups $leaves $twig_spec [list gate_copy $inst]]
-}
-# Below shallow_top the leaves hang on the end drivers directly, because the lowest SRAM row lies
-# about 3 mm of trunk from the mux.
-set leaves [drive_groups $free_items $leaf_spec [list new_buffer $leaf_buffer clk_core_free_leaf]]
-set deep_leaves {}
-foreach cell $leaves {
-    lappend leaf_cells [[lindex $cell 0] getInst]
-    if {[lindex $cell 2] < $shallow_top} {
-        lappend twig_items $cell
-    } else {
-        lappend deep_leaves $cell
+    set gate_name [clean_name [$inst getName]]
+    if {[llength $parts] && [llength $own]} {
+        set fork [tree_cell $trunk_buffer clk_core_${gate_name}_fork $x $y [output_net $inst]]
+        lappend tree_cells $fork
+        foreach item $own {
+            [lindex $item 0] disconnect
+            [lindex $item 0] connect [output_net $fork]
+        }
+        lappend parts [list [output_net $fork] $own ${gate_name}_fork {}]
+    } elseif {[llength $own]} {
+        lappend parts [list [output_net $inst] $own $gate_name $inst]
+    }
+    set depth 1
+    foreach part $parts {
+        set depth [expr {max($depth, [level_count [lindex $part 1]])}]
+    }
+    foreach part $parts {
+        lassign $part net items name beside
+        build_below $net $items $depth $name $beside
     }
 }
-lappend twig_items {*}[drive_groups $deep_leaves $twig_spec [list new_buffer $twig_buffer clk_core_free_twig]]
-puts "cts: $gate_count gates on the root in [llength $gate_copies] copies, [llength $twig_items] twigs, [llength $leaf_cells] leaf buffers"
 
-# The twigs go by tap and by side of the centre line to end drivers beside the tap.
-set heads {}
-set tap_groups [dict create]
-foreach item $twig_items {
+# The registers and macros that no gate serves go by tap and by side of the centre line, each
+# such group behind a head buffer.
+set free_groups [dict create]
+foreach item $free_items {
     lassign $item iterm x y
-    dict lappend tap_groups [nearest_tap $y],[expr {$x < $middle_x}] $item
+    dict lappend free_groups [nearest_tap $y],[expr {$x < $middle_x}] $item
 }
-dict for {key group} $tap_groups {
+dict for {key group} $free_groups {
     lassign [split $key ,] tap west
-    set index 0
-    foreach part [split_groups $group $end_fanout 1e9] {
-        lassign [group_centre $part] sink_x sink_y
-        set x [expr {$middle_x + $end_pull * ($sink_x - $middle_x)}]
-        set y [expr {[lindex $tap_y $tap] + $end_pull * ($sink_y - [lindex $tap_y $tap])}]
-        set head [tree_cell $trunk_buffer clk_core_tap${tap}_end${west}_$index $x $y [lindex $tap_nets $tap]]
-        lappend heads $head
-        foreach item $part {
-            set input [lindex $item 0]
-            if {[$input getNet] ne "NULL"} {
-                $input disconnect
-            }
-            $input connect [output_net $head]
-        }
-        incr index
-    }
+    lassign [group_centre $group] sink_x sink_y
+    lassign [tap_place $sink_x $sink_y] x y
+    set head [tree_cell $trunk_buffer clk_core_tap${tap}_free$west $x [lindex $tap_y $tap] [lindex $tap_nets $tap]]
+    lappend heads $head
+    build_below [output_net $head] $group [level_count $group] tap${tap}_free$west {}
 }
-puts "cts: [llength $heads] end drivers"
+puts "cts: [llength $heads] heads, [llength $tree_cells] cells below them"
 
 # The trunk and the heads are legalized once near their places and then fixed.
 detailed_placement
@@ -296,34 +271,28 @@ read_stage_constraints
 set_propagated_clock [all_clocks]
 
 # TREE BALANCE
-# Bottom up: the leaves by their size toward the median, the twigs of each end driver toward the
-# latest of them by delay chains at their inputs, and last the end drivers in the same way toward
-# the head_quantile of all.
 estimate_parasitics -placement
-balance_cells $leaf_cells $leaf_sizes $leaf_quantile $leaf_slew_limit
+# The heads are balanced by delay chains at their inputs, then in the same way the cells that they
+# drive, and last the leaves by their size.
+balance_heads $heads $head_quantile
 detailed_placement
 estimate_parasitics -placement
-set twig_groups {}
+set below_heads {}
 foreach head $heads {
-    set twigs {}
     foreach iterm [net_loads [output_net $head]] {
         if {[is_tree_cell [$iterm getInst]]} {
-            lappend twigs [$iterm getInst]
+            lappend below_heads [$iterm getInst]
         }
     }
-    lappend twig_groups $twigs
 }
-balance_heads $twig_groups 1.0
+balance_heads $below_heads $head_quantile
 detailed_placement
 estimate_parasitics -placement
-balance_heads [list $heads] $head_quantile
+lassign [tree_levels $tree_cells] twigs leaves
+balance_cells $leaves $leaf_sizes $leaf_quantile $leaf_slew_limit
 detailed_placement
 foreach cell [get_cells clk_core_*] {
     set_dont_touch $cell
-}
-foreach gate $gate_copies {
-    $gate setDoNotTouch 1
-    [output_net $gate] setDoNotTouch 1
 }
 foreach net [lrange $trunk_nets 1 end] {
     set_dont_touch [$net getName]

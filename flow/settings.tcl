@@ -112,16 +112,11 @@ set clock_root_mux sky130_fd_sc_hd__mux2_8
 set trunk_buffer sky130_fd_sc_hd__clkbuf_16
 set trunk_taps 8
 set trunk_max_reach 2100.0
-set trunk_step 800.0
+set tap_repeat_reach 1500.0
 set tap_spread 60.0
-set end_fanout 8
-set end_pull 0.5
-set shallow_top 2600.0
-set twig_buffer sky130_fd_sc_hd__clkbuf_16
-set twig_spec {4 200.0}                   ;# most loads, largest span in um
-set leaf_buffer sky130_fd_sc_hd__clkbuf_8
-set leaf_spec {28 150.0}
-set nested_spec {20 100.0}
+set twig_spec {sky130_fd_sc_hd__clkbuf_16 10 600.0}  ;# cell, most loads, largest span in um
+set leaf_spec {sky130_fd_sc_hd__clkbuf_8 28 150.0}
+set twig_fanout 12
 set cts_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set cts_root_buffer sky130_fd_sc_hd__clkbuf_16
 set cts_max_skew 0.6
