@@ -105,12 +105,109 @@ makes 0.44 ns of that spread, and the rest lies inside the larger trees,
 where some leaves are early even at their smallest size (the SRAM read
 registers beside their macro).
 
+Release 1.1 attempts
+--------------------
+
+The trials below were made on the placement of the release layout
+(commit 9755b46, rebuilt from a clean build folder) and judged at the
+clock tree stage with the placement estimate, one corner a session
+(``scripts/corner_figures.tcl``) and ``make clock-budget`` at ss. The
+release tree reads 4.813 ns and 0.981 ns at ss on that stage, within
+0.005 ns of its routed figures. The new tree is in commit 1bbe593, and
+commit f698653 takes the release tree back.
+
+(f) Gate copies below repeated lines. Every sink passes an end driver, a
+    twig and a leaf below its tap. A clock gate on the root is copied
+    once for each twig group (same GATE and SCE nets), and a nested gate
+    once for each leaf group, where it drives its registers directly, so
+    that no gate drives a wire across its unit. Four variants were built:
+
+    * f1, the release trunk (tap drivers at the core centre), end drivers
+      of six twigs at the taps, twigs of eight within 250 um;
+    * f2, a line of its own from the root mux for each tap (a driver
+      beside the mux, clkbuf_16 repeaters at most 800 um apart), the
+      ungated leaves below y 2,600 hung on the end drivers, balance bottom
+      up (leaves, twigs under each end driver, end drivers);
+    * f3, commit 1bbe593, twigs of four within 200 um and end drivers of
+      eight placed halfway toward their twigs;
+    * f4, f3 with the outer taps at their band middles.
+
+(g) The ``clk_core`` pin moved up the west edge to y 3,900, the middle of
+    the register area above the slot buffer, with the root mux beside
+    it, on tree f3. Floorplan and placement were redone for it.
+
+An H-tree with a clkbuf_16 on each branch of each level was estimated in
+a scratch session before (f). It reached its 16 central ends at 2.95 ns
+at ss, which leaves about 4.3 ns at the registers. It was not built
+further, and its script was not kept.
+
+=========  ===============  ===============  ===============
+trial      ss late / skew   tt late / skew   ff late / skew
+=========  ===============  ===============  ===============
+release    4.813 / 0.981    2.773 / 0.609    1.912 / 0.441
+f1         4.851 / 0.968    2.755 / 0.579    1.896 / 0.419
+f2         4.730 / 1.036    2.716 / 0.626    1.875 / 0.453
+f3         4.996 / 1.082    2.846 / 0.643    1.944 / 0.451
+f4         5.079 / 1.111    2.917 / 0.674    2.003 / 0.475
+g          4.469 / 1.037    2.599 / 0.663    1.799 / 0.489
+=========  ===============  ===============  ===============
+
+All figures are at the clock tree stage (4_cts). Tree f3 without its
+balance steps ends its latest register at 4.714 ns at ss, so the
+balance itself adds up to 0.3 ns there.
+
+What the budget shows
+~~~~~~~~~~~~~~~~~~~~~
+
+The stage budget of the latest sink of (g) at ss, a slot buffer write
+register in the lowest row::
+
+    0.209  mux2_8 at the pin (y 3,898)
+    0.724  clkbuf_16 line driver beside the mux
+    1.165 to 2.542  four repeaters, 780, 764, 779 and 789 um
+    3.168  clkbuf_16 end driver, 1,335 um of tap net to it
+    3.841  delay cell and leaf, 1,197 um of end net
+    4.469  register
+
+and that of f2's latest unbalanced sink, a GFSK register at y 5,481::
+
+    0.302  mux2_8 at the pin (y 3,055)
+    0.872  clkbuf_16 line driver beside the mux (the mux drives eight)
+    1.322 to 2.212  three repeaters, 806, 719 and 728 um
+    2.828  clkbuf_16 end driver, 858 um of tap net with 16 loads
+    3.438  sdlclkp_4 gate copy, 890 um of end net
+    4.161  clkbuf_16 leaf, the gate copy drives 228 um and six leaves
+    4.640  register
+
+A repeated clkbuf_16 line costs 0.45 ns for each 750 um at ss on the
+placement estimate, about 0.6 ns/mm. The farthest registers lie 3.1 mm
+of line (north) and 3.7 mm (south) from a pin at the middle of the west
+edge, and about 2.6 and 4.5 mm from a pin at y 3,900. The pin and the
+mux take 0.7 to 0.9 ns before the first line cell, and the end driver,
+the twig and the leaf below a tap take at least 0.45 ns each. With the
+pin at the middle this gives about 0.8 + 1.9 + 1.35 = 4.05 ns for the
+far north registers before any balance, and moving the pin trades the
+north for the south. The skew then comes from the balance: after it the
+late arrivals still spread over 0.58 to 0.69 ns in every trial, so the
+skew with the derate stays near 1.0 ns.
+
+A copy of a clock gate also needs the equivalence proof to pair it. On
+the routed release netlist with the GFSK gate and one accumulator gate
+copied, the proof named the GFSK copy among the "registers without
+partner (clock gates)" and ended undecided after its 1,800 s budget
+(exit 2, 974 compare points not decided). The copies would need the
+checker's own way of pairing them before such a tree could be routed.
+
 What remains
 ------------
 
-Reaching 4.0 ns at ss would need a trunk of about 1.2 ns to every head,
-which a single stage from the centre cannot give over 2.1 mm, and trees
-one level shallower below the largest gates. Balancing the chains again
+None of the trials reached 4.0 ns or 0.6 ns at ss. The release tree (e)
+stays. No trial has more than 0.03 ns less skew at any corner, the lower
+insertion of (g) comes with more skew and a moved pin, and the gate copies
+of (f) and (g) are not proved equal to the RTL. Reaching the target would
+need about 1.2 ns of trunk to every head, which the distances above do not
+allow at 0.6 ns/mm, a tree one level shallower below every head, and a
+balance that leaves under 0.25 ns of spread. Balancing the chains again
 on the routed parasitics made both figures worse (the trial above).
 ``clock-targets`` stays a pending row with the figures of (e). In (e) the
 latest sink moved to a GFSK register in the far north, behind a repeated
