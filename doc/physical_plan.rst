@@ -280,9 +280,55 @@ slow      pclk        1.66 to 1.87 ns       0.20 ns     0.03 ns
 ========  ==========  ====================  ==========  ==========
 
 ``clk_core`` meets 4.0 ns and 0.6 ns at tt and ff. At ss it misses the
-insertion by 0.81 ns and the skew by 0.46 ns. Reaching 4.0 ns at ss would
-need a trunk of about 1.2 ns to every head and trees one level shallower
-below the largest gates.
+insertion by 0.81 ns and the skew by 0.46 ns.
+
+Second structure
+~~~~~~~~~~~~~~~~
+
+A second ``clk_core`` tree was planned for 3.7 ns and 0.5 ns at ss and
+tried on the release placement. Every tap gets a line of its own from the
+root mux, with a clkbuf_16 driver beside the mux and repeaters at most
+800 um apart, east to the centre line and then north or south. Below the
+tap every sink passes an end driver, a twig and a leaf. A clock gate on
+the root is copied once for each twig group of four loads within 200 um,
+with the same enable and test nets, so that no gate drives a wire across
+its unit. A nested gate is copied once for each group of 20 registers
+within 100 um and drives them directly. Ungated leaves below y 2,600 hang
+on the end drivers, one level less, because the lowest SRAM row lies
+about 3.7 mm of line from the mux.
+
+The plan took its cell delays from the clock-budget report of the release
+layout at ss: 0.45 ns for a clkbuf_16 repeater over 750 um, 0.45 ns for a
+cell with a short net, and 0.3 ns from the pin to the mux input. The mux
+into its eight drivers was taken from the Liberty view (0.213 ns and
+1.95 ns/pF). The
+clock tree stage of the built tree (commit 1bbe593, trial f2 in
+``runs/clock_tree_attempts.rst``) measured the stages as follows.
+
+==========================  =============  =============  ===============
+stage, at ss                planned (ns)   latest (ns)    earliest (ns)
+==========================  =============  =============  ===============
+pin to root mux             0.30           0.30           0.27
+mux and line driver         0.35           0.57           0.52
+repeaters                   1.35           1.34           0.37
+tap net to end driver       0.45           0.62           0.40
+end driver                  0.45           0.61           0.40
+twig (gate copy)            0.45           0.72           0.49
+leaf and register           0.45           0.48           0.31
+balance chains                                            0.94
+total                       3.80           4.64 (3.69)
+==========================  =============  =============  ===============
+
+The latest column is the far north GFSK register of the tree without its
+balance (4.64 ns), and the earliest column a lane register near the
+centre, with its chains, in the balanced tree (3.69 ns). Even as planned,
+the far north registers lie 3.1 mm of line from the mux, so the plan
+itself was over its 3.7 ns aim by the measured 0.6 ns/mm. The built
+stages came out 0.2 ns slower each where a net carries more than a few
+loads. The balanced tree read 4.730 ns and 1.036 ns at ss against 4.813
+ns and 0.981 ns for the release tree, and no variant did better (the
+table in ``runs/clock_tree_attempts.rst``), so the release tree stays and
+``clock-targets`` stays open at ss.
 
 Power grid
 ----------
