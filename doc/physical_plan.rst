@@ -301,9 +301,9 @@ The plan took its cell delays from the clock-budget report of the release
 layout at ss: 0.45 ns for a clkbuf_16 repeater over 750 um, 0.45 ns for a
 cell with a short net, and 0.3 ns from the pin to the mux input. The mux
 into its eight drivers was taken from the Liberty view (0.213 ns and
-1.95 ns/pF). The
-clock tree stage of the built tree (commit 1bbe593, trial f2 in
-``runs/clock_tree_attempts.rst``) measured the stages as follows.
+1.95 ns/pF). The clock tree stage of the built tree (trial f2 in
+``runs/clock_tree_attempts.rst``, whose later variant f3 is commit
+1bbe593) measured the stages as follows.
 
 ==========================  =============  =============  ===============
 stage, at ss                planned (ns)   latest (ns)    earliest (ns)
