@@ -150,6 +150,7 @@ f2         4.730 / 1.036    2.716 / 0.626    1.875 / 0.453
 f3         4.996 / 1.082    2.846 / 0.643    1.944 / 0.451
 f4         5.079 / 1.111    2.917 / 0.674    2.003 / 0.475
 g          4.469 / 1.037    2.599 / 0.663    1.799 / 0.489
+h          6.494 / 1.111    3.750 / 0.641    2.587 / 0.441
 =========  ===============  ===============  ===============
 
 All figures are at the clock tree stage (4_cts). Tree f3 without its
@@ -193,10 +194,16 @@ skew with the derate stays near 1.0 ns.
 
 A copy of a clock gate also needs the equivalence proof to pair it. On
 the routed release netlist with the GFSK gate and one accumulator gate
-copied, the proof named the GFSK copy among the "registers without
-partner (clock gates)" and ended undecided after its 1,800 s budget
-(exit 2, 974 compare points not decided). The copies would need the
-checker's own way of pairing them before such a tree could be routed.
+copied, the proof with the project's present job left the GFSK copy
+unpaired and ended undecided after its 1,800 s budget. The job has a
+setting that lets registers take copies of clock gates, and sign-off's
+own equivalence and frozen-design checks accept cloned gates, but neither
+was run on a copied tree.
+
+(h) The stock tree builder over the twig level of (f3), with the gate
+    copies, the twigs and the leaves of (f3) kept and the trunk, taps and
+    end drivers left out. It built eleven levels of buffers from the mux
+    to the SRAM clock pins in the lowest row.
 
 What remains
 ------------
@@ -204,7 +211,7 @@ What remains
 None of the trials reached 4.0 ns or 0.6 ns at ss. The release tree (e)
 stays. No trial has more than 0.03 ns less skew at any corner, the lower
 insertion of (g) comes with more skew and a moved pin, and the gate copies
-of (f) and (g) are not proved equal to the RTL. Reaching the target would
+of (f) and (g) have not been through an equivalence proof that pairs them. Reaching the target would
 need about 1.2 ns of trunk to every head, which the distances above do not
 allow at 0.6 ns/mm, a tree one level shallower below every head, and a
 balance that leaves under 0.25 ns of spread. Balancing the chains again
