@@ -3,7 +3,8 @@ Hwange-TXA design review
 
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. A second reading of the plan later added cases
-R1 to R5. Each row gives the failing case, its severity, what the design
+R1 to R5, and the second ``clk_core`` structure of release 1.1 got a review
+of its own (cases K1 to K9). Each row gives the failing case, its severity, what the design
 does about it, and the testbench run or flow run that covers it. Run names
 are the testbench's ``+test=`` values and the flow's make targets.
 
@@ -91,8 +92,59 @@ B     A clean checkout built a different layout,      high      The ECO stage ta
       because the ECO stage read antenna nets and               flow and is the last stage; the sign-off        clean build folder;
       parasitics from an earlier sign-off run.                  files point at its output. The antenna cause    sign-off ``antenna``
                                                                 (a long met3 run into an SRAM address pin)
-                                                                is fixed by input buffers beside the SRAM pins.
+                                                                is fixed by input buffers beside the SRAM
+                                                                pins.
 C     The README picture and figures came from        low       The picture is the final routed layout, and     README, ``runs/``
       several runs (a placement before the freeze,              every figure names the run of the final
       hold +0.080 against +0.094 ns).                           database it comes from.
+====  ==============================================  ========  ==============================================  ========================
+
+Second clock structure
+----------------------
+
+The reviewer had the requirements and the section that described the
+second ``clk_core`` structure (``doc/physical_plan.rst``, section Second
+structure) and worked the far north GFSK register, a lane accumulator
+register, an SRAM clock pin in the lowest row, a slot buffer read register
+and a lockup latch through it at ss with the 5% derate. The trials named
+below are those of ``runs/clock_tree_attempts.rst``, measured at the clock
+tree stage. The structure was not adopted, so most fixes are its own
+record.
+
+====  ==============================================  ========  ==============================================  ========================
+#     failing case                                    severity  fix                                             covered by
+====  ==============================================  ========  ==============================================  ========================
+K1    The far north GFSK register arrives at 4.02 to  high      None within the structure: the register lies    trials f2 (4.640 ns
+      4.77 ns before the derate by the plan's own               3.1 mm of line from the mux at about 0.6 ns/mm  without balance) and g
+      figures, 4.22 to 5.01 ns with it, so the 3.7              and needs three cells below its tap. The        (4.469 ns, pin moved);
+      ns aim and the 4.0 ns limit both fail.                    release tree stays and the miss stays pending.  ``make clock-targets``
+K2    Balance to the 95th percentile leaves sinks     high      The derate alone takes 0.1 of the insertion,    trials f1 to g, skew
+      above the target, and with the derate the                 so 0.6 ns needs under about 0.23 ns of nominal  0.968 to 1.082 ns at ss
+      spread must stay under 0.13 to 0.23 ns. A                 spread. No trial came under 0.55 ns of spread.
+      0.3 ns outlier at 4.77 ns gives 0.76 ns of
+      skew.
+K3    Leaves hung directly on an end driver near      medium    Depth set by a y line was a shortcut; a tree    trial f2, ``make
+      the y 2,600 line share it with twigs one                  to be routed would set it per line.             clock-budget``
+      level deeper, and chains can only delay.
+K4    A nested gate copy drives 20 registers and is   medium    Nested copies would need their own sizing       trial f3 (leaf sizing
+      left out of leaf sizing and of its slew                   step; the release tree keeps the nested gates   of clkbuf leaves only)
+      check.                                                    beside their parent with clkbuf levels below.
+K5    The section counted nine slot buffer SRAMs      low       The section's count was wrong: the twelve       ``check-floorplan``
+      (18 clock pins) below y 2,550; the design has             512x32 macros stand in six rows, and the top
+      twelve, and its top row reaches y 2,700.                  row's six clock pins lie above y 2,550.
+K6    An SRAM clock pin in the lowest row and a       medium    The release tree puts the free registers and    sign-off ``slack`` on
+      read register on another tap share only the               the SRAM clock pins of one tap and side under   the SRAM read paths
+      port and the mux, so their skew comes off the             one free head, as before.                       (typical views only)
+      half cycle of the SRAM read.
+K7    Balance and hold repair are planned at ss       medium    Trials were read at ss, tt and ff; hold repair  ``make corner-figures``,
+      only, with chains of 1.3 to 2.5 ns on early               stays at ss and ff with each corner's wire      hold inventory
+      branches.                                                 values (``runs/rc_correlation.rst``).
+K8    A lockup latch on another leaf than the flop    low       Lockup latches follow the last flop of each     scan shift simulation,
+      that launches into it can miss hold in shift,             tree and stay on that flop's tree; the scan     sign-off ``clocks`` in
+      and the scan_clk route to the mux is not                  clock enters through the root mux of            shift
+      budgeted.                                                 ``clk_core``, timed in mode shift.
+K9    Each gate copy adds a latch that the            low       An equivalence run on a routed netlist with     trial note in
+      equivalence proof must pair with the RTL's                two gates copied left one copy unpaired and     ``runs/clock_tree_attempts.rst``
+      gate.                                                     ended undecided; the job's setting for copied
+                                                                gates was not tried.
 ====  ==============================================  ========  ==============================================  ========================
