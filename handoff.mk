@@ -26,7 +26,7 @@ HANDOFF_VIEWS := $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_NETLISTS) $(HANDOFF_SPEFS) 
 # (1,256.5 against 1,144.7 pF). OpenROAD reads the final DEF and extracts as sign-off does.
 HANDOFF_EXTRACT := openroad -threads $(PNR_THREADS) -no_splash -exit
 
-.PHONY: handoff handoff-check handoff-check-bad handoff-doc handoff-doc-bad
+.PHONY: handoff handoff-check handoff-check-bad handoff-check-drive-bad handoff-doc handoff-doc-bad
 
 handoff: $(HANDOFF_VIEWS) $(HANDOFF_SOURCES_AS_READ)
 
@@ -86,10 +86,11 @@ $(HANDOFF_WORK)/%_model.sdc: constraints/%.sdc
 	grep -v '^set_driving_cell' $< > $@
 	! grep -n 'set_driving_cell' $@
 
-# $(call handoff_timing,MODE,CORNER,SDC,FIGURES,MODEL,ACTIVITY,LOG)
+# $(call handoff_timing,MODE,CORNER,SDC,FIGURES,MODEL,ACTIVITY,LOG[,STAGE,SPEF])
 handoff_timing = HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_SDC=$(3) HANDOFF_FIGURES=$(4) HANDOFF_MODEL=$(5) \
-	HANDOFF_ACTIVITY=$(6) HANDOFF_ODB=$(FINAL_ODB) HANDOFF_SPEF=$(HANDOFF_DIR)/spef/$(TOP)_$(2).spef \
-	HANDOFF_BUDGETS=$(HANDOFF_BUDGETS) HANDOFF_STAGE=$(FINAL_STAGE) $(call run_pnr,flow/handoff_timing.tcl,$(7))
+	HANDOFF_ACTIVITY=$(6) HANDOFF_ODB=$(if $(8),$(PNR_DIR)/$(8).odb,$(FINAL_ODB)) \
+	HANDOFF_SPEF=$(or $(9),$(HANDOFF_DIR)/spef/$(TOP)_$(2).spef) HANDOFF_BUDGETS=$(HANDOFF_BUDGETS) \
+	HANDOFF_STAGE=$(or $(8),$(FINAL_STAGE)) $(call run_pnr,flow/handoff_timing.tcl,$(7))
 
 HANDOFF_TIMING_INPUTS = $(HANDOFF_WORK)/inputs.sum $(HANDOFF_BUDGETS) flow/handoff_timing.tcl
 
@@ -121,13 +122,24 @@ $(HANDOFF_ACTIVITY):
 # LOADING CHECK
 # An empty top reads the abstract and one model with the kit's libraries, places the block, checks
 # its outline, pins and obstructions against the plan, and times each port group against the
-# specification's budget, as the model and as the block itself saw it. Each hand-off SDC is read
-# alone, and what the timer then holds must equal what it held from the project's constraints.
-# Every report ends in its verdict, so a session that stopped early has none.
-# $(call handoff_check,MODEL,LEF,LIB,REPORT,LOG)
+# specification's budget, as the model and as the block itself saw it. The groups are timed with
+# ideal input edges and again through the mode's driving cell, against the block's figures without
+# and with it. Each hand-off SDC is read alone, and what the timer then holds must equal what it
+# held from the project's constraints. Every report ends in its verdict, so a session that stopped
+# early has none.
+$(HANDOFF_WORK)/%_drive.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	grep -E '^set_driving_cell |^set_load .*\[all_inputs\]' $< > $@.new
+	test $$(grep -c '^set_driving_cell' $@.new) -eq 1 && test $$(grep -c '^set_load' $@.new) -eq 1
+	mv $@.new $@
+
+HANDOFF_DRIVES := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/$(mode)_drive.sdc)
+
+# $(call handoff_check,MODEL,LEF,LIB,REPORT,LOG[,FIGURES FOLDER])
 handoff_check = HANDOFF_MODE=$(word 1,$(subst _, ,$(1))) HANDOFF_CORNER=$(word 2,$(subst _, ,$(1))) \
 	HANDOFF_LEF=$(2) HANDOFF_LIB=$(3) HANDOFF_REPORT=$(4) HANDOFF_TOP_DEF=$(4:.rpt=.def) \
-	HANDOFF_FIGURES=$(HANDOFF_WORK)/model_$(1).tsv HANDOFF_BUDGETS=$(HANDOFF_BUDGETS) \
+	HANDOFF_FIGURES=$(or $(6),$(HANDOFF_WORK))/model_$(1).tsv HANDOFF_DRIVEN_FIGURES=$(or $(6),$(HANDOFF_WORK))/figures_$(1).tsv \
+	HANDOFF_DRIVE=$(HANDOFF_WORK)/$(word 1,$(subst _, ,$(1)))_drive.sdc HANDOFF_BUDGETS=$(HANDOFF_BUDGETS) \
 	$(call run_pnr,flow/handoff_check.tcl,$(5))
 
 HANDOFF_CHECKS := $(foreach model,$(HANDOFF_MODELS),$(HANDOFF_WORK)/check_$(model).rpt) \
@@ -136,8 +148,8 @@ HANDOFF_CHECKS := $(foreach model,$(HANDOFF_MODELS),$(HANDOFF_WORK)/check_$(mode
 $(HANDOFF_WORK)/check_sdc_%.rpt: $(HANDOFF_DIR)/sdc/$(TOP)_%.sdc $(HANDOFF_WORK)/sdc_%_source.sdc flow/handoff_sdc.tcl
 	$(call handoff_sdc,$*,check,$<,$(HANDOFF_WORK)/sdc_$*_handoff.sdc,$(HANDOFF_WORK)/check_sdc_$*.log,$@)
 
-$(HANDOFF_WORK)/check_%.rpt: $(HANDOFF_LEF) $(HANDOFF_DIR)/lib/$(TOP)_%.lib $(HANDOFF_WORK)/model_%.tsv $(HANDOFF_BUDGETS) \
-		flow/handoff_check.tcl
+$(HANDOFF_WORK)/check_%.rpt: $(HANDOFF_LEF) $(HANDOFF_DIR)/lib/$(TOP)_%.lib $(HANDOFF_WORK)/model_%.tsv \
+		$(HANDOFF_WORK)/figures_%.tsv $(HANDOFF_DRIVES) $(HANDOFF_BUDGETS) flow/handoff_check.tcl
 	$(call handoff_check,$*,$(HANDOFF_LEF),$(HANDOFF_DIR)/lib/$(TOP)_$*.lib,$@,$(HANDOFF_WORK)/check_$*.log)
 
 # $(call check_verdict,REPORTS)
@@ -174,6 +186,35 @@ handoff-check-bad: $(HANDOFF_WORK)/check_func_ss.rpt $(HANDOFF_WORK)/check_sdc_f
 	$(call handoff_sdc,func,check,$(HANDOFF_BAD)/check/$(TOP)_func.sdc,$(HANDOFF_BAD)/check/sdc_func_handoff.sdc,$(HANDOFF_BAD)/check/check_sdc.log,$(HANDOFF_BAD)/check/check_sdc.rpt)
 	$(call single_fault,$(HANDOFF_BAD)/check/check_sdc.rpt,$(BAD_SDC_FAULT))
 	grep -A2 '^FAIL' $(HANDOFF_BAD)/check/check_sdc.rpt
+
+# Two more spoiled inputs must each fail with their own fault and no other. The layout before the
+# ECO stage still has clkdlybuf4s25_2 on every scan_in, and its shift views at ss miss the scan_in
+# hold budget with ideal edges, though not through the driver, whose delay and slew add to the hold.
+# The ss model of func without the load of res_ready reads more setup slack through the driver than
+# the block has, which only the driven pass can see.
+HANDOFF_OLD_STAGE := 6_final
+HANDOFF_BAD_DRIVE := $(HANDOFF_BAD)/drive
+HANDOFF_OLD_SPEF := $(HANDOFF_BAD_DRIVE)/$(TOP)_ss.spef
+BAD_OLD_FAULT := scan_in* (in) misses its hold budget by
+BAD_LOAD_FAULT := res_ready (in) setup slack is
+
+handoff-check-drive-bad: $(HANDOFF_WORK)/check_func_ss.rpt $(HANDOFF_WORK)/check_shift_ss.rpt $(HANDOFF_WORK)/shift_model.sdc
+	@$(call check_verdict,$(filter %.rpt,$^))
+	@for file in $(PNR_DIR)/$(HANDOFF_OLD_STAGE).odb $(PNR_DIR)/$(HANDOFF_OLD_STAGE).def; do \
+		test -f $$file || { echo "handoff: $$file is missing; build the layout to $(HANDOFF_OLD_STAGE) first"; exit 1; }; \
+	done
+	rm -rf $(HANDOFF_BAD_DRIVE)
+	mkdir -p $(HANDOFF_BAD_DRIVE)
+	HANDOFF_CORNER=ss HANDOFF_DEF=$(PNR_DIR)/$(HANDOFF_OLD_STAGE).def HANDOFF_SPEF=$(HANDOFF_OLD_SPEF) \
+		$(HANDOFF_EXTRACT) flow/handoff_spef.tcl > $(HANDOFF_BAD_DRIVE)/spef_ss.log 2>&1
+	$(call handoff_timing,shift,ss,$(HANDOFF_WORK)/shift_model.sdc,$(HANDOFF_BAD_DRIVE)/model_shift_ss.tsv,$(HANDOFF_BAD_DRIVE)/$(TOP)_shift_ss.lib,,$(HANDOFF_BAD_DRIVE)/model.log,$(HANDOFF_OLD_STAGE),$(HANDOFF_OLD_SPEF))
+	$(call handoff_timing,shift,ss,constraints/shift.sdc,$(HANDOFF_BAD_DRIVE)/figures_shift_ss.tsv,,,$(HANDOFF_BAD_DRIVE)/figures.log,$(HANDOFF_OLD_STAGE),$(HANDOFF_OLD_SPEF))
+	$(call handoff_check,shift_ss,$(HANDOFF_LEF),$(HANDOFF_BAD_DRIVE)/$(TOP)_shift_ss.lib,$(HANDOFF_BAD_DRIVE)/check_old.rpt,$(HANDOFF_BAD_DRIVE)/check_old.log,$(HANDOFF_BAD_DRIVE))
+	$(call single_fault,$(HANDOFF_BAD_DRIVE)/check_old.rpt,$(BAD_OLD_FAULT))
+	python3 scripts/handoff_spoil.py load --pin res_ready --capacitance 0 $(HANDOFF_BAD_LIB) > $(HANDOFF_BAD_DRIVE)/$(TOP)_func_ss.lib
+	$(call handoff_check,func_ss,$(HANDOFF_LEF),$(HANDOFF_BAD_DRIVE)/$(TOP)_func_ss.lib,$(HANDOFF_BAD_DRIVE)/check_load.rpt,$(HANDOFF_BAD_DRIVE)/check_load.log)
+	$(call single_fault,$(HANDOFF_BAD_DRIVE)/check_load.rpt,$(BAD_LOAD_FAULT))
+	grep -F "through $(TOP)_func_ss driven by" $(HANDOFF_BAD_DRIVE)/check_load.rpt
 
 # INTEGRATION NOTES
 # The tables of doc/integration.rst, from the views, the timing sessions of the project's

@@ -360,15 +360,27 @@ cells and corner library, and checks:
   hold, with the top's clocks at the specification's periods and
   uncertainties.
 
-The top's slack through the model is compared with the block's slack in
-the session that wrote the model, which has no input drivers either. The
-model must not read better than the block, within 5 ps of rounding. It has
-no common path pessimism removal between the reference register and the
-register that launches or captures, so a group counted from the reference
-register may read worse by up to that register's early to late spread
-(the last column of the clock table). The model's delay arcs are not
-derated while its setup and hold arcs are, and the check derates cell and
-net delays by 5% each way, as the block's constraints do.
+Each group is timed twice. In the first pass the inputs switch ideally,
+and the top's slack through the model is compared with the block's slack
+in the session that wrote the model, which has no input drivers either.
+In the second pass every input, the clocks included, is driven by
+``sky130_fd_sc_hd__buf_2`` with 20 fF through the ``set_driving_cell``
+and ``set_load`` lines of the mode's constraints, and the slack is
+compared with the block's under those constraints, as in the slack table.
+The driver's delay and slew add to every input path, so for the inputs
+the first pass gives the least hold and the second the least setup. The
+``clkdlybuf4s25_2`` cells on ``scan_in`` in the layout before the ECO
+stage miss the hold budget by 35 ps at ss in the first pass and keep
+0.185 ns in the second.
+
+In both passes the model must not read better than the block, within 5 ps
+of rounding. It has no common path pessimism removal between the
+reference register and the register that launches or captures, so a group
+counted from the reference register may read worse by up to that
+register's early to late spread (the last column of the clock table). The
+model's delay arcs are not derated while its setup and hold arcs are, and
+the check derates cell and net delays by 5% each way, as the block's
+constraints do.
 
 The check also reads each hand-off SDC on its own with the block's
 netlist. What the timer then holds must equal what it held after reading
@@ -405,6 +417,11 @@ The check found no fault.
 its own fault and no other. In the abstract ``res_valid`` is moved to the
 east edge, the ss model of func loses the setup arc of ``res_ready``, and
 the hand-off SDC of func loses the hold exception of ``rst_n``.
+``make handoff-check-drive-bad`` adds two cases in the same way. The
+shift model and figures at ss are written from the layout before the ECO
+stage and must fail on the ``scan_in`` hold budget, and the ss model of
+func with no input load on ``res_ready`` must fail the comparison with
+the block in the driven pass, where it reads 20 ps too much setup slack.
 
 Scan
 ----
@@ -550,9 +567,9 @@ carry the risk.
   from its reference registers. Its hold inside was not timed with the
   top's real clock arrival, and the top's trees must reach the block's
   pins with the skew that the budgets assume.
-* The loading check times the models without input drivers, and the
-  top's real drivers change the input slew. The slack table, which has
-  the ``buf_2`` drivers, shows the difference.
+* The loading check times the models with ideal inputs and with the
+  ``buf_2`` drivers of the constraints. A top whose drivers differ from
+  both must time the ports with its own.
 * Capture mode (``test_mode`` = 1, ``scan_en`` = 0) is not timed, and
   neither is the switch of ``scan_en``.
 * The items open in ``signoff/pending`` hold for the handed-off block

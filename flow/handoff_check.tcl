@@ -6,8 +6,10 @@ set model_name [file rootname [file tail $::env(HANDOFF_LIB)]]
 set failures {}
 set report [open $::env(HANDOFF_REPORT) w]
 
+# A fault that both drives find, such as a missing arc, is reported once.
 proc fail {message} {
     global failures report
+    if {$message in $failures} return
     lappend failures $message
     puts $report "FAIL $message"
     puts "handoff-check: FAIL $message"
@@ -213,25 +215,40 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # BLOCK FIGURES
-# The session that wrote the model timed each group inside the block, and its reference pins give
-# the clock arrival from which the budgets count.
-set block_slacks {}
-set arrivals {}
-set channel [open $::env(HANDOFF_FIGURES)]
-while {[gets $channel line] >= 0} {
-    set fields [split $line \t]
-    switch [lindex $fields 0] {
-        reference {
-            lassign $fields kind clock pin early late
-            dict set arrivals $clock [list $early $late]
-        }
-        port {
-            lassign $fields kind direction pattern count setup_port setup_clock setup_slack hold_port hold_clock hold_slack
-            dict set block_slacks "$direction $pattern" [list $setup_clock $setup_slack $hold_slack]
+# Each session that timed the block gives its slack by group, and its reference pins give the clock
+# arrival from which the budgets count.
+proc read_figures {path} {
+    set slacks {}
+    set arrivals {}
+    set channel [open $path]
+    while {[gets $channel line] >= 0} {
+        set fields [split $line \t]
+        switch [lindex $fields 0] {
+            reference {
+                lassign $fields kind clock pin early late
+                dict set arrivals $clock [list $early $late]
+            }
+            port {
+                lassign $fields kind direction pattern count setup_port setup_clock setup_slack hold_port hold_clock hold_slack
+                dict set slacks "$direction $pattern" [list $setup_clock $setup_slack $hold_slack]
+            }
         }
     }
+    close $channel
+    if {![dict size $slacks] || ![dict size $arrivals]} {
+        error "handoff-check: $path has no port or reference line"
+    }
+    return [list $slacks $arrivals]
 }
+
+# INPUT DRIVE
+# The mode's own driving cell and input load, taken from its constraints, clock ports included.
+set channel [open $::env(HANDOFF_DRIVE)]
+set drive_text [read $channel]
 close $channel
+if {![regexp {set_driving_cell\s+-lib_cell\s+(\S+)} $drive_text -> driver] || [get_lib_cells -quiet */$driver] eq ""} {
+    error "handoff-check: $::env(HANDOFF_DRIVE) names no driving cell of the kit's library"
+}
 
 # PORT GROUPS
 # Each top port joins the first budget of its direction that it matches, as in the block.
@@ -259,81 +276,97 @@ proc worst_path {side direction ports} {
 # pessimism removal between the reference register and the one that launches or captures, so a
 # group counted from the reference may read lower by up to the reference's own early to late spread.
 set rounding 0.005
-puts $report [format "%-4s %-10s %-9s %-5s %-16s %9s %9s %9s" dir group clock check port top_ns block_ns budget]
-foreach budget $budgets {
-    lassign $budget direction pattern least most against
-    set key "$direction $pattern"
-    if {![dict exists $groups $key]} {
-        fail "no port of $design_top matches the $direction budget $pattern"
-        continue
-    }
-    if {![dict exists $block_slacks $key]} {
-        fail "the block's figures have no group $key"
-        continue
-    }
-    set ports [dict get $groups $key]
-    lassign [dict get $block_slacks $key] clock setup_block hold_block
 
-    # The model leaves out exceptions given with -to, so it may time a group that the block's
-    # constraints make false in this mode. Such a group is reported, and the top keeps the exception.
-    if {$clock eq "-"} {
-        foreach clock $clocks {
-            lassign [dict get $arrivals $clock] early late
-            if {$direction eq "in"} {
-                set_input_delay -clock $clock -max [expr {$most + $late}] $ports
-                set_input_delay -clock $clock -min [expr {$least + $early}] $ports
-            } else {
-                set_output_delay -clock $clock -max [expr {$most - $early}] $ports
-                set_output_delay -clock $clock -min [expr {$least - $late}] $ports
-            }
-        }
-        foreach {side check} {max setup min hold} {
-            set path_end [worst_path $side $direction $ports]
-            if {$path_end eq ""} {
-                puts $report [format "%-4s %-10s %-9s %-5s %-16s %9s %9s %9s" $direction $pattern - $check - - false \
-                    [expr {$check eq "setup" ? $most : $least}]]
-                continue
-            }
-            set port [get_full_name [get_property $path_end [expr {$direction eq "in" ? "startpoint" : "endpoint"}]]]
-            puts $report [format "%-4s %-10s %-9s %-5s %-16s %9.3f %9s %9s" $direction $pattern \
-                [get_name [get_property $path_end [expr {$direction eq "in" ? "endpoint_clock" : "startpoint_clock"}]]] \
-                $check $port [get_property $path_end slack] false [expr {$check eq "setup" ? $most : $least}]]
-        }
-        continue
-    }
-    if {$clock ni $clocks} {
-        fail "$pattern ($direction) is timed against $clock in the block, which the specification does not clock in $mode"
-        continue
-    }
-    lassign [expr {$against eq "pin" ? {0 0} : [dict get $arrivals $clock]}] early late
-    set pessimism [expr {$rounding + $late - $early}]
-    if {$direction eq "in"} {
-        set_input_delay -clock $clock -max [expr {$most + $late}] $ports
-        set_input_delay -clock $clock -min [expr {$least + $early}] $ports
+# Each group is timed first with ideal input edges, as the model was written, which gives the inputs
+# their least hold, and then through the driving cell, as sign-off times the block. The block's figures of the
+# second pass come from the session of the mode's own constraints, which drive the clock ports too,
+# so that the reference arrivals and the top's clock pins both hold the driver's delay.
+foreach {drive figures_path} [list ideal $::env(HANDOFF_FIGURES) driven $::env(HANDOFF_DRIVEN_FIGURES)] {
+    lassign [read_figures $figures_path] block_slacks arrivals
+    if {$drive eq "ideal"} {
+        set driven_by ""
+        puts $report "input ports driven ideally"
     } else {
-        set_output_delay -clock $clock -max [expr {$most - $early}] $ports
-        set_output_delay -clock $clock -min [expr {$least - $late}] $ports
+        read_sdc $::env(HANDOFF_DRIVE)
+        set driven_by " driven by $driver"
+        puts $report "input ports driven by $driver as in the mode's constraints"
     }
-    foreach {side check block_slack} [list max setup $setup_block min hold $hold_block] {
-        set path_end [worst_path $side $direction $ports]
-        if {$path_end eq ""} {
-            if {$block_slack ne "-"} {
-                fail "$pattern ($direction) has no $check arc in $model_name, and the block times it"
+    puts $report [format "%-4s %-10s %-9s %-5s %-16s %9s %9s %9s" dir group clock check port top_ns block_ns budget]
+    foreach budget $budgets {
+        lassign $budget direction pattern least most against
+        set key "$direction $pattern"
+        if {![dict exists $groups $key]} {
+            fail "no port of $design_top matches the $direction budget $pattern"
+            continue
+        }
+        if {![dict exists $block_slacks $key]} {
+            fail "the block's figures$driven_by have no group $key"
+            continue
+        }
+        set ports [dict get $groups $key]
+        lassign [dict get $block_slacks $key] clock setup_block hold_block
+
+        # The model leaves out exceptions given with -to, so it may time a group that the block's
+        # constraints make false in this mode. Such a group is reported, and the top keeps the exception.
+        if {$clock eq "-"} {
+            foreach clock $clocks {
+                lassign [dict get $arrivals $clock] early late
+                if {$direction eq "in"} {
+                    set_input_delay -clock $clock -max [expr {$most + $late}] $ports
+                    set_input_delay -clock $clock -min [expr {$least + $early}] $ports
+                } else {
+                    set_output_delay -clock $clock -max [expr {$most - $early}] $ports
+                    set_output_delay -clock $clock -min [expr {$least - $late}] $ports
+                }
+            }
+            foreach {side check} {max setup min hold} {
+                set path_end [worst_path $side $direction $ports]
+                if {$path_end eq ""} {
+                    puts $report [format "%-4s %-10s %-9s %-5s %-16s %9s %9s %9s" $direction $pattern - $check - - false \
+                        [expr {$check eq "setup" ? $most : $least}]]
+                    continue
+                }
+                set port [get_full_name [get_property $path_end [expr {$direction eq "in" ? "startpoint" : "endpoint"}]]]
+                puts $report [format "%-4s %-10s %-9s %-5s %-16s %9.3f %9s %9s" $direction $pattern \
+                    [get_name [get_property $path_end [expr {$direction eq "in" ? "endpoint_clock" : "startpoint_clock"}]]] \
+                    $check $port [get_property $path_end slack] false [expr {$check eq "setup" ? $most : $least}]]
             }
             continue
         }
-        set slack [get_property $path_end slack]
-        set port [get_full_name [get_property $path_end [expr {$direction eq "in" ? "startpoint" : "endpoint"}]]]
-        puts $report [format "%-4s %-10s %-9s %-5s %-16s %9.3f %9s %9s" $direction $pattern $clock $check $port $slack $block_slack \
-            [expr {$check eq "setup" ? $most : $least}]]
-        if {$slack < 0} {
-            fail [format "%s (%s) misses its %s budget by %.3f ns in %s" $pattern $direction $check [expr {-$slack}] $model_name]
+        if {$clock ni $clocks} {
+            fail "$pattern ($direction) is timed against $clock in the block, which the specification does not clock in $mode"
+            continue
         }
-        if {$block_slack eq "-"} {
-            fail "$pattern ($direction) has a $check arc in $model_name, and the block has no such path"
-        } elseif {$slack - $block_slack > $rounding || $block_slack - $slack > $pessimism} {
-            fail [format "%s (%s) %s slack is %.3f ns through %s and %.3f ns in the block, %.3f ns apart at most" \
-                $pattern $direction $check $slack $model_name $block_slack $pessimism]
+        lassign [expr {$against eq "pin" ? {0 0} : [dict get $arrivals $clock]}] early late
+        set pessimism [expr {$rounding + $late - $early}]
+        if {$direction eq "in"} {
+            set_input_delay -clock $clock -max [expr {$most + $late}] $ports
+            set_input_delay -clock $clock -min [expr {$least + $early}] $ports
+        } else {
+            set_output_delay -clock $clock -max [expr {$most - $early}] $ports
+            set_output_delay -clock $clock -min [expr {$least - $late}] $ports
+        }
+        foreach {side check block_slack} [list max setup $setup_block min hold $hold_block] {
+            set path_end [worst_path $side $direction $ports]
+            if {$path_end eq ""} {
+                if {$block_slack ne "-"} {
+                    fail "$pattern ($direction) has no $check arc in $model_name, and the block times it"
+                }
+                continue
+            }
+            set slack [get_property $path_end slack]
+            set port [get_full_name [get_property $path_end [expr {$direction eq "in" ? "startpoint" : "endpoint"}]]]
+            puts $report [format "%-4s %-10s %-9s %-5s %-16s %9.3f %9s %9s" $direction $pattern $clock $check $port $slack $block_slack \
+                [expr {$check eq "setup" ? $most : $least}]]
+            if {$slack < 0} {
+                fail [format "%s (%s) misses its %s budget by %.3f ns in %s" $pattern $direction $check [expr {-$slack}] $model_name$driven_by]
+            }
+            if {$block_slack eq "-"} {
+                fail "$pattern ($direction) has a $check arc in $model_name, and the block has no such path"
+            } elseif {$slack - $block_slack > $rounding || $block_slack - $slack > $pessimism} {
+                fail [format "%s (%s) %s slack is %.3f ns through %s and %.3f ns in the block, %.3f ns apart at most" \
+                    $pattern $direction $check $slack $model_name$driven_by $block_slack $pessimism]
+            }
         }
     }
 }

@@ -1,4 +1,4 @@
-"""Write a spoiled copy of a hand-off view: a LEF pin moved to another edge, or a Liberty arc deleted."""
+"""Write a spoiled copy of a hand-off view: a LEF pin moved to another edge, a Liberty arc deleted or a pin load changed."""
 import argparse
 import re
 import sys
@@ -13,6 +13,10 @@ liberty = views.add_parser("lib", help="delete the timing groups of one type fro
 liberty.add_argument("--pin", required=True)
 liberty.add_argument("--timing-type", required=True)
 liberty.add_argument("file")
+load = views.add_parser("load", help="give one Liberty pin another capacitance, in the library's unit")
+load.add_argument("--pin", required=True)
+load.add_argument("--capacitance", required=True, type=float)
+load.add_argument("file")
 args = parser.parse_args()
 
 with open(args.file) as handle:
@@ -56,6 +60,19 @@ if args.view == "lef":
     if not count:
         sys.exit(f"{args.file}: pin {args.pin} has no RECT")
     text = text[:block.start()] + spoiled + text[block.end():]
+elif args.view == "load":
+    pin = re.search(rf'\bpin\s*\(\s*"?{re.escape(args.pin)}"?\s*\)\s*{{', text)
+    if not pin:
+        sys.exit(f"{args.file}: no pin {args.pin}")
+    pin_end = group_end(text, pin.start())
+    value = f"{args.capacitance:g}"
+    body, count = re.subn(r"^(\s*(?:rise_|fall_)?capacitance\s*:\s*)[-\d.eE+]+(\s*;)", rf"\g<1>{value}\g<2>",
+                          text[pin.start():pin_end], flags=re.MULTILINE)
+    body = re.sub(r"^(\s*(?:rise|fall)_capacitance_range\s*\()[^)]*(\))", rf"\g<1>{value}, {value}\g<2>",
+                  body, flags=re.MULTILINE)
+    if not count:
+        sys.exit(f"{args.file}: pin {args.pin} has no capacitance")
+    text = text[:pin.start()] + body + text[pin_end:]
 else:
     pin = re.search(rf'\bpin\s*\(\s*"?{re.escape(args.pin)}"?\s*\)\s*{{', text)
     if not pin:
