@@ -245,35 +245,52 @@ clean-pnr:
 	rm -rf $(PNR_DIR)
 
 # WIRE MODEL
-# flow/wire_rc.tcl is fitted to sign-off's parasitics at ss of the final stage, and the flow's own
-# extraction of that stage must agree with them on long nets. RC_SIGNOFF is the sign-off run's folder.
+# flow/wire_rc.tcl is fitted at each corner to sign-off's parasitics of that corner of the final
+# stage, and the flow's own extraction of that stage must agree with them on long nets at slow and
+# fast. RC_SIGNOFF is the sign-off run's folder.
 RC_DIR := $(BUILD)/rc_correlation
 RC_SIGNOFF ?= $(BUILD)/signoff/$(TOP)
-RC_SPEF = $(RC_SIGNOFF)/parasitics/ss_100C_1v60.spef
+RC_CORNERS := slow:ss_100C_1v60 typical:tt_025C_1v80 fast:ff_n40C_1v95
+rc_spef = $(RC_SIGNOFF)/parasitics/$(lastword $(subst :, ,$(filter $(1):%,$(RC_CORNERS)))).spef
+RC_CORNER_NAMES := $(foreach pair,$(RC_CORNERS),$(firstword $(subst :, ,$(pair))))
+RC_SPEFS = $(foreach corner,$(RC_CORNER_NAMES),$(call rc_spef,$(corner)))
 RC_CORRELATION = python3 scripts/rc_correlation.py --def $(PNR_DIR)/$(FINAL_STAGE).def --lef $(TECH_LEF) \
-	$(foreach lef,$(RUNTIME_SRAM_LEFS),--lef $(lef)) --signoff $(RC_SPEF)
+	$(foreach lef,$(RUNTIME_SRAM_LEFS),--lef $(lef)) --build $(BUILD)
 
 .PHONY: rc-correlation rc-correlation-bad
 
-rc-correlation: $(PNR_DIR)/$(FINAL_STAGE).def $(PNR_DIR)/3_place.def $(RC_SPEF)
+rc-correlation: $(PNR_DIR)/$(FINAL_STAGE).def $(PNR_DIR)/3_place.def $(RC_SPEFS)
 	@mkdir -p $(RC_DIR)
 	RC_DIR=$(RC_DIR) RC_STAGE=3_place RC_PARASITICS=placement RC_WIRE_RC=flow/wire_rc.tcl \
 		$(call run_pnr,flow/rc_correlation.tcl,$(RC_DIR)/3_place_placement.log)
 	RC_DIR=$(RC_DIR) RC_STAGE=$(FINAL_STAGE) RC_PARASITICS=extract \
 		$(call run_pnr,flow/rc_correlation.tcl,$(RC_DIR)/$(FINAL_STAGE)_extract.log)
-	$(RC_CORRELATION) --compare extract=$(RC_DIR)/extract_slow.spef --require extract \
+	$(RC_CORRELATION) $(foreach corner,$(RC_CORNER_NAMES),--signoff $(corner)=$(call rc_spef,$(corner))) \
+		--compare extract-slow=slow:$(RC_DIR)/extract_slow.spef --compare extract-fast=fast:$(RC_DIR)/extract_fast.spef \
+		--require extract-slow --require extract-fast \
 		--steiner $(PNR_DIR)/3_place.def:$(RC_DIR)/3_place_placement.spef:flow/wire_rc.tcl \
 		--write-tcl flow/wire_rc.tcl > $(RC_DIR)/correlation.txt 2>&1 || { cat $(RC_DIR)/correlation.txt; exit 1; }
 	cat $(RC_DIR)/correlation.txt
 
 # The platform's pattern rules give far less wire resistance than sign-off's, so the check must
-# fail on them.
-rc-correlation-bad: $(PNR_DIR)/$(FINAL_STAGE).def $(RC_SPEF)
+# fail on them. A wire model without the fast corner's values must be refused, and so must a fit
+# to sign-off's slow parasitics alone.
+rc-correlation-bad: $(PNR_DIR)/$(FINAL_STAGE).def $(call rc_spef,slow)
 	@mkdir -p $(RC_DIR)
 	RC_DIR=$(RC_DIR) RC_STAGE=$(FINAL_STAGE) RC_PARASITICS=platform \
 		$(call run_pnr,flow/rc_correlation.tcl,$(RC_DIR)/$(FINAL_STAGE)_platform.log)
-	! $(RC_CORRELATION) --compare platform=$(RC_DIR)/$(FINAL_STAGE)_platform.spef --require platform > $(RC_DIR)/bad.txt 2>&1
+	! $(RC_CORRELATION) --signoff slow=$(call rc_spef,slow) --compare platform=slow:$(RC_DIR)/$(FINAL_STAGE)_platform.spef \
+		--require platform > $(RC_DIR)/bad.txt 2>&1
 	grep "platform: median resistance ratio" $(RC_DIR)/bad.txt
+	sed '/^        fast {$$/,/^        }$$/d' flow/wire_rc.tcl > $(RC_DIR)/wire_rc_without_fast.tcl
+	! cmp -s flow/wire_rc.tcl $(RC_DIR)/wire_rc_without_fast.tcl
+	! $(RC_CORRELATION) --signoff slow=$(call rc_spef,slow) --model without_fast=$(RC_DIR)/wire_rc_without_fast.tcl \
+		> $(RC_DIR)/bad_model.txt 2>&1
+	grep "has no values for fast on met1" $(RC_DIR)/bad_model.txt
+	! $(RC_CORRELATION) --signoff slow=$(call rc_spef,slow) --write-tcl $(RC_DIR)/wire_rc_slow_only.tcl \
+		> $(RC_DIR)/bad_corners.txt 2>&1
+	grep "needs sign-off's parasitics at typical and fast too" $(RC_DIR)/bad_corners.txt
+	test ! -e $(RC_DIR)/wire_rc_slow_only.tcl
 
 # NPC.2 CASES
 # and2_0 beside a decap and beside o21ai_0 must break npc.2 in the kit's deck, and2_1 in its place

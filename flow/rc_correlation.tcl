@@ -13,7 +13,7 @@ source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] extract.tcl]
 set extract_dir $rc_dir
 
-# RC_WIRE_RC names a wire model that the stage constraints source in place of the platform's, to
+# RC_WIRE_RC names a wire model that the stage constraints source in place of flow/wire_rc.tcl, to
 # try it before the flow takes it.
 if {[info exists ::env(RC_WIRE_RC)]} {
     proc read_stage_constraints {} {

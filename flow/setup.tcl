@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 set out_dir $::env(PNR_DIR)
 set wire_rc [file join [file dirname [info script]] wire_rc.tcl]
+set wire_corner slow                      ;# wire values of a session without repair corners
 source [file join [file dirname [info script]] extract.tcl]
 
 # LIBRARIES

@@ -3,11 +3,13 @@ set stage $::env(FIGURES_STAGE)
 set corner $::env(FIGURES_CORNER)
 set report [open $::env(FIGURES_REPORT) w]
 
-# CORNER LIBRARY
-# setup.tcl reads the slow view. For another corner its cells are read again over it.
+# CORNER LIBRARY AND WIRES
+# setup.tcl reads the slow view. For another corner its cells are read again over it, and the
+# stage takes that corner's wire values.
 if {$corner ne "slow"} {
     read_liberty [dict get $corner_libs $corner]
 }
+set wire_corner $corner
 set ::clock_tree_built 1
 load_stage $stage
 set_propagated_clock [all_clocks]
