@@ -60,13 +60,13 @@ eco: $(PNR_DIR)/7_eco.odb
 define update_sum
 	@mkdir -p $(@D)
 	@sha256sum $(1) > $@.new
+	@echo "$(2)" >> $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
 $(SYNTH_DIR)/synth.sum: FORCE
 	@test -n "$(RTL_FILES)" || { python3 scripts/rtl_files.py; exit 1; }
-	$(call update_sum,$(RTL_FILES) $(SYNTH_SCRIPT) $(FUNC_SDC) tools/tools.mk)
-	@echo "dont_use $(DONT_USE_CELLS)" >> $@.new
+	$(call update_sum,$(RTL_FILES) $(SYNTH_SCRIPT) $(FUNC_SDC) tools/tools.mk,dont_use $(DONT_USE_CELLS))
 
 $(PNR_DIR)/floorplan.sum: $(NETLIST) $(RUNTIME_SRAM_VIEWS) $(RUNTIME_SRAM_LEFS) FORCE
 	$(call update_sum,$(NETLIST) $(FLOW_COMMON) flow/floorplan.tcl flow/scan_twins.tcl $(RUNTIME_SRAM_VIEWS) $(RUNTIME_SRAM_LEFS))
