@@ -44,8 +44,9 @@ Plan review
       left reset and filled the FIFO while its                  a full FIFO drops samples and sets
       reader was held.                                          ``overflow``.
 10    The far sinks of ``clk_core`` are about 4.9 mm  medium    Trial tree after the first placement; the       ``make clock-targets``;
-      from the west pin, so insertion at ss may                 trunk was redesigned (taps driven from the      still open at 4.59 ns
-      exceed 4.0 ns.                                            core centre, gates at the taps).
+      from the west pin, so insertion at ss may                 trunk was redesigned (taps driven from the      still open at 4.81 ns
+      exceed 4.0 ns.                                            core centre, gates at the taps). The trials of  at ss in release 1.1
+                                                                release 1.1 did not close it (K1, K2).          (run a47e23b-release)
 11    Chain 7 began on a ``pclk`` flop, outside       medium    Every chain begins and ends on ``clk_core``     scan shift simulation,
       sign-off's window around the mean arrival in              flops beside the east pins, with lockup         sign-off ``clocks`` in
       shift.                                                    latches at each change of tree.                 shift
