@@ -86,11 +86,11 @@ $(HANDOFF_WORK)/%_model.sdc: constraints/%.sdc
 	grep -v '^set_driving_cell' $< > $@
 	! grep -n 'set_driving_cell' $@
 
-# $(call handoff_timing,MODE,CORNER,SDC,FIGURES,MODEL,ACTIVITY,LOG[,STAGE,SPEF])
+# $(call handoff_timing,MODE,CORNER,SDC,FIGURES,MODEL,ACTIVITY,LOG[,DATABASE])
 handoff_timing = HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_SDC=$(3) HANDOFF_FIGURES=$(4) HANDOFF_MODEL=$(5) \
-	HANDOFF_ACTIVITY=$(6) HANDOFF_ODB=$(if $(8),$(PNR_DIR)/$(8).odb,$(FINAL_ODB)) \
-	HANDOFF_SPEF=$(or $(9),$(HANDOFF_DIR)/spef/$(TOP)_$(2).spef) HANDOFF_BUDGETS=$(HANDOFF_BUDGETS) \
-	HANDOFF_STAGE=$(or $(8),$(FINAL_STAGE)) $(call run_pnr,flow/handoff_timing.tcl,$(7))
+	HANDOFF_ACTIVITY=$(6) HANDOFF_ODB=$(or $(8),$(FINAL_ODB)) \
+	HANDOFF_SPEF=$(HANDOFF_DIR)/spef/$(TOP)_$(2).spef HANDOFF_BUDGETS=$(HANDOFF_BUDGETS) \
+	HANDOFF_STAGE=$(if $(8),$(basename $(notdir $(8))),$(FINAL_STAGE)) $(call run_pnr,flow/handoff_timing.tcl,$(7))
 
 HANDOFF_TIMING_INPUTS = $(HANDOFF_WORK)/inputs.sum $(HANDOFF_BUDGETS) flow/handoff_timing.tcl
 
@@ -187,30 +187,28 @@ handoff-check-bad: $(HANDOFF_WORK)/check_func_ss.rpt $(HANDOFF_WORK)/check_sdc_f
 	$(call single_fault,$(HANDOFF_BAD)/check/check_sdc.rpt,$(BAD_SDC_FAULT))
 	grep -A2 '^FAIL' $(HANDOFF_BAD)/check/check_sdc.rpt
 
-# Two more spoiled inputs must each fail with their own fault and no other. The layout before the
-# ECO stage still has clkdlybuf4s25_2 on every scan_in, and its shift views at ss miss the scan_in
-# hold budget with ideal edges, though not through the driver, whose delay and slew add to the hold.
-# The ss model of func without the load of res_ready reads more setup slack through the driver than
-# the block has, which only the driven pass can see.
-HANDOFF_OLD_STAGE := 6_final
+# Two more spoiled inputs must each fail with their own fault and no other. A copy of the final
+# layout with smaller delay cells on every scan_in (HANDOFF_SPOIL_CELL, one step down the delay
+# ladder from the cell that the ECO stage replaces) misses the scan_in hold budget of shift at ss
+# with ideal edges, though not through the driver, whose delay and slew add to the hold. The ss
+# model of func without the load of res_ready reads more setup slack through the driver than the
+# block has, which only the driven pass can see.
+HANDOFF_SPOIL_CELL := sky130_fd_sc_hd__clkdlybuf4s15_2
 HANDOFF_BAD_DRIVE := $(HANDOFF_BAD)/drive
-HANDOFF_OLD_SPEF := $(HANDOFF_BAD_DRIVE)/$(TOP)_ss.spef
-BAD_OLD_FAULT := scan_in* (in) misses its hold budget by
+HANDOFF_SPOILED_ODB := $(HANDOFF_BAD_DRIVE)/scan_in_spoiled.odb
+BAD_CELL_FAULT := scan_in* (in) misses its hold budget by
 BAD_LOAD_FAULT := res_ready (in) setup slack is
 
 handoff-check-drive-bad: $(HANDOFF_WORK)/check_func_ss.rpt $(HANDOFF_WORK)/check_shift_ss.rpt $(HANDOFF_WORK)/shift_model.sdc
 	@$(call check_verdict,$(filter %.rpt,$^))
-	@for file in $(PNR_DIR)/$(HANDOFF_OLD_STAGE).odb $(PNR_DIR)/$(HANDOFF_OLD_STAGE).def; do \
-		test -f $$file || { echo "handoff: $$file is missing; build the layout to $(HANDOFF_OLD_STAGE) first"; exit 1; }; \
-	done
 	rm -rf $(HANDOFF_BAD_DRIVE)
 	mkdir -p $(HANDOFF_BAD_DRIVE)
-	HANDOFF_CORNER=ss HANDOFF_DEF=$(PNR_DIR)/$(HANDOFF_OLD_STAGE).def HANDOFF_SPEF=$(HANDOFF_OLD_SPEF) \
-		$(HANDOFF_EXTRACT) flow/handoff_spef.tcl > $(HANDOFF_BAD_DRIVE)/spef_ss.log 2>&1
-	$(call handoff_timing,shift,ss,$(HANDOFF_WORK)/shift_model.sdc,$(HANDOFF_BAD_DRIVE)/model_shift_ss.tsv,$(HANDOFF_BAD_DRIVE)/$(TOP)_shift_ss.lib,,$(HANDOFF_BAD_DRIVE)/model.log,$(HANDOFF_OLD_STAGE),$(HANDOFF_OLD_SPEF))
-	$(call handoff_timing,shift,ss,constraints/shift.sdc,$(HANDOFF_BAD_DRIVE)/figures_shift_ss.tsv,,,$(HANDOFF_BAD_DRIVE)/figures.log,$(HANDOFF_OLD_STAGE),$(HANDOFF_OLD_SPEF))
-	$(call handoff_check,shift_ss,$(HANDOFF_LEF),$(HANDOFF_BAD_DRIVE)/$(TOP)_shift_ss.lib,$(HANDOFF_BAD_DRIVE)/check_old.rpt,$(HANDOFF_BAD_DRIVE)/check_old.log,$(HANDOFF_BAD_DRIVE))
-	$(call single_fault,$(HANDOFF_BAD_DRIVE)/check_old.rpt,$(BAD_OLD_FAULT))
+	HANDOFF_ODB=$(FINAL_ODB) HANDOFF_SPOIL_CELL=$(HANDOFF_SPOIL_CELL) HANDOFF_SPOILED_ODB=$(HANDOFF_SPOILED_ODB) \
+		$(call run_pnr,flow/handoff_spoil_cells.tcl,$(HANDOFF_BAD_DRIVE)/spoil.log)
+	$(call handoff_timing,shift,ss,$(HANDOFF_WORK)/shift_model.sdc,$(HANDOFF_BAD_DRIVE)/model_shift_ss.tsv,$(HANDOFF_BAD_DRIVE)/$(TOP)_shift_ss.lib,,$(HANDOFF_BAD_DRIVE)/model.log,$(HANDOFF_SPOILED_ODB))
+	$(call handoff_timing,shift,ss,constraints/shift.sdc,$(HANDOFF_BAD_DRIVE)/figures_shift_ss.tsv,,,$(HANDOFF_BAD_DRIVE)/figures.log,$(HANDOFF_SPOILED_ODB))
+	$(call handoff_check,shift_ss,$(HANDOFF_LEF),$(HANDOFF_BAD_DRIVE)/$(TOP)_shift_ss.lib,$(HANDOFF_BAD_DRIVE)/check_cells.rpt,$(HANDOFF_BAD_DRIVE)/check_cells.log,$(HANDOFF_BAD_DRIVE))
+	$(call single_fault,$(HANDOFF_BAD_DRIVE)/check_cells.rpt,$(BAD_CELL_FAULT))
 	python3 scripts/handoff_spoil.py load --pin res_ready --capacitance 0 $(HANDOFF_BAD_LIB) > $(HANDOFF_BAD_DRIVE)/$(TOP)_func_ss.lib
 	$(call handoff_check,func_ss,$(HANDOFF_LEF),$(HANDOFF_BAD_DRIVE)/$(TOP)_func_ss.lib,$(HANDOFF_BAD_DRIVE)/check_load.rpt,$(HANDOFF_BAD_DRIVE)/check_load.log)
 	$(call single_fault,$(HANDOFF_BAD_DRIVE)/check_load.rpt,$(BAD_LOAD_FAULT))
