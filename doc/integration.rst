@@ -48,7 +48,7 @@ any port path passes through an SRAM, whose view is typical only.
 
 .. handoff-doc: views
 
-From run 0922dba (layout build/pnr/7_eco). The parasitics at ss and tt and ff are the same as those of sign-off's extraction in ``build/signoff/hwange_txa``, except for the date line. No port path of any model passes through an SRAM.
+From run a47e23b (layout build/pnr/7_eco). The parasitics at ss and tt and ff are the same as those of sign-off's extraction in ``build/signoff/hwange_txa``, except for the date line. No port path of any model passes through an SRAM.
 
 .. handoff-doc: end
 
@@ -73,7 +73,7 @@ from the block's south-west corner.
 
 .. handoff-doc: pins
 
-From run 0922dba (layout build/pnr/7_eco), ``build/handoff/hwange_txa.lef``.
+From run a47e23b (layout build/pnr/7_eco), ``build/handoff/hwange_txa.lef``.
 
 =====  =================  ====================  ===  =====  ======================  ============
 edge   interface          port                  dir  layer  centre (um)             shape (um)
@@ -120,7 +120,7 @@ drop than the figures under Power.
 
 .. handoff-doc: supply
 
-From run 0922dba (layout build/pnr/7_eco), ``build/handoff/hwange_txa.lef``. The met5 straps number 216 for VDD, 216 for VSS.
+From run a47e23b (layout build/pnr/7_eco), ``build/handoff/hwange_txa.lef``. The met5 straps number 216 for VDD, 216 for VSS.
 
 ===  ====  =====  ====  =================  ==========  ==========
 net  edge  layer  pins  lower edge y (um)  pitch (um)  shape (um)
@@ -138,7 +138,7 @@ Obstructions
 
 .. handoff-doc: obstructions
 
-From run 0922dba (layout build/pnr/7_eco), ``build/handoff/hwange_txa.lef``.
+From run a47e23b (layout build/pnr/7_eco), ``build/handoff/hwange_txa.lef``.
 
 =====  =========================================
 layer  obstruction
@@ -186,23 +186,23 @@ pin.
 
 .. handoff-doc: clocks
 
-From run 0922dba (layout build/pnr/7_eco), rising arrivals in ns at the register and SRAM clock pins, from a sharp edge at the clock pin.
+From run a47e23b (layout build/pnr/7_eco), rising arrivals in ns at the register and SRAM clock pins, from a sharp edge at the clock pin.
 
 ============  ======  ======  ========  =====  ======  ======================
 clock         corner  sinks   earliest  mean   latest  reference early / late
 ============  ======  ======  ========  =====  ======  ======================
-``clk_core``  ss      20,580  3.353     3.790  4.411   3.601 / 3.980
-``clk_core``  tt      20,580  1.846     2.079  2.429   1.975 / 2.183
-``clk_core``  ff      20,580  1.202     1.366  1.592   1.298 / 1.435
-``clk_smp``   ss      586     1.600     1.756  1.855   1.669 / 1.844
-``clk_smp``   tt      586     0.873     0.965  1.020   0.917 / 1.013
-``clk_smp``   ff      586     0.583     0.648  0.685   0.615 / 0.680
-``pclk``      ss      77      1.381     1.515  1.598   1.440 / 1.591
-``pclk``      tt      77      0.739     0.812  0.857   0.772 / 0.853
-``pclk``      ff      77      0.493     0.542  0.573   0.515 / 0.570
-``scan_clk``  ss      21,243  3.644     5.688  6.458   5.404 / 5.972
-``scan_clk``  tt      21,243  1.963     3.114  3.546   2.959 / 3.270
-``scan_clk``  ff      21,243  1.275     2.030  2.308   1.929 / 2.131
+``clk_core``  ss      20,580  3.340     3.833  4.441   3.642 / 4.025
+``clk_core``  tt      20,580  1.845     2.101  2.447   1.996 / 2.206
+``clk_core``  ff      20,580  1.214     1.381  1.607   1.312 / 1.450
+``clk_smp``   ss      586     1.654     1.814  1.911   1.724 / 1.905
+``clk_smp``   tt      586     0.906     0.998  1.053   0.948 / 1.048
+``clk_smp``   ff      586     0.607     0.672  0.710   0.638 / 0.705
+``pclk``      ss      77      1.362     1.496  1.579   1.421 / 1.571
+``pclk``      tt      77      0.729     0.805  0.851   0.765 / 0.845
+``pclk``      ff      77      0.486     0.539  0.570   0.513 / 0.567
+``scan_clk``  ss      21,243  3.676     5.389  6.103   5.120 / 5.659
+``scan_clk``  tt      21,243  1.989     2.965  3.370   2.817 / 3.113
+``scan_clk``  ff      21,243  1.296     1.940  2.204   1.843 / 2.037
 ============  ======  ======  ========  =====  ======  ======================
 
 .. handoff-doc: end
@@ -326,18 +326,18 @@ times it. A negative figure is a miss of the budget at the block's pin.
 
 .. handoff-doc: slack
 
-From run 0922dba (layout build/pnr/7_eco), routed timing with the sign-off extraction, worst slack in ns.
+From run a47e23b (layout build/pnr/7_eco), routed timing with the sign-off extraction, worst slack in ns.
 
 =====  =============  ===  ========  ========  ========  =======  =======  =======
 mode   ports          dir  setup ss  setup tt  setup ff  hold ss  hold tt  hold ff
 =====  =============  ===  ========  ========  ========  =======  =======  =======
-func   ``smp_*``      in   79.879    79.737    79.654    3.326    4.032    4.322
-func   ``res_ready``  in   0.815     2.930     3.745     1.956    0.946    0.615
-func   ``res_*``      out  3.551     4.489     4.818     0.618    0.315    0.193
-func   ``apb_*``      in   7.981     9.095     9.813     0.596    0.243    0.120
-func   ``apb_*``      out  10.330    10.993    11.242    0.873    0.425    0.254
-shift  ``scan_in*``   in   16.078    17.765    18.444    0.564    0.326    0.214
-shift  ``scan_out*``  out  18.108    18.888    19.192    0.725    0.259    0.133
+func   ``smp_*``      in   80.236    79.915    79.769    3.269    3.998    4.295
+func   ``res_ready``  in   2.219     3.572     4.177     0.967    0.406    0.240
+func   ``res_*``      out  3.610     4.554     4.803     0.581    0.378    0.177
+func   ``apb_*``      in   7.964     9.073     9.793     0.562    0.226    0.108
+func   ``apb_*``      out  10.302    10.972    11.228    0.829    0.403    0.240
+shift  ``scan_in*``   in   15.874    17.671    18.387    0.660    0.372    0.242
+shift  ``scan_out*``  out  18.072    18.905    19.202    0.604    0.231    0.117
 shift  ``smp_*``      in   false     false     false     false    false    false
 shift  ``res_ready``  in   false     false     false     false    false    false
 shift  ``apb_*``      in   false     false     false     false    false    false
@@ -368,10 +368,11 @@ In the second pass every input, the clocks included, is driven by
 and ``set_load`` lines of the mode's constraints, and the slack is
 compared with the block's under those constraints, as in the slack table.
 The driver's delay and slew add to every input path, so for the inputs
-the first pass gives the least hold and the second the least setup. The
-``clkdlybuf4s25_2`` cells on ``scan_in`` in the layout before the ECO
-stage miss the hold budget by 35 ps at ss in the first pass and keep
-0.185 ns in the second.
+the first pass gives the least hold and the second the least setup. In
+release 1.0 the ``clkdlybuf4s25_2`` cells on ``scan_in`` of the layout
+before the ECO stage missed the hold budget by 35 ps at ss in the first
+pass and kept 0.185 ns in the second. In the release 1.1 layout the same
+cells keep +0.025 ns at ss in the first pass.
 
 In both passes the model must not read better than the block, within 5 ps
 of rounding. It has no common path pessimism removal between the
@@ -389,17 +390,17 @@ path of the build machine.
 
 .. handoff-doc: check
 
-From run 0922dba (layout build/pnr/7_eco), ``make handoff-check``.
+From run a47e23b (layout build/pnr/7_eco), ``make handoff-check``.
 
 =======================  ======  ======  ======================  ================================
 model                    result  checks  model minus block (ns)  worst slack of false groups (ns)
 =======================  ======  ======  ======================  ================================
-``hwange_txa_func_ss``   PASS    10      -0.125 to 0.000         none
-``hwange_txa_func_tt``   PASS    10      -0.067 to 0.000         none
-``hwange_txa_func_ff``   PASS    10      -0.044 to 0.000         none
-``hwange_txa_shift_ss``  PASS    4       -0.322 to 0.000         +1.315
-``hwange_txa_shift_tt``  PASS    4       -0.143 to 0.000         +0.661
-``hwange_txa_shift_ff``  PASS    4       -0.092 to 0.000         +0.383
+``hwange_txa_func_ss``   PASS    20      -0.107 to +0.001        none
+``hwange_txa_func_tt``   PASS    20      -0.133 to +0.001        none
+``hwange_txa_func_ff``   PASS    20      -0.040 to 0.000         none
+``hwange_txa_shift_ss``  PASS    8       -0.256 to +0.001        +0.452
+``hwange_txa_shift_tt``  PASS    8       -0.141 to 0.000         +0.223
+``hwange_txa_shift_ff``  PASS    8       -0.094 to 0.000         +0.107
 =======================  ======  ======  ======================  ================================
 
 ========================  ======  ================  =======================
@@ -418,10 +419,12 @@ its own fault and no other. In the abstract ``res_valid`` is moved to the
 east edge, the ss model of func loses the setup arc of ``res_ready``, and
 the hand-off SDC of func loses the hold exception of ``rst_n``.
 ``make handoff-check-drive-bad`` adds two cases in the same way. The
-shift model and figures at ss are written from the layout before the ECO
-stage and must fail on the ``scan_in`` hold budget, and the ss model of
-func with no input load on ``res_ready`` must fail the comparison with
-the block in the driven pass, where it reads 20 ps too much setup slack.
+shift model and figures at ss are written from a copy of the final layout
+with ``clkdlybuf4s15_2`` on every ``scan_in``, one step down the delay
+ladder from the cell that the ECO stage replaces, and must fail on the
+``scan_in`` hold budget (run a47e23b: 97 ps short). The ss model of func
+with no input load on ``res_ready`` must fail the comparison with the
+block in the driven pass (run a47e23b: 17 ps too much setup slack).
 
 Scan
 ----
@@ -433,7 +436,7 @@ each tree. The chains begin and end on ``clk_core`` flops.
 
 .. handoff-doc: chains
 
-From run 0922dba (layout build/pnr/7_eco), ``build/pnr/reports/2_2_scan_chains.rpt``.
+From run a47e23b (layout build/pnr/7_eco), ``build/pnr/reports/2_2_scan_chains.rpt``.
 
 =====  ==============  ===============  =====  =======  ===================================================================
 chain  in              out              flops  lockups  trees from head to tail
@@ -479,14 +482,14 @@ at each corner, and the totals at ss and ff are estimates.
 
 .. handoff-doc: power
 
-From run 0922dba (layout build/pnr/7_eco), mW on the workload at each corner.
+From run a47e23b (layout build/pnr/7_eco), mW on the workload at each corner.
 
 ======  ========  =========  =======  =====  ==========  =====  ==================
 corner  internal  switching  leakage  cells  SRAM views  total  pins annotated
 ======  ========  =========  =======  =====  ==========  =====  ==================
-ss      35.4      24.5       0.910    60.8   76.9        137.7  570,659 of 570,738
-tt      45.1      30.0       0.002    75.1   76.9        152.1  570,659 of 570,738
-ff      51.4      33.8       0.003    85.2   76.9        162.1  570,659 of 570,738
+ss      35.9      25.3       0.928    62.1   76.9        139.0  583,732 of 583,811
+tt      45.7      31.0       0.002    76.7   76.9        153.6  583,732 of 583,811
+ff      52.0      34.8       0.003    86.9   76.9        163.8  583,732 of 583,811
 ======  ========  =========  =======  =====  ==========  =====  ==================
 
 .. handoff-doc: end
@@ -500,14 +503,14 @@ drop up to the strap ends adds to the block's.
 
 .. handoff-doc: drop
 
-From run 0922dba (layout build/pnr/7_eco) and its sign-off run ``build/signoff/hwange_txa``. Sign-off computed 192.1 mW at tt, of which 116.9 mW are the SRAMs: 76.9 mW from their views and 40.0 mW of full-access power from its configuration.
+From run a47e23b (layout build/pnr/7_eco) and its sign-off run ``build/signoff/hwange_txa``. Sign-off computed 193.6 mW at tt, of which 116.9 mW are the SRAMs: 76.9 mW from their views and 40.0 mW of full-access power from its configuration.
 
-=======  ================  =============  ===========  ===================  =======================
+=======  ================  =============  ===========  ===================  ==========================================================================
 rail     static drop (mV)  of the supply  chip budget  share of the budget  worst at
-=======  ================  =============  ===========  ===================  =======================
-``VDD``  2.42              0.135%         3%           4.5%                 ``clk_core_tap4_free1``
-``VSS``  2.38              0.132%         3%           4.4%                 ``clk_core_tap4_free1``
-=======  ================  =============  ===========  ===================  =======================
+=======  ================  =============  ===========  ===================  ==========================================================================
+``VDD``  2.45              0.136%         3%           4.5%                 ``clk_core_u_lane_array_g_lane_6__u_lane_g_acc_1__u_acc_gate_u_cell_l1_0``
+``VSS``  2.44              0.136%         3%           4.5%                 ``clk_core_tap4_free1_l1_2``
+=======  ================  =============  ===========  ===================  ==========================================================================
 
 .. handoff-doc: end
 
