@@ -465,8 +465,8 @@ Units
 -----
 
 The cell counts are the plan of record. They come from the synthesized
-netlist of the frozen RTL at ss (``make synth``), 124,113 cells with
-21,183 registers.
+netlist of the frozen RTL at ss (``make synth``), 124,113 cells (the 14
+SRAMs among them) with 21,183 registers.
 
 ================================================================  ===============================================================  ===========  ==============
 unit                                                              function                                                         clock        cells

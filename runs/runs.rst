@@ -24,6 +24,8 @@ b547fde-eco          sign-off     +0.360     0.00       +0.058     --        -- 
 5e0e26e-signoff      sign-off     +0.360     0.00       +0.058     --        0      5,350,236 um2  SIGNOFF PASS from a clean clone
 0922dba-release      sign-off     +0.360     0.00       +0.093     --        0      5,350,226 um2  release 1.0, SIGNOFF PASS, recorded
 dd6c721-release      sign-off     +0.360     0.00       +0.093     --        0      5,350,226 um2  --release bars, SIGNOFF PASS, lock
+1bbe593-cts          trial tree   --         --         --         --        --     --             gate copies: clk_core 4.996 ns, 1.082
+a47e23b-release      sign-off     +0.616     0.00       +0.083     --        0      5,383,593 um2  release 1.1, SIGNOFF PASS, recorded
 ===================  ===========  =========  =========  =========  ========  =====  =============  ===================================
 
 Records
@@ -38,6 +40,7 @@ Records
 * ``npc2_drc.rst``: the npc.2 markers beside ``and2_0`` and their fix
 * ``layout_misses.rst``: the sign-off misses of the a437d00 layout
 * ``clock_tree_attempts.rst``: the ``clk_core`` tree structures compared
-* ``release_1_0.rst``: the release run
+* ``release_1_0.rst``: the release run of release 1.0
+* ``release_1_1.rst``: the release runs of release 1.1
 * ``hold_inventory.rst``: the hold cells of the released layout, generated
 * ``signoff.csv``: the recorded figures, written by the sign-off command
