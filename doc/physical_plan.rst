@@ -226,33 +226,34 @@ Budget
 ~~~~~~
 
 ``make clock-budget`` traces the latest and the earliest ``clk_core``
-sink at ss through the routed and extracted layout (run 0922dba-release):
+sink at ss through the routed and extracted layout (run a47e23b-release):
 
 ==========================  =================  =================
 stage                       latest sink (ns)   earliest sink (ns)
 ==========================  =================  =================
-pin to root mux             0.25               0.22
-mux and wire to centre      0.85               0.77
-tap driver and its net      0.75               0.71
-tap repeater and its net    0.62
-balance chain                                  1.01
-head (gate or buffer)       0.44               0.41
-fork and twigs              1.47               0.42
-leaf and its wire           0.44               0.21
+pin to root mux             0.25               0.23
+mux and wire to centre      0.86               0.78
+tap driver and its net      0.75               0.67
+tap repeater and its net    0.61
+balance chain                                  1.15
+head (gate or buffer)       0.45               0.48
+fork and twigs              1.46
+leaf and its wire           0.44               0.45
 total                       4.81               3.75
 ==========================  =================  =================
 
 The latest sink is a GFSK register in the far north. The GFSK gate has no
-chain, but its fork drives 1,745 um to the twig above its registers. The
-earliest sink is a slot buffer read register behind a free head whose
-chain takes 1.01 ns. The trunk takes 1.7 to 2.5 ns to the heads, the
-repeated taps the longest. ``runs/clock_tree_attempts.rst`` compares the
-four trees that were tried.
+chain, but its fork drives 1,746 um to the twig above its registers. The
+earliest sink is the clock pin of a slot buffer SRAM (``u_sram_b4``,
+``clk0``) behind a free head whose chain takes 1.15 ns, and its leaf
+carries a delay cell of its own. The trunk takes 1.7 to 2.5 ns to the
+heads, the repeated taps the longest. ``runs/clock_tree_attempts.rst``
+compares the trees that were tried.
 
 .. image:: pictures/clock_tree.png
    :width: 300
 
-The picture shows the routed ``clk_core`` tree of run 0922dba-release,
+The picture shows the routed ``clk_core`` tree of run a47e23b-release,
 drawn by ``scripts/clock_picture.py`` from the net routes: the trunk in
 red from the west pin through the root mux to the tap drivers at the core
 centre and on to the taps, the heads and their nets in orange, the first
@@ -263,24 +264,24 @@ Figures
 ~~~~~~~
 
 The figures are from the routed and extracted layout, one session a
-corner, with the 5% derate (run 0922dba-release). Skew is taken between
+corner, with the 5% derate (run a47e23b-release). Skew is taken between
 the earliest early arrival and the latest late one, and spread between
 late arrivals alone.
 
 ========  ==========  ====================  ==========  ==========
 corner    clock       insertion             skew        spread
 ========  ==========  ====================  ==========  ==========
-slow      clk_core    3.75 to 4.81 ns       1.06 ns     0.66 ns
-typical   clk_core    2.04 to 2.61 ns       0.57 ns     0.36 ns
-fast      clk_core    1.33 to 1.71 ns       0.38 ns     0.24 ns
-slow      clk_smp     1.86 to 2.15 ns       0.29 ns     0.10 ns
-typical   clk_smp     1.01 to 1.17 ns       0.17 ns     0.06 ns
-fast      clk_smp     0.67 to 0.79 ns       0.12 ns     0.04 ns
-slow      pclk        1.66 to 1.87 ns       0.20 ns     0.03 ns
+slow      clk_core    3.75 to 4.81 ns       1.07 ns     0.67 ns
+typical   clk_core    2.04 to 2.61 ns       0.57 ns     0.35 ns
+fast      clk_core    1.34 to 1.72 ns       0.37 ns     0.23 ns
+slow      clk_smp     1.99 to 2.21 ns       0.22 ns     0.01 ns
+typical   clk_smp     1.08 to 1.21 ns       0.13 ns     0.01 ns
+fast      clk_smp     0.73 to 0.81 ns       0.09 ns     0.01 ns
+slow      pclk        1.66 to 1.85 ns       0.19 ns     0.02 ns
 ========  ==========  ====================  ==========  ==========
 
 ``clk_core`` meets 4.0 ns and 0.6 ns at tt and ff. At ss it misses the
-insertion by 0.81 ns and the skew by 0.46 ns.
+insertion by 0.81 ns and the skew by 0.47 ns.
 
 Second structure
 ~~~~~~~~~~~~~~~~
@@ -389,13 +390,14 @@ run                                               overflow tracks  tightest
 trial tree, one timed placement pass              27,857           261%
 trial tree, scan enable tree left out             1,336
 two placement passes, after the trunk             4,851            115%
+the same, wires by corner (run a47e23b-release)    4,042            113%
 ================================================  ===============  ===========
 
 .. image:: pictures/congestion.png
    :width: 300
 
 The picture shows the cells of the global route stage of run
-0922dba-release coloured by unit, with the gcells that the router lists
+a47e23b-release coloured by unit, with the gcells that the router lists
 over the adjusted capacity in red, brighter for larger overflow. Most of
 them lie in the spine between the top row of slot buffer SRAMs.
 
