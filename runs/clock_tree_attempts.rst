@@ -136,6 +136,11 @@ commit f698653 takes the release tree back.
     the register area above the slot buffer, with the root mux beside
     it, on tree f3. Floorplan and placement were redone for it.
 
+The nested gates were not merged into their parents in the RTL. In the
+budgets of the release tree and of f2 the latest register sits behind the
+GFSK gate alone, not behind a nested gate, so one gate level less there
+would not move the latest sink, and the frozen RTL stays as it is.
+
 An H-tree with a clkbuf_16 on each branch of each level was estimated in
 a scratch session before (f). It reached its 16 central ends at 2.95 ns
 at ss, which leaves about 4.3 ns at the registers. It was not built
