@@ -100,6 +100,38 @@ of ``res_ready`` is caught alone in the driven pass. ``handoff-doc``,
 ``handoff-doc-bad`` and ``pictures-doc`` passed. The hand-off targets took
 8 minutes.
 
+Release bars
+------------
+
+Run 691911b-release judged the same layout against the release bars.
+Commit 691911b is a47e23b with the hand-off bad case above and the
+records of run a47e23b-release added, and no change to the RTL, the
+constraints or the layout's scripts. It was cloned clean, with an empty
+build folder, beside the project's locked limits. Its command lines, in
+the clone's root::
+
+    make signoff SIGNOFF_CORES=14 SIGNOFF_FLAGS=--release
+    make handoff handoff-check handoff-check-bad handoff-check-drive-bad handoff-doc handoff-doc-bad pictures-doc PNR_THREADS=8
+
+``make signoff`` took 58 minutes, the sign-off about 54 of them on 14
+cores (its drc check ending 3,252 s after the start), and a CI run of a
+later commit shared the machine for 15 of them. From the sign-off
+report::
+
+    PASS  lock         2 of 2 items passed
+    PASS  record       18 of 18 items passed
+    SIGNOFF PASS hwange_txa: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The other 28 checks passed as in run a47e23b-release, and every recorded
+figure equals the one in ``runs/signoff.csv``. The project's own scripts
+printed the same lines as above, clock-targets failing at ss alone with
+the same figures, and the hold inventory they wrote differed from
+``runs/hold_inventory.rst`` only in the run's name. The hand-off targets
+passed in 5 minutes, both spoiled cases of ``handoff-check-drive-bad``
+among them, and the tables that ``handoff-doc`` wrote and the pictures
+differed from the committed ones only in the run's name, so the committed
+files keep a47e23b.
+
 What was not run
 ----------------
 

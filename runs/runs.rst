@@ -26,6 +26,7 @@ b547fde-eco          sign-off     +0.360     0.00       +0.058     --        -- 
 dd6c721-release      sign-off     +0.360     0.00       +0.093     --        0      5,350,226 um2  --release bars, SIGNOFF PASS, lock
 1bbe593-cts          trial tree   --         --         --         --        --     --             gate copies: clk_core 4.996 ns, 1.082
 a47e23b-release      sign-off     +0.616     0.00       +0.083     --        0      5,383,593 um2  release 1.1, SIGNOFF PASS, recorded
+691911b-release      sign-off     +0.616     0.00       +0.083     --        0      5,383,593 um2  --release bars, SIGNOFF PASS, lock
 ===================  ===========  =========  =========  =========  ========  =====  =============  ===================================
 
 Records
