@@ -410,6 +410,23 @@ shift (``test_mode`` = 1, ``scan_en`` = 1). In each domain a clock mux at
 the root of the tree selects ``scan_clk`` when ``test_mode`` is 1, and
 ``test_mode`` holds the synchronized resets inactive.
 
+The ``clk_core`` tree is held to an insertion of 4.0 ns and a skew of
+0.6 ns at ss, tt and ff, and the ``clk_smp`` tree to an insertion of
+3.5 ns. Both are taken on the propagated delays of the routed and
+extracted layout in functional mode, one corner at a time:
+
+* the sinks are the register clock pins, the latch enables and the SRAM
+  clock pins of the clock, with the rising edge at each;
+* insertion is the latest arrival from the clock port at any sink;
+* skew is the latest minus the earliest arrival over those sinks.
+
+No derate enters these figures. The 5% derate is an analysis margin,
+which sign-off applies to setup and hold path by path with credit for the
+common part of the tree, and applying it to the tree itself would give
+two sinks that share 2.5 ns of trunk up to 0.25 ns of skew that no path
+sees. The derated arrivals and the timer's worst skew with that credit
+are reported beside the figures for information.
+
 Crossings are only these:
 
 * the sample FIFO: Gray pointers through two-flop synchronizers, the

@@ -3,6 +3,7 @@ set stage $::env(BUDGET_STAGE)
 set ::clock_tree_built 1
 load_stage $stage
 set_propagated_clock [all_clocks]
+unset_timing_derate
 if {[regexp {^[567]_} $stage]} {
     extract_corner slow
 } else {
@@ -27,8 +28,8 @@ proc place_of {iterm} {
     format "%6.0f %6.0f" [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]
 }
 
-proc arrival {iterm kind} {
-    set value [get_property [get_pins [$iterm getName /]] arrival_${kind}_rise]
+proc arrival {iterm kind edge} {
+    set value [get_property [get_pins [$iterm getName /]] arrival_${kind}_$edge]
     expr {$value eq "" ? 0.0 : $value}
 }
 
@@ -58,9 +59,18 @@ proc trace {sink kind} {
         if {$input eq "NULL"} break
         set iterm $input
     }
-    foreach step [lreverse $steps] {
+    # The sink takes the rising edge, and the input of each inverter above it the other one.
+    set edge rise
+    set edges {}
+    foreach step $steps {
+        if {[llength $edges] && [string match *inv* [[[[lindex $step 0] getInst] getMaster] getName]]} {
+            set edge [expr {$edge eq "rise" ? "fall" : "rise"}]
+        }
+        lappend edges $edge
+    }
+    foreach step [lreverse $steps] edge [lreverse $edges] {
         lassign $step iterm net reach loads
-        puts $report [format "  %7.3f  %-28s %-44s at %s  net %5.0f um  %4d loads" [arrival $iterm $kind] \
+        puts $report [format "  %7.3f %-4s  %-28s %-44s at %s  net %5.0f um  %4d loads" [arrival $iterm $kind $edge] $edge \
             [[[$iterm getInst] getMaster] getName] [$iterm getName /] [place_of $iterm] $reach $loads]
     }
 }
@@ -86,7 +96,7 @@ foreach clock {clk_core clk_smp} {
     }
     foreach {label entry kind} [list latest $latest max earliest $earliest min] {
         lassign $entry value pin
-        puts $report [format "%s %s sink at the slow corner: %.3f ns, %s" $clock $label $value [get_full_name $pin]]
+        puts $report [format "%s %s sink at the slow corner without derates: %.3f ns, %s" $clock $label $value [get_full_name $pin]]
         trace [sta::sta_to_db_pin $pin] $kind
     }
 }

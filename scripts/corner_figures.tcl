@@ -23,22 +23,36 @@ if {$stage eq "5_1_grt"} {
     estimate_parasitics -placement
 }
 
-# INSERTION AND SKEW
-# Latest rising arrival at every register and macro clock pin, with the SDC's derates, and the
-# earliest one. Skew is their difference over the whole clock, and spread that of the late
-# arrivals alone, without the derates between them.
-puts $report [format "%-10s %-8s %7s %9s %9s %9s %9s %9s" corner clock sinks early_ns mean_ns late_ns skew_ns spread_ns]
-foreach clock {clk_core clk_smp pclk} {
-    set late {}
-    set early {}
-    set names {}
+# TIMING
+# One corner a session, as sign-off times it, with the SDC's derates. Slacks are in ns.
+proc worst_slack {kind} {
+    set path_end [lindex [find_timing_paths -path_delay $kind -group_path_count 1 -sort_by_slack] 0]
+    get_property $path_end slack
+}
+
+set setup_total 0.0
+foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+    set setup_total [expr {$setup_total + [get_property $path_end slack]}]
+}
+set timing_line [format "%-10s setup_wns_ns %.3f  setup_tns_ns %.3f  hold_worst_ns %.3f" $corner \
+    [expr {min(0.0, [worst_slack max])}] $setup_total [worst_slack min]]
+
+# Rising arrival at every register, latch and macro clock pin of a clock: the SRAMs run on clk_core,
+# so their clock pins count as sinks too.
+proc clock_sinks {clock} {
     set sinks [all_registers -clock $clock -rise_clock $clock -clock_pins]
     if {$clock eq "clk_core"} {
-        # The SRAMs run on clk_core; their clock pins count as sinks too.
         set srams [get_cells -filter "ref_name =~ sky130_sram_*" *]
         set sinks [concat $sinks [get_pins -of_objects $srams -filter "name =~ clk*"]]
     }
-    foreach pin $sinks {
+    return $sinks
+}
+
+proc arrivals {clock} {
+    set late {}
+    set early {}
+    set names {}
+    foreach pin [clock_sinks $clock] {
         set max [get_property $pin arrival_max_rise]
         set min [get_property $pin arrival_min_rise]
         if {$max eq "" || $min eq ""} continue
@@ -46,6 +60,43 @@ foreach clock {clk_core clk_smp pclk} {
         lappend early $min
         lappend names [list $max [get_full_name $pin]]
     }
+    list $late $early $names
+}
+
+# DERATED FIGURES
+# For information: the latest late and earliest early arrival with the derates, and the timer's
+# worst skew between related registers with common-path credit and uncertainty, at setup and hold.
+set derated {}
+foreach clock {clk_core clk_smp pclk} {
+    lassign [arrivals $clock] late early names
+    if {![llength $late]} continue
+    set latest [tcl::mathfunc::max {*}$late]
+    set earliest [tcl::mathfunc::min {*}$early]
+    set line [format "%-10s %-8s derated late %.3f early %.3f difference %.3f" $corner $clock $latest $earliest \
+        [expr {$latest - $earliest}]]
+    foreach check {setup hold} {
+        set skew_file $::env(FIGURES_REPORT).skew
+        report_clock_skew -clock $clock -$check -digits 3 > $skew_file
+        set handle [open $skew_file]
+        set text [read $handle]
+        close $handle
+        file delete $skew_file
+        if {![regexp "(-?\\d+\\.\\d+) $check skew" $text -> value]} {
+            error "corner_figures: no $check skew of $clock in the timer's report"
+        }
+        append line [format " timer_%s_skew %.3f" $check $value]
+    }
+    lappend derated $line
+}
+
+# INSERTION AND SKEW
+# The clock figures of the specification: propagated arrivals without the derates, which sign-off
+# applies path by path with common-path credit. Insertion is the latest arrival, skew the latest
+# minus the earliest, and spread the same over the late arrivals alone.
+unset_timing_derate
+puts $report [format "%-10s %-8s %7s %9s %9s %9s %9s %9s" corner clock sinks early_ns mean_ns late_ns skew_ns spread_ns]
+foreach clock {clk_core clk_smp pclk} {
+    lassign [arrivals $clock] late early names
     if {![llength $late]} continue
     set latest [tcl::mathfunc::max {*}$late]
     set earliest [tcl::mathfunc::min {*}$early]
@@ -57,18 +108,8 @@ foreach clock {clk_core clk_smp pclk} {
         puts $report [format "    latest %7.3f  %s" {*}$entry]
     }
 }
-
-# TIMING
-# One corner a session, as sign-off times it. Slacks are in ns.
-proc worst_slack {kind} {
-    set path_end [lindex [find_timing_paths -path_delay $kind -group_path_count 1 -sort_by_slack] 0]
-    get_property $path_end slack
+foreach line $derated {
+    puts $report $line
 }
-
-set setup_total 0.0
-foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
-    set setup_total [expr {$setup_total + [get_property $path_end slack]}]
-}
-puts $report [format "%-10s setup_wns_ns %.3f  setup_tns_ns %.3f  hold_worst_ns %.3f" $corner \
-    [expr {min(0.0, [worst_slack max])}] $setup_total [worst_slack min]]
+puts $report $timing_line
 close $report
