@@ -65,38 +65,11 @@ proc tree_cell {master_name name x y input} {
     global block db
     set inst [odb::dbInst_create $block [$db findMaster $master_name] $name]
     move_to $inst $x $y
-    if {$input ne ""} {
-        [clock_input $inst] connect $input
-    }
+    [clock_input $inst] connect $input
     set output [odb::dbNet_create $block ${name}_net]
     $output setSigType CLOCK
-    [output_iterm $inst] connect $output
+    [$inst findITerm X] connect $output
     return $inst
-}
-
-proc output_iterm {inst} {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return $iterm
-        }
-    }
-    error "clock_tree: [$inst getName] has no output"
-}
-
-# A copy of a clock gate shares the enable and test enable nets of the gate and drives a new net.
-proc clone_gate {gate suffix x y} {
-    global block
-    set copy [odb::dbInst_create $block [$gate getMaster] [$gate getName]$suffix]
-    move_to $copy $x $y
-    foreach iterm [$gate getITerms] {
-        set net [$iterm getNet]
-        if {![$iterm isInputSignal] || $net eq "NULL" || [[$iterm getMTerm] getName] eq "CLK"} continue
-        [$copy findITerm [[$iterm getMTerm] getName]] connect $net
-    }
-    set output [odb::dbNet_create $block [clean_name [$copy getName]]_net]
-    $output setSigType CLOCK
-    [$copy findITerm GCLK] connect $output
-    return $copy
 }
 
 # GROUPS

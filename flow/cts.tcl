@@ -39,6 +39,8 @@ set mux [clock_root core]
 $mux swapMaster [$db findMaster $clock_root_mux]
 move_to $mux [expr {$x0 + $clock_root_box}] $pin_y
 set root_net [[$mux findITerm X] getNet]
+set trunk_cells {}
+set trunk_nets [list [[$block findBTerm $core_clock_pin] getNet] $root_net]
 
 # Placement repair buffered some gate outputs as data nets. Those buffers go, so that every sink
 # is reached through the cells of the tree alone.
@@ -66,242 +68,190 @@ proc remove_buffers {net} {
 }
 puts "cts: [remove_buffers $root_net] buffers removed from the gated nets"
 
-# SINKS
-# Every sink below the root mux, with its place, the gate on the root above it and a nested gate.
-# A third level of gates is not expected and stops the stage.
-set sinks {}
+# TRUNK
+# Each of the trunk_taps taps sits on the centre line at the middle of a band of equal height and
+# has its own driver at the core centre, so that every near tap is one clkbuf_16 from the mux. A balanced
+# binary trunk took five such stages to its taps, 2.3 ns at ss. The two outer taps are pulled in to
+# trunk_max_reach from the centre, because their drivers broke the 0.75 ns slew limit after routing
+# over the full 2.6 mm.
+set tap_nets {}
+set tap_y {}
+set band [expr {($y1 - $y0) / $trunk_taps}]
+for {set tap 0} {$tap < $trunk_taps} {incr tap} {
+    set y [expr {$y0 + ($tap + 0.5) * $band}]
+    set y [expr {max($middle_y - $trunk_max_reach, min($middle_y + $trunk_max_reach, $y))}]
+    set driver [tree_cell $trunk_buffer clk_core_tap${tap}_driver $middle_x $middle_y $root_net]
+    lappend trunk_cells $driver
+    set tap_net [output_net $driver]
+    lappend trunk_nets $tap_net
+
+    # A tap far from the centre gets a repeater halfway. Its driver alone gave the far heads
+    # 0.81 ns of slew at ss after routing over 1,950 um, and the repeater costs less delay than
+    # the second half of the wire saves.
+    if {abs($y - $middle_y) > $tap_repeat_reach} {
+        set repeater [tree_cell $trunk_buffer clk_core_tap${tap}_repeater $middle_x [expr {($y + $middle_y) / 2}] $tap_net]
+        lappend trunk_cells $repeater
+        set tap_net [output_net $repeater]
+        lappend trunk_nets $tap_net
+    }
+    lappend tap_nets $tap_net
+    lappend tap_y $y
+}
+puts "cts: [llength $tap_nets] taps at y [join [lmap y $tap_y {format %.0f $y}] {, }]"
+
+proc nearest_tap {y} {
+    global tap_y
+    set best 0
+    for {set tap 1} {$tap < [llength $tap_y]} {incr tap} {
+        if {abs($y - [lindex $tap_y $tap]) < abs($y - [lindex $tap_y $best])} {
+            set best $tap
+        }
+    }
+    return $best
+}
+
+# A head sits on its tap, up to tap_spread off the centre line toward its sinks, because a hundred
+# heads on one spot crowd the tap's gcells.
+proc tap_place {x y} {
+    global middle_x tap_spread tap_y
+    list [expr {$middle_x + max(-$tap_spread, min($tap_spread, $x - $middle_x))}] [lindex $tap_y [nearest_tap $y]]
+}
+
+# Every sink below a gate, nested gates included, with its place.
+proc gate_sinks {gate} {
+    set items {}
+    foreach iterm [net_loads [output_net $gate]] {
+        set inst [$iterm getInst]
+        if {[is_clock_gate $inst]} {
+            lappend items {*}[gate_sinks $inst]
+        } else {
+            lappend items [list $iterm {*}[pin_place $iterm]]
+        }
+    }
+    return $items
+}
+
+# Number of levels that build_levels gives the items, without building them.
+proc level_count {items} {
+    global leaf_spec twig_spec twig_fanout
+    set level 0
+    while {$level < 1 || [llength $items] > $twig_fanout} {
+        lassign [expr {$level ? $twig_spec : $leaf_spec}] master limit span
+        set groups [split_groups $items $limit $span]
+        if {$level > 0 && [llength $groups] == [llength $items]} {
+            set groups [split_groups $items $limit 1e9]
+        }
+        set items [lmap group $groups {list {} {*}[group_centre $group]}]
+        incr level
+    }
+    return $level
+}
+
+proc level_specs {count} {
+    global leaf_spec twig_spec
+    set specs [list $leaf_spec]
+    for {set level 1} {$level < $count} {incr level} {
+        lappend specs $twig_spec
+    }
+    return $specs
+}
+
+# A gate drives only short wires: the cells of the level below it stand beside it and drive the
+# long wires themselves.
+proc build_below {net items depth name beside} {
+    global twig_fanout tree_cells dbu
+    set levels [build_levels $net $items [level_specs $depth] $twig_fanout clk_core_$name]
+    foreach level $levels {
+        lappend tree_cells {*}$level
+    }
+    if {$beside ne ""} {
+        set box [$beside getBBox]
+        foreach cell [lindex $levels end] {
+            move_to $cell [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]
+        }
+    }
+}
+
+# HEADS
+# A head is a clock gate or a free buffer on a tap. Below a head every sink passes the same number
+# of cells: a gate with nested gates drives these and a fork buffer for its own registers, and
+# all of them get as many levels as the largest needs.
+set heads {}
+set tree_cells {}
+set free_items {}
 foreach iterm [net_loads $root_net] {
-    set gate [$iterm getInst]
-    if {![is_clock_gate $gate]} {
-        lappend sinks [list $iterm {*}[pin_place $iterm] {} {}]
+    set inst [$iterm getInst]
+    if {[string match clk_core_tap* [$inst getName]]} continue
+    if {![is_clock_gate $inst]} {
+        lappend free_items [list $iterm {*}[pin_place $iterm]]
         continue
     }
-    foreach load [net_loads [output_net $gate]] {
-        set nested [$load getInst]
-        if {![is_clock_gate $nested]} {
-            lappend sinks [list $load {*}[pin_place $load] $gate {}]
-            continue
-        }
-        foreach deep [net_loads [output_net $nested]] {
-            if {[is_clock_gate [$deep getInst]]} {
-                error "cts: [$nested getName] holds a third level of clock gates"
-            }
-            lappend sinks [list $deep {*}[pin_place $deep] $gate $nested]
-        }
-    }
-}
-puts "cts: [llength $sinks] clk_core sinks"
-
-# BANDS
-# The core is cut into spine_bands bands of equal height, and each band into a west and an east
-# half. A half band is served by one band driver on the centre line.
-set band_height [expr {($y1 - $y0) / $spine_bands}]
-set halves [dict create]
-foreach sink $sinks {
-    lassign $sink iterm x y gate nested
-    set band [expr {max(0, min($spine_bands - 1, int(($y - $y0) / $band_height)))}]
-    dict lappend halves $band,[expr {$x < $middle_x ? "west" : "east"}] $sink
-}
-
-# SPINE
-# A line of inverters runs north and south from the core centre along the centre line, with
-# repeaters at most spine_step apart, and the drivers of each band hang on the line where it
-# passes the band. A band driver is an inverter where the line carries the inverted clock and a
-# buffer where it carries the true one, so that every gate below it gets true polarity. The near
-# bands are early by construction and are delayed at their drivers by the balance below.
-set spine_cells {}
-set spine_nets [list [[$block findBTerm $core_clock_pin] getNet] $root_net]
-set band_drivers {}
-proc spine_cell {name x y input} {
-    global spine_cells spine_nets spine_inverter
-    set cell [tree_cell $spine_inverter clk_core_spine_$name $x $y $input]
-    lappend spine_cells $cell
-    lappend spine_nets [output_net $cell]
-    return [output_net $cell]
-}
-
-proc band_centre {band} {
-    global y0 band_height
-    expr {$y0 + ($band + 0.5) * $band_height}
-}
-
-set centre_net [spine_cell centre $middle_x $middle_y $root_net]
-foreach direction {north south} {
-    set bands {}
-    for {set band 0} {$band < $spine_bands} {incr band} {
-        if {!([dict exists $halves $band,west] || [dict exists $halves $band,east])} continue
-        set y [band_centre $band]
-        if {($direction eq "north") == ($y >= $middle_y)} {
-            lappend bands [list $band [expr {abs($y - $middle_y)}]]
-        }
-    }
-    if {![llength $bands]} continue
-    set bands [lsort -real -index 1 $bands]
-    set reach [lindex $bands end 1]
-    set sign [expr {$direction eq "north" ? 1 : -1}]
-
-    # Repeaters every spine_step, the first at half a step, since the centre drives both directions.
-    set places [list 0.0]
-    for {set place [expr {$spine_step / 2.0}]} {$place < $reach - $spine_step / 3.0} {set place [expr {$place + $spine_step}]} {
-        lappend places $place
-    }
-    set nets [list $centre_net]
-    set inversions [list 1]
-    for {set step 1} {$step < [llength $places]} {incr step} {
-        set y [expr {$middle_y + $sign * [lindex $places $step]}]
-        lappend nets [spine_cell ${direction}_$step $middle_x $y [lindex $nets end]]
-        lappend inversions [expr {[lindex $inversions end] + 1}]
-    }
-
-    # A band takes the net of the last repeater before it.
-    foreach entry $bands {
-        lassign $entry band distance
-        set segment 0
-        for {set step 0} {$step < [llength $places]} {incr step} {
-            if {[lindex $places $step] <= $distance + 1.0} {
-                set segment $step
-            }
-        }
-        set master [expr {[lindex $inversions $segment] % 2 ? $band_inverter : $band_buffer}]
-        foreach side {west east} offset [list [expr {-$band_driver_offset}] $band_driver_offset] {
-            if {![dict exists $halves $band,$side]} continue
-            set driver [tree_cell $master clk_core_band${band}_$side [expr {$middle_x + $offset}] [band_centre $band] \
-                [lindex $nets $segment]]
-            lappend band_drivers [list $driver $band $side]
-        }
-    }
-}
-
-# Every gate and head below a band driver must see its clock true.
-foreach entry $band_drivers {
-    set inversions 0
-    set net [output_net [lindex $entry 0]]
-    while {$net ne $root_net} {
-        set driver [net_driver $net]
-        incr inversions [string match *inv* [[$driver getMaster] getName]]
-        set net [[clock_input $driver] getNet]
-    }
-    if {$inversions % 2} {
-        error "cts: [[lindex $entry 0] getName] drives its clock inverted"
-    }
-}
-puts "cts: [llength $spine_cells] spine cells, [llength $band_drivers] band drivers"
-
-# HEADS AND LEAVES
-# Below its band driver every sink passes a head and a leaf. A gate on the root is copied once
-# for each head group of its registers in a half band, so that no gate drives a wire across its
-# unit, and a nested gate once for each leaf group, where it drives its registers itself. The
-# registers and macros that no gate serves get clkbuf heads. Every copy shares the enable and
-# test enable nets of its gate, and the first copy is the gate itself.
-set copy_count [dict create]
-set gate_copies {}
-set tree_cells {}
-set leaf_cells {}
-set heads {}
-set twig_cells {}
-proc gate_copy {gate index x y} {
-    global copy_count gate_copies
-    set name [$gate getName]
-    set count [expr {[dict exists $copy_count $name] ? [dict get $copy_count $name] : 0}]
-    dict set copy_count $name [expr {$count + 1}]
-    if {$count == 0} {
-        move_to $gate $x $y
-        set copy $gate
-    } else {
-        set copy [clone_gate $gate _copy$count $x $y]
-    }
-    lappend gate_copies $copy
-    return $copy
-}
-
-proc new_buffer {master prefix index x y} {
-    global tree_cells
-    set cell [tree_cell $master ${prefix}_$index $x $y ""]
-    lappend tree_cells $cell
-    return $cell
-}
-
-# Each group of items gets a cell from maker, called with the group's index and centre, and the
-# items move to that cell's output. The inputs of the new cells are returned as items.
-proc drive_groups {items spec maker} {
-    lassign $spec limit span
-    set cells {}
-    set index 0
-    foreach group [split_groups $items $limit $span] {
-        lassign [group_centre $group] x y
-        set cell [{*}$maker $index $x $y]
-        set output [output_net $cell]
-        foreach item $group {
-            set iterm [lindex $item 0]
-            if {[$iterm getNet] ne "NULL"} {
-                $iterm disconnect
-            }
-            $iterm connect $output
-        }
-        lappend cells [list [clock_input $cell] $x $y $cell]
-        incr index
-    }
-    return $cells
-}
-
-foreach entry $band_drivers {
-    lassign $entry driver band side
-    set by_gate [dict create]
-    foreach sink [dict get $halves $band,$side] {
-        lassign $sink iterm x y gate nested
-        dict lappend by_gate [expr {$gate eq "" ? "" : [$gate getName]}] $sink
-    }
-    set head_items {}
-    dict for {gate_name group} $by_gate {
-        set own {}
-        set by_nested [dict create]
-        foreach sink $group {
-            lassign $sink iterm x y gate nested
-            if {$nested eq ""} {
-                lappend own [list $iterm $x $y]
-            } else {
-                dict lappend by_nested [$nested getName] [list $iterm $x $y]
-                set nested_of([$nested getName]) $nested
-            }
-            set gate_of($gate_name) $gate
-        }
-        set prefix clk_core_b${band}_${side}_[clean_name [expr {$gate_name eq "" ? "free" : $gate_name}]]
-        set items [drive_groups $own $leaf_spec [list new_buffer $leaf_buffer ${prefix}_leaf]]
-        foreach item $items {
-            lappend leaf_cells [lindex $item 3]
-        }
-        dict for {nested_name nested_items} $by_nested {
-            lappend items {*}[drive_groups $nested_items $nested_spec [list gate_copy $nested_of($nested_name)]]
-        }
-        if {$gate_name eq ""} {
-            set made [drive_groups $items $head_spec [list new_buffer $head_buffer ${prefix}_head]]
+    lassign [group_centre [gate_sinks $inst]] sink_x sink_y
+    lassign [tap_place $sink_x $sink_y] x y
+    move_to $inst $x $y
+    $iterm disconnect
+    $iterm connect [lindex $tap_nets [nearest_tap $sink_y]]
+    lappend heads $inst
+    set parts {}
+    set own {}
+    foreach load [net_loads [output_net $inst]] {
+        if {[is_clock_gate [$load getInst]]} {
+            set nested [$load getInst]
+            move_to $nested $x $y
+            lappend parts [list [output_net $nested] [gate_sinks $nested] [clean_name [$nested getName]] $nested]
         } else {
-            set made [drive_groups $items $head_spec [list gate_copy $gate_of($gate_name)]]
-        }
-        foreach item $made {
-            lappend heads [lindex $item 3]
-            lappend head_items $item
+            lappend own [list $load {*}[pin_place $load]]
         }
     }
-    set twigs [drive_groups $head_items $twig_spec [list new_buffer $twig_buffer clk_core_b${band}_${side}_twig]]
-    foreach item $twigs {
-        [lindex $item 0] connect [output_net $driver]
-        lappend twig_cells [lindex $item 3]
+    set gate_name [clean_name [$inst getName]]
+    if {[llength $parts] && [llength $own]} {
+        set fork [tree_cell $trunk_buffer clk_core_${gate_name}_fork $x $y [output_net $inst]]
+        lappend tree_cells $fork
+        foreach item $own {
+            [lindex $item 0] disconnect
+            [lindex $item 0] connect [output_net $fork]
+        }
+        lappend parts [list [output_net $fork] $own ${gate_name}_fork {}]
+    } elseif {[llength $own]} {
+        lappend parts [list [output_net $inst] $own $gate_name $inst]
+    }
+    set depth 1
+    foreach part $parts {
+        set depth [expr {max($depth, [level_count [lindex $part 1]])}]
+    }
+    foreach part $parts {
+        lassign $part net items name beside
+        build_below $net $items $depth $name $beside
     }
 }
-set band_cells [lmap entry $band_drivers {lindex $entry 0}]
-puts "cts: [dict size $copy_count] gates in [llength $gate_copies] copies, [llength $heads] heads, [llength $leaf_cells] leaf buffers"
 
-# The spine and the band drivers are legalized once near their places and then fixed.
+# The registers and macros that no gate serves go by tap and by side of the centre line, each
+# such group behind a head buffer.
+set free_groups [dict create]
+foreach item $free_items {
+    lassign $item iterm x y
+    dict lappend free_groups [nearest_tap $y],[expr {$x < $middle_x}] $item
+}
+dict for {key group} $free_groups {
+    lassign [split $key ,] tap west
+    lassign [group_centre $group] sink_x sink_y
+    lassign [tap_place $sink_x $sink_y] x y
+    set head [tree_cell $trunk_buffer clk_core_tap${tap}_free$west $x [lindex $tap_y $tap] [lindex $tap_nets $tap]]
+    lappend heads $head
+    build_below [output_net $head] $group [level_count $group] tap${tap}_free$west {}
+}
+puts "cts: [llength $heads] heads, [llength $tree_cells] cells below them"
+
+# The trunk and the heads are legalized once near their places and then fixed.
 detailed_placement
-foreach cell [concat $spine_cells $band_cells] {
+foreach cell [concat $trunk_cells $heads] {
     $cell setPlacementStatus FIRM
 }
 
-# SPINE ROUTING RULE
-create_ndr -name clock_spine -width *2 -spacing *2
-foreach net [concat $spine_nets [lmap cell $band_cells {output_net $cell}]] {
-    assign_ndr -ndr clock_spine -net [$net getName]
+# TRUNK ROUTING RULE
+create_ndr -name clock_trunk -width *2 -spacing *2
+foreach net $trunk_nets {
+    assign_ndr -ndr clock_trunk -net [$net getName]
 }
 
 # SAMPLE AND APB TREES
@@ -321,28 +271,30 @@ read_stage_constraints
 set_propagated_clock [all_clocks]
 
 # TREE BALANCE
-# Bottom up: the leaves, the clkbuf heads and the twigs by their size toward the median, and last
-# the band drivers by delay chains at their inputs toward the band_quantile of all bands.
 estimate_parasitics -placement
-balance_cells $leaf_cells $leaf_sizes $leaf_quantile $leaf_slew_limit
+# The heads are balanced by delay chains at their inputs, then in the same way the cells that they
+# drive, and last the leaves by their size.
+balance_heads $heads $head_quantile
 detailed_placement
 estimate_parasitics -placement
-balance_cells $heads $head_sizes $leaf_quantile $leaf_slew_limit
+set below_heads {}
+foreach head $heads {
+    foreach iterm [net_loads [output_net $head]] {
+        if {[is_tree_cell [$iterm getInst]]} {
+            lappend below_heads [$iterm getInst]
+        }
+    }
+}
+balance_heads $below_heads $head_quantile
 detailed_placement
 estimate_parasitics -placement
-balance_cells $twig_cells $head_sizes $leaf_quantile $leaf_slew_limit
-detailed_placement
-estimate_parasitics -placement
-balance_heads $band_cells $band_quantile
+lassign [tree_levels $tree_cells] twigs leaves
+balance_cells $leaves $leaf_sizes $leaf_quantile $leaf_slew_limit
 detailed_placement
 foreach cell [get_cells clk_core_*] {
     set_dont_touch $cell
 }
-foreach gate $gate_copies {
-    $gate setDoNotTouch 1
-    [output_net $gate] setDoNotTouch 1
-}
-foreach net [lrange $spine_nets 1 end] {
+foreach net [lrange $trunk_nets 1 end] {
     set_dont_touch [$net getName]
 }
 

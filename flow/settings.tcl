@@ -109,19 +109,14 @@ set place_density 0.62
 
 # CLOCK TREE
 set clock_root_mux sky130_fd_sc_hd__mux2_8
-set spine_inverter sky130_fd_sc_hd__clkinv_16
-set spine_bands 16
-set spine_step 700.0                      ;# repeater spacing on the spine, in um
-set band_inverter sky130_fd_sc_hd__clkinv_16
-set band_buffer sky130_fd_sc_hd__clkbuf_16
-set twig_buffer sky130_fd_sc_hd__clkbuf_16
-set twig_spec {8 300.0}
-set band_driver_offset 20.0               ;# each half band's driver beside the centre line
-set head_buffer sky130_fd_sc_hd__clkbuf_8
-set head_spec {6 150.0}                   ;# most loads, largest span in um
-set leaf_buffer sky130_fd_sc_hd__clkbuf_8
-set leaf_spec {24 120.0}
-set nested_spec {12 80.0}
+set trunk_buffer sky130_fd_sc_hd__clkbuf_16
+set trunk_taps 8
+set trunk_max_reach 2100.0
+set tap_repeat_reach 1500.0
+set tap_spread 60.0
+set twig_spec {sky130_fd_sc_hd__clkbuf_16 10 600.0}  ;# cell, most loads, largest span in um
+set leaf_spec {sky130_fd_sc_hd__clkbuf_8 28 150.0}
+set twig_fanout 12
 set cts_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set cts_root_buffer sky130_fd_sc_hd__clkbuf_16
 set cts_max_skew 0.6
@@ -134,9 +129,8 @@ set delay_ladder {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2 sky130_fd_
     sky130_fd_sc_hd__clkdlybuf4s50_2}
 set delay_chain_step 0.95                 ;# clkdlybuf4s50_2 at ss
 set leaf_sizes {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
-set head_sizes $leaf_sizes
+set head_quantile 0.95
 set leaf_quantile 0.5
-set band_quantile 0.9
 set balance_tolerance 0.03
 set balance_rounds 5
 set leaf_slew_limit 0.23
