@@ -46,20 +46,14 @@ foreach inst [$block getInsts] {
 detailed_placement
 puts "route: $sram_buffers SRAM inputs buffered"
 
-# GLOBAL ROUTE
-# The adjustments are set here and not before placement, because the placer reads them too and
-# would swell the cells.
-foreach {layer adjustment} $layer_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -verbose -congestion_report_file $report_dir/5_1_congestion.rpt
-
-# REPAIR ON GLOBAL ROUTES
-estimate_parasitics -global_routing
-puts "route: global route before repair"
+# SETUP REPAIR ON PLACEMENT
+# Setup is repaired on the placement estimate, before global routing. The global routes give every
+# net at least one gcell of wire, so short nets inside the datapaths carry about twice their
+# extracted capacitance there, and the repair chased 1,029 endpoints that met after detailed route.
+estimate_parasitics -placement
+puts "route: placement estimate before repair"
 report_tns
 report_wns
-report_worst_slack -min
 
 # SCAN ENABLE SLEW
 # scan_en and test_mode are constant in functional mode, where the timer sees no slew on their
@@ -76,6 +70,22 @@ repair_design -case_ports
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 repair_timing -setup -setup_margin $setup_margin
+detailed_placement
+
+# GLOBAL ROUTE
+# The adjustments are set here and not before placement, because the placer reads them too and
+# would swell the cells.
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -verbose -congestion_report_file $report_dir/5_1_congestion.rpt
+
+# HOLD REPAIR ON GLOBAL ROUTES
+estimate_parasitics -global_routing
+puts "route: global route before hold repair"
+report_tns
+report_wns
+report_worst_slack -min
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -start_incremental
