@@ -151,6 +151,15 @@ clk_smp     3.5 ns                          kept short because the sample
                                             delay at the pin
 ==========  ==================  ==========  ===============================
 
+Insertion and skew are taken on propagated arrivals without the derate,
+as the specification defines them (section Clocks, resets and modes).
+The derate is a margin of the path analysis, which sign-off applies to
+setup and hold path by path with credit for the shared part of the tree.
+On the tree itself it would count twice, up to 0.25 ns between two
+registers that share 2.5 ns of trunk. ``scripts/corner_figures.tcl``
+reports the derated arrivals and the timer's worst skew beside the
+figures for information.
+
 The first trial used the stock tree builder from the mux at the core
 centre and gave 5.37 to 6.22 ns on ``clk_core`` at ss. Of the 19,992
 sinks only 3,406 hang directly on the root. The rest sit behind 93 clock
@@ -226,27 +235,28 @@ Budget
 ~~~~~~
 
 ``make clock-budget`` traces the latest and the earliest ``clk_core``
-sink at ss through the routed and extracted layout (run a47e23b-release):
+sink at ss through the routed and extracted layout without derates (the
+layout of run a47e23b-release):
 
 ==========================  =================  =================
 stage                       latest sink (ns)   earliest sink (ns)
 ==========================  =================  =================
-pin to root mux             0.25               0.23
-mux and wire to centre      0.86               0.78
-tap driver and its net      0.75               0.67
-tap repeater and its net    0.61
-balance chain                                  1.15
-head (gate or buffer)       0.45               0.48
-fork and twigs              1.46
-leaf and its wire           0.44               0.45
-total                       4.81               3.75
+pin to root mux             0.24               0.24
+mux and wire to centre      0.82               0.82
+tap driver and its net      0.72               0.70
+tap repeater and its net    0.58
+balance chain                                  1.21
+head (gate or buffer)       0.42               0.50
+fork and twigs              1.39
+leaf and its wire           0.42               0.47
+total                       4.58               3.95
 ==========================  =================  =================
 
 The latest sink is a GFSK register in the far north. The GFSK gate has no
 chain, but its fork drives 1,746 um to the twig above its registers. The
 earliest sink is the clock pin of a slot buffer SRAM (``u_sram_b4``,
-``clk0``) behind a free head whose chain takes 1.15 ns, and its leaf
-carries a delay cell of its own. The trunk takes 1.7 to 2.5 ns to the
+``clk0``) behind a free head whose chain takes 1.21 ns, and its leaf
+carries a delay cell of its own. The trunk takes 1.6 to 2.4 ns to the
 heads, the repeated taps the longest. ``runs/clock_tree_attempts.rst``
 compares the trees that were tried.
 
@@ -264,24 +274,25 @@ Figures
 ~~~~~~~
 
 The figures are from the routed and extracted layout, one session a
-corner, with the 5% derate (run a47e23b-release). Skew is taken between
-the earliest early arrival and the latest late one, and spread between
-late arrivals alone.
+corner, without derates (the layout of run a47e23b-release). Spread is
+the difference between late arrivals alone, which without derates equals
+the skew.
 
-========  ==========  ====================  ==========  ==========
-corner    clock       insertion             skew        spread
-========  ==========  ====================  ==========  ==========
-slow      clk_core    3.75 to 4.81 ns       1.07 ns     0.67 ns
-typical   clk_core    2.04 to 2.61 ns       0.57 ns     0.35 ns
-fast      clk_core    1.34 to 1.72 ns       0.37 ns     0.23 ns
-slow      clk_smp     1.99 to 2.21 ns       0.22 ns     0.01 ns
-typical   clk_smp     1.08 to 1.21 ns       0.13 ns     0.01 ns
-fast      clk_smp     0.73 to 0.81 ns       0.09 ns     0.01 ns
-slow      pclk        1.66 to 1.85 ns       0.19 ns     0.02 ns
-========  ==========  ====================  ==========  ==========
+========  ==========  ====================  ==========
+corner    clock       insertion             skew
+========  ==========  ====================  ==========
+slow      clk_core    3.95 to 4.58 ns       0.64 ns
+typical   clk_core    2.15 to 2.49 ns       0.34 ns
+fast      clk_core    1.41 to 1.63 ns       0.22 ns
+slow      clk_smp     2.09 to 2.10 ns       0.01 ns
+typical   clk_smp     1.14 to 1.15 ns       0.01 ns
+fast      clk_smp     0.77 to 0.78 ns       0.01 ns
+slow      pclk        1.75 to 1.76 ns       0.02 ns
+========  ==========  ====================  ==========
 
 ``clk_core`` meets 4.0 ns and 0.6 ns at tt and ff. At ss it misses the
-insertion by 0.81 ns and the skew by 0.47 ns.
+insertion by 0.58 ns and the skew by 0.04 ns. With the derate the same
+layout read 4.81 ns and 1.07 ns at ss.
 
 Second structure
 ~~~~~~~~~~~~~~~~
@@ -330,6 +341,52 @@ loads. The balanced tree read 4.730 ns and 1.036 ns at ss against 4.813
 ns and 0.981 ns for the release tree, and no variant did better (the
 table in ``runs/clock_tree_attempts.rst``), so the release tree stays and
 ``clock-targets`` stays open at ss.
+
+Inverter structure
+~~~~~~~~~~~~~~~~~~
+
+For release 1.2 a tree of inverters was planned for 3.5 ns and 0.45 ns
+at ss and built in five variants (trials i1 to i5 in
+``runs/clock_tree_attempts.rst``). The root mux drives a line to the core
+centre, and a spine of clkinv_16 along the centre line reaches a driver
+for each half of 16 bands of 368 um, every driver through the same number
+of inverters. Below the drivers every sink passes a head and a leaf. A
+gate on the root is copied once for each head group in a half band and a
+nested gate once for each leaf group, with the same enable and test
+enable nets, and every gate sees the clock through an even number of
+inversions.
+
+The plan took clkinv_16 from the ss Liberty (0.10 ns and 0.69 ns/pF at an
+input slew of 0.22 ns), the spine wires from the flow's extraction of the
+release trunk (about 0.3 ohm/um and 0.22 fF/um with twice the width and
+spacing), and the pin, gates and leaves from the release budget. The
+measured column is the latest register of trial i2, routed and extracted,
+without derates.
+
+==============================  =============  =============
+stage, at ss                    planned (ns)   measured (ns)
+==============================  =============  =============
+pin to root mux                 0.24           0.24
+mux and line to the centre      0.70           0.75
+centre node, two branches       0.38           0.62
+repeater                        0.24           0.38
+half node, two branches         0.38           0.41
+quarter node                    0.27           0.37
+eighth node to band drivers     0.27           0.33
+band driver to its heads        0.22           0.59
+balance chain                                  1.13
+head, leaf and register         0.95           0.53
+total                           3.65           5.34
+==============================  =============  =============
+
+Even as planned the spine's six inverters and the cells below it came to
+3.65 ns, over the aim. Built, each stage with two branches or a band
+driver's net of 1 mm and 30 heads cost far more than planned, because the
+input slews were 0.3 to 0.5 ns and not 0.22 ns. A fishbone spine (i4 and
+i5) reached the far band at 2.79 ns but left the near bands 1.15 ns early,
+and the chains that took that up were sized on the placement estimate.
+No variant beat the release tree (4.58 ns and 0.64 ns), so it stays, and
+the inverter tree is kept in the history as commit cd5d48d.
 
 Power grid
 ----------

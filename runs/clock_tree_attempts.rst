@@ -225,3 +225,139 @@ on the routed parasitics made both figures worse (the trial above).
 latest sink moved to a GFSK register in the far north, behind a repeated
 tap and a fork net of 1,745 um (``doc/physical_plan.rst``, section
 Clocks).
+
+Release 1.2 attempts
+--------------------
+
+From release 1.2 the clock figures follow the definition in the
+specification (section Clocks, resets and modes): propagated arrivals
+without the derate, insertion the latest arrival at any register, latch
+or SRAM clock pin, skew the latest minus the earliest. The figures above
+this section were taken with the derate and are left as they were
+measured.
+
+The release tree restated
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the layout of run a47e23b-release (``scripts/corner_figures.tcl``, one
+corner a session, routed and extracted):
+
+========  ===================  ===============  ==================================
+corner    insertion, skew      derated late,    timer's worst skew with
+          (ns)                 early (ns)       common-path credit, setup / hold
+========  ===================  ===============  ==================================
+ss        4.584, 0.639         4.814, 3.749     2.658 / 2.083
+tt        2.486, 0.335         2.610, 2.043     1.577 / 1.105
+ff        1.633, 0.219         1.715, 1.343     1.131 / 0.702
+========  ===================  ===============  ==================================
+
+The tree still misses both targets at ss, since its late arrivals alone
+spread over 0.639 ns, so the new definition moves no verdict of release
+1.1. The timer's figure includes the 0.3 ns setup uncertainty and the
+clock-gate enable checks, whose capture pin is the gate's clock pin and
+lies well ahead of the registers, so it is far larger than the spread of
+the register arrivals.
+
+Inverter trees
+~~~~~~~~~~~~~~
+
+Every tree of releases 1.0 and 1.1 was built of clkbuf_16 stages. A
+rough reading of the ss Liberty gives clkinv_16 about 0.10 ns at a light
+load and 0.7 ns/pF, against 0.26 ns and 1.0 ns/pF for clkbuf_16, so a
+line of inverters about 1 mm apart was expected near 0.3 ns/mm. Five trees
+of inverters were built on the release placement, each rebuilt from the
+floorplan and routed to the ECO stage (5 minutes on 8 threads), and
+judged on the routed layout as well as at the clock tree stage. All keep
+the release root mux at the pin, the ``clk_smp`` and ``pclk`` trees and
+the repair steps. Below the spine every gate on the root is copied once
+for each head group in a half band and every nested gate once for each
+leaf group, with the same enable and test enable nets.
+
+(i1) A binary spine: an inverter beside the mux, a line to the core
+     centre, then halves with a repeater at their middle and quarters,
+     whose nodes drive the two drivers of each of 16 bands. Heads of up to
+     10 loads within 300 um, nested copies and leaves of up to 28 sinks
+     within 150 um, early heads delayed toward the 95th percentile.
+
+(i2) The mux drives the line to the centre itself, and the spine halves
+     down to pairs of bands (16 spine cells), with heads of up to 8 loads,
+     leaves of 24 within 120 um and nested copies of 12 within 80 um.
+
+(i3) (i2) with the early heads delayed only toward the median.
+
+(i4) A fishbone: clkinv_16 repeaters every 700 um north and south of the
+     centre along the centre line, with each band's drivers on the line
+     where it passes the band, an inverter or a buffer by the polarity of
+     that segment, and delay chains at the band drivers instead of the
+     heads.
+
+(i5) (i4) with clkinv_16 and clkbuf_16 band drivers, a level of clkbuf_16
+     twigs of up to 8 heads within 300 um below them, and heads of up to 6
+     loads within 150 um. This tree is commit cd5d48d, and commit 9b17ac0
+     takes the release tree back.
+
+==========  ====================  ===============  ===============  ===============
+tree        4_cts, ss             7_eco, ss        7_eco, tt        7_eco, ff
+            insertion / skew      ins. / skew      ins. / skew      ins. / skew
+==========  ====================  ===============  ===============  ===============
+release                           4.584 / 0.639    2.486 / 0.335    1.633 / 0.219
+i1          see below             5.147 / 0.653
+i2          5.126 / 0.527         5.342 / 0.698    2.960 / 0.413    1.983 / 0.286
+i3          5.034 / 0.772         5.269 / 1.051    2.883 / 0.552    1.906 / 0.344
+i4          5.145 / 1.088         5.621 / 1.457    2.969 / 0.698    1.909 / 0.407
+i5          see below             4.781 / 1.137    2.604 / 0.584    1.760 / 0.394
+==========  ====================  ===============  ===============  ===============
+
+All figures are in ns, without derates. In every trial setup and hold
+closed at the ECO stage except (i4), which left 38 ps of hold at ss and
+43 ps at ff, and the cell area stayed within 0.2% of the release layout.
+
+What the budget shows
+~~~~~~~~~~~~~~~~~~~~~
+
+The routed stage budget of (i2) at ss, its latest register, a trunk
+register of the lane array at y 3,286::
+
+    0.238  pin to root mux
+    0.985  mux2_8 and the 934 um line to the centre
+    1.601  centre inverter, two branches of 742 um
+    1.984  repeater, 743 um
+    2.394  half node, two branches of 742 um
+    2.764  quarter node, two branches of 368 um
+    3.099  eighth node, 410 um to four band drivers
+    3.687  band driver, 1,090 um to 29 heads
+    4.816  delay chain of 1.13 ns on an early head
+    5.342  head, leaf and register
+
+and that of (i5) at ss along its north line, to the band driver of the
+farthest band::
+
+    0.238  pin to root mux
+    1.110  mux2_8 and the 934 um line to the centre
+    1.630  centre inverter, 370 um each way and six band drivers
+    1.975 to 2.542  three repeaters, 750, 746 and 732 um
+    2.786  last repeater, 341 um to the band drivers at y 5,707
+
+The measured inverter stage on the routed spine costs 0.27 to 0.38 ns
+for 740 um with one load, about 0.45 ns/mm, and a node that drives two
+branches 0.41 to 0.62 ns. A binary spine (i2) reaches its band drivers
+after six inverters, at 3.0 to 3.1 ns. The fishbone (i5) reaches the far
+band at 2.79 ns and the nearest at about 1.63 ns, a gap of 1.15 ns that
+its band chains must take up. Below the spine every sink still passes a
+band driver, a head and a leaf, and gated lane registers a gate copy and
+a nested copy, which costs 1.5 to 2.2 ns at ss: a band driver on a wire
+of 1 mm with 30 heads took 0.6 to 1.9 ns, a gate copy that drives several
+loads 0.6 to 1.0 ns, and a leaf 0.3 to 0.5 ns. The far bands therefore end
+near 4.3 ns at best, and the chains that delay the near bands were sized
+on the placement estimate. After routing the chained bands became the
+latest sinks of (i5) and (i4), as the chained heads had in release 1.0.
+The release tree reaches its latest gate at 2.36 ns with three
+clkbuf_16 stages (the mux into eight tap drivers at the centre, a tap
+line of 939 um and a repeater over 1,053 um), which no inverter spine
+matched.
+
+With the release placement and the pin at the middle of the west edge,
+the far north registers lie about 3.7 mm of path from the pin. No
+structure tried reached them in under 4.2 ns at ss, and the release tree
+keeps the lowest insertion and skew of all. ``clock-targets`` stays a
+pending row with the figures of the release tree.
