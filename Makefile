@@ -307,7 +307,7 @@ SIGNOFF_FLAGS ?=
 REAL_BUILD = $(shell mkdir -p $(BUILD) && realpath $(BUILD))
 EQUIV_DIR = $(REAL_BUILD)/equiv
 
-.PHONY: bench function early equiv vectors-check check-place check-route equiv-route clock-targets-ci ci
+.PHONY: bench function early equiv vectors-check check-place check-route equiv-route clock-targets-ci ci ci-handoff
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out $(BUILD)/signoff_bench
@@ -341,7 +341,11 @@ vectors-check:
 check-place: $(PNR_DIR)/3_place.odb
 	CHECK_STAGE=3_place $(call run_pnr,flow/check_stage.tcl,$(PNR_DIR)/3_place_check.log)
 
-ci: vectors-check function lane-range lane-range-bad lane-words-bad reset-sim reset-sim-bad check-floorplan-bad scan-proof-bad clock-targets-bad synth place check-place check-floorplan scan-proof early equiv gds check-route scan-sim scan-sim-bad equiv-route clock-targets-ci
+# The hand-off views and their loading check, spoiled cases included, add about 7 minutes.
+ci: vectors-check function lane-range lane-range-bad lane-words-bad reset-sim reset-sim-bad check-floorplan-bad scan-proof-bad clock-targets-bad synth place check-place check-floorplan scan-proof early equiv gds check-route scan-sim scan-sim-bad equiv-route clock-targets-ci ci-handoff
+
+ci-handoff: gds
+	$(MAKE) handoff handoff-check handoff-check-bad handoff-check-drive-bad
 
 # SCAN SHIFT SIMULATION
 # Every chain of the SCAN_STAGE netlist must shift a stream with the length that the scan stage reported.
