@@ -37,6 +37,11 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 -en
 set timing_line [format "%-10s setup_wns_ns %.3f  setup_tns_ns %.3f  hold_worst_ns %.3f" $corner \
     [expr {min(0.0, [worst_slack max])}] $setup_total [worst_slack min]]
 
+# The SRAM read data leaves on the falling edge and is registered on the next rising one.
+set srams [get_cells -filter "ref_name =~ sky130_sram_*" *]
+set read_end [lindex [find_timing_paths -from $srams -path_delay max -group_path_count 1 -sort_by_slack] 0]
+set read_slack [get_property $read_end slack]
+
 # Rising arrival at every register, latch and macro clock pin of a clock: the SRAMs run on clk_core,
 # so their clock pins count as sinks too.
 proc clock_sinks {clock} {
@@ -108,6 +113,18 @@ foreach clock {clk_core clk_smp pclk} {
         puts $report [format "    latest %7.3f  %s" {*}$entry]
     }
 }
+
+# SRAM HIGH TIME
+# Stages shift the falling edge differently from the rising one, and the SRAM read has the high
+# time at its clock pin for its half cycle.
+set high_time {}
+foreach pin [get_pins -of_objects $srams -filter "name =~ clk*"] {
+    set high [expr {[get_property $pin arrival_max_fall] - [get_property $pin arrival_max_rise]}]
+    if {$high_time eq "" || $high < [lindex $high_time 0]} {
+        set high_time [list $high [get_full_name $pin]]
+    }
+}
+puts $report [format "%-10s sram_read high_time_ns %.3f at %s read_setup_slack_ns %.3f" $corner {*}$high_time $read_slack]
 foreach line $derated {
     puts $report $line
 }
