@@ -235,35 +235,34 @@ Budget
 ~~~~~~
 
 ``make clock-budget`` traces the latest and the earliest ``clk_core``
-sink at ss through the routed and extracted layout without derates (the
-layout of run a47e23b-release):
+sink at ss through the routed and extracted layout without derates (run
+fedc866-release):
 
 ==========================  =================  =================
 stage                       latest sink (ns)   earliest sink (ns)
 ==========================  =================  =================
 pin to root mux             0.24               0.24
 mux and wire to centre      0.82               0.82
-tap driver and its net      0.72               0.70
-tap repeater and its net    0.58
-balance chain                                  1.21
-head (gate or buffer)       0.42               0.50
-fork and twigs              1.39
-leaf and its wire           0.42               0.47
-total                       4.58               3.95
+tap driver and its net      0.67               0.69
+tap repeater and its net    0.55
+balance chain                                  1.03
+head (gate or buffer)       0.42               0.44
+fork and twigs              1.38               0.41
+leaf and its wire           0.42               0.30
+total                       4.50               3.93
 ==========================  =================  =================
 
 The latest sink is a GFSK register in the far north. The GFSK gate has no
 chain, but its fork drives 1,746 um to the twig above its registers. The
-earliest sink is the clock pin of a slot buffer SRAM (``u_sram_b4``,
-``clk0``) behind a free head whose chain takes 1.21 ns, and its leaf
-carries a delay cell of its own. The trunk takes 1.6 to 2.4 ns to the
+earliest sink is a slot buffer register (``write_enable_a[5]``) behind a
+free head whose chain takes 1.03 ns. The trunk takes 1.6 to 2.3 ns to the
 heads, the repeated taps the longest. ``runs/clock_tree_attempts.rst``
 compares the trees that were tried.
 
 .. image:: pictures/clock_tree.png
    :width: 300
 
-The picture shows the routed ``clk_core`` tree of run a47e23b-release,
+The picture shows the routed ``clk_core`` tree of run fedc866-release,
 drawn by ``scripts/clock_picture.py`` from the net routes: the trunk in
 red from the west pin through the root mux to the tap drivers at the core
 centre and on to the taps, the heads and their nets in orange, the first
@@ -274,25 +273,33 @@ Figures
 ~~~~~~~
 
 The figures are from the routed and extracted layout, one session a
-corner, without derates (the layout of run a47e23b-release). Spread is
-the difference between late arrivals alone, which without derates equals
-the skew.
+corner, without derates (run fedc866-release). Without derates the skew
+equals the spread of the late arrivals.
 
 ========  ==========  ====================  ==========
 corner    clock       insertion             skew
 ========  ==========  ====================  ==========
-slow      clk_core    3.95 to 4.58 ns       0.64 ns
-typical   clk_core    2.15 to 2.49 ns       0.34 ns
-fast      clk_core    1.41 to 1.63 ns       0.22 ns
+slow      clk_core    3.93 to 4.50 ns       0.57 ns
+typical   clk_core    2.14 to 2.44 ns       0.29 ns
+fast      clk_core    1.41 to 1.60 ns       0.19 ns
 slow      clk_smp     2.09 to 2.10 ns       0.01 ns
 typical   clk_smp     1.14 to 1.15 ns       0.01 ns
 fast      clk_smp     0.77 to 0.78 ns       0.01 ns
-slow      pclk        1.75 to 1.76 ns       0.02 ns
+slow      pclk        1.75 to 1.76 ns       0.01 ns
 ========  ==========  ====================  ==========
 
-``clk_core`` meets 4.0 ns and 0.6 ns at tt and ff. At ss it misses the
-insertion by 0.58 ns and the skew by 0.04 ns. With the derate the same
-layout read 4.81 ns and 1.07 ns at ss.
+``clk_core`` meets 4.0 ns and 0.6 ns at tt and ff, and the skew at ss.
+At ss it misses the insertion by 0.50 ns. With the derate the same layout
+reads 4.72 ns and 0.99 ns at ss. The tree is that of release 1.1, whose
+layout read 4.58 ns and 0.64 ns. The route stage's setup repair now
+leaves most registers at their synthesized size (section Route and
+finish), which moved the arrivals.
+
+The shortest high time at an SRAM clock pin, which bounds the SRAM's
+half-cycle read, is 4.485 ns at ss and 4.718 ns at ff against a half
+period of 4.823 ns, because the root mux and the buffers pass the falling
+edge later than the rising one. The read paths keep +3.06 ns of setup
+slack at ss and +3.75 ns at ff in the flow's extraction.
 
 Second structure
 ~~~~~~~~~~~~~~~~
@@ -385,8 +392,9 @@ driver's net of 1 mm and 30 heads cost far more than planned, because the
 input slews were 0.3 to 0.5 ns and not 0.22 ns. A fishbone spine (i4 and
 i5) reached the far band at 2.79 ns but left the near bands 1.15 ns early,
 and the chains that took that up were sized on the placement estimate.
-No variant beat the release tree (4.58 ns and 0.64 ns), so it stays, and
-the inverter tree is kept in the history as commit cd5d48d.
+No variant beat the release tree, which read 4.58 ns and 0.64 ns on the
+same route stage, so it stays, and the inverter tree is kept in the
+history as commit cd5d48d.
 
 Power grid
 ----------
@@ -479,9 +487,16 @@ each with the typical SRAM view.
   repair with a margin of 0.05 ns and hold repair with a margin of 0.1 ns.
   The first hold margin of 0.05 ns left two scan paths in a lane 0.04 ns
   short at ff after extraction.
-* Global route on met1 to met4, with the layer adjustments set in this
-  stage only, because the placer reads them too. Design, setup and hold
-  repair follow on the global routes, then an incremental route.
+* Route stage: design and setup repair on the placement estimate, then
+  global route on met1 to met4, with the layer adjustments set in this
+  stage only, because the placer reads them too, and hold repair on the
+  global routes, then an incremental route. The global routes give every
+  net at least one gcell of wire, so on the worst paths short nets carried
+  1.72 times their extracted capacitance (median of 878 nets). Setup
+  repaired on them began at -0.68 ns on 1,029 endpoints, inserted 3,254
+  buffers and resized 30,682 cells in release 1.1, although the same
+  layout met setup after detailed routing with no repair at all. On the
+  placement estimate the repair begins at 0 ns and inserts 32 buffers.
 * Antennas: ``repair_antennas`` with a diode and a margin of 30%. The SRAM
   abstracts are run-time copies whose input pins carry
   ``ANTENNAGATEAREA 0.06``, so the nets into the macros are judged too.

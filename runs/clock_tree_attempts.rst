@@ -293,7 +293,7 @@ leaf group, with the same enable and test enable nets.
 
 (i5) (i4) with clkinv_16 and clkbuf_16 band drivers, a level of clkbuf_16
      twigs of up to 8 heads within 300 um below them, and heads of up to 6
-     loads within 150 um. This tree is commit cd5d48d, and commit 9b17ac0
+     loads within 150 um. This tree is commit cd5d48d, and commit 38d60cb
      takes the release tree back.
 
 ==========  ====================  ===============  ===============  ===============
@@ -361,3 +361,11 @@ the far north registers lie about 3.7 mm of path from the pin. No
 structure tried reached them in under 4.2 ns at ss, and the release tree
 keeps the lowest insertion and skew of all. ``clock-targets`` stays a
 pending row with the figures of the release tree.
+
+Release 1.2 moved the route stage's setup repair ahead of global routing
+(``doc/physical_plan.rst``, section Route and finish), which leaves most
+registers at their synthesized size. With the same tree the release
+layout (run fedc866-release) reads 4.499 ns and 0.571 ns at ss, 2.436 ns
+and 0.292 ns at tt and 1.601 ns and 0.191 ns at ff, so the skew now meets
+0.6 ns at every corner and the insertion at ss stays 0.5 ns over.
+
