@@ -149,3 +149,58 @@ K9    Each gate copy adds a latch that the            low       An equivalence r
       gate.                                                     ended undecided; the job's setting for copied
                                                                 gates was not tried.
 ====  ==============================================  ========  ==============================================  ========================
+
+Inverter structure
+------------------
+
+The reviewer had the requirements and the clock section of release 1.2
+(the definition of the clock figures and ``doc/physical_plan.rst``,
+section Inverter structure, with the floorplan facts it relies on) and
+worked the far north GFSK register, a lane accumulator register behind a
+nested gate, an SRAM clock pin in the lowest row, the read register beside
+it and a lockup latch through it at ss. The trials named are those of
+``runs/clock_tree_attempts.rst``. The structure was not adopted, so most
+fixes are its own record.
+
+====  ==============================================  ========  ==============================================  ========================
+#     failing case                                    severity  fix                                             covered by
+====  ==============================================  ========  ==============================================  ========================
+L1    The release tree that is kept reads 4.58 ns     high      None found in this release. The miss stays in   ``make clock-targets``,
+      and 0.64 ns at ss, over 4.0 and 0.6 ns, and             ``signoff/pending`` with its figures and the   the release record
+      the inverter plan itself comes to 3.65 ns,                stage that limits it.
+      over its 3.5 ns aim.
+L2    Sinks pass no gate (SRAM pins, read registers,  high      Gate levels were not merged in the RTL: the     trial budgets in
+      latches), one or two, and the plan budgets no             frozen RTL stays, and the balance takes up the  ``runs/clock_tree_attempts.rst``
+      gate row and no skew. A lane accumulator at               difference in both trees.
+      about 4.05 ns against an SRAM pin at 3.30 ns
+      gives 0.75 ns.
+L3    Every stage was planned at 0.22 ns of input     medium    The plan's stage figures were the first         trial i2 budget (0.59 ns
+      slew, and a band driver's net of 1 mm with 30             reading. The trials measured 0.3 to 0.5 ns of   on the band net),
+      heads was planned at 0.22 ns. It measured                 slew and 0.59 to 1.9 ns on band nets, and i5    trial i5
+      0.59 ns in i2.                                            split them by a level of twigs.
+L4    Nested gates below an inverting head or leaf    medium    Heads and leaves are clkbuf cells or gate       ``cts: ... inversions``
+      would see the clock inverted and close on the             copies in every trial, and the tree stage      check in the trial
+      falling edge.                                             stopped on any band driver with the wrong       flow, equivalence of
+                                                                polarity.                                       the routed netlist
+L5    Buffer, mux and delay stages move the falling   medium    The figures now report the shortest high time   ``make corner-figures``
+      edge against the rising one, which comes off              at an SRAM clock pin and the worst read setup   (``sram_read`` line),
+      the SRAM's half-cycle read.                               slack: 4.485 ns and +3.059 ns at ss on the      sign-off ``slack``
+                                                                rebuilt release layout.
+L6    A lockup latch on clk_core protects only hops   medium    The chains end and begin on clk_core flops and  scan shift simulation,
+      launched on clk_core, and a hop from clk_smp              carry a lockup latch at each change of tree,    sign-off ``slack`` in
+      or pclk may miss hold in shift.                           and shift hold is signed off at ss, tt and ff.  shift, hold inventory
+L7    Result outputs and the ready input at the       medium    The port budgets are signed off at every        sign-off ``ports``,
+      north edge lose budget with a late tree (4.81             corner with the release tree, and the           ``make handoff-check``
+      ns derated).                                              hand-off check times each port group.
+L8    The fishbone (i4, i5) reached the far band at   medium    A far gated register still passes a band        trials i4 and i5,
+      2.79 ns, and with chains sized after                      driver, a twig, a gate copy and a leaf, about   release 1.0's routed
+      extraction might end near 3.9 ns.                         1.3 to 1.5 ns, so it ends near 4.1 ns at best.  rebalance trial
+                                                                Rebalancing chains on the routed wires made
+                                                                release 1.0's tree worse and was not repeated.
+L9    The planned column sums to 3.65 ns against a    low       The section states both, and the measured       document only
+      3.5 ns aim, and the measured column sums to               total is the report's arrival (5.342 ns).
+      5.35 ns against a printed 5.34 ns.
+L10   Hundreds of gate copies must each be paired     low       The copies share the gate's enable and test     equivalence run on a
+      with one RTL gate by the equivalence proof.               nets. No copied tree was adopted.               copied layout (trial i4)
+====  ==============================================  ========  ==============================================  ========================
+
