@@ -55,20 +55,6 @@ puts "route: placement estimate before repair"
 report_tns
 report_wns
 
-# SCAN ENABLE SLEW
-# scan_en and test_mode are constant in functional mode, where the timer sees no slew on their
-# trees, and the scan stage keeps the scan_en tree from placement's hands. The case analysis and
-# the tree's dont_touch are lifted while the design is repaired, so the long branches get
-# stronger drivers.
-foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match scan_en_tree_* [$inst getName]]} {
-        $inst setDoNotTouch 0
-    }
-}
-unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design -case_ports
-set_case_analysis 0 [get_ports {scan_en test_mode}]
-
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 
@@ -80,12 +66,28 @@ foreach {layer adjustment} $layer_adjustments {
 }
 global_route -verbose -congestion_report_file $report_dir/5_1_congestion.rpt
 
-# HOLD REPAIR ON GLOBAL ROUTES
+# REPAIR ON GLOBAL ROUTES
 estimate_parasitics -global_routing
 puts "route: global route before hold repair"
 report_tns
 report_wns
 report_worst_slack -min
+
+# SCAN ENABLE SLEW
+# scan_en and test_mode are constant in functional mode, where the timer sees no slew on their
+# trees, and the scan stage keeps the scan_en tree from placement's hands. The case analysis and
+# the tree's dont_touch are lifted while the design is repaired, so the long branches get
+# stronger drivers. This runs on the global routes, because repaired on the placement estimate
+# the tree ended 0.04 ns over the slew limit at ss in sign-off.
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match scan_en_tree_* [$inst getName]]} {
+        $inst setDoNotTouch 0
+    }
+}
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -case_ports
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -start_incremental
