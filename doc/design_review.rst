@@ -200,7 +200,10 @@ L8    The fishbone (i4, i5) reached the far band at   medium    A far gated regi
 L9    The planned column sums to 3.65 ns against a    low       The section states both, and the measured       document only
       3.5 ns aim, and the measured column sums to               total is the report's arrival (5.342 ns).
       5.35 ns against a printed 5.34 ns.
-L10   Hundreds of gate copies must each be paired     low       The copies share the gate's enable and test     equivalence run on a
-      with one RTL gate by the equivalence proof.               nets. No copied tree was adopted.               copied layout (trial i4)
+L10   Hundreds of gate copies must each be paired     low       The copies share the gate's enable and test     equivalence runs on the
+      with one RTL gate by the equivalence proof.               nets. The proof of trial i4 (505 copies) ended  routed netlist of
+                                                                undecided with the project's job and with its   trial i4
+                                                                setting for copied gates. No copied tree was
+                                                                adopted.
 ====  ==============================================  ========  ==============================================  ========================
 

@@ -55,6 +55,20 @@ puts "route: placement estimate before repair"
 report_tns
 report_wns
 
+# SCAN ENABLE SLEW
+# scan_en and test_mode are constant in functional mode, where the timer sees no slew on their
+# trees, and the scan stage keeps the scan_en tree from placement's hands. The case analysis and
+# the tree's dont_touch are lifted while the design is repaired, so the long branches get
+# stronger drivers.
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match scan_en_tree_* [$inst getName]]} {
+        $inst setDoNotTouch 0
+    }
+}
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -case_ports
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 
@@ -73,21 +87,11 @@ report_tns
 report_wns
 report_worst_slack -min
 
-# SCAN ENABLE SLEW
-# scan_en and test_mode are constant in functional mode, where the timer sees no slew on their
-# trees, and the scan stage keeps the scan_en tree from placement's hands. The case analysis and
-# the tree's dont_touch are lifted while the design is repaired, so the long branches get
-# stronger drivers. This runs on the global routes, because repaired on the placement estimate
-# the tree ended 0.04 ns over the slew limit at ss in sign-off.
-foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match scan_en_tree_* [$inst getName]]} {
-        $inst setDoNotTouch 0
-    }
-}
+# The scan enable tree is repaired again on the global routes. Repaired on the placement estimate
+# alone it ended 0.04 ns over the slew limit at ss in sign-off.
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -case_ports
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -start_incremental

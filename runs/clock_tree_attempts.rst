@@ -356,6 +356,14 @@ clkbuf_16 stages (the mux into eight tap drivers at the centre, a tap
 line of 939 um and a repeater over 1,053 um), which no inverter spine
 matched.
 
+The equivalence proof of the routed netlist of (i4), with 505 copies of
+92 gates, ended undecided (exit 2) with the project's job after 785 s,
+and also with the checker's setting that lets registers take copies of
+clock gates, which it allows only with registers paired one to one and
+which left 252 copies without a partner. The same setting changed nothing
+on the release netlist, which proved in 62 s. A copied tree would need a
+proof that pairs the copies before it could be adopted.
+
 With the release placement and the pin at the middle of the west edge,
 the far north registers lie about 3.7 mm of path from the pin. No
 structure tried reached them in under 4.2 ns at ss, and the release tree
