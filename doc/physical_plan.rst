@@ -236,7 +236,7 @@ Budget
 
 ``make clock-budget`` traces the latest and the earliest ``clk_core``
 sink at ss through the routed and extracted layout without derates (run
-fedc866-release):
+70213d7-release):
 
 ==========================  =================  =================
 stage                       latest sink (ns)   earliest sink (ns)
@@ -246,10 +246,10 @@ mux and wire to centre      0.82               0.82
 tap driver and its net      0.67               0.69
 tap repeater and its net    0.55
 balance chain                                  1.03
-head (gate or buffer)       0.42               0.44
-fork and twigs              1.38               0.41
+head (gate or buffer)       0.42               0.43
+fork and twigs              1.36               0.40
 leaf and its wire           0.42               0.30
-total                       4.50               3.93
+total                       4.48               3.91
 ==========================  =================  =================
 
 The latest sink is a GFSK register in the far north. The GFSK gate has no
@@ -262,7 +262,7 @@ compares the trees that were tried.
 .. image:: pictures/clock_tree.png
    :width: 300
 
-The picture shows the routed ``clk_core`` tree of run fedc866-release,
+The picture shows the routed ``clk_core`` tree of run 70213d7-release,
 drawn by ``scripts/clock_picture.py`` from the net routes: the trunk in
 red from the west pin through the root mux to the tap drivers at the core
 centre and on to the taps, the heads and their nets in orange, the first
@@ -273,15 +273,15 @@ Figures
 ~~~~~~~
 
 The figures are from the routed and extracted layout, one session a
-corner, without derates (run fedc866-release). Without derates the skew
+corner, without derates (run 70213d7-release). Without derates the skew
 equals the spread of the late arrivals.
 
 ========  ==========  ====================  ==========
 corner    clock       insertion             skew
 ========  ==========  ====================  ==========
-slow      clk_core    3.93 to 4.50 ns       0.57 ns
-typical   clk_core    2.14 to 2.44 ns       0.29 ns
-fast      clk_core    1.41 to 1.60 ns       0.19 ns
+slow      clk_core    3.91 to 4.48 ns       0.56 ns
+typical   clk_core    2.14 to 2.42 ns       0.28 ns
+fast      clk_core    1.41 to 1.59 ns       0.19 ns
 slow      clk_smp     2.09 to 2.10 ns       0.01 ns
 typical   clk_smp     1.14 to 1.15 ns       0.01 ns
 fast      clk_smp     0.77 to 0.78 ns       0.01 ns
@@ -289,17 +289,17 @@ slow      pclk        1.75 to 1.76 ns       0.01 ns
 ========  ==========  ====================  ==========
 
 ``clk_core`` meets 4.0 ns and 0.6 ns at tt and ff, and the skew at ss.
-At ss it misses the insertion by 0.50 ns. With the derate the same layout
-reads 4.72 ns and 0.99 ns at ss. The tree is that of release 1.1, whose
+At ss it misses the insertion by 0.48 ns. With the derate the same layout
+reads 4.70 ns and 0.98 ns at ss. The tree is that of release 1.1, whose
 layout read 4.58 ns and 0.64 ns. The route stage's setup repair now
 leaves most registers at their synthesized size (section Route and
 finish), which moved the arrivals.
 
 The shortest high time at an SRAM clock pin, which bounds the SRAM's
-half-cycle read, is 4.485 ns at ss and 4.718 ns at ff against a half
+half-cycle read, is 4.489 ns at ss and 4.718 ns at ff against a half
 period of 4.823 ns, because the root mux and the buffers pass the falling
-edge later than the rising one. The read paths keep +3.06 ns of setup
-slack at ss and +3.75 ns at ff in the flow's extraction.
+edge later than the rising one. The read paths keep +3.08 ns of setup
+slack at ss and +3.74 ns at ff in the flow's extraction.
 
 Second structure
 ~~~~~~~~~~~~~~~~
@@ -489,8 +489,10 @@ each with the typical SRAM view.
   short at ff after extraction.
 * Route stage: design and setup repair on the placement estimate, then
   global route on met1 to met4, with the layer adjustments set in this
-  stage only, because the placer reads them too, and hold repair on the
-  global routes, then an incremental route. The global routes give every
+  stage only, because the placer reads them too, design repair again and
+  hold repair on the global routes, then an incremental route. The second
+  design repair buffers the scan enable tree, which ended 0.04 ns over
+  its slew limit at ss when repaired on the placement estimate alone. The global routes give every
   net at least one gcell of wire, so on the worst paths short nets carried
   1.72 times their extracted capacitance (median of 878 nets). Setup
   repaired on them began at -0.68 ns on 1,029 endpoints, inserted 3,254

@@ -373,7 +373,7 @@ pending row with the figures of the release tree.
 Release 1.2 moved the route stage's setup repair ahead of global routing
 (``doc/physical_plan.rst``, section Route and finish), which leaves most
 registers at their synthesized size. With the same tree the release
-layout (run fedc866-release) reads 4.499 ns and 0.571 ns at ss, 2.436 ns
-and 0.292 ns at tt and 1.601 ns and 0.191 ns at ff, so the skew now meets
+layout (run 70213d7-release) reads 4.478 ns and 0.563 ns at ss, 2.424 ns
+and 0.283 ns at tt and 1.594 ns and 0.186 ns at ff, so the skew now meets
 0.6 ns at every corner and the insertion at ss stays 0.5 ns over.
 
