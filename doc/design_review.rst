@@ -162,48 +162,48 @@ it and a lockup latch through it at ss. The trials named are those of
 ``runs/clock_tree_attempts.rst``. The structure was not adopted, so most
 fixes are its own record.
 
-====  ==============================================  ========  ==============================================  ========================
+====  ==============================================  ========  ==============================================  ==================================
 #     failing case                                    severity  fix                                             covered by
-====  ==============================================  ========  ==============================================  ========================
-L1    The release tree that is kept reads 4.58 ns     high      None found in this release. The miss stays in   ``make clock-targets``,
-      and 0.64 ns at ss, over 4.0 and 0.6 ns, and             ``signoff/pending`` with its figures and the   the release record
-      the inverter plan itself comes to 3.65 ns,                stage that limits it.
-      over its 3.5 ns aim.
-L2    Sinks pass no gate (SRAM pins, read registers,  high      Gate levels were not merged in the RTL: the     trial budgets in
+====  ==============================================  ========  ==============================================  ==================================
+L1    The kept tree read 4.58 ns and 0.64 ns at ss,   high      None found in this release. On the release 1.2  ``make clock-targets``, run
+      over 4.0 and 0.6 ns, and the inverter plan                layout the kept tree reads 4.48 ns and 0.56     70213d7-release
+      itself came to 3.65 ns, over its 3.5 ns aim.              ns, and the insertion miss stays in
+                                                                ``signoff/pending`` with its figures and the
+                                                                stage that limits it.
+L2    Sinks pass no gate (SRAM pins, read registers,  high      Gate levels were not merged in the RTL. The     trial budgets in
       latches), one or two, and the plan budgets no             frozen RTL stays, and the balance takes up the  ``runs/clock_tree_attempts.rst``
       gate row and no skew. A lane accumulator at               difference in both trees.
       about 4.05 ns against an SRAM pin at 3.30 ns
       gives 0.75 ns.
-L3    Every stage was planned at 0.22 ns of input     medium    The plan's stage figures were the first         trial i2 budget (0.59 ns
-      slew, and a band driver's net of 1 mm with 30             reading. The trials measured 0.3 to 0.5 ns of   on the band net),
-      heads was planned at 0.22 ns. It measured                 slew and 0.59 to 1.9 ns on band nets, and i5    trial i5
-      0.59 ns in i2.                                            split them by a level of twigs.
-L4    Nested gates below an inverting head or leaf    medium    Heads and leaves are clkbuf cells or gate       ``cts: ... inversions``
-      would see the clock inverted and close on the             copies in every trial, and the tree stage      check in the trial
-      falling edge.                                             stopped on any band driver with the wrong       flow, equivalence of
-                                                                polarity.                                       the routed netlist
-L5    Buffer, mux and delay stages move the falling   medium    The figures now report the shortest high time   ``make corner-figures``
-      edge against the rising one, which comes off              at an SRAM clock pin and the worst read setup   (``sram_read`` line),
-      the SRAM's half-cycle read.                               slack: 4.485 ns and +3.059 ns at ss on the      sign-off ``slack``
-                                                                rebuilt release layout.
-L6    A lockup latch on clk_core protects only hops   medium    The chains end and begin on clk_core flops and  scan shift simulation,
-      launched on clk_core, and a hop from clk_smp              carry a lockup latch at each change of tree,    sign-off ``slack`` in
-      or pclk may miss hold in shift.                           and shift hold is signed off at ss, tt and ff.  shift, hold inventory
-L7    Result outputs and the ready input at the       medium    The port budgets are signed off at every        sign-off ``ports``,
-      north edge lose budget with a late tree (4.81             corner with the release tree, and the           ``make handoff-check``
-      ns derated).                                              hand-off check times each port group.
-L8    The fishbone (i4, i5) reached the far band at   medium    A far gated register still passes a band        trials i4 and i5,
-      2.79 ns, and with chains sized after                      driver, a twig, a gate copy and a leaf, about   release 1.0's routed
-      extraction might end near 3.9 ns.                         1.3 to 1.5 ns, so it ends near 4.1 ns at best.  rebalance trial
+L3    Every stage was planned at 0.22 ns of input     medium    The plan's stage figures were the first         trials i2 and i5
+      slew, and a band driver's net of 1 mm with 30             reading. The trials measured 0.3 to 0.5 ns of
+      heads at 0.22 ns. It measured 0.59 ns in i2.              slew and 0.59 to 1.9 ns on band nets, and i5
+                                                                split them by a level of twigs.
+L4    Nested gates below an inverting head or leaf    medium    Heads and leaves are clkbuf cells or gate       polarity check of the trial flow
+      would see the clock inverted and close on the             copies in every trial, and the tree stage
+      falling edge.                                             stopped on any band driver with the wrong
+                                                                polarity.
+L5    Buffer, mux and delay stages move the falling   medium    The figures now report the shortest high time   ``make corner-figures``, sign-off
+      edge against the rising one, which comes off              at an SRAM clock pin and the worst read setup   ``slack``
+      the SRAM's half-cycle read.                               slack: 4.489 ns and +3.08 ns at ss on the
+                                                                release 1.2 layout.
+L6    A lockup latch on clk_core protects only hops   medium    The chains end and begin on clk_core flops      scan shift simulation, sign-off
+      launched on clk_core, and a hop from clk_smp              with a lockup latch at each change of tree,     ``slack`` in shift
+      or pclk may miss hold in shift.                           and shift hold is signed off at ss, tt and ff.
+L7    Result outputs and the ready input at the       medium    The port budgets are signed off at every        sign-off ``ports``, ``make
+      north edge lose budget with a late tree (4.81             corner with the kept tree, and the hand-off     handoff-check``
+      ns derated).                                              check times each port group.
+L8    The fishbone (i4, i5) reached the far band at   medium    A far gated register still passes a band        trials i4 and i5
+      2.79 ns, and with chains sized after                      driver, a twig, a gate copy and a leaf, about
+      extraction it might end near 3.9 ns.                      1.3 to 1.5 ns, so it ends near 4.1 ns at best.
                                                                 Rebalancing chains on the routed wires made
                                                                 release 1.0's tree worse and was not repeated.
 L9    The planned column sums to 3.65 ns against a    low       The section states both, and the measured       document only
-      3.5 ns aim, and the measured column sums to               total is the report's arrival (5.342 ns).
-      5.35 ns against a printed 5.34 ns.
-L10   Hundreds of gate copies must each be paired     low       The copies share the gate's enable and test     equivalence runs on the
-      with one RTL gate by the equivalence proof.               nets. The proof of trial i4 (505 copies) ended  routed netlist of
-                                                                undecided with the project's job and with its   trial i4
+      3.5 ns aim, and the measured column to 5.35 ns            total is the report's arrival (5.342 ns).
+      against a printed 5.34 ns.
+L10   Hundreds of gate copies must each be paired     low       The copies share the gate's enable and test     equivalence runs on the routed
+      with one RTL gate by the equivalence proof.               nets. The proof of trial i4 (505 copies) ended  netlist of trial i4
+                                                                undecided with the project's job and with its
                                                                 setting for copied gates. No copied tree was
                                                                 adopted.
-====  ==============================================  ========  ==============================================  ========================
-
+====  ==============================================  ========  ==============================================  ==================================

@@ -48,7 +48,7 @@ any port path passes through an SRAM, whose view is typical only.
 
 .. handoff-doc: views
 
-From run a47e23b (layout build/pnr/7_eco). The parasitics at ss and tt and ff are the same as those of sign-off's extraction in ``build/signoff/hwange_txa``, except for the date line. No port path of any model passes through an SRAM.
+From run 70213d7 (layout build/pnr/7_eco). The parasitics at ss and tt and ff are the same as those of sign-off's extraction in ``build/signoff/hwange_txa``, except for the date line. No port path of any model passes through an SRAM.
 
 .. handoff-doc: end
 
@@ -73,7 +73,7 @@ from the block's south-west corner.
 
 .. handoff-doc: pins
 
-From run a47e23b (layout build/pnr/7_eco), ``build/handoff/hwange_txa.lef``.
+From run 70213d7 (layout build/pnr/7_eco), ``build/handoff/hwange_txa.lef``.
 
 =====  =================  ====================  ===  =====  ======================  ============
 edge   interface          port                  dir  layer  centre (um)             shape (um)
@@ -120,7 +120,7 @@ drop than the figures under Power.
 
 .. handoff-doc: supply
 
-From run a47e23b (layout build/pnr/7_eco), ``build/handoff/hwange_txa.lef``. The met5 straps number 216 for VDD, 216 for VSS.
+From run 70213d7 (layout build/pnr/7_eco), ``build/handoff/hwange_txa.lef``. The met5 straps number 216 for VDD, 216 for VSS.
 
 ===  ====  =====  ====  =================  ==========  ==========
 net  edge  layer  pins  lower edge y (um)  pitch (um)  shape (um)
@@ -138,7 +138,7 @@ Obstructions
 
 .. handoff-doc: obstructions
 
-From run a47e23b (layout build/pnr/7_eco), ``build/handoff/hwange_txa.lef``.
+From run 70213d7 (layout build/pnr/7_eco), ``build/handoff/hwange_txa.lef``.
 
 =====  =========================================
 layer  obstruction
@@ -186,23 +186,23 @@ pin.
 
 .. handoff-doc: clocks
 
-From run a47e23b (layout build/pnr/7_eco), rising arrivals in ns at the register and SRAM clock pins, from a sharp edge at the clock pin.
+From run 70213d7 (layout build/pnr/7_eco), rising arrivals in ns at the register and SRAM clock pins, from a sharp edge at the clock pin.
 
 ============  ======  ======  ========  =====  ======  ======================
 clock         corner  sinks   earliest  mean   latest  reference early / late
 ============  ======  ======  ========  =====  ======  ======================
-``clk_core``  ss      20,580  3.340     3.833  4.441   3.642 / 4.025
-``clk_core``  tt      20,580  1.845     2.101  2.447   1.996 / 2.206
-``clk_core``  ff      20,580  1.214     1.381  1.607   1.312 / 1.450
-``clk_smp``   ss      586     1.654     1.814  1.911   1.724 / 1.905
-``clk_smp``   tt      586     0.906     0.998  1.053   0.948 / 1.048
-``clk_smp``   ff      586     0.607     0.672  0.710   0.638 / 0.705
-``pclk``      ss      77      1.362     1.496  1.579   1.421 / 1.571
-``pclk``      tt      77      0.729     0.805  0.851   0.765 / 0.845
-``pclk``      ff      77      0.486     0.539  0.570   0.513 / 0.567
-``scan_clk``  ss      21,243  3.676     5.389  6.103   5.120 / 5.659
-``scan_clk``  tt      21,243  1.989     2.965  3.370   2.817 / 3.113
-``scan_clk``  ff      21,243  1.296     1.940  2.204   1.843 / 2.037
+``clk_core``  ss      20,580  3.299     3.818  4.349   3.628 / 4.010
+``clk_core``  tt      20,580  1.831     2.091  2.393   1.987 / 2.196
+``clk_core``  ff      20,580  1.205     1.375  1.573   1.306 / 1.444
+``clk_smp``   ss      586     1.656     1.815  1.913   1.725 / 1.906
+``clk_smp``   tt      586     0.908     0.999  1.054   0.949 / 1.049
+``clk_smp``   ff      586     0.608     0.672  0.711   0.639 / 0.706
+``pclk``      ss      77      1.362     1.496  1.578   1.421 / 1.571
+``pclk``      tt      77      0.729     0.805  0.850   0.765 / 0.845
+``pclk``      ff      77      0.486     0.539  0.569   0.513 / 0.567
+``scan_clk``  ss      21,243  3.620     5.335  5.967   5.068 / 5.602
+``scan_clk``  tt      21,243  1.957     2.935  3.294   2.788 / 3.082
+``scan_clk``  ff      21,243  1.277     1.923  2.158   1.826 / 2.019
 ============  ======  ======  ========  =====  ======  ======================
 
 .. handoff-doc: end
@@ -326,18 +326,18 @@ times it. A negative figure is a miss of the budget at the block's pin.
 
 .. handoff-doc: slack
 
-From run a47e23b (layout build/pnr/7_eco), routed timing with the sign-off extraction, worst slack in ns.
+From run 70213d7 (layout build/pnr/7_eco), routed timing with the sign-off extraction, worst slack in ns.
 
 =====  =============  ===  ========  ========  ========  =======  =======  =======
 mode   ports          dir  setup ss  setup tt  setup ff  hold ss  hold tt  hold ff
 =====  =============  ===  ========  ========  ========  =======  =======  =======
-func   ``smp_*``      in   80.236    79.915    79.769    3.269    3.998    4.295
-func   ``res_ready``  in   2.219     3.572     4.177     0.967    0.406    0.240
-func   ``res_*``      out  3.610     4.554     4.803     0.581    0.378    0.177
-func   ``apb_*``      in   7.964     9.073     9.793     0.562    0.226    0.108
-func   ``apb_*``      out  10.302    10.972    11.228    0.829    0.403    0.240
-shift  ``scan_in*``   in   15.874    17.671    18.387    0.660    0.372    0.242
-shift  ``scan_out*``  out  18.072    18.905    19.202    0.604    0.231    0.117
+func   ``smp_*``      in   80.187    79.883    79.749    3.268    3.997    4.295
+func   ``res_ready``  in   2.224     3.576     4.178     0.945    0.403    0.227
+func   ``res_*``      out  3.597     4.468     4.796     0.606    0.317    0.186
+func   ``apb_*``      in   7.964     9.074     9.793     0.561    0.226    0.108
+func   ``apb_*``      out  10.305    10.972    11.229    0.821    0.396    0.236
+shift  ``scan_in*``   in   16.089    17.772    18.446    0.636    0.359    0.235
+shift  ``scan_out*``  out  18.054    18.894    19.218    0.634    0.249    0.149
 shift  ``smp_*``      in   false     false     false     false    false    false
 shift  ``res_ready``  in   false     false     false     false    false    false
 shift  ``apb_*``      in   false     false     false     false    false    false
@@ -390,17 +390,17 @@ path of the build machine.
 
 .. handoff-doc: check
 
-From run a47e23b (layout build/pnr/7_eco), ``make handoff-check``.
+From run 70213d7 (layout build/pnr/7_eco), ``make handoff-check``.
 
 =======================  ======  ======  ======================  ================================
 model                    result  checks  model minus block (ns)  worst slack of false groups (ns)
 =======================  ======  ======  ======================  ================================
-``hwange_txa_func_ss``   PASS    20      -0.107 to +0.001        none
-``hwange_txa_func_tt``   PASS    20      -0.133 to +0.001        none
-``hwange_txa_func_ff``   PASS    20      -0.040 to 0.000         none
-``hwange_txa_shift_ss``  PASS    8       -0.256 to +0.001        +0.452
-``hwange_txa_shift_tt``  PASS    8       -0.141 to 0.000         +0.223
-``hwange_txa_shift_ff``  PASS    8       -0.094 to 0.000         +0.107
+``hwange_txa_func_ss``   PASS    20      -0.106 to 0.000         none
+``hwange_txa_func_tt``   PASS    20      -0.058 to +0.001        none
+``hwange_txa_func_ff``   PASS    20      -0.039 to 0.000         none
+``hwange_txa_shift_ss``  PASS    8       -0.249 to +0.001        +0.390
+``hwange_txa_shift_tt``  PASS    8       -0.139 to 0.000         +0.193
+``hwange_txa_shift_ff``  PASS    8       -0.115 to 0.000         +0.087
 =======================  ======  ======  ======================  ================================
 
 ========================  ======  ================  =======================
@@ -436,7 +436,7 @@ each tree. The chains begin and end on ``clk_core`` flops.
 
 .. handoff-doc: chains
 
-From run a47e23b (layout build/pnr/7_eco), ``build/pnr/reports/2_2_scan_chains.rpt``.
+From run 70213d7 (layout build/pnr/7_eco), ``build/pnr/reports/2_2_scan_chains.rpt``.
 
 =====  ==============  ===============  =====  =======  ===================================================================
 chain  in              out              flops  lockups  trees from head to tail
@@ -482,14 +482,14 @@ at each corner, and the totals at ss and ff are estimates.
 
 .. handoff-doc: power
 
-From run a47e23b (layout build/pnr/7_eco), mW on the workload at each corner.
+From run 70213d7 (layout build/pnr/7_eco), mW on the workload at each corner.
 
 ======  ========  =========  =======  =====  ==========  =====  ==================
 corner  internal  switching  leakage  cells  SRAM views  total  pins annotated
 ======  ========  =========  =======  =====  ==========  =====  ==================
-ss      35.9      25.3       0.928    62.1   76.9        139.0  583,732 of 583,811
-tt      45.7      31.0       0.002    76.7   76.9        153.6  583,732 of 583,811
-ff      52.0      34.8       0.003    86.9   76.9        163.8  583,732 of 583,811
+ss      35.2      24.7       0.899    60.8   76.9        137.7  579,101 of 579,180
+tt      44.9      30.1       0.002    75.0   76.9        152.0  579,101 of 579,180
+ff      51.2      33.9       0.003    85.1   76.9        162.0  579,101 of 579,180
 ======  ========  =========  =======  =====  ==========  =====  ==================
 
 .. handoff-doc: end
@@ -503,14 +503,14 @@ drop up to the strap ends adds to the block's.
 
 .. handoff-doc: drop
 
-From run a47e23b (layout build/pnr/7_eco) and its sign-off run ``build/signoff/hwange_txa``. Sign-off computed 193.6 mW at tt, of which 116.9 mW are the SRAMs: 76.9 mW from their views and 40.0 mW of full-access power from its configuration.
+From run 70213d7 (layout build/pnr/7_eco) and its sign-off run ``build/signoff/hwange_txa``. Sign-off computed 192.0 mW at tt, of which 116.9 mW are the SRAMs: 76.9 mW from their views and 40.0 mW of full-access power from its configuration.
 
-=======  ================  =============  ===========  ===================  ==========================================================================
+=======  ================  =============  ===========  ===================  ============================
 rail     static drop (mV)  of the supply  chip budget  share of the budget  worst at
-=======  ================  =============  ===========  ===================  ==========================================================================
-``VDD``  2.45              0.136%         3%           4.5%                 ``clk_core_u_lane_array_g_lane_6__u_lane_g_acc_1__u_acc_gate_u_cell_l1_0``
-``VSS``  2.44              0.136%         3%           4.5%                 ``clk_core_tap4_free1_l1_2``
-=======  ================  =============  ===========  ===================  ==========================================================================
+=======  ================  =============  ===========  ===================  ============================
+``VDD``  2.41              0.134%         3%           4.5%                 ``clk_core_tap4_free1``
+``VSS``  2.41              0.134%         3%           4.5%                 ``clk_core_tap4_free1_l1_2``
+=======  ================  =============  ===========  ===================  ============================
 
 .. handoff-doc: end
 

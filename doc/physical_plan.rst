@@ -456,6 +456,7 @@ trial tree, one timed placement pass              27,857           261%
 trial tree, scan enable tree left out             1,336
 two placement passes, after the trunk             4,851            115%
 the same, wires by corner (run a47e23b-release)    4,042            113%
+setup repaired first (run 70213d7-release)        4,067
 ================================================  ===============  ===========
 
 .. image:: pictures/congestion.png

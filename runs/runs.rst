@@ -27,6 +27,10 @@ dd6c721-release      sign-off     +0.360     0.00       +0.093     --        0  
 1bbe593-cts          trial tree   --         --         --         --        --     --             gate copies: clk_core 4.996 ns, 1.082
 a47e23b-release      sign-off     +0.616     0.00       +0.083     --        0      5,383,593 um2  release 1.1, SIGNOFF PASS, recorded
 691911b-release      sign-off     +0.616     0.00       +0.083     --        0      5,383,593 um2  --release bars, SIGNOFF PASS, lock
+cd5d48d-eco          trial tree   --         --         --         --        --     --             inverter trees i1 to i5: best 4.781/1.137
+fedc866-release      sign-off     --         --         --         --        --     --             setup repair on placement; electrical fails
+97eeabe-eco          ECO          --         --         --         --        --     --             design repair on global routes: skew 0.636
+70213d7-release      sign-off     +0.384     0.00       +0.082     --        0      5,332,514 um2  release 1.2, SIGNOFF PASS, recorded
 ===================  ===========  =========  =========  =========  ========  =====  =============  ===================================
 
 Records
@@ -43,5 +47,6 @@ Records
 * ``clock_tree_attempts.rst``: the ``clk_core`` tree structures compared
 * ``release_1_0.rst``: the release run of release 1.0
 * ``release_1_1.rst``: the release runs of release 1.1
+* ``release_1_2.rst``: the release runs of release 1.2 and the route stage's repair
 * ``hold_inventory.rst``: the hold cells of the released layout, generated
 * ``signoff.csv``: the recorded figures, written by the sign-off command
