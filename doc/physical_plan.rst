@@ -386,8 +386,11 @@ head, leaf and register         0.95           0.53
 total                           3.65           5.34
 ==============================  =============  =============
 
-Even as planned the spine's six inverters and the cells below it came to
-3.65 ns, over the aim. Built, each stage with two branches or a band
+The plan budgeted the latest sink alone. It counted on every sink passing
+the same spine stages and left the earliest sink and the skew to the
+balance, which the review of the section found (case L2 in
+``doc/design_review.rst``). Even as planned the spine's six inverters and
+the cells below it came to 3.65 ns, over the aim. Built, each stage with two branches or a band
 driver's net of 1 mm and 30 heads cost far more than planned, because the
 input slews were 0.3 to 0.5 ns and not 0.22 ns. A fishbone spine (i4 and
 i5) reached the far band at 2.79 ns but left the near bands 1.15 ns early,

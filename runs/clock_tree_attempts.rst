@@ -301,14 +301,16 @@ tree        4_cts, ss             7_eco, ss        7_eco, tt        7_eco, ff
             insertion / skew      ins. / skew      ins. / skew      ins. / skew
 ==========  ====================  ===============  ===============  ===============
 release                           4.584 / 0.639    2.486 / 0.335    1.633 / 0.219
-i1          see below             5.147 / 0.653
+i1          4.845 / 0.608         5.147 / 0.653    2.840 / 0.365    1.908 / 0.256
 i2          5.126 / 0.527         5.342 / 0.698    2.960 / 0.413    1.983 / 0.286
 i3          5.034 / 0.772         5.269 / 1.051    2.883 / 0.552    1.906 / 0.344
 i4          5.145 / 1.088         5.621 / 1.457    2.969 / 0.698    1.909 / 0.407
-i5          see below             4.781 / 1.137    2.604 / 0.584    1.760 / 0.394
+i5          4.673 / --            4.781 / 1.137    2.604 / 0.584    1.760 / 0.394
 ==========  ====================  ===============  ===============  ===============
 
-All figures are in ns, without derates. In every trial setup and hold
+All figures are in ns, without derates. For (i5) the clock tree stage
+was traced by ``make clock-budget`` alone, whose latest sink gives the
+insertion, and its skew there was not measured. In every trial setup and hold
 closed at the ECO stage except (i4), which left 38 ps of hold at ss and
 43 ps at ff, and the cell area stayed within 0.2% of the release layout.
 
