@@ -139,6 +139,38 @@ the driven pass. ``handoff-doc``, ``handoff-doc-bad`` and
 ``pictures-doc`` passed. The hand-off targets took 8 minutes, and they
 now run in ``make ci`` too.
 
+Release bars
+------------
+
+Run 7bae155-release judged the same layout against the release bars.
+Commit 7bae155 is 70213d7 with the records of run 70213d7-release added,
+and no change to the RTL, the constraints or the layout's scripts. It was
+cloned clean, with an empty build folder, beside the project's locked
+files. Its command lines, in the clone's root::
+
+    make signoff SIGNOFF_CORES=14 SIGNOFF_FLAGS=--release
+    make handoff handoff-check handoff-check-bad handoff-check-drive-bad handoff-doc handoff-doc-bad pictures-doc PNR_THREADS=12
+
+``make signoff`` took 80 minutes, the sign-off about 75 of them on 14
+cores (its drc check ending 4,422 s after the start), and a CI run of the
+same commit shared the machine for 27 of them. From the sign-off
+report::
+
+    PASS  lock         3 of 3 items passed
+    PASS  record       18 of 18 items passed
+    SIGNOFF PASS hwange_txa: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The other 28 checks passed as in run 70213d7-release, and every recorded
+figure equals the one in ``runs/signoff.csv``. The project's own scripts
+printed the same lines as above, ``clock-targets`` failing on the ss
+insertion alone with the same figures, and the hold inventory they wrote
+differed from ``runs/hold_inventory.rst`` only in the run's name.
+The hand-off targets passed in 8 minutes, both spoiled cases of
+``handoff-check-drive-bad`` among them (the ``scan_in`` cells again 0.131
+ns short), and the tables that ``handoff-doc`` wrote differed from the
+committed ones only in the run's name and the pictures not at all, so
+the committed files keep 70213d7.
+
 Runs that failed
 ----------------
 

@@ -31,6 +31,7 @@ cd5d48d-eco          trial tree   --         --         --         --        -- 
 fedc866-release      sign-off     --         --         --         --        --     --             setup repair on placement; electrical fails
 97eeabe-eco          ECO          --         --         --         --        --     --             design repair on global routes: skew 0.636
 70213d7-release      sign-off     +0.384     0.00       +0.082     --        0      5,332,514 um2  release 1.2, SIGNOFF PASS, recorded
+7bae155-release      sign-off     +0.384     0.00       +0.082     --        0      5,332,514 um2  --release bars, SIGNOFF PASS, lock
 ===================  ===========  =========  =========  =========  ========  =====  =============  ===================================
 
 Records
