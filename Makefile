@@ -229,8 +229,7 @@ check-floorplan: $(CHECK_DEF)
 # The checker must pass a sound excerpt of the slot buffer and its pins, and reject three spoiled
 # copies of it. In the first u_sram_a2 is turned with clk0 toward the core edge. In the second
 # u_sram_a0 enters its routing strip, u_sram_b1 narrows its channel, a cell sits in a halo,
-# res_valid moved to the south edge, apb_pready to met5 and clk_core back to the middle of the west
-# edge, 652.5 um below its planned height. The third holds the slot buffer twice,
+# res_valid moved to the south edge and apb_pready to met5. The third holds the slot buffer twice,
 # 7.4 mm2 with halos.
 EXCERPT_CHECKS := orientation,strips,keepouts,channels,pins,layers
 

@@ -68,36 +68,30 @@ proc tree_cell {master_name name x y input} {
     [clock_input $inst] connect $input
     set output [odb::dbNet_create $block ${name}_net]
     $output setSigType CLOCK
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal]} {
-            $iterm connect $output
-        }
-    }
+    [$inst findITerm X] connect $output
     return $inst
 }
 
 # GROUPS
-# Items are {iterm x y}. A group that holds more than limit items, or spans more than span microns,
-# is cut along its longer side into two parts whose sizes keep to whole groups of limit items, so
-# that the groups of one level come out nearly full. A group of a quarter of the limit or less is
-# not split for up to twice the span, because a leaf with one far sink came 0.6 ns early. Beyond
-# that its wire broke the clock-pin slew (0.24 ns at tt over 730 um from a clkbuf_16).
+# Items are {iterm x y}. A group is split at its median along its longer side until it holds at
+# most limit items within span microns, so the groups of one level come out nearly equal. A group
+# of a quarter of the limit or less is not split for up to twice the span, because a leaf with one
+# far sink came 0.6 ns early. Beyond that its wire broke the clock-pin slew (0.24 ns at tt over
+# 730 um from a clkbuf_16).
 proc split_groups {items limit span} {
     set xs [lmap item $items {lindex $item 1}]
     set ys [lmap item $items {lindex $item 2}]
     set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
     set extent [expr {max($width, $height)}]
-    set count [llength $items]
-    if {$count <= $limit && ($extent <= $span || (4 * $count <= $limit && $extent <= 2 * $span))} {
+    if {[llength $items] <= $limit && ($extent <= $span || (4 * [llength $items] <= $limit && $extent <= 2 * $span))} {
         return [list $items]
     }
-    set parts [expr {max(2, int(ceil($count / double($limit))))}]
-    set first [expr {max(1, min($count - 1, int(round($count * floor($parts / 2.0) / $parts))))}]
     set axis [expr {$width >= $height ? 1 : 2}]
     set sorted [lsort -real -index $axis $items]
-    concat [split_groups [lrange $sorted 0 [expr {$first - 1}]] $limit $span] \
-        [split_groups [lrange $sorted $first end] $limit $span]
+    set half [expr {[llength $sorted] / 2}]
+    concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
+        [split_groups [lrange $sorted $half end] $limit $span]
 }
 
 proc group_centre {items} {
@@ -210,12 +204,6 @@ proc balance_heads {heads share} {
         dict set latest [$head getName] [latest_below $head]
     }
     set target [quantile [dict values $latest] $share]
-    set order [lsort -real -decreasing -stride 2 -index 1 $latest]
-    puts "clock_tree: latest sinks below the cells before balance, latest first:"
-    foreach {name value} [lrange $order 0 15] {
-        puts [format "    %.3f  %s" $value $name]
-    }
-    puts [format "    ... earliest %.3f  %s" [lindex $order end] [lindex $order end-1]]
     set chains [dict create]
     set middle [expr {[llength $delay_ladder] / 2}]
     foreach head $heads {
