@@ -3,8 +3,10 @@ Hwange-TXA design review
 
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. A second reading of the plan later added cases
-R1 to R5, and the second ``clk_core`` structure of release 1.1 got a review
-of its own (cases K1 to K9). Each row gives the failing case, its severity, what the design
+R1 to R5, the second ``clk_core`` structure of release 1.1 got a review
+of its own (cases K1 to K9), the inverter structure of release 1.2 another
+(cases L1 to L10) and the clock floorplan of release 1.3 a third (cases M1
+to M12). Each row gives the failing case, its severity, what the design
 does about it, and the testbench run or flow run that covers it. Run names
 are the testbench's ``+test=`` values and the flow's make targets.
 
@@ -206,4 +208,80 @@ L10   Hundreds of gate copies must each be paired     low       The copies share
                                                                 undecided with the project's job and with its
                                                                 setting for copied gates. No copied tree was
                                                                 adopted.
+====  ==============================================  ========  ==============================================  ==================================
+
+Clock floorplan
+---------------
+
+The reviewer had the requirements, the specification's clock section and
+the floorplan and clock sections of the release 1.3 plan (regions, pins,
+the clock floorplan with its first budget, the trunk and the heads), and
+worked the far north GFSK register, a 256x32 clock pin, the lowest slot
+buffer row, a result port register against its 3.9 ns output budget and
+the scan clock path to the moved mux at ss. Polarity passed: every sink
+sees an even number of inversions and every gate the true clock. The
+result port keeps 1.0 to 1.8 ns for its clock-to-output at the arrivals
+of the plan and the trials. The trials are those of
+``runs/clock_tree_attempts.rst``. The arrangement was not adopted, so most
+fixes are its own record.
+
+====  ==============================================  ========  ==============================================  ==================================
+#     failing case                                    severity  fix                                             covered by
+====  ==============================================  ========  ==============================================  ==================================
+M1    The first budget gave 3.49 ns for the latest    high      The budget was taken again with the stages of   trials j1 to j21
+      sink, but trials of the arrangement read 4.138            M2 to M4 and comes to 4.59 ns at the GFSK
+      to 4.154 ns at the clock tree stage, over 4.0             line-gate register, over 3.6 ns. The
+      ns and 0.55 ns over the 3.6 ns that building              arrangement was built before that and routed
+      required.                                                 at 4.494 to 5.016 ns, so it was not adopted
+                                                                and the release 1.2 layout stays.
+M2    The latest north sink sits behind a nested      high      Added to the budget as a nested-gate row.       trials j14, j16
+      gate, which the budget left out: a GFSK line-             Merging the nested gates into their parents
+      gate register reads 3.96 ns plus the tap                  needs an RTL change, and the RTL is frozen.
+      driver, and no pin height brings it under 3.6             Hanging the own registers beside the nested
+      ns.                                                       gates without the fork made the GFSK tree
+                                                                later (4.474 against 4.151 ns).
+M3    Each north group has a driver at its point of   high      Added to the budget. Measured, a node driver    trials j16, j20, j21
+      the line, and the budget has no row for it                of nine heads on 1,068 um took 0.77 ns on the
+      (0.45 to 1.02 ns by the earlier trees).                   estimate and 0.98 ns routed; taps of three
+                                                                heads gave a routed skew of 0.618 to 0.640 ns
+                                                                and an insertion over 4.5 ns.
+M4    The mux's 0.82 ns was measured into 830 um of   high      The node holds the first cell of each line and  clock budget of trial j16
+      wire, but at the node it also drives both                 the tap drivers of the node's heads, as
+      lines and the tap drivers.                                proposed. The budget now takes the measured
+                                                                1.00 ns (0.91 ns on the estimate, 1.01 ns
+                                                                routed).
+M5    The plan has no row for the earliest sink or    medium    Every trial was measured at ss, tt and ff at    ``make clock-targets`` on each
+      the skew, and the chains are set at ss alone              the clock tree stage and the routed ones after  trial
+      while the skew limit holds at tt and ff too.              extraction. tt and ff met 0.6 ns in every
+                                                                trial but j19 (0.640 ns at tt); the ss skew
+                                                                rose to 0.618 to 1.241 ns once routed.
+M6    The scan clock path to the moved mux is not     medium    The chains change tree only through a lockup    sign-off ``slack`` in shift on run
+      budgeted, and a pclk-to-clk_core hop in a                 latch and are ordered by tree (physical plan,   70213d7-release
+      chain would miss hold in shift by about 1.1 ns            section Scan), and shift hold is signed off at
+      at ss.                                                    ss, tt and ff. The trial moved the scan pins
+                                                                with the clock pin, so scan_clk crosses the
+                                                                core to the mux as before. The trial was not
+                                                                signed off.
+M7    No slew budget is given for the line, tap,      medium    The release layout passes sign-off's            sign-off ``electrical``, run
+      head and scan clock nets.                                 electrical and clock-pin slew checks. The       70213d7-release
+                                                                trial layouts were not signed off, so their
+                                                                slews were not checked there.
+M8    The OFDM datapath box, 742 um wide, cannot      low       The box stood below the macros, and the record  document only
+      stand between the two 256x32 macros, which are            describes it so.
+      320 um apart.
+M9    The clk_core root box at y 3,600 lies inside    low       Both muxes were placed beside their pins in     clock budget reports
+      the lane band, and the clk_smp box inside the             every run (clk_smp mux at x 1,144, y 46;
+      south region.                                             clk_core mux at x 30, y 3,601 in the trial).
+                                                                The box only holds the mux near the pin.
+M10   The slot buffer section starts the rows 200 um  low       The first row stands at the first height at or  ``check-floorplan``
+      above the core edge, which does not give the              above 200 um from the core edge that gives the
+      0.8 um offset that it claims; only y 212.16               offset, y 212.16 on the die. The section now
+      does.                                                     says so.
+M11   Arithmetic: 0.45 x 1.48 is 0.67 ns, the OFDM    low       Corrected in the plan: 3.39 ns at the OFDM      document only
+      gate hangs on the point at y 5,100 (1.50 mm),             datapath with the first costs.
+      and the buffered-line south figure is 3.97 ns.
+M12   The GFSK spread is given as 514 x 1,588 um in   low       They measure different things: the box of the   document only
+      one place and 1,746 um in another.                        gate's registers (515 x 1,589 um on the
+                                                                release layout) and the half perimeter of its
+                                                                fork's net (1,746 um). The plan names each.
 ====  ==============================================  ========  ==============================================  ==================================

@@ -6,11 +6,13 @@ fourteen SRAM macros. The outline is long and narrow: samples enter at the
 south edge, the slot buffer and the lane array follow the data north, and
 the measurement paths and the result port sit at the north end. These notes
 derive the sizes and margins that the flow settings carry. Figures that come
-from a layout run name the run by the first twelve digits of the SHA-256 of
-its synthesis input list (``build/synth/synth.sum``). The outline figures
-come from run a4b6dc981cc0 (RTL of commit 2d6b625), and the clock, route
-and finish figures from run 3f6182c6dba7 (RTL of commit b280d6e), with the
-settings as committed.
+from a layout run name the run. The outline was fixed at RTL freeze from the
+frozen netlist (commit 1d5a200). The clock, route and finish figures are
+those of the release 1.2 layout: the sign-off and clock figures come from
+its release run 70213d7-release, and the stage figures of the flow's own
+logs from run 2684e99-rebuild, which rebuilt the same flow and RTL from an
+empty build folder and reproduced the release run's clock figures exactly
+(4.478 ns and 0.563 ns at ss).
 
 Outline
 -------
@@ -46,8 +48,10 @@ shorter.
 Slot buffer
 -----------
 
-The twelve 512x32 macros stand in six rows of two, starting 200 um above
-the core's south edge. Each macro has pins on all four edges: port 0's
+The twelve 512x32 macros stand in six rows of two. The lowest row stands
+at the first height at least 200 um above the core's south edge at which
+its top edge lies 0.8 um above a multiple of 6.9 um, 202.16 um above the
+core edge (y 212.16 um on the die). Each macro has pins on all four edges: port 0's
 clock, selects and upper address bits on its west edge, port 1's select and
 address bits on its east edge. So every column is turned to put ``clk0``
 toward the spine, and its outer pins face a routing strip along the core
@@ -253,11 +257,11 @@ total                       4.48               3.91
 ==========================  =================  =================
 
 The latest sink is a GFSK register in the far north. The GFSK gate has no
-chain, but its fork drives 1,746 um to the twig above its registers. The
-earliest sink is a slot buffer register (``write_enable_a[5]``) behind a
-free head whose chain takes 1.03 ns. The trunk takes 1.6 to 2.3 ns to the
-heads, the repeated taps the longest. ``runs/clock_tree_attempts.rst``
-compares the trees that were tried.
+chain, but its fork drives a net of 1,746 um (half perimeter) to the twig
+above its registers. The earliest sink is a slot buffer register
+(``write_enable_a[5]``) behind a free head whose chain takes 1.03 ns. The
+trunk takes 1.6 to 2.3 ns to the heads, the repeated taps the longest.
+``runs/clock_tree_attempts.rst`` compares the trees that were tried.
 
 .. image:: pictures/clock_tree.png
    :width: 300
@@ -399,6 +403,120 @@ No variant beat the release tree, which read 4.58 ns and 0.64 ns on the
 same route stage, so it stays, and the inverter tree is kept in the
 history as commit cd5d48d.
 
+Clock floorplan
+~~~~~~~~~~~~~~~
+
+With the trees of releases 1.0 to 1.2 the latest sink was a far north
+GFSK register: 2.27 ns through the trunk to its gate, then 2.2 ns of
+gate, fork and twigs, because the gate's registers spread over 515 x
+1,589 um. For release 1.3 the floorplan was changed for the clock (commit
+e941338, taken back in d115f3e):
+
+* ``clk_core`` moves up the west edge to y 3,600 um with its root mux
+  beside it, and the scan pins follow it on the east edge.
+* ``peak``, the OFDM FFT, the OFDM datapath, ``gfsk`` and ``seq`` each get
+  a region sized from their cells at the lanes' density of 55%, and the
+  regions hold the timed placement pass, which keeps no buffer or size.
+* The tree starts at a node on the centre line at the pin's height. A line
+  of clkinv_16 runs down the spine with a tap at every SRAM row, and a
+  second one up the centre line with a point every 500 um, where the north
+  heads hang on drivers of their own, a clkbuf_16 or a clkinv_16 by the
+  line's polarity.
+* Every root gate stands at the centre of its registers, the free
+  registers go to heads by place, and the core reset synchronizer and its
+  test-mode gate stand at the centre of their loads.
+
+The root gates' registers came together as planned. On the placed design
+(run e941338-eco against the release layout):
+
+=========================  ======  ===================  ===================
+root gate                  sinks   release 1.2 (um)     trial (um)
+=========================  ======  ===================  ===================
+OFDM datapath              1,923   699 x 1,257          736 x 402
+OFDM FFT stage 64          2,340   667 x 443            364 x 596
+OFDM FFT stage 32          1,188   387 x 231            320 x 291
+GFSK                       1,780   515 x 1,589          461 x 462
+lanes 0 to 3               492     768 to 911 x 474     815 to 831 x 89
+                                   to 680               to 103
+lanes 4 to 15              492     702 to 882 x 128     816 to 835 x 93
+                                   to 218               to 104
+=========================  ======  ===================  ===================
+
+The budget was first taken at ss from stage costs measured on routed
+layouts of the earlier trees: pin to root mux 0.24 ns, the mux2_8 over
+830 um 0.82 ns, a line of clkinv_16 0.45 ns/mm and of clkbuf_16 0.6
+ns/mm, a root gate that drives several loads 0.8 ns, a twig level 0.45
+ns, a leaf 0.4 ns and a row tap 0.6 ns. It gave 3.39 ns at the OFDM
+datapath (1.5 mm of line to the point at y 5,100 um) and 3.49 ns at the
+lowest slot buffer row, a spread of 0.10 ns, and the pin height that
+equalizes the two sides came out near 3,470 um. That reached the 3.6 ns below which the
+arrangement was to be built, and it was built. The review of the section
+(cases M1 to M12 in ``doc/design_review.rst``) then found three
+stages that the budget had left out: the driver at each point of the
+north line (0.45 to 1.02 ns by the earlier trees), the nested gates below
+the GFSK and lane gates, and the load of the line cells and tap drivers
+on the mux at the node. With them, at the same costs:
+
+==============================  ===============  ===============  ===============
+stage, at ss                    GFSK line-gate   lane             row 0 (ns)
+                                register (ns)    accumulator
+                                                 register (ns)
+==============================  ===============  ===============  ===============
+pin to root mux                 0.24             0.24             0.24
+mux and 830 um to the node      1.00             1.00             1.00
+inverter line                   0.45 (1.0 mm)                     1.43 (3.18 mm)
+tap driver at the point         0.45             0.80
+root gate or row tap            0.80             0.80             0.60
+nested gate                     0.80             0.80
+twig level                      0.45
+leaf and its wire               0.40             0.40             0.40
+total                           4.59             4.04             3.67
+==============================  ===============  ===============  ===============
+
+The mux row takes the arrival measured at the node (0.91 ns at the clock
+tree stage and 1.01 ns routed, against 0.82 ns over the bare wire). By the
+corrected budget no pin height brings the gated north registers under
+3.6 ns, so by its own rule the arrangement should not have been built.
+
+Built, the arrangement did better than the corrected budget at the clock
+tree stage and worse once routed. The best variant read 3.954 ns and
+0.411 ns at ss on the placement estimate, and 4.504 ns and 0.733 ns
+routed and extracted (``runs/clock_tree_attempts.rst``, release 1.3
+attempts). The placement estimate priced a tap driver at the node that
+drives nine lane gates over 1,068 um at 0.77 ns, and the extracted
+layout gave it 0.98 ns; every head on such a net arrived 0.44 to 0.59 ns
+later than the balance had counted on, while the line stages and the
+single-load taps kept within 0.2 ns. The chains that the balance had
+sized on the estimate stayed at the heads that the extracted wires made
+late. The routed stage budget of the latest sink, a register of the lane
+array's trunk behind a free head at the node:
+
+==========================  =================
+stage                       latest sink (ns)
+==========================  =================
+pin to root mux             0.18
+mux and wire to the node    1.01
+tap driver, 9 heads         1.12
+balance chain at the head   1.35
+free head                   0.33
+balance cell at the leaf    0.26
+leaf and its wire           0.27
+total                       4.50
+==========================  =================
+
+No variant routed better than the release 1.2 layout (4.478 ns and
+0.563 ns), so the release 1.2 floorplan and tree stay. This was the
+fourth attempt at the ss insertion, after the buffered trees of release
+1.0, the repeated lines and gate copies of release 1.1 and the inverter
+trees of release 1.2. What limits the insertion at ss is the depth of the
+gated trees. Below the mux a GFSK or lane register still passes a node or
+point driver, its gate, a nested gate or fork, a twig and a leaf, 0.4 to
+1.0 ns each at ss, and before any balance the GFSK registers came to
+4.151 ns at the clock tree stage. A balance sized on the placement
+estimate then misses the heads that the extracted wires make 0.3 to 0.6
+ns later. Removing a level needs the nested gates merged into their
+parents, which the frozen RTL does not allow.
+
 Power grid
 ----------
 
@@ -459,7 +577,8 @@ trial tree, one timed placement pass              27,857           261%
 trial tree, scan enable tree left out             1,336
 two placement passes, after the trunk             4,851            115%
 the same, wires by corner (run a47e23b-release)    4,042            113%
-setup repaired first (run 70213d7-release)        4,067
+setup repaired first (run 70213d7-release)        4,067            113%
+clock floorplan trial (run e941338-eco)           2,398            118%
 ================================================  ===============  ===========
 
 .. image:: pictures/congestion.png
@@ -469,6 +588,11 @@ The picture shows the cells of the global route stage of run
 a47e23b-release coloured by unit, with the gcells that the router lists
 over the adjusted capacity in red, brighter for larger overflow. Most of
 them lie in the spine between the top row of slot buffer SRAMs.
+
+The clock floorplan trial (section Clock floorplan) held every north unit
+in a region through the timed pass and left less overflow, 2,058 of its
+2,301 listed gcells in the lanes' band between y 3,000 and 4,000 um, where
+its tightest gcell lies. It was not adopted.
 
 The overflow that is left lies over the adjusted capacity only: every one
 of its gcell edges still has free tracks, 88% of it is on met2, and the
@@ -515,42 +639,34 @@ each with the typical SRAM view.
   no GDS holds stops the merge (``make gds-bad`` shows this with the SRAM
   layouts left out).
 
-The stages gave the figures below. Placement is timed at ss alone, the
-later stages at ss and ff with both views in one session. Setup and hold
-are the worst slacks. The design area holds the cells, the taps and the
-macros, before fill.
+The stages gave the figures below (run 2684e99-rebuild). Placement is timed
+at ss alone, the later stages at ss and ff with both views in one session.
+Setup and hold are the worst slacks. The design area holds the cells, the
+taps and the macros, before fill.
 
 ============  ==========  ==========  ===============  ==========  ===================
 stage         setup       hold        overflow tracks  router DRC  design area
 ============  ==========  ==========  ===============  ==========  ===================
-placement     0.53 ns     0.18 ns                                  5.36 mm2 (54%)
-clock tree    0.23 ns     0.10 ns                                  5.40 mm2 (55%)
-global route  0.00 ns     0.10 ns     4,851
-final         0.13 ns     0.10 ns                      0           5.42 mm2 (55%)
+placement     0.57 ns     0.18 ns                                  5.42 mm2 (55%)
+clock tree    0.25 ns     0.10 ns                                  5.42 mm2 (55%)
+global route  -0.66 ns    0.10 ns     4,067
+final         0.19 ns     0.08 ns                      0           5.43 mm2 (55%)
+ECO           0.15 ns     0.09 ns                      0           5.43 mm2 (55%)
 ============  ==========  ==========  ===============  ==========  ===================
 
-One session a corner, the final layout meets setup at ss, tt and ff, and
-its worst hold is 0.31 ns at ss, 0.16 ns at tt and 0.10 ns at ff. After
-the repair with diodes and jumpers the antenna check finds no violation.
-By the flow's own
-extraction four inputs of the scan enable tree are 0.02 ns over the
-0.75 ns slew limit.
+The global route figure is not a miss: the global routes give short nets
+about twice their extracted capacitance, and the same paths meet once
+routed and extracted. One session a corner, the ECO stage's layout meets
+setup at ss, tt and ff, and its worst hold is 0.31 ns at ss, 0.16 ns at tt
+and 0.09 ns at ff. After the repair with diodes the antenna check finds no
+violation.
 
-Sign-off's timing of the same layout (slack and electrical only) found
-setup met with 0.08 ns at ss, but two faults the flow does not see:
-
-* Slew at ss on 2,650 pins: 2,226 ``SCE`` pins and 143 inputs of the scan
-  enable tree, 248 SRAM address pins, and 33 others, among them the free
-  buffers of the two outer taps. Sign-off's wire capacitance is higher
-  than the flow's extraction, and the scan enable nets are constant under
-  case analysis, so the flow's repair sees no slew on them. Keeping half of
-  every slew limit in hand during repair was tried and changed nothing
-  (2,417 pins). Both need the flow's parasitics from the kit's own rules.
-* Output hold in shift mode on 34 of the 76 APB outputs, worst
-  ``apb_prdata`` by 1.11 ns at ss. The ports count from the mean arrival
-  of ``scan_clk``, which the ``clk_core`` registers set near 5 ns, while
-  the APB registers are clocked 2 ns earlier through the ``pclk`` mux. The
-  flow repairs the functional mode only.
+Sign-off's timing of the release layout (run 70213d7-release) passes every
+slack check (45 of 45) and every electrical check (19 of 19): setup +0.384
+ns at ss in func mode, hold +0.082 ns at ff, clock-pin slew 142.0 ps at tt.
+Two faults that only sign-off saw on an earlier layout, slew on the scan
+enable nets and output hold in shift mode on the APB outputs, were fixed
+in the flow (``runs/layout_misses.rst``).
 
 ``make corner-figures FIGURES_STAGE=6_final`` gives the clock and timing
 figures of a stage at ss, tt and ff, one session a corner, as sign-off

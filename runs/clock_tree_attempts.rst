@@ -379,3 +379,158 @@ layout (run 70213d7-release) reads 4.478 ns and 0.563 ns at ss, 2.424 ns
 and 0.283 ns at tt and 1.594 ns and 0.186 ns at ff, so the skew now meets
 0.6 ns at every corner and the insertion at ss stays 0.5 ns over.
 
+
+Release 1.3 attempts
+--------------------
+
+Release 1.3 changed the floorplan for the clock instead of the tree alone
+(``doc/physical_plan.rst``, section Clock floorplan): ``clk_core`` at y
+3,600 um on the west edge, a region for each north unit held through the
+timed placement pass, every root gate at the centre of its registers, and
+a tree from a node on the centre line at the pin's height, with a line of
+clkinv_16 down the spine to a tap at every SRAM row and another up the
+centre line to the north heads. The flow is commit e941338, and commit
+d115f3e takes the release 1.2 flow back. Each arrangement was judged at the
+clock tree stage on the placement estimate, one corner a session
+(``scripts/corner_figures.tcl``) with ``make clock-budget`` at ss, and the
+best were routed to the ECO stage. All figures are in ns, without
+derates.
+
+(j1)  The unit regions, removed before the timed pass as in release 1.2,
+      and four band taps at the node. The timed pass drew a lane 0
+      register 2.8 mm south, and its branch was the latest sink.
+
+(j2)  The regions hold the timed pass, which keeps no buffer or size. Every
+      root gate's registers then lie within 829 um (the lanes) and 736 um
+      (the OFDM datapath).
+
+(j3)  A tap driver at the node for every group of four heads, 16 loads on
+      the mux. The mux stage grew by 0.19 ns.
+
+(j4)  Groups of up to 10 heads within 1,000 um, and groups cut along
+      their longer side into whole groups of the limit, so leaves and
+      twigs come out nearly full (1,177 tree cells against 1,515).
+
+(j5)  (j4) with a tap of its own for a head of more than 1,000 sinks.
+
+(j6)  (j5) with groups of 6 within 700 um.
+
+(j7)  (j5) with every leaf at clkbuf_16 before the balance.
+
+(j8)  (j7) with the free north registers in groups within 300 um. With
+      600 um the OFDM macros' clock pins sat behind a head 1,646 um away.
+
+(j9)  (j8) with row leaves within 400 um and up to 16 on a row tap, which
+      takes a level of twigs out of every row.
+
+(j10) (j9) with the pin at y 3,400.
+
+(j11) (j9) with the core reset synchronizer and its gate at the centre of
+      their loads.
+
+(j12) (j9) with the line of clkinv_16 up the centre line, a point every
+      500 um, on the placement of (j2).
+
+(j13) (j12) on the placement of (j11).
+
+(j14) (j13) with the gate's own registers beside its nested gates, with
+      no fork.
+
+(j15) (j13) with leaves of up to 20 sinks.
+
+(j16) (j13) with heads balanced toward their 90th percentile, not the
+      95th; commit e941338.
+
+(j17) (j16) with leaves of up to 20 sinks.
+
+(j18) (j16) balanced toward the 85th percentile.
+
+(j19) (j16) with every chain stepped again along its ladder on the global
+      routes in the route stage.
+
+(j20) (j16) with taps of up to 3 heads.
+
+(j21) (j20) within 400 um.
+
+=======  ===============  ===============  ===============  ===============  ===============  ===============
+trial    4_cts, ss        4_cts, tt        4_cts, ff        7_eco, ss        7_eco, tt        7_eco, ff
+=======  ===============  ===============  ===============  ===============  ===============  ===============
+j1       4.631 / 0.615    2.535 / 0.381    1.638 / 0.241
+j2       4.314 / 0.443    2.362 / 0.250    1.575 / 0.203
+j3       4.412 / 0.392    2.462 / 0.267    1.639 / 0.213
+j4       4.321 / 0.382    2.434 / 0.258    1.630 / 0.205
+j5       4.401 / 0.398    2.436 / 0.249    1.617 / 0.194
+j6       4.396 / 0.389    2.454 / 0.233    1.632 / 0.190
+j7       4.404 / 0.402    2.457 / 0.262    1.627 / 0.195
+j8       4.154 / 0.382    2.333 / 0.242    1.560 / 0.208
+j9       4.134 / 0.385    2.319 / 0.229    1.562 / 0.210
+j10      4.170 / 0.387    2.390 / 0.319    1.608 / 0.258
+j11      4.138 / 0.359    2.295 / 0.191    1.545 / 0.182
+j12      4.012 / 0.382    2.262 / 0.233    1.509 / 0.188
+j13      3.992 / 0.387    2.235 / 0.212    1.501 / 0.183    4.494 / 0.737    2.422 / 0.319    1.602 / 0.188
+j14      4.070 / 0.465    2.247 / 0.256    1.502 / 0.207
+j15      4.013 / 0.320    2.235 / 0.207    1.513 / 0.191
+j16      3.954 / 0.411    2.224 / 0.271    1.483 / 0.208    4.504 / 0.733    2.447 / 0.376    1.606 / 0.233
+j17      3.967 / 0.442    2.230 / 0.298    1.481 / 0.217
+j18      3.954 / 0.502    2.224 / 0.302    1.483 / 0.225
+j19                                                         5.016 / 1.241    2.720 / 0.640    1.790 / 0.399
+j20      4.217 / 0.590    2.368 / 0.349    1.584 / 0.261    4.523 / 0.640    2.486 / 0.346    1.663 / 0.261
+j21      4.268 / 0.547    2.400 / 0.328    1.605 / 0.250    4.548 / 0.618    2.504 / 0.321    1.677 / 0.243
+=======  ===============  ===============  ===============  ===============  ===============  ===============
+
+Each pair is insertion / skew. Setup and hold closed at the ECO stage in
+every routed trial (j16: setup met at every corner, hold +0.338 ns at ss,
++0.173 at tt, +0.088 at ff in the flow's extraction).
+
+What the trials show
+~~~~~~~~~~~~~~~~~~~~
+
+The regions did what the floorplan asked of them: with the timed pass held
+in them, the GFSK gate's registers came into 461 x 462 um and the OFDM
+datapath's into 736 x 402 um (table in ``doc/physical_plan.rst``, section
+Clock floorplan). At the clock tree stage the latest heads before any
+balance were then the GFSK gate (4.151 ns in j16), the tap of SRAM row 1
+(4.096 ns) and the OFDM datapath gate (3.931 ns), and the line of
+inverters up the centre line took 0.12 ns off the insertion against taps
+of clkbuf_16 from the node with repeaters (j12 against j9).
+
+The placement estimate did not hold once routed. In j16 the heads on the
+node's tap drivers, each with eight or nine gates or free heads on about
+1 mm of net, arrived 0.44 to 0.59 ns later in the extracted layout than on
+the estimate, while the line stages and the single-load taps moved by 0.1
+to 0.2 ns. The chains that the balance had put on those heads stayed, so
+the latest sink became a lane trunk register behind a free head with
+1.35 ns of chain (``doc/physical_plan.rst``, section Clock floorplan).
+Stepping the chains again on the global routes (j19) made it worse, as
+the same step on the extracted wires did in release 1.0: the global routes
+give every short net at least a gcell of wire, and the chains below the
+heads rose toward a higher target. Taps of three heads (j20, j21) brought
+the routed skew to 0.618 to 0.640 ns but the insertion stayed above
+4.5 ns.
+
+With the floorplan at global route the overflow fell from 4,067 to 2,398
+tracks, 2,058 of the 2,301 listed gcells in the lanes' band. The worst
+setup path at the clock tree stage had +0.421 ns (a GFSK CORDIC register),
+against +0.248 ns on the release layout.
+
+The core reset synchronizer and its test-mode gate, placed at the centre
+of their loads in j11 and later trials, reach the slot buffer's own
+synchronizer through 13 buffers with +5.001 ns of recovery slack at ss
+(j16, flow's extraction), against 30 buffers that ran north to the lanes
+and back with +1.016 ns on the release layout. It was taken back with the
+floorplan, because it changes the layout.
+
+What limits the insertion
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+This floorplan was the fourth attempt at the ss insertion, after the
+buffered trees of release 1.0, the repeated lines and gate copies of
+release 1.1 and the inverter trees of release 1.2. None routed better than
+the release 1.2 tree (4.478 ns and 0.563 ns), which stays. At ss every
+gated register passes, below the mux, a node or point driver, its gate,
+a nested gate or fork, a twig and a leaf, each 0.4 to 1.0 ns, so the GFSK
+and lane registers come to about 4.2 ns before any balance on the
+placement estimate and later once routed; the far north distance itself
+is no longer the limit. A shallower tree needs the nested gates merged
+into their parents in the RTL, which is frozen, and a balance that works
+on extracted wires.

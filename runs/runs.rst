@@ -32,6 +32,8 @@ fedc866-release      sign-off     --         --         --         --        -- 
 97eeabe-eco          ECO          --         --         --         --        --     --             design repair on global routes: skew 0.636
 70213d7-release      sign-off     +0.384     0.00       +0.082     --        0      5,332,514 um2  release 1.2, SIGNOFF PASS, recorded
 7bae155-release      sign-off     +0.384     0.00       +0.082     --        0      5,332,514 um2  --release bars, SIGNOFF PASS, lock
+2684e99-rebuild      ECO          +0.15      0.00       +0.09      4,067     0      --             release 1.2 flow rebuilt, flow's figures; 4.478/0.563
+e941338-eco          trial tree   +0.24      0.00       +0.09      2,398     0      --             clock floorplan j16, flow's figures; 4.504/0.733
 ===================  ===========  =========  =========  =========  ========  =====  =============  ===================================
 
 Records
@@ -45,7 +47,7 @@ Records
 * ``rc_correlation.rst``: the flow's wire parasitics against sign-off's
 * ``npc2_drc.rst``: the npc.2 markers beside ``and2_0`` and their fix
 * ``layout_misses.rst``: the sign-off misses of the a437d00 layout
-* ``clock_tree_attempts.rst``: the ``clk_core`` tree structures compared
+* ``clock_tree_attempts.rst``: the ``clk_core`` tree structures and the clock floorplan compared
 * ``release_1_0.rst``: the release run of release 1.0
 * ``release_1_1.rst``: the release runs of release 1.1
 * ``release_1_2.rst``: the release runs of release 1.2 and the route stage's repair
