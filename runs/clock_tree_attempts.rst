@@ -452,6 +452,12 @@ derates.
 
 (j21) (j20) within 400 um.
 
+(j22) (j16) with the head chains stepped again on the extracted wires in
+      the ECO stage. After the first round of swaps (36 of 54 chains) the
+      extraction refused the layout (RCX-0577, 67 faults), because the new
+      masters' pins touch the old wires. A balance on extracted wires
+      therefore needs a route between rounds, and it was not pursued.
+
 =======  ===============  ===============  ===============  ===============  ===============  ===============
 trial    4_cts, ss        4_cts, tt        4_cts, ff        7_eco, ss        7_eco, tt        7_eco, ff
 =======  ===============  ===============  ===============  ===============  ===============  ===============
