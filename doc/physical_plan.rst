@@ -51,11 +51,11 @@ Slot buffer
 The twelve 512x32 macros stand in six rows of two. The lowest row stands
 at the first height at least 200 um above the core's south edge at which
 its top edge lies 0.8 um above a multiple of 6.9 um, 202.16 um above the
-core edge (y 212.16 um on the die). Each macro has pins on all four edges: port 0's
-clock, selects and upper address bits on its west edge, port 1's select and
-address bits on its east edge. So every column is turned to put ``clk0``
-toward the spine, and its outer pins face a routing strip along the core
-edge.
+core edge (y 212.16 um on the die). Each macro has pins on all four edges:
+port 0's clock, selects and upper address bits on its west edge, port 1's
+select and address bits on its east edge. So every column is turned to put
+``clk0`` toward the spine, and its outer pins face a routing strip along
+the core edge.
 
 ======  ================  ================  ==========================
 row     west (bank A)     east (bank B)     edge toward the south
@@ -443,19 +443,19 @@ lanes 4 to 15              492     702 to 882 x 128     816 to 835 x 93
 =========================  ======  ===================  ===================
 
 The budget was first taken at ss from stage costs measured on routed
-layouts of the earlier trees: pin to root mux 0.24 ns, the mux2_8 over
-830 um 0.82 ns, a line of clkinv_16 0.45 ns/mm and of clkbuf_16 0.6
-ns/mm, a root gate that drives several loads 0.8 ns, a twig level 0.45
-ns, a leaf 0.4 ns and a row tap 0.6 ns. It gave 3.39 ns at the OFDM
-datapath (1.5 mm of line to the point at y 5,100 um) and 3.49 ns at the
-lowest slot buffer row, a spread of 0.10 ns, and the pin height that
-equalizes the two sides came out near 3,470 um. That reached the 3.6 ns below which the
+layouts of the earlier trees: pin to root mux 0.24 ns, the mux2_8 over 830
+um 0.82 ns, a line of clkinv_16 0.45 ns/mm and of clkbuf_16 0.6 ns/mm, a
+root gate that drives several loads 0.8 ns, a twig level 0.45 ns, a leaf
+0.4 ns and a row tap 0.6 ns. It gave 3.39 ns at the OFDM datapath (1.5 mm
+of line to the point at y 5,100 um) and 3.49 ns at the lowest slot buffer
+row, a spread of 0.10 ns, and the pin height that equalizes the two sides
+came out near 3,470 um. That reached the 3.6 ns below which the
 arrangement was to be built, and it was built. The review of the section
-(cases M1 to M12 in ``doc/design_review.rst``) then found three
-stages that the budget had left out: the driver at each point of the
-north line (0.45 to 1.02 ns by the earlier trees), the nested gates below
-the GFSK and lane gates, and the load of the line cells and tap drivers
-on the mux at the node. With them, at the same costs:
+(cases M1 to M12 in ``doc/design_review.rst``) then found three stages
+that the budget had left out: the driver at each point of the north line
+(0.45 to 1.02 ns by the earlier trees), the nested gates below the GFSK
+and lane gates, and the load of the line cells and tap drivers on the mux
+at the node. With them, at the same costs:
 
 ==============================  ===============  ===============  ===============
 stage, at ss                    GFSK line-gate   lane             row 0 (ns)
@@ -473,8 +473,9 @@ leaf and its wire               0.40             0.40             0.40
 total                           4.59             4.04             3.67
 ==============================  ===============  ===============  ===============
 
-The mux row takes the arrival measured at the node (0.91 ns at the clock
-tree stage and 1.01 ns routed, against 0.82 ns over the bare wire). By the
+The mux row takes the stage measured from the mux input to the node's
+cells (0.91 ns at the clock tree stage and 1.01 ns routed, against 0.82 ns
+over the bare wire). By the
 corrected budget no pin height brings the gated north registers under
 3.6 ns, so by its own rule the arrangement should not have been built.
 
