@@ -665,9 +665,10 @@ violation.
 Sign-off's timing of the release layout (run 70213d7-release) passes every
 slack check (45 of 45) and every electrical check (19 of 19): setup +0.384
 ns at ss in func mode, hold +0.082 ns at ff, clock-pin slew 142.0 ps at tt.
-Two faults that only sign-off saw on an earlier layout, slew on the scan
-enable nets and output hold in shift mode on the APB outputs, were fixed
-in the flow (``runs/layout_misses.rst``).
+Two faults that only sign-off saw on an earlier layout no longer appear
+on the release layout: slew on the scan enable nets, repaired since with
+their case analysis lifted (``runs/final_signoff.rst``), and output hold in
+shift mode on the APB outputs.
 
 ``make corner-figures FIGURES_STAGE=6_final`` gives the clock and timing
 figures of a stage at ss, tt and ff, one session a corner, as sign-off
