@@ -537,6 +537,9 @@ gated register passes, below the mux, a node or point driver, its gate,
 a nested gate or fork, a twig and a leaf, each 0.4 to 1.0 ns, so the GFSK
 and lane registers come to about 4.2 ns before any balance on the
 placement estimate and later once routed; the far north distance itself
-is no longer the limit. A shallower tree needs the nested gates merged
+is no longer the limit. Routed and extracted, the latest sinks below the
+heads that the balance left without a chain in j16 end at 4.202 ns (GFSK),
+4.031 ns (OFDM datapath), 4.028 ns (row 1) and 4.006 ns (row 0), so even a
+balance on the extracted wires would leave the insertion near 4.2 ns. A shallower tree needs the nested gates merged
 into their parents in the RTL, which is frozen, and a balance that works
 on extracted wires.
