@@ -270,9 +270,10 @@ M8    The OFDM datapath box, 742 um wide, cannot      low       The box stood be
       stand between the two 256x32 macros, which are            describes it so.
       320 um apart.
 M9    The clk_core root box at y 3,600 lies inside    low       Both muxes were placed beside their pins in     clock budget reports
-      the lane band, and the clk_smp box inside the             every run (clk_smp mux at x 1,144, y 46;
-      south region.                                             clk_core mux at x 30, y 3,601 in the trial).
-                                                                The box only holds the mux near the pin.
+      the lane band, and the clk_smp box inside the             every run: the clk_smp mux at x 1,130, y 46 on
+      south region.                                             the release layout, the clk_core mux at x 30,
+                                                                y 3,601 in the trial. The box only holds the
+                                                                mux near its pin.
 M10   The slot buffer section starts the rows 200 um  low       The first row stands at the first height at or  ``check-floorplan``
       above the core edge, which does not give the              above 200 um from the core edge that gives the
       0.8 um offset that it claims; only y 212.16               offset, y 212.16 on the die. The section now

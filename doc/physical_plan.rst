@@ -415,8 +415,9 @@ e941338, taken back in d115f3e):
 * ``clk_core`` moves up the west edge to y 3,600 um with its root mux
   beside it, and the scan pins follow it on the east edge.
 * ``peak``, the OFDM FFT, the OFDM datapath, ``gfsk`` and ``seq`` each get
-  a region sized from their cells at the lanes' density of 55%, and the
-  regions hold the timed placement pass, which keeps no buffer or size.
+  a region sized from their cells at the lanes' density of 55%, the OFDM
+  datapath's below its two 256x32 macros, and the regions hold the timed
+  placement pass, which keeps no buffer or size.
 * The tree starts at a node on the centre line at the pin's height. A line
   of clkinv_16 runs down the spine with a tap at every SRAM row, and a
   second one up the centre line with a point every 500 um, where the north
