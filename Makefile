@@ -171,10 +171,11 @@ corner-figures: $(PNR_DIR)/$(FIGURES_STAGE).odb
 		$(call run_pnr,scripts/corner_figures.tcl,$(PNR_DIR)/$(FIGURES_STAGE)_$(corner).log) &&) true
 	cat $(foreach corner,$(FIGURES_CORNERS),$(PNR_DIR)/reports/$(FIGURES_STAGE)_$(corner).rpt)
 
-# The latest and the earliest clk_core and clk_smp sink of FIGURES_STAGE at ss, stage by stage.
-clock-budget: $(PNR_DIR)/$(FIGURES_STAGE).odb
+# The latest and the earliest clk_core and clk_smp sink of FIGURES_STAGE at ss, stage by stage,
+# and the latest sink of each class in scripts/clock_budget_classes.tsv.
+clock-budget: $(PNR_DIR)/$(FIGURES_STAGE).odb scripts/clock_budget_classes.tsv
 	@mkdir -p $(PNR_DIR)/reports
-	BUDGET_STAGE=$(FIGURES_STAGE) BUDGET_REPORT=$(PNR_DIR)/reports/$(FIGURES_STAGE)_clock_budget.rpt \
+	BUDGET_STAGE=$(FIGURES_STAGE) BUDGET_CLASSES=scripts/clock_budget_classes.tsv BUDGET_REPORT=$(PNR_DIR)/reports/$(FIGURES_STAGE)_clock_budget.rpt \
 		$(call run_pnr,scripts/clock_budget.tcl,$(PNR_DIR)/$(FIGURES_STAGE)_clock_budget.log)
 	cat $(PNR_DIR)/reports/$(FIGURES_STAGE)_clock_budget.rpt
 

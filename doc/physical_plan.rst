@@ -519,6 +519,131 @@ estimate then misses the heads that the extracted wires make 0.3 to 0.6
 ns later. Removing a level needs the nested gates merged into their
 parents, which the frozen RTL does not allow.
 
+One gate level
+~~~~~~~~~~~~~~
+
+Release 1.4 changes the clock gating so that no register sits behind two
+gates. The budget below was written before any RTL or flow change, at ss
+without derates, from routed and extracted layouts. ``make clock-budget``
+now also traces the latest sink of each class in
+``scripts/clock_budget_classes.tsv`` stage by stage. The stage costs come
+from four layouts: the release layout (run 2684e99-rebuild, the flow of
+70213d7), trial j16 of the clock floorplan (run e941338-eco), and two runs
+of j16 with only the mux row changed. Run e941338-k0 puts a clkinv_16
+beside the mux2_8. Run e941338-k1 puts the same inverter beside a mux2i_4
+in place of the mux2_8. The inverting mux and the inverter give the same
+function and the same clock polarity as the mux alone.
+
+The mux row is priced first. In each row the node is the net that the
+row drives, 819 to 947 um of wire to the centre line:
+
+=========================================  ============  ============  ============
+mux row, routed, at ss                     pin to mux    mux           to node
+=========================================  ============  ============  ============
+mux2_8 into 947 um, 8 loads (release)      0.24          0.82          1.05
+mux2_8 into 834 um, 5 loads (j16)          0.18          1.01          1.19
+mux2_8, clkinv_16 beside it (k0)           0.19          0.43 + 0.45   1.07
+mux2i_4, clkinv_16 beside it (k1)          0.18          0.32 + 0.40   0.90
+=========================================  ============  ============  ============
+
+A clkbuf_16 beside the mux2_8 was measured in release 1.1 (trial g): the
+mux into that one load took 0.52 ns at the clock tree stage, so the pair
+cost as much as the mux alone. The mux2_8 takes 0.43 ns even into one
+inverter, and the mux2i_4 0.32 ns. The inverter also leaves a sharp edge
+on the node (0.25 to 0.40 ns of slew against 0.89 ns from the mux2_8), so
+every stage that the node drives gains as well: in k1 the first north
+line stage took 0.34 ns against 0.50 ns in j16, and a tap driver at the
+node with eight lane heads on 806 um took 0.70 ns against 1.12 ns with
+nine heads on 1,067 um. The budget uses k1's mux row.
+
+Stage costs at ss, routed and extracted (k1 unless named):
+
+==========================================================  ============
+stage                                                       cost (ns)
+==========================================================  ============
+pin to the mux                                              0.18
+mux2i_4 into the inverter beside it                         0.32
+inverter into the node, 819 um and 5 loads                  0.40
+line stage, clkinv_16 over 500 um, first after the node     0.34
+line stage, clkinv_16 over 500 um, further                  0.19 to 0.28
+tap driver, 1 head on 515 to 585 um                         0.41 to 0.44
+tap driver at the node, 8 lane heads on 806 um              0.70
+gate into its first level beside it                         0.40 to 0.44
+twig over 370 to 550 um, 5 to 10 loads                      0.41 to 0.51
+leaf into 20 to 28 registers                                0.39 to 0.47
+row tap, inverter beside the line                           0.19
+row leaf over 748 um, 15 loads                              0.26
+==========================================================  ============
+
+Balance cells are left out: the budget is the structure before any
+balance, and the spread is the room that the balance must take up. With
+the nested gates merged, each class then takes these stages to its
+latest sink. The release 1.2 floorplan (pin at the middle of the west
+edge, the trunk of eight taps with repeaters, the release placement)
+keeps its own measured stages below the mux row:
+
+======================  ======================================  =====  =========================================  =====
+class                   release 1.2 floorplan                   (ns)   clock floorplan (pin at y 3,600)           (ns)
+======================  ======================================  =====  =========================================  =====
+far north GFSK          mux row, tap driver, repeater to 7      4.41   mux row, 2 line stages, tap driver with 2  3.36
+register                loads, gate, first level, twig over            heads, gate, first level beside it, twig,
+                        1,746 um, twig, leaf                           leaf
+GFSK filter line        as above to the repeater, gate, twig    3.52   as above, the merged line gate the second  3.26
+register                over 818 um, leaf                              head
+OFDM datapath register  mux row, tap driver, repeater to 9      4.38   mux row, 3 line stages, inverter tap,      3.25
+                        loads, gate, twig, two twigs over              gate, twig, leaf
+                        838 and 817 um, leaf
+FFT stage 64 register   as the GFSK gate, gate, twig, leaf      3.87   mux row, 2 line stages, tap driver, gate,  3.07
+                                                                       twig, leaf
+lane accumulator        mux row, tap driver with 13 loads,      2.86   mux row, first south line stage, tap       2.97
+register                merged gate, twig, leaf                        driver with 10 heads, merged gate, twig,
+                                                                       leaf
+lane register           mux row, tap driver, gate, twig over    3.53   as above, gate, twig beside it, leaf       3.30
+                        900 um, twig, leaf
+result port register    mux row, tap driver, repeater, free     3.38   mux row, 4 line stages, tap driver, free   3.13
+                        head, twig, leaf                               head, leaf
+256x32 clock pin        as above                                3.62   as above                                   3.08
+lowest slot buffer row  mux row, tap driver, repeater, free     3.58   mux row, 7 line stages, row tap, twig,     3.29
+                        head, twig, leaf                               row leaf
+latest / spread                                                 4.41 /                                            3.36 /
+                                                                1.55                                              0.39
+======================  ======================================  =====  =========================================  =====
+
+The release 1.2 column keeps the release placement: the GFSK gate's
+registers spread over 515 x 1,589 um and the OFDM datapath's over 699 x
+1,257 um, so a first level across 1,746 um and two twig levels stay even
+with the nested gates merged, and the mux row alone takes 0.10 ns off.
+A gate per GFSK submodule (seven groups, each within 286 x 337 um except
+the top level and the CORDIC tail) would still hang the finisher's gate
+on a repeater net from y 3,876 to 5,650 um, about 3.8 ns. No arrangement
+on that floorplan comes under 3.6 ns.
+
+On the clock floorplan the regions keep the GFSK gate's registers within
+461 x 462 um and the OFDM datapath's within 736 x 402 um, so one twig
+level serves every gate and no gate per submodule is needed. With the
+nested gates merged, the GFSK gate loses its fork (0.40 ns) and the lane
+gates lose theirs (0.36 ns). The lanes then have 80 gates on the clock,
+16 lane gates and 64 accumulator gates. On tap drivers at the node, ten
+heads each (0.70 ns measured for eight on 806 um, 0.73 ns priced for ten
+at 4 fF a gate pin), the accumulator registers would come to 2.65 ns,
+0.71 ns before the GFSK registers. So the lane tap drivers hang on the
+output of the first inverter of the south line, which stands at the
+node (0.35 ns). The lowest slot buffer row takes its level of twigs
+again (0.40 ns). The latest sink is then a far north GFSK register at
+3.36 ns, with the GFSK tap driver carrying the merged line gate as a
+second head (+0.05 ns), and the earliest class a lane accumulator
+register at 2.97 ns, a spread of 0.39 ns: within the 3.6 ns and 0.45 ns
+under which an arrangement is built. The clock floorplan moves
+``clk_core`` up the west edge to y 3,600 um, a change to the chip top
+(``doc/integration.rst``), and the mux2i_4 with its inverter replaces
+the mux2_4 that the RTL names in ``txa_clock_mux``.
+
+What the budget leaves open: the stages of j16 and k1 came with the
+frozen RTL's heads, and the estimate that sizes the balance gave heads
+0.27 ns earlier than the routes in k1 (up to 0.32 ns for the lane heads),
+which the tree must correct before the balance can hold (section Clock
+estimate).
+
 Power grid
 ----------
 

@@ -100,4 +100,73 @@ foreach clock {clk_core clk_smp} {
         trace [sta::sta_to_db_pin $pin] $kind
     }
 }
+# SINK CLASSES
+# The latest sink of each class in scripts/clock_budget_classes.tsv, traced the same way. A class
+# is either the registers that one clock gate clocks directly (through buffers and inverters
+# alone, so that a nested gate's registers are not its parent's), or the sinks whose pin name
+# matches a pattern. A class that matches no sink stops the report.
+proc tree_cell {inst} {
+    regexp {__(clkbuf|clkinv|buf|inv|clkdlybuf|dlygate|dlymetal)} [[$inst getMaster] getName]
+}
+
+proc gate_sinks {gate_pattern} {
+    global block
+    set sinks {}
+    foreach inst [$block getInsts] {
+        if {![string match *sdlclkp* [[$inst getMaster] getName]]} continue
+        if {![string match $gate_pattern [string map {\\ {}} [$inst getName]]]} continue
+        set nets [list [[$inst findITerm GCLK] getNet]]
+        while {[llength $nets]} {
+            set nets [lassign $nets net]
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} continue
+                set load [$iterm getInst]
+                if {[tree_cell $load]} {
+                    foreach out [$load getITerms] {
+                        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                            lappend nets [$out getNet]
+                        }
+                    }
+                } elseif {![string match *sdlclkp* [[$load getMaster] getName]]} {
+                    lappend sinks [get_pins [$iterm getName /]]
+                }
+            }
+        }
+    }
+    return $sinks
+}
+
+if {[info exists ::env(BUDGET_CLASSES)]} {
+    set classes [open $::env(BUDGET_CLASSES)]
+    puts $report "\nclk_core latest sink of each class at the slow corner without derates"
+    while {[gets $classes line] >= 0} {
+        if {[regexp {^\s*(#|$)} $line]} continue
+        if {[llength [set fields [split $line \t]]] != 3} {
+            error "clock budget: unparsed class line: $line"
+        }
+        lassign $fields label kind pattern
+        switch -- $kind {
+            gate { set sinks [gate_sinks $pattern] }
+            pin { set sinks [get_pins -quiet $pattern] }
+            default { error "clock budget: unknown class kind $kind in: $line" }
+        }
+        set latest {}
+        set count 0
+        foreach pin $sinks {
+            set late [get_property $pin arrival_max_rise]
+            if {$late eq ""} continue
+            incr count
+            if {$latest eq "" || $late > [lindex $latest 0]} {
+                set latest [list $late $pin]
+            }
+        }
+        if {$latest eq ""} {
+            error "clock budget: class $label matches no timed sink"
+        }
+        lassign $latest value pin
+        puts $report [format "class %s (%d sinks): %.3f ns, %s" $label $count $value [get_full_name $pin]]
+        trace [sta::sta_to_db_pin $pin] max
+    }
+    close $classes
+}
 close $report
