@@ -106,7 +106,11 @@ feeds ``gfsk`` and ``ofdm``, which take the samples whose ``dest`` is theirs.
   must follow the last search sample by at least 9 cycles, and no pass
   may start before ``peak`` has given the previous result. A lane
   gates its clock when no search sample is on its trunk input and its
-  pipeline is empty.
+  pipeline is empty. Each accumulator pair has a gate of its own on
+  ``clk`` whose enable is the lane's enable and the pair's
+  ``tap_valid_delay`` bit together. The pair was clocked behind the lane
+  gate with its tap bit alone, and both latches close on the same edge of
+  ``clk``, so the pair still clocks on exactly the same edges.
 
 ``peak``
   Takes the chain's output and ``seq``'s ``pass_start``, ``pass_fine``,
@@ -133,7 +137,12 @@ the trunk take it as ``trunk`` (``trunk_t``).
   samples.
   Outputs ``done`` (pulse) and ``f0``, ``dev_run``, ``dev_alt``,
   ``dev_edge``, ``drift`` (32 bits each) and ``sfield_errors[5:0]``, held
-  until the next ``start``.
+  until the next ``start``. The path gates its clock between requests
+  (enable ``start`` or busy). The filter's delay lines have a gate of
+  their own on ``clk`` whose enable is that path enable and the filter's
+  ``shift`` together. The lines were clocked behind the path gate with
+  ``shift`` alone, and both latches close on the same edge of ``clk``, so
+  they still shift on exactly the same edges.
 
 ``ofdm``
   Inputs ``start``, ``freq[23:0]``, ``n128`` (0 for N = 64), ``symbols[3:0]``

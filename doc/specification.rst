@@ -427,6 +427,15 @@ two sinks that share 2.5 ns of trunk up to 0.25 ns of skew that no path
 sees. The derated arrivals and the timer's worst skew with that credit
 are reported beside the figures for information.
 
+Every ``clk_core`` clock gate is a latch gate on the clock itself, held
+open by ``scan_en`` in shift, and no register sits behind two gates. A
+lane's four accumulator gates take the lane's own enable together with
+their tap's, and the GFSK delay lines' gate takes the GFSK path's enable
+(``start`` or busy) together with the filter's shift. A gate behind
+another gate latched its enable in the same low phase of the clock as its
+parent, and ``scan_en`` opened both, so the combined enable gives the
+registers exactly the clock edges that the two gates in series gave.
+
 Crossings are only these:
 
 * the sample FIFO: Gray pointers through two-flop synchronizers, the

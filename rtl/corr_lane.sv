@@ -216,13 +216,18 @@ module corr_lane
   end
 
   // Each pair holds through its own clock gate instead of a load enable
-  // on every bit.
+  // on every bit. The gate sits on the free clock with the lane gate's
+  // enable and its own combined, so that no register is behind two gates:
+  // both latches take their enables in the same low phase of clk, and
+  // (gate_enable | scan_en) & (tap_valid_delay[j] | scan_en) equals
+  // (gate_enable & tap_valid_delay[j]) | scan_en, so acc_clk rises on
+  // exactly the edges of the gate inside lane_clk that it replaces.
   for (genvar j = 0; j < 4; j++) begin : g_acc
     logic acc_clk;
 
     txa_clock_gate u_acc_gate (
-      .clk     (lane_clk),
-      .enable  (tap_valid_delay[j]),
+      .clk     (clk),
+      .enable  (gate_enable && tap_valid_delay[j]),
       .scan_en (scan_en),
       .gclk    (acc_clk)
     );

@@ -58,9 +58,13 @@ module gfsk
     end
   end
 
+  logic path_enable;
+
+  assign path_enable = start || busy;
+
   txa_clock_gate u_clock_gate (
     .clk     (clk),
-    .enable  (start || busy),
+    .enable  (path_enable),
     .scan_en (scan_en),
     .gclk    (gated_clk)
   );
@@ -117,17 +121,19 @@ module gfsk
   logic [20:0] frequency;
 
   gfsk_filter u_filter (
-    .clk       (gated_clk),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .clear     (start),
-    .flush     (flush),
-    .in_valid  (accept),
-    .in_i      (trunk.i),
-    .in_q      (trunk.q),
-    .out_valid (filtered_valid),
-    .out_slot  (filtered_slot),
-    .out_value (filtered_value)
+    .clk         (gated_clk),
+    .free_clk    (clk),
+    .path_enable (path_enable),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .clear       (start),
+    .flush       (flush),
+    .in_valid    (accept),
+    .in_i        (trunk.i),
+    .in_q        (trunk.q),
+    .out_valid   (filtered_valid),
+    .out_slot    (filtered_slot),
+    .out_value   (filtered_value)
   );
 
   gfsk_discriminator u_discriminator (

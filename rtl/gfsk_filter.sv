@@ -3,6 +3,8 @@ module gfsk_filter
   import gfsk_filter_pkg::*;
 (
   input  logic        clk,
+  input  logic        free_clk,       // clk ahead of the path gate, for the line gate
+  input  logic        path_enable,    // the path gate's enable
   input  logic        rst_n,
   input  logic        scan_en,
   input  logic        clear,
@@ -62,13 +64,17 @@ module gfsk_filter
 
   // DELAY LINES
   // The lines have a clock gate of their own, so that their 512 registers need no enable.
+  // The gate sits on the free clock with the path gate's enable and shift combined, so that no
+  // register is behind two gates. Both latches take their enables in the same low phase of
+  // free_clk, and (path_enable | scan_en) & (shift | scan_en) equals (path_enable & shift) |
+  // scan_en, so line_clk rises on exactly the edges of the gate inside clk that it replaces.
   logic        line_clk;
   logic [15:0] line_i [15];
   logic [15:0] line_q [17];
 
   txa_clock_gate u_line_gate (
-    .clk     (clk),
-    .enable  (shift),
+    .clk     (free_clk),
+    .enable  (path_enable && shift),
     .scan_en (scan_en),
     .gclk    (line_clk)
   );
