@@ -39,7 +39,7 @@ export SRAM_LEFS := $(RUNTIME_SRAM_LEFS)
 
 FLOW_COMMON := flow/settings.tcl flow/setup.tcl flow/extract.tcl flow/wire_rc.tcl tools/tools.mk $(FUNC_SDC)
 
-.PHONY: synth floorplan place cts route finish gds gds-bad eco corner-figures clock-budget pictures check-floorplan check-floorplan-bad clean-pnr FORCE
+.PHONY: synth floorplan place cts route finish gds gds-bad eco corner-figures clock-budget head-estimate pictures check-floorplan check-floorplan-bad clean-pnr FORCE
 
 # The ECO stage is the last stage of the layout: the GDS, the sign-off files and the checks of the
 # routed design take its database.
@@ -179,6 +179,17 @@ clock-budget: $(PNR_DIR)/$(FIGURES_STAGE).odb scripts/clock_budget_classes.tsv
 		$(call run_pnr,scripts/clock_budget.tcl,$(PNR_DIR)/$(FIGURES_STAGE)_clock_budget.log)
 	cat $(PNR_DIR)/reports/$(FIGURES_STAGE)_clock_budget.rpt
 
+# HEAD ESTIMATE
+# Every head's arrival at ss on the clock tree stage's estimate against the routed and extracted
+# FIGURES_STAGE, one table row a head.
+head-estimate: $(PNR_DIR)/4_cts.odb $(PNR_DIR)/$(FIGURES_STAGE).odb
+	@mkdir -p $(PNR_DIR)/reports
+	$(foreach stage,4_cts $(FIGURES_STAGE),HEADS_STAGE=$(stage) HEADS_REPORT=$(PNR_DIR)/reports/$(stage)_heads.tsv \
+		$(call run_pnr,scripts/head_arrivals.tcl,$(PNR_DIR)/$(stage)_heads.log) &&) true
+	python3 scripts/head_estimate.py $(PNR_DIR)/reports/4_cts_heads.tsv $(PNR_DIR)/reports/$(FIGURES_STAGE)_heads.tsv \
+		> $(PNR_DIR)/reports/head_estimate.txt
+	tail -1 $(PNR_DIR)/reports/head_estimate.txt
+
 # PICTURES
 # The pictures draw the stage files that PNR_DIR already holds and never start a stage, so a
 # missing file stops the script, not the flow.
@@ -230,7 +241,8 @@ check-floorplan: $(CHECK_DEF)
 # The checker must pass a sound excerpt of the slot buffer and its pins, and reject three spoiled
 # copies of it. In the first u_sram_a2 is turned with clk0 toward the core edge. In the second
 # u_sram_a0 enters its routing strip, u_sram_b1 narrows its channel, a cell sits in a halo,
-# res_valid moved to the south edge and apb_pready to met5. The third holds the slot buffer twice,
+# res_valid moved to the south edge, apb_pready to met5 and clk_core back to the middle of the west
+# edge, 652.5 um below its planned height. The third holds the slot buffer twice,
 # 7.4 mm2 with halos.
 EXCERPT_CHECKS := orientation,strips,keepouts,channels,pins,layers
 

@@ -68,30 +68,36 @@ proc tree_cell {master_name name x y input} {
     [clock_input $inst] connect $input
     set output [odb::dbNet_create $block ${name}_net]
     $output setSigType CLOCK
-    [$inst findITerm X] connect $output
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            $iterm connect $output
+        }
+    }
     return $inst
 }
 
 # GROUPS
-# Items are {iterm x y}. A group is split at its median along its longer side until it holds at
-# most limit items within span microns, so the groups of one level come out nearly equal. A group
-# of a quarter of the limit or less is not split for up to twice the span, because a leaf with one
-# far sink came 0.6 ns early. Beyond that its wire broke the clock-pin slew (0.24 ns at tt over
-# 730 um from a clkbuf_16).
+# Items are {iterm x y}. A group that holds more than limit items, or spans more than span microns,
+# is cut along its longer side into two parts whose sizes keep to whole groups of limit items, so
+# that the groups of one level come out nearly full. A group of a quarter of the limit or less is
+# not split for up to twice the span, because a leaf with one far sink came 0.6 ns early. Beyond
+# that its wire broke the clock-pin slew (0.24 ns at tt over 730 um from a clkbuf_16).
 proc split_groups {items limit span} {
     set xs [lmap item $items {lindex $item 1}]
     set ys [lmap item $items {lindex $item 2}]
     set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
     set extent [expr {max($width, $height)}]
-    if {[llength $items] <= $limit && ($extent <= $span || (4 * [llength $items] <= $limit && $extent <= 2 * $span))} {
+    set count [llength $items]
+    if {$count <= $limit && ($extent <= $span || (4 * $count <= $limit && $extent <= 2 * $span))} {
         return [list $items]
     }
+    set parts [expr {max(2, int(ceil($count / double($limit))))}]
+    set first [expr {max(1, min($count - 1, int(round($count * floor($parts / 2.0) / $parts))))}]
     set axis [expr {$width >= $height ? 1 : 2}]
     set sorted [lsort -real -index $axis $items]
-    set half [expr {[llength $sorted] / 2}]
-    concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
-        [split_groups [lrange $sorted $half end] $limit $span]
+    concat [split_groups [lrange $sorted 0 [expr {$first - 1}]] $limit $span] \
+        [split_groups [lrange $sorted $first end] $limit $span]
 }
 
 proc group_centre {items} {
@@ -204,6 +210,12 @@ proc balance_heads {heads share} {
         dict set latest [$head getName] [latest_below $head]
     }
     set target [quantile [dict values $latest] $share]
+    set order [lsort -real -decreasing -stride 2 -index 1 $latest]
+    puts "clock_tree: latest sinks below the cells before balance, latest first:"
+    foreach {name value} [lrange $order 0 15] {
+        puts [format "    %.3f  %s" $value $name]
+    }
+    puts [format "    ... earliest %.3f  %s" [lindex $order end] [lindex $order end-1]]
     set chains [dict create]
     set middle [expr {[llength $delay_ladder] / 2}]
     foreach head $heads {
@@ -223,7 +235,7 @@ proc balance_heads {heads share} {
         dict set chains [$head getName] [list $head $cell $middle {} 1e9]
     }
     for {set round 0} {$round < $balance_rounds && [dict size $chains]} {incr round} {
-        estimate_parasitics -placement
+        estimate_tree
         set moved 0
         dict for {name chain} $chains {
             lassign $chain head cell step best_step best_error
@@ -277,7 +289,7 @@ proc balance_cells {cells sizes share slew_limit} {
         }
         puts [format "clock_tree: round %d resized %d of %d cells toward %.3f ns" $round $moved [llength $cells] $target]
         if {!$moved} break
-        estimate_parasitics -placement
+        estimate_tree
     }
     upsize_for_slew $cells $sizes $slew_limit
 }
@@ -298,7 +310,7 @@ proc upsize_for_slew {cells sizes slew_limit {estimate 1}} {
         puts [format "clock_tree: %d cells sized up for slew over %.3f ns" $moved $slew_limit]
         if {!$moved} break
         if {$estimate} {
-            estimate_parasitics -placement
+            estimate_tree
         }
     }
 }

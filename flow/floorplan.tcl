@@ -183,6 +183,8 @@ proc unit_group {region name patterns} {
     set group [odb::dbGroup_create $region $name]
     set count 0
     foreach inst [$block getInsts] {
+        # A cell joins the first region whose patterns it matches.
+        if {[$inst getGroup] ne "NULL"} continue
         set inst_name [string map {\\ {}} [$inst getName]]
         foreach pattern $patterns {
             if {[string match $pattern $inst_name]} {
@@ -258,13 +260,45 @@ set res_bottom [expr {$y1 - $res_height}]
 unit_region $block res_port \
     [list [list [expr {$middle_x - $res_width / 2}] $res_bottom [expr {$middle_x + $res_width / 2}] $y1]] \
     [dict get $unit_patterns res_port]
-unit_region $block north \
-    [list [list [expr {$x0 + $regs_width}] $north_bottom $x1 $regs_top] \
-         [list $x0 $regs_top $x1 $res_bottom] \
-         [list $x0 $res_bottom [expr {$middle_x - $res_width / 2}] $y1] \
-         [list [expr {$middle_x + $res_width / 2}] $res_bottom $x1 $y1]] \
-    [concat [dict get $unit_patterns peak] [dict get $unit_patterns gfsk] \
-         [dict get $unit_patterns ofdm] [dict get $unit_patterns seq]]
+# Each north unit gets a box of its own, sized from its cells at the lanes' density, so that no
+# root clock gate serves registers spread over the whole north part. A region is clipped to the
+# core and to the OFDM macros' halos.
+proc cell_area {block patterns} {
+    set dbu [$block getDbUnitsPerMicron]
+    set area 0.0
+    foreach inst [$block getInsts] {
+        if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} continue
+        set inst_name [string map {\\ {}} [$inst getName]]
+        foreach pattern $patterns {
+            if {[string match $pattern $inst_name]} {
+                set master [$inst getMaster]
+                set twin [scan_twin [$master getName]]
+                if {$twin ne ""} {
+                    set master [[ord::get_db] findMaster $twin]
+                }
+                set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+                break
+            }
+        }
+    }
+    return $area
+}
+
+set macro_top [expr {$small_y - $macro_halo}]
+foreach {unit place} $north_regions {
+    lassign $place centre_x centre_y ratio
+    set patterns [dict get $unit_patterns $unit]
+    set area [expr {[cell_area $block $patterns] / $lane_density}]
+    set width [expr {sqrt($area * $ratio)}]
+    set height [expr {$area / $width}]
+    set left [expr {max($x0, $x0 + $centre_x - $width / 2)}]
+    set right [expr {min($x1, $x0 + $centre_x + $width / 2)}]
+    set bottom [expr {max($north_bottom, $y0 + $centre_y - $height / 2)}]
+    set top [expr {min($macro_top, $y0 + $centre_y + $height / 2)}]
+    puts [format "floorplan: %s %.0f um2 of cells in %.0f x %.0f um at %.0f, %.0f" $unit \
+        [expr {$area * $lane_density}] [expr {$right - $left}] [expr {$top - $bottom}] $left $bottom]
+    unit_region $block $unit [list [list $left $bottom $right $top]] $patterns
+}
 
 # PINS
 proc port_names {patterns} {
@@ -277,11 +311,11 @@ proc port_names {patterns} {
     return [lsort -unique $names]
 }
 
-place_pin -pin_name $core_clock_pin -layer $pin_layer_horizontal -location [list 0 $middle_y] -force_to_die_boundary
+place_pin -pin_name $core_clock_pin -layer $pin_layer_horizontal -location [list 0 $core_clock_pin_y] -force_to_die_boundary
 set_io_pin_constraint -region bottom:[expr {$middle_x - 300}]-[expr {$middle_x + 300}] -pin_names [port_names $south_pins]
 set_io_pin_constraint -region top:[expr {$middle_x - 300}]-[expr {$middle_x + 300}] -pin_names [port_names $north_pins]
 set_io_pin_constraint -region left:$north_bottom-$regs_top -pin_names [port_names $west_pins]
-set_io_pin_constraint -region right:[expr {$middle_y - 200}]-[expr {$middle_y + 200}] -pin_names [port_names $east_pins]
+set_io_pin_constraint -region right:[expr {$core_clock_pin_y - 200}]-[expr {$core_clock_pin_y + 200}] -pin_names [port_names $east_pins]
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 50
 
 # CLOCK ROOTS
@@ -294,7 +328,8 @@ proc pin_centre {block name} {
 
 lassign [pin_centre $block clk_smp] smp_x smp_y
 lassign [pin_centre $block pclk] apb_x apb_y
-set root_places [list core [list $middle_x $middle_y] \
+lassign [pin_centre $block $core_clock_pin] core_x core_y
+set root_places [list core [list [expr {$x0 + $clock_root_box}] $core_y] \
                      smp [list $smp_x [expr {$y0 + $clock_root_box}]] \
                      apb [list [expr {$x0 + $clock_root_box}] $apb_y]]
 foreach {root pattern} $clock_roots {

@@ -6,6 +6,36 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_rou
 # conb_1 beside some cells breaks npc.2, so it keeps a site free each side.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
+proc net_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+
+proc output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getNet]
+        }
+    }
+    error "place: [$inst getName] has no output"
+}
+
+proc is_reset_gate {inst} {
+    set master [[$inst getMaster] getName]
+    expr {[string match *nor2* $master] || [string match *inv* $master] || [string match *or2* $master]}
+}
+
+proc iterm_place {iterm} {
+    set box [[$iterm getInst] getBBox]
+    set dbu [[[$iterm getInst] getBlock] getDbUnitsPerMicron]
+    list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+}
+
 # PORT BUFFERS
 # buffer_ports passes over inputs under case analysis, so test_mode and scan_en get theirs by hand.
 repair_tie_fanout sky130_fd_sc_hd__conb_1/LO
@@ -53,7 +83,68 @@ foreach inst [$block getInsts] {
     }
 }
 
-# The regions have done their work once the units are spread. The legalizer keeps every cell that
+# The core reset synchronizer and the gate that holds its output inactive in test mode stand at the
+# centre of the reset's loads. Left to the placer, the gate landed 2 mm south of its loads in the
+# slot buffer's spine, and repair reached the slot buffer's own synchronizer through 30 buffers
+# that ran north to the lanes and back.
+set reset_flops {}
+foreach inst [$block getInsts] {
+    if {[string match $core_reset_sync_pattern [string map {\\ {}} [$inst getName]]]
+        && [string match *df* [[$inst getMaster] getName]]} {
+        lappend reset_flops $inst
+    }
+}
+set reset_gates {}
+foreach flop $reset_flops {
+    foreach load [net_loads [output_net $flop]] {
+        set gate [$load getInst]
+        if {![is_reset_gate $gate]} continue
+        lappend reset_gates $gate
+        foreach next [net_loads [output_net $gate]] {
+            if {[string match *inv* [[[$next getInst] getMaster] getName]]} {
+                lappend reset_gates [$next getInst]
+            }
+        }
+    }
+}
+if {[llength $reset_flops] != 2 || ![llength $reset_gates]} {
+    error "place: core reset synchronizer not found ([llength $reset_flops] flops, [llength $reset_gates] gates)"
+}
+set reset_net [output_net [lindex $reset_gates 0]]
+foreach gate $reset_gates {
+    if {[llength [net_loads [output_net $gate]]] > [llength [net_loads $reset_net]]} {
+        set reset_net [output_net $gate]
+    }
+}
+set sum_x 0.0
+set sum_y 0.0
+set reset_loads [net_loads $reset_net]
+foreach iterm $reset_loads {
+    lassign [iterm_place $iterm] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+}
+set reset_x [expr {$sum_x / [llength $reset_loads]}]
+set reset_y [expr {$sum_y / [llength $reset_loads]}]
+puts [format "place: core reset source and %d gates to %.0f, %.0f, the centre of %d loads" \
+    [llength $reset_gates] $reset_x $reset_y [llength $reset_loads]]
+foreach inst [concat $reset_flops $reset_gates] {
+    $inst setPlacementStatus PLACED
+    $inst setLocation [expr {round($reset_x * [$block getDbUnitsPerMicron])}] [expr {round($reset_y * [$block getDbUnitsPerMicron])}]
+}
+detailed_placement
+foreach inst [concat $reset_flops $reset_gates] {
+    $inst setPlacementStatus FIRM
+}
+
+# TIMED PLACEMENT
+# The timed pass runs with the regions still in place, so that it cannot spread a unit away from
+# its clock gate again, and it keeps no buffer or size, since the legalizer would keep a new cell
+# out of every region.
+global_placement -incremental -timing_driven -keep_resize_below_overflow 0 -density $place_density
+detailed_placement
+
+# The regions have done their work once the units are placed. The legalizer keeps every cell that
 # joins no group out of them, which would drive repair and clock buffers into the few free rows,
 # so they are removed before any buffer is added.
 foreach group [$block getGroups] {
@@ -62,11 +153,6 @@ foreach group [$block getGroups] {
 foreach region [$block getRegions] {
     odb::dbRegion_destroy $region
 }
-
-# TIMED PLACEMENT
-# Without the regions, the timed pass buffers and sizes from where the units stand.
-global_placement -incremental -timing_driven -density $place_density
-detailed_placement
 
 # REPAIR AND LEGALIZE
 estimate_parasitics -placement

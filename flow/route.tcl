@@ -50,7 +50,7 @@ puts "route: $sram_buffers SRAM inputs buffered"
 # Setup is repaired on the placement estimate, before global routing. The global routes give every
 # net at least one gcell of wire, so short nets inside the datapaths carry about twice their
 # extracted capacitance there, and the repair chased 1,029 endpoints that met after detailed route.
-estimate_parasitics -placement
+estimate_tree
 puts "route: placement estimate before repair"
 report_tns
 report_wns

@@ -45,6 +45,19 @@ set lane_density 0.55
 set regs_box {250.0 300.0}
 set res_port_box {600.0 60.0}
 
+# North units, each in a region of its own around a centre given from the core's lower left
+# corner, sized from its cell area at lane_density with the given width to height ratio. A root
+# clock gate then serves registers within about 600 um. The OFDM datapath lies below and between
+# its two macros, the FFT below it, GFSK west and the sequencer east of the FFT, and the peak
+# search just above the lanes.
+set north_regions {
+    peak        {840.0 3985.0 1.0}
+    ofdm_fft    {840.0 4560.0 1.0}
+    gfsk        {282.0 4560.0 1.0}
+    seq         {1330.0 4560.0 1.0}
+    ofdm_path   {840.0 5074.0 1.9}
+}
+
 # Instance name patterns of the units. The sample domain's reset synchronizer goes with smp_if,
 # or the clk_smp tree reaches 3 mm north for its two flops.
 set unit_patterns {
@@ -56,6 +69,8 @@ set unit_patterns {
     ofdm        {u_ofdm.*}
     seq         {u_seq.*}
     res_port    {u_res_port.*}
+    ofdm_fft    {u_ofdm.u_fft.*}
+    ofdm_path   {u_ofdm.*}
 }
 set lane_pattern {u_lane_array.g_lane\[%d\].*}
 set lane_count 16
@@ -73,6 +88,7 @@ set clock_roots {
 }
 set clock_root_box 20.0
 set smp_reset_sync_pattern {u_clkrst.u_smp_reset_sync.*}
+set core_reset_sync_pattern {u_clkrst.u_core_reset_sync.sync_stage*}
 
 # Pins, edges by prefix
 set pin_layer_horizontal met3
@@ -82,6 +98,7 @@ set north_pins {res_*}
 set west_pins {apb_* rst_n pclk presetn}
 set east_pins {scan_* test_mode}
 set core_clock_pin clk_core
+set core_clock_pin_y 3600.0               ;# height of clk_core on the west edge, from the die's south edge
 
 # ROUTING
 set min_routing_layer met1
@@ -108,20 +125,38 @@ set scan_enable_port scan_en
 set place_density 0.62
 
 # CLOCK TREE
-set clock_root_mux sky130_fd_sc_hd__mux2_8
+set clock_root_mux sky130_fd_sc_hd__mux2i_4
+set clock_root_inverter sky130_fd_sc_hd__clkinv_16
+set root_inverter_offset 12.0             ;# um east of the mux
 set trunk_buffer sky130_fd_sc_hd__clkbuf_16
-set trunk_taps 8
-set trunk_max_reach 2100.0
-set tap_repeat_reach 1500.0
-set tap_spread 60.0
+set own_tap_sinks 1000
+set tap_heads 10
+set tap_span 1000.0
+set lane_tap_heads 5                      ;# heads on a tap driver of the lanes' point
+set lane_tap_span 500.0
+set north_line_pitch 500.0
+set free_head_limit 400
+set free_head_span 300.0
+set south_line_cell sky130_fd_sc_hd__clkinv_16
+set south_tap_inverter sky130_fd_sc_hd__clkinv_16
 set twig_spec {sky130_fd_sc_hd__clkbuf_16 10 600.0}  ;# cell, most loads, largest span in um
 set leaf_spec {sky130_fd_sc_hd__clkbuf_8 28 150.0}
 set twig_fanout 12
+set row_fanout 16                         ;# cells on a slot buffer row's tap
+set row_leaf_spec {sky130_fd_sc_hd__clkbuf_16 28 400.0}
 set cts_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set cts_root_buffer sky130_fd_sc_hd__clkbuf_16
 set cts_max_skew 0.6
 set cts_cluster_size 40
 set cts_cluster_diameter 150
+
+# Tree nets whose placement estimate is scaled: driver cells, then capacitance and wire delay factors
+set tree_estimate_factors {
+    {clk_core_tap*_driver} {1.2 4.45}
+    {clk_core_root_inverter} {1.35 1.15}
+    {clk_core_north_line*} {1.05 1.15}
+    {clk_core_lane_driver} {1.2 1.15}
+}
 
 # Balance
 set delay_ladder {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_1
@@ -129,7 +164,7 @@ set delay_ladder {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2 sky130_fd_
     sky130_fd_sc_hd__clkdlybuf4s50_2}
 set delay_chain_step 0.95                 ;# clkdlybuf4s50_2 at ss
 set leaf_sizes {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
-set head_quantile 0.95
+set head_quantile 0.9
 set leaf_quantile 0.5
 set balance_tolerance 0.03
 set balance_rounds 5

@@ -62,6 +62,51 @@ proc restore_port_buffers {} {
     puts "port buffers restored: $restored"
 }
 
+# The placement estimate prices the tree's own nets like any clock net. Routed on met3 and met4
+# under the double-width rule, a tap driver's net came to 1.46 times its estimated capacitance and
+# 4.45 times its wire delay at ss, and the heads ended up to 0.32 ns later than the balance had
+# counted on (runs e941338-k1 and m2). So the estimate of each of these nets is scaled, as the
+# reduced model that the timer then uses. The factors are fitted to the stage delays of a routed
+# layout (m3) and not to the capacitance, because the reduced model keeps the estimate's
+# resistance, which is higher than that of the wide routed wire: scaled by the capacitance ratio,
+# every stage came 0.02 to 0.05 ns late. The same factors serve every corner.
+proc estimate_tree {} {
+    global tree_estimate_factors
+    estimate_parasitics -placement
+    set drivers {}
+    foreach {patterns factors} $tree_estimate_factors {
+        foreach cell [get_cells -quiet $patterns] {
+            lappend drivers [list [get_pins -of_objects $cell -filter "direction == output"] {*}$factors]
+        }
+    }
+    if {![llength $drivers]} {
+        return
+    }
+    set models {}
+    foreach entry $drivers {
+        lassign $entry pin cap_factor delay_factor
+        get_property $pin arrival_max_rise
+        set pi [sta::find_pi_elmore $pin rise max]
+        if {![llength $pi]} {
+            error "estimate_tree: no estimate for [get_full_name $pin]"
+        }
+        lassign $pi near resistance far
+        set loads {}
+        foreach load [sta::net_load_pins [get_nets -of_objects $pin]] {
+            lappend loads [get_full_name $load] [sta::find_elmore $pin $load rise max]
+        }
+        lappend models [list [get_full_name $pin] [expr {$near * 1e12 * $cap_factor}] [expr {$resistance / 1e3}] \
+            [expr {$far * 1e12 * $cap_factor}] $loads $delay_factor]
+    }
+    foreach model $models {
+        lassign $model pin near resistance far loads delay_factor
+        sta::set_pi_model -max $pin $near $resistance $far
+        foreach {load elmore} $loads {
+            sta::set_elmore -max $pin $load [expr {$elmore * 1e9 * $delay_factor}]
+        }
+    }
+}
+
 proc save_stage {name {def 0}} {
     global out_dir
     write_db $out_dir/$name.odb

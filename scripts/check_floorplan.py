@@ -300,9 +300,10 @@ class Checker:
         print("pins: " + ", ".join(f"{s} {n}" for s, n in counts.items()))
         clock = self.settings["core_clock_pin"]
         if clock in sides:
-            middle = (die[1] + die[3]) / 2
-            if abs(sides[clock][1] - middle) > 0.01 * (die[3] - die[1]):
-                self.fail("pins", f"{clock} is {sides[clock][1] - middle:.1f} um from the middle of the west edge")
+            wanted_y = float(self.settings["core_clock_pin_y"])
+            if abs(sides[clock][1] - wanted_y) > 0.01 * (die[3] - die[1]):
+                self.fail("pins", f"{clock} is {sides[clock][1] - wanted_y:.1f} um from its planned height "
+                          f"{wanted_y:.1f} um on the west edge")
 
     def check_layers(self):
         if self.settings["min_routing_layer"] != "met1" or self.settings["max_routing_layer"] != "met4":

@@ -7,7 +7,7 @@ unset_timing_derate
 if {[regexp {^[567]_} $stage]} {
     extract_corner slow
 } else {
-    estimate_parasitics -placement
+    estimate_tree
 }
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

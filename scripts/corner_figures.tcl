@@ -20,7 +20,7 @@ if {$stage eq "5_1_grt"} {
 } elseif {[regexp {^[567]_} $stage]} {
     extract_corner $corner
 } else {
-    estimate_parasitics -placement
+    estimate_tree
 }
 
 # TIMING

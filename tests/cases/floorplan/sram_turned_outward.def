@@ -102,7 +102,7 @@ PINS 176 ;
     - apb_pwdata[8] + NET apb_pwdata[8] + DIRECTION INPUT + USE SIGNAL + PORT + LAYER met3 ( -400 -150 ) ( 400 150 ) + PLACED ( 400 4138820 ) N ;
     - apb_pwdata[9] + NET apb_pwdata[9] + DIRECTION INPUT + USE SIGNAL + PORT + LAYER met3 ( -400 -150 ) ( 400 150 ) + PLACED ( 400 4049060 ) N ;
     - apb_pwrite + NET apb_pwrite + DIRECTION INPUT + USE SIGNAL + PORT + LAYER met3 ( -400 -150 ) ( 400 150 ) + PLACED ( 400 4047700 ) N ;
-    - clk_core + NET clk_core + DIRECTION INPUT + USE SIGNAL + PORT + LAYER met3 ( -400 -150 ) ( 400 150 ) + FIXED ( 400 2947460 ) N ;
+    - clk_core + NET clk_core + DIRECTION INPUT + USE SIGNAL + PORT + LAYER met3 ( -400 -150 ) ( 400 150 ) + FIXED ( 400 3600260 ) N ;
     - clk_smp + NET clk_smp + DIRECTION INPUT + USE SIGNAL + PORT + LAYER met2 ( -70 -242 ) ( 70 243 ) + PLACED ( 865950 242 ) N ;
     - pclk + NET pclk + DIRECTION INPUT + USE SIGNAL + PORT + LAYER met3 ( -400 -150 ) ( 400 150 ) + PLACED ( 400 3853220 ) N ;
     - presetn + NET presetn + DIRECTION INPUT + USE SIGNAL + PORT + LAYER met3 ( -400 -150 ) ( 400 150 ) + PLACED ( 400 4023220 ) N ;
