@@ -71,6 +71,13 @@ Pins on the west and east edges are on met3, and pins on the north and
 south edges on met2. Positions are the pin centres along the edge, counted
 from the block's south-west corner.
 
+Release 1.4 moved ``clk_core`` up the west edge from y 2,951.54 um to
+y 3,600 um, the height where the block's clock tree starts, and the scan
+pins to 400 um around the same height on the east edge (from y 2,751.62
+to 3,148.74 um in release 1.2). A chip top that was floorplanned against
+release 1.2 must route its ``clk_core`` and scan nets to the new places.
+The other pins did not move.
+
 .. handoff-doc: pins
 
 From run 70213d7 (layout build/pnr/7_eco), ``build/handoff/hwange_txa.lef``.

@@ -491,34 +491,37 @@ Units
 -----
 
 The cell counts are the plan of record. They come from the synthesized
-netlist of the frozen RTL at ss (``make synth``), 124,113 cells (the 14
-SRAMs among them) with 21,183 registers.
+netlist of the release 1.4 RTL at ss (``make synth``, commit cbd1b52),
+122,423 cells (the 14 SRAMs among them) with 21,183 registers. The frozen
+RTL (commit 1d5a200) gave 124,113 cells. Release 1.4 changed only the
+clock gating, and the count moved in units that it did not touch too,
+because synthesis maps the whole netlist again for the clock.
 
 ================================================================  ===============================================================  ===========  ==============
 unit                                                              function                                                         clock        cells
 ================================================================  ===============================================================  ===========  ==============
-smp_if                                                            sample port registers, 16-word asynchronous FIFO                 smp / core   1,134
-capture                                                           slot counter, bank swap, writes to the capture bank              core         136
-slot_buffer                                                       12 SRAM wrappers, read-data registers, bank read mux             core         1,037
-bcast                                                             stream source, decimator, template ROM, trunk head               core         2,900
-corr_lane                                                         NCO, rotator, four complex accumulators, magnitude, best         core         4,385-4,607 each
-lane_array                                                        trunk register stages between groups of four lanes               core         509
-peak                                                              end of the compare chain, coarse and fine winners, flags         core         1,003
-gfsk                                                              rotator, filter, discriminator, slicer, least squares            core         10,685
-ofdm                                                              rotator, CP removal, 64/128-point FFT, estimate, equalizer, EVM  core         31,826
-seq                                                               slot sequencer, passes, record formatter, result FIFO            core         2,252
-res_port                                                          output register and skid register at the north pins              core         300
-regs                                                              APB bridge and register file                                     pclk / core  677
+smp_if                                                            sample port registers, 16-word asynchronous FIFO                 smp / core   1,136
+capture                                                           slot counter, bank swap, writes to the capture bank              core         138
+slot_buffer                                                       12 SRAM wrappers, read-data registers, bank read mux             core         1,039
+bcast                                                             stream source, decimator, template ROM, trunk head               core         2,922
+corr_lane                                                         NCO, rotator, four complex accumulators, magnitude, best         core         4,241-4,622 each
+lane_array                                                        trunk register stages between groups of four lanes               core         553
+peak                                                              end of the compare chain, coarse and fine winners, flags         core         1,030
+gfsk                                                              rotator, filter, discriminator, slicer, least squares            core         10,280
+ofdm                                                              rotator, CP removal, 64/128-point FFT, estimate, equalizer, EVM  core         31,483
+seq                                                               slot sequencer, passes, record formatter, result FIFO            core         2,242
+res_port                                                          output register and skid register at the north pins              core         294
+regs                                                              APB bridge and register file                                     pclk / core  667
 clkrst                                                            clock muxes, clock gates, reset synchronizers                    all          13
-top                                                               port buffers and glue                                            all          131
+top                                                               port buffers and glue                                            all          106
 ================================================================  ===============================================================  ===========  ==============
 
 The first plan estimated about 85,000 cells, with 3,300 for each lane,
 6,500 for the GFSK path and 12,500 for the OFDM path. The first synthesis
 gave 177,809. The lanes, the GFSK path and the OFDM path were then made
 economical (*First synthesis and the choice of LANES*, in runs/), which
-brought the count to about 127,600, and the frozen RTL synthesizes to the
-figures above. The estimate had counted these three datapaths low, and the
+brought the count to about 127,600, and the frozen RTL synthesized to
+124,113. The estimate had counted these three datapaths low, and the
 economy work kept every function, so the count was not cut further. The
 smaller units came in under their estimates.
 

@@ -5,7 +5,9 @@ The ``clk_core`` targets are an insertion of 4.0 ns and a skew of 0.6 ns
 at ss, tt and ff in func mode, with the SRAM clock pins counted. The
 frozen design missed both at ss with the first tree (run 1d5a200-signoff2,
 4.589 ns and 1.330 ns). Four structures and a set of routed fixes were tried
-on the same frozen RTL and floorplan. Each was judged at the clock tree stage first and routed
+on the same frozen RTL and floorplan, then a clock floorplan (release
+1.3), and release 1.4 merged the nested gates in the RTL and met both
+targets at every corner (section Release 1.4 attempts). Each was judged at the clock tree stage first and routed
 only when it looked better there. The figures come from ``make
 corner-figures`` on the stage named, one corner a session. Skew is taken
 between the earliest early arrival and the latest late arrival, with the
@@ -543,3 +545,104 @@ heads that the balance left without a chain in j16 end at 4.202 ns (GFSK),
 balance on the extracted wires would leave the insertion near 4.2 ns. A shallower tree needs the nested gates merged
 into their parents in the RTL, which is frozen, and a balance that works
 on extracted wires.
+
+Release 1.4 attempts
+--------------------
+
+Release 1.4 merged the nested clock gates in the RTL (commit cbd1b52), so
+that no register sits behind two gates, and built the tree on the clock
+floorplan of release 1.3. It was the fifth attempt at the ss insertion.
+The budget came first (``doc/physical_plan.rst``, section One gate level):
+3.36 ns at the latest class with a spread of 0.39 ns on the clock
+floorplan, and 4.41 ns on the release 1.2 floorplan, whose GFSK and OFDM
+datapath registers spread over 1.3 to 1.6 mm. The mux row was priced by
+two runs of trial j16 on the frozen RTL with only the mux row changed:
+
+(k0) A clkinv_16 beside the mux2_8, which drives the node (run
+     e941338-k0). The mux2_8 took 0.43 ns into the one inverter.
+
+(k1) The mux2_8 replaced by an inverting mux2i_4 with a clkinv_16 beside
+     it (run e941338-k1): 0.72 ns from the mux input to the node against
+     1.01 ns, and every stage on the node faster for the sharper edge.
+
+The trials below ran the merged RTL of cbd1b52 with the flow of commit
+eff7f89 or a variant of it, from the floorplan, in build folders outside
+the repository with 6 to 8 pinned threads. The head table is ``make
+head-estimate``: every head's routed arrival at ss against the clock tree
+stage's estimate.
+
+(m1) The lanes on the first inverter of the south line, and a twig level
+     more in every slot buffer row. The lane taps doubled that inverter's
+     delay, and row 0's far SRAM clock pins ended 1.1 ns after their row
+     tap.
+
+(m2) The lanes on a clkbuf_16 of their own at the node, the rows without
+     the extra level, and the tree's own nets estimated with factors from
+     the capacitance ratios of k1. Rows were estimated 0.10 to 0.14 ns
+     late, since the south line kept its estimate.
+
+(m3) (m2) with the factors of k1 and m2 together and the south line left
+     as estimated. The stages were then estimated 0.02 to 0.05 ns slower
+     than routed.
+
+(m4) (m3) with the factors fitted to m3's stage delays. Lane tap nets of
+     ten heads were routed up to 2.2 times their half perimeter through
+     the lanes' band and left their heads up to 0.27 ns late.
+
+(m5) (m4) with the heads balanced again in the ECO stage on the extracted
+     wires, chains added where a head had none, and one incremental route.
+
+(m6) (m5) with two rounds, a route and a new extraction between them, the
+     second round moving chain cells only. The top step of the delay
+     ladder, from clkdlybuf4s25_2 to clkdlybuf4s50_2, is 0.43 ns, so the
+     heads that the balance took up to the 90th percentile ended up to
+     0.2 ns past it, and the insertion rose.
+
+(m7) (m4) without the ECO balance, with the lane taps held to five heads
+     within 500 um.
+
+(m8) (m7) with the node and lane driver factors fitted to m3 and m7
+     together; the flow of commit eff7f89.
+
+=======  ===============  ===============  ===============  ===============  ===============  ===============  =====================
+trial    4_cts, ss        4_cts, tt        4_cts, ff        7_eco, ss        7_eco, tt        7_eco, ff        heads, routed - est.
+=======  ===============  ===============  ===============  ===============  ===============  ===============  =====================
+k0                                                          4.092 / 0.643    2.279 / 0.300    1.557 / 0.198
+k1                                                          3.876 / 0.597    2.130 / 0.286    1.432 / 0.194
+m1       4.566 / 1.521    2.660 / 0.960    1.820 / 0.680    4.135 / 0.987    2.365 / 0.594    1.626 / 0.424    -0.212 to +0.024
+m2       3.705 / 0.743    2.163 / 0.508    1.477 / 0.375    3.725 / 0.617    2.082 / 0.313    1.403 / 0.228    -0.148 to +0.076
+m3       3.753 / 0.774    2.128 / 0.443    1.433 / 0.307    3.711 / 0.469    2.074 / 0.266    1.399 / 0.196    -0.229 to -0.002
+m4       3.627 / 0.502    2.073 / 0.325    1.414 / 0.263    3.856 / 0.627    2.098 / 0.262    1.409 / 0.188    -0.030 to +0.274
+m5                                                          3.919 / 0.581    2.140 / 0.287    1.451 / 0.228
+m6                                                          4.061 / 0.723    2.251 / 0.372    1.517 / 0.248
+m7       3.557 / 0.572    2.078 / 0.406    1.418 / 0.320    3.674 / 0.500    2.045 / 0.242    1.377 / 0.191    -0.016 to +0.136
+m8       3.601 / 0.616    2.095 / 0.423    1.428 / 0.330    3.642 / 0.481    2.027 / 0.242    1.366 / 0.190    -0.074 to +0.053
+=======  ===============  ===============  ===============  ===============  ===============  ===============  =====================
+
+Each pair is insertion / skew in ns, without derates, one corner a
+session. Setup and hold met at every corner at the ECO stage of every
+routed trial in the flow's extraction. The heads column is the range of
+routed minus estimated arrival over the 131 heads; m8 has all within
+0.1 ns (mean +0.003 ns), m7 has 18 beyond it and m4 26.
+
+What the trials show
+~~~~~~~~~~~~~~~~~~~~
+
+The mux row was the largest single stage. With the mux2i_4 and its
+inverter the frozen RTL already routed at 3.876 ns and 0.597 ns (k1),
+and with the merged gates the lane and GFSK trees lost their forks: the
+latest class of m8 ends at 3.64 ns. The remaining spread comes from the
+estimate that the balance works on. The tap nets, not the lines, were
+the nets that the estimate missed, and the worst of them were the long
+tap nets of many heads through the lanes' crowded band. Shorter lane taps
+(m7) and factors fitted to routed stage delays (m8) held every head
+within 0.1 ns. A balance on the extracted wires with routes between its
+rounds (m5, m6) did not beat it, because the ladder's steps are coarse at
+the top and chains added to a tap net leave that net estimated until
+the next route.
+
+At ss the latest sink of m8 still passes the mux, the node, the lane
+driver with its 18 tap drivers, a tap, a balance chain, the gate, a
+balance cell, a twig and a leaf. What limits the insertion now is the
+balance itself: every head is delayed toward the 90th percentile of the
+heads, 3.51 ns at the clock tree stage of m8.

@@ -59,11 +59,11 @@ proc trace {sink kind} {
         if {$input eq "NULL"} break
         set iterm $input
     }
-    # The sink takes the rising edge, and the input of each inverter above it the other one.
+    # The sink takes the rising edge, and the input of each inverter or inverting mux above it the other one.
     set edge rise
     set edges {}
     foreach step $steps {
-        if {[llength $edges] && [string match *inv* [[[[lindex $step 0] getInst] getMaster] getName]]} {
+        if {[llength $edges] && [regexp {inv|mux2i} [[[[lindex $step 0] getInst] getMaster] getName]]} {
             set edge [expr {$edge eq "rise" ? "fall" : "rise"}]
         }
         lappend edges $edge
