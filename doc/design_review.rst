@@ -5,8 +5,9 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. A second reading of the plan later added cases
 R1 to R5, the second ``clk_core`` structure of release 1.1 got a review
 of its own (cases K1 to K9), the inverter structure of release 1.2 another
-(cases L1 to L10) and the clock floorplan of release 1.3 a third (cases M1
-to M12). Each row gives the failing case, its severity, what the design
+(cases L1 to L10), the clock floorplan of release 1.3 a third (cases M1
+to M12) and the one-gate-level tree of release 1.4 a fourth (cases N1 to
+N13). Each row gives the failing case, its severity, what the design
 does about it, and the testbench run or flow run that covers it. Run names
 are the testbench's ``+test=`` values and the flow's make targets.
 
@@ -285,4 +286,79 @@ M12   The GFSK spread is given as 514 x 1,588 um in   low       They measure dif
       one place and 1,746 um in another.                        gate's registers (515 x 1,589 um on the
                                                                 release layout) and the half perimeter of its
                                                                 fork's net (1,746 um). The plan names each.
+====  ==============================================  ========  ==============================================  ==================================
+
+One gate level
+--------------
+
+The reviewer had the requirements, the specification's clock section and
+the regions, pins and clock sections of the release 1.4 plan with its
+budget (section One gate level), and worked the far north GFSK register, a
+lane accumulator register behind its merged gate, an FFT stage 64
+register, the lowest slot buffer row, a result port register against its
+3.9 ns output budget, the scan clock to every merged gate in shift and a
+merged enable's setup at ss. The reviewer found every merged gate to give
+exactly the clock edges of the two gates it replaces, in every mode and
+with no glitch, found every sink's inversion count even, and worked the
+result port to 1.66 ns of derated room for its clock-to-output at the
+measured arrival (3.53 ns) and the merged enable's window to about 7.9 ns.
+The trials are those of ``runs/clock_tree_attempts.rst``.
+
+====  ==============================================  ========  ==============================================  ==================================
+#     failing case                                    severity  fix                                             covered by
+====  ==============================================  ========  ==============================================  ==================================
+N1    The lane accumulator row (2.97 ns) and its      medium    The row took the lanes' own stages measured in  clock budget of run e941338-k1
+      counterfactual (2.65 ns) sum below the general            k1 (merged gate 0.33, twig 0.32, leaf 0.34 ns
+      stage ranges: with them the row is 3.15 to                over 44 registers), below the general ranges.
+      3.40 ns.                                                  The plan now says that each class row took its
+                                                                own measured path.
+N2    Class rows mix the ends of the stage ranges.    medium    Recorded in the plan's One gate level section.  trial m8, ``make clock-budget``
+      At the upper ends the OFDM datapath reaches               Built, the OFDM datapath class ended at 3.593
+      3.66 ns and row 0 3.77 ns, over the 3.6 ns                ns and row 0 at 3.436 ns.
+      building rule.
+N3    Rows 1 to 5 are not in the budget. Unbalanced   medium    Row taps are heads and take chains like any     trial m8, chains at the row taps
+      they end 1.2 to 1.5 ns before the latest                  head (rows 2 to 5 in m8). The plan now says so
+      class, and the plan did not say that row taps             and records the missing rows.
+      take chains.
+N4    The budget prices row 0 with a twig level that  medium    The twig level was tried and dropped (m1). The  trials m1 and m8
+      Heads and levels forbids, and no rule places              south region's registers join row 0, now
+      the south region's registers or prices the                stated. Row 0 with its outer SRAM clock pins
+      outer-edge SRAM pins.                                     ends at 3.436 ns.
+N5    Trial m8 reads 3.64 ns and 0.48 ns, over the    medium    The rule applies to the paper budget. The plan  trial m8, release run ``make
+      3.6 ns and 0.45 ns of the building rule, and              now reports insertion and skew against the      clock-targets``
+      the text compared class spread with skew.                 specification's 4.0 ns and 0.6 ns, and the
+                                                                miss of the budget with its causes.
+N6    A north tap may hold ten heads within 1,000     medium    Heads of more than 1,000 sinks (GFSK, OFDM      trial m8, ``make clock-budget``
+      um, but the budget prices taps of one or two              datapath, FFT stages 32 and 64) have taps of
+      heads. A GFSK gate on such a tap would reach              their own, now stated. The shared taps carry
+      3.57 to 3.99 ns.                                          the smaller heads, and the latest of their
+                                                                classes (GFSK line gate) ends at 3.636 ns.
+N7    One gate level hangs the lanes on the first     low       The flow chose each tap by the line's           trials m1, m2
+      south line inverter and prices buffer taps                polarity, but that arrangement was dropped
+      there, an odd inversion count, and ten-head               (m1). The plan now records that the lanes hang
+      taps against the built five.                              on a clkbuf_16 at the node.
+N8    If the 93 clock gates' latches count as sinks,  medium    The figures never counted them, and the         sign-off ``slack`` (clock-gating
+      the skew is at least 1.42 ns.                             specification now states that clock gates are   checks), release run
+                                                                cells of the tree, with their enables timed by
+                                                                the clock-gating checks.
+N9    The scan clock branches to the three roots are  medium    Chain 7 has a lockup latch at each of its four  sign-off ``slack`` in shift mode,
+      not budgeted, and a chain link from a clk_core            changes of tree (section Scan), and sign-off    ``make scan-sim``, release run
+      flop into a clk_smp flop may miss hold by                 times hold in shift mode at ss, tt and ff.
+      about 1 ns at ss.
+N10   A 4.4 times wire delay is not supported by the  low       4.4 is the measured ratio of driver-to-load     ``make head-estimate``, trial m8
+      stated capacitance and length ratios, and the             delays, now said so. ``make head-estimate``
+      head check leaves out the row taps and the                includes the row taps, which hang on the south
+      south line.                                               line.
+N11   The GFSK row reads as four cells below the      low       The row now reads gate, twig beside it, leaf,   plan wording
+      tap.                                                      as priced.
+N12   No rows for the result port's output path, the  low       The merged enables' worst setup on the placed   sign-off ``slack``, release run;
+      merged enables' setup or the free head stage.             design is now in the plan (3.736 ns at ss).     ``make clock-budget``
+                                                                The output path and the free heads are timed
+                                                                by sign-off and measured in the class table
+                                                                (result port 3.531 ns).
+N13   Rounding and source mismatches: stage rows add  low       The stage table is given to the picosecond,     plan wording
+      to 3.66 ns, spread 0.20 or 0.21 ns, the mux               and each figure now names its trial (j16, k1
+      saving, register boxes from two trials, 27                or m8). The 0.10 ns mux saving excludes the
+      taps against 18 lane taps, the node wire of               pin to the mux.
+      819 or 850 um.
 ====  ==============================================  ========  ==============================================  ==================================

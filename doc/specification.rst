@@ -416,7 +416,9 @@ The ``clk_core`` tree is held to an insertion of 4.0 ns and a skew of
 extracted layout in functional mode, one corner at a time:
 
 * the sinks are the register clock pins, the latch enables and the SRAM
-  clock pins of the clock, with the rising edge at each;
+  clock pins of the clock, with the rising edge at each, and the clock
+  gates count as cells of the tree, not as sinks, because the
+  clock-gating checks time their enables;
 * insertion is the latest arrival from the clock port at any sink;
 * skew is the latest minus the earliest arrival over those sinks.
 
