@@ -140,10 +140,10 @@ set free_head_span 300.0
 set south_line_cell sky130_fd_sc_hd__clkinv_16
 set south_tap_inverter sky130_fd_sc_hd__clkinv_16
 set twig_spec {sky130_fd_sc_hd__clkbuf_16 10 600.0}  ;# cell, most loads, largest span in um
-set leaf_spec {sky130_fd_sc_hd__clkbuf_8 28 150.0}
+set leaf_spec {sky130_fd_sc_hd__clkbuf_8 20 150.0}
 set twig_fanout 12
 set row_fanout 24                         ;# cells on a slot buffer row's tap
-set row_leaf_spec {sky130_fd_sc_hd__clkbuf_16 28 200.0}
+set row_leaf_spec {sky130_fd_sc_hd__clkbuf_16 20 200.0}
 set cts_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set cts_root_buffer sky130_fd_sc_hd__clkbuf_16
 set cts_max_skew 0.6
