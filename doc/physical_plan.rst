@@ -7,12 +7,10 @@ south edge, the slot buffer and the lane array follow the data north, and
 the measurement paths and the result port sit at the north end. These notes
 derive the sizes and margins that the flow settings carry. Figures that come
 from a layout run name the run. The outline was fixed at RTL freeze from the
-frozen netlist (commit 1d5a200). The clock, route and finish figures are
-those of the release 1.2 layout: the sign-off and clock figures come from
-its release run 70213d7-release, and the stage figures of the flow's own
-logs from run 2684e99-rebuild, which rebuilt the same flow and RTL from an
-empty build folder and reproduced the release run's clock figures exactly
-(4.478 ns and 0.563 ns at ss).
+frozen netlist (commit 1d5a200), and release 1.4 changed only the RTL's
+clock gating (commit cbd1b52) within it. The clock, route and finish
+figures are those of the release 1.4 layout, from its release run
+30a370b-release, whose flow's logs and layout equal those of trial m10.
 
 Outline
 -------
@@ -94,8 +92,8 @@ Regions
 -------
 
 Regions are built from the unit names in the netlist. They guide global
-placement and are removed before repair, because the legalizer keeps every
-cell outside a group away from them.
+placement and hold its timed pass, and they are removed before repair,
+because the legalizer keeps every cell outside a group away from them.
 
 ==============  ========================================  ======================================
 region          cells                                     box
@@ -106,9 +104,22 @@ lane 0 to 15    ``corr_lane`` *k* and its stage           pairs either side of t
 regs            ``regs``                                  250 x 300 um at the west edge, at the
                                                           foot of the north part
 res_port        ``res_port``                              600 x 60 um under the north pins
-north           ``peak``, ``gfsk``, ``ofdm``, ``seq``     the rest of the north part
+peak            ``peak``                                  169 x 169 um just above the lanes
+OFDM FFT        ``ofdm`` FFT stages and twiddles          631 x 631 um on the centre line
+GFSK            ``gfsk``                                  456 x 456 um west of the FFT
+seq             ``seq``                                   249 x 249 um east of the FFT
+OFDM datapath   the rest of ``ofdm``                      740 x 390 um below and between its
+                                                          two macros
 clock roots     the three clock muxes                     40 x 40 um boxes
 ==============  ========================================  ======================================
+
+Each north unit's box is sized from its cells at the lanes' density of
+55%, so that no root gate serves registers spread over the whole north
+part. Cells of no unit listed here have no region. With them the GFSK
+gate's registers lie within 456 x 452 um, the OFDM datapath's within 735 x
+405 um and the FFT stage 64's within 411 x 593 um (release layout), against
+515 x 1,589 um, 699 x 1,257 um and 667 x 443 um in release 1.2, and one
+level of twigs below a gate reaches them all.
 
 Lane *k* (even) takes the west half and lane *k* + 1 the east half of one
 row, and each row is as tall as the lanes' area at 55% density needs.
@@ -130,10 +141,14 @@ west    85     ``clk_core``, ``rst_n``, ``pclk``, ``presetn``, ``apb_*`` (81)
 east    19     ``scan_clk``, ``scan_en``, ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
 ======  =====  =================================================================
 
-``clk_core`` is placed at the middle of the west edge. The sample and
-result pins take the middle 600 um of their edges, the APB pins the height
-of the regs box, and the scan pins 400 um around the middle of the east
-edge.
+``clk_core`` is placed on the west edge at y 3,600 um, the height of the
+node where its tree starts, so that the lines to the slot buffer and to
+the north part are about equally long. The sample and result pins take
+the middle 600 um of their edges, the APB pins the height of the regs
+box, and the scan pins 400 um around y 3,600 um on the east edge, where
+the scan clock reaches the root mux on the shortest path across the
+core. Up to release 1.2 ``clk_core`` sat at the middle of the west edge
+(y 2,951.54 um).
 
 Clocks
 ------
@@ -143,8 +158,16 @@ Each domain's clock mux is the root of its tree. The ``clk_smp`` and
 from them. The sample domain's reset synchronizer is placed with
 ``smp_if`` in the south region, because the ``clk_smp`` tree otherwise
 reached 3 mm north for its two flops and read 3.98 ns at ss. The
-``clk_core`` mux is held at the core centre through placement and moved
-by the clock tree stage.
+``clk_core`` mux is held beside its pin from the floorplan on.
+
+The core reset synchronizer and the gate that holds its output inactive
+in test mode are placed at the centre of their 154 loads (x 397 um,
+y 3,312 um). Left to the placer, the gate landed in the slot buffer's
+spine, and repair reached the slot buffer's own synchronizer through 30
+buffers that ran north to the lanes and back, with +1.016 ns of recovery
+slack at ss on the release 1.2 layout. At the centre of the loads it is
+reached through 13 buffers with +5.511 ns (release layout, flow's
+extraction).
 
 ==========  ==================  ==========  ===============================
 clock       insertion           skew        note
@@ -164,146 +187,209 @@ registers that share 2.5 ns of trunk. ``scripts/corner_figures.tcl``
 reports the derated arrivals and the timer's worst skew beside the
 figures for information.
 
-The first trial used the stock tree builder from the mux at the core
-centre and gave 5.37 to 6.22 ns on ``clk_core`` at ss. Of the 19,992
-sinks only 3,406 hang directly on the root. The rest sit behind 93 clock
-gates: 28 on the root, 64 accumulator gates inside the lane gates and one
-line gate inside the GFSK gate. The stock tree reached the gates 2.4 ns
-before its last register and then padded their branches.
+Release 1.4 merged the nested clock gates in the RTL (commit cbd1b52), so
+every one of the 93 ``clk_core`` gates sits on the clock itself: 16 lane
+gates, 64 accumulator gates, the GFSK gate, the GFSK line gate, the OFDM
+datapath gate and ten FFT and twiddle gates. Of the 20,550 sinks, the
+registers and SRAM clock pins that no gate serves hang on free heads and
+row taps. The tree is built by ``flow/cts.tcl`` on the clock floorplan
+(section Clock floorplan) in these steps.
 
-Trunk
-~~~~~
+Root and lines
+~~~~~~~~~~~~~~
 
-At ss one clkbuf_16 stage that drives a few hundred fF of wire costs 0.65
-to 0.9 ns, a clock gate 0.55 ns and a fork buffer 0.35 ns. A tree of 300
-to 2,300 sinks below one cell takes four or five levels, 1.5 to 1.8 ns.
-The pin and the mux take another 1.0 ns, which leaves room for one stage
-between the mux and the taps. A balanced binary trunk along the centre
-line was built first. It needed five clkbuf_16 stages to reach eight
-taps, 2.3 ns at ss, and was dropped. The trunk is built as follows:
-
-* The root mux moves to the ``clk_core`` pin and is sized up to mux2_8,
-  so that it drives the 830 um to the centre itself. A clkbuf_16 at the
-  pin ahead of the mux at the centre cost 0.5 ns more. The routing strip
-  and the top SRAM row leave no rows beside the pin, so the mux lands in
-  the first rows above the slot buffer, about 100 um north of it.
-* The core is cut into eight bands of 736 um. Each band has a tap on the
-  centre line at its middle, and each tap has its own clkbuf_16 driver at
-  the core centre, so that every tap is one stage from the mux.
-* The two outer taps are pulled in to 2,100 um from the centre. Over the
-  full 2,573 um their drivers broke the 0.75 ns slew limit at ss after
-  routing (0.79 ns with wires of twice the width, 0.86 ns at three times).
-* The four taps more than 1,500 um from the centre get a clkbuf_16
-  repeater halfway. Their drivers alone gave the far heads up to 0.81 ns
-  of slew at ss in sign-off, and with the repeater the worst tap load sees
-  0.48 ns in the flow's extraction.
-* Trunk nets carry a rule of twice the width and spacing, and they are
-  kept from sizing and buffering.
+* ``clk_core`` enters the west edge at y 3,600 um. The root mux stands
+  beside the pin. The RTL names a mux2_4 there, and the clock tree stage
+  replaces it by an inverting mux2i_4 of the same name with a clkinv_16
+  beside it, which drives the 850 um to the node on the centre line. A
+  mux2_8 took 1.0 ns into that wire and left 0.9 ns of slew at the node,
+  and the pair takes 0.72 ns with 0.3 to 0.4 ns of slew. The scan clock
+  passes the same pair, so its polarity is unchanged.
+* From the node a line of clkinv_16 runs down the spine, one cell at
+  each SRAM row's middle, and a second one up the centre line with a
+  point every 500 um (y 4,100, 4,600, 5,100 and 5,600 um). The row taps
+  and the north tap drivers hang on the lines, a clkbuf_16 where the line
+  carries the clock true and a clkinv_16 where it carries it inverted,
+  so every sink sees an even number of inversions.
+* The lanes and the lane trunk are the heads nearest the node. They hang
+  on a clkbuf_16 at the node, on taps of at most five heads within
+  500 um, one stage later than the north heads at the node would be.
+  With one gate level they would otherwise end 0.7 ns before the north
+  heads.
+* The root mux, the inverter, the lines and every tap net carry a rule of
+  twice the width and spacing and are kept from repair. Tree nets that
+  reach no register route on met3 and met4.
 
 Heads and levels
 ~~~~~~~~~~~~~~~~
 
-* Every clock gate on the root moves to the tap nearest to the mean height
-  of its registers, nested gates included, up to 60 um off the centre
-  line toward them. These gates and the free buffers below are the
-  heads, 44 in all.
-* A gate with nested gates keeps them on its output beside it, and its own
-  registers move behind a clkbuf_16 fork buffer. Without the fork a nested
-  gate ends up at a leaf of its parent's tree, and the GFSK filter
-  registers read 7.8 ns.
-* Registers and macros that no gate serves go to a free clkbuf_16 head at
-  the nearest tap, one for each side of the centre line, so each SRAM
-  clock pin shares one tree with its read registers.
-* Below a head every sink passes the same number of cells. Leaves are
-  clkbuf_8 for up to 28 sinks within 150 um, and twigs clkbuf_16 for up to
-  10 cells within 600 um, with levels added until at most 12 remain. A
-  group of up to 7 sinks may span 300 um, so that a lone far sink does not
-  get a leaf of its own. The
-  cells of the first level stand beside the gate, so that the gate drives
-  short wires only. The ``clk_smp`` and ``pclk`` trees are built by the
-  stock builder.
-* The tree is balanced level by level at ss on the placement estimate.
-  Heads that end more than 30 ps before the 95th percentile get a chain of
-  delay cells at their input, from clkbuf_4 up to clkdlybuf4s50_2, chosen
-  over five rounds. The cells directly below the heads are balanced the
-  same way, and then every leaf is sized between clkbuf_2 and clkbuf_16
-  toward the median, while the slew at its sinks stays under 0.23 ns.
-  A leaf goes down a size only below half that slew, and every leaf still
-  over it at the end goes up again. The ECO stage repeats that last step on
-  the extracted wires.
-* Tree nets that reach no register route on met3 and met4, because on the
-  lower layers the tap nets gave 0.86 ns of slew at the chain cells at
-  their ends.
+* Every gate stands at the centre of its registers, and the free north
+  registers go to clkbuf_16 heads in groups of up to 400 within 300 um.
+  A north head goes to the line point nearest its height, on taps of up
+  to ten heads within 1,000 um, and a head of more than 1,000 sinks (the
+  GFSK, OFDM datapath and FFT stage 32 and 64 gates) has a tap of its
+  own. The release tree has 131 heads on 27 taps, 18 of them for the
+  lanes, with 1,397 cells below the heads.
+* Below a head every sink passes the same number of cells: leaves of
+  clkbuf_8 for up to 20 sinks within 150 um and twigs of clkbuf_16 for up
+  to 10 cells within 600 um, with levels added until at most 12 remain.
+  The first level stands beside its gate. The slot buffer's sinks hang on
+  the row taps with clkbuf_16 leaves of up to 20 within 200 um and up to
+  24 cells on a tap, and the south region's registers join row 0. The
+  row taps are heads like the gates and the free heads.
+* Two record runs failed sign-off's clock-pin slew at tt (150 ps). With a
+  row span of 400 um, small groups of five to seven sinks, which may span
+  twice the limit, drew leaf nets of 750 to 850 um (227.76 ps, run
+  eff7f89-release). With 26 to 28 sinks, clkbuf_16 leaves in the OFDM
+  datapath and the lanes read 166.34 ps (run c4acbf8-release), the value
+  that the flow's own extraction gives at tt. With at most 20 sinks the
+  flow reads 0.132 ns at worst.
+* The tree is balanced at ss level by level, as in the earlier releases:
+  chains of delay cells at the heads toward their 90th percentile, the
+  same for the cells directly below them, and then the leaves by size
+  toward the median under a slew limit of 0.23 ns. The ECO stage sizes
+  leaves up again on the extracted wires where their slew is over it.
+
+Clock estimate
+~~~~~~~~~~~~~~
+
+The balance sizes its chains on the placement estimate, and in the
+clock floorplan trial j16 the heads on tap drivers of eight or nine heads
+arrived 0.44 to 0.59 ns later once routed. The routed nets of the tree
+were read against the estimate, net by net, in the pricing run
+e941338-k1:
+
+* The line nets, point to point along the centre line, routed within 12%
+  of their half perimeter. Their capacitance came to 0.92 to 1.32 times
+  the estimate and their wire delay to 1.15 times.
+* The tap nets came to 1.28 to 1.60 times their estimated capacitance,
+  and their wire delay, driver pin to load pin, to 4.4 times (a measured
+  ratio; their resistance was not measured apart). Their routes ran 1.0
+  to 1.6 times the half
+  perimeter, on met3 and met4 under the double-width rule, which
+  extracted at 0.20 to 0.29 fF/um against the 0.17 fF/um that the
+  estimate gives every clock net. The node's net came to 1.37 times.
+
+So the tree's own nets get their estimate scaled apart from the leaf
+nets. After each estimate, ``estimate_tree`` (``flow/setup.tcl``) takes
+the reduced model of every tap, node, north line and lane driver net and
+sets it again with its capacitance and wire delays scaled. Scaled by the
+capacitance ratios (trial m3), every such stage was estimated 0.02 to
+0.05 ns slower than it routed, since the reduced model keeps the
+estimate's resistance. The factors are therefore fitted to the stage
+delays at ss of the routed trials m3 and m7, each against its own clock
+tree stage:
+
+==================  ============  ===========
+nets driven by      capacitance   wire delay
+==================  ============  ===========
+tap drivers         1.2           4.45
+root inverter       1.35          1.15
+north line          1.05          1.15
+lane driver         1.2           1.15
+south line          1.0           1.0
+==================  ============  ===========
+
+The taps of the lanes were also limited to five heads within 500 um,
+because tap nets of ten heads over 760 to 1,150 um through the lanes'
+crowded band were routed up to 2.2 times their half perimeter in trial
+m4 and left their heads 0.25 to 0.27 ns late, more than any factor can
+hold. ``make head-estimate`` prints every head's arrival at ss on the
+clock tree stage's estimate against the routed and extracted layout. On
+trial m8, built with these factors, all 131 heads arrived within 0.1 ns
+of the estimate (routed minus estimate from -0.074 to +0.053 ns, mean
++0.003 ns), and so did those of trial m9. On the release layout 126 of
+the 131 heads arrived within 0.1 ns, and five accumulator gates of lanes 9
+and 11 on one lane tap came 0.163 to 0.167 ns later than estimated (mean
++0.017 ns over all heads). Its table is in ``runs/release_1_4.rst``.
 
 Budget
 ~~~~~~
 
 ``make clock-budget`` traces the latest and the earliest ``clk_core``
-sink at ss through the routed and extracted layout without derates (run
-70213d7-release):
+sink at ss through the routed and extracted layout without derates, and
+the latest sink of each class in ``scripts/clock_budget_classes.tsv``
+(run 30a370b-release, whose layout is that of trial m10):
 
 ==========================  =================  =================
 stage                       latest sink (ns)   earliest sink (ns)
 ==========================  =================  =================
-pin to root mux             0.24               0.24
-mux and wire to centre      0.82               0.82
-tap driver and its net      0.67               0.69
-tap repeater and its net    0.55
-balance chain                                  1.03
-head (gate or buffer)       0.42               0.43
-fork and twigs              1.36               0.40
-leaf and its wire           0.42               0.30
-total                       4.48               3.91
+pin to root mux             0.194              0.194
+mux2i_4                     0.300              0.300
+inverter and node           0.417              0.417
+south line inverters        1.384 (6)          1.194 (4)
+balance cell                                   0.367
+row tap                     0.838              0.356
+balance cell                                   0.263
+leaf and its wire           0.567              0.211
+total                       3.700              3.302
 ==========================  =================  =================
 
-The latest sink is a GFSK register in the far north. The GFSK gate has no
-chain, but its fork drives a net of 1,746 um (half perimeter) to the twig
-above its registers. The earliest sink is a slot buffer register
-(``write_enable_a[5]``) behind a free head whose chain takes 1.03 ns. The
-trunk takes 1.6 to 2.3 ns to the heads, the repeated taps the longest.
-``runs/clock_tree_attempts.rst`` compares the trees that were tried.
+The latest sink is a read register of slot buffer row 1, behind a row
+tap that drives its 22 leaves over 1,986 um of net, and the earliest a
+clock pin of a row 2 SRAM. The classes end within 0.173 ns of each other:
+
+=================================  ==============
+class                              latest (ns)
+=================================  ==============
+far north GFSK register            3.586
+GFSK filter line register          3.637
+OFDM datapath register             3.636
+FFT stage 64 register              3.594
+lane accumulator register          3.688
+lane register                      3.647
+result port register               3.523
+256x32 clock pin                   3.515
+lowest slot buffer row             3.612
+=================================  ==============
+
+Against the budget (section One gate level), the lane driver took 0.55 ns
+and not 0.35 ns, because it drives 18 tap drivers, every head took its
+balance chain toward the heads' 90th percentile, and the rows' taps drive
+their leaves across the row. The latest class budgeted at 3.36 ns ends at
+3.688 ns, and the skew is 0.398 ns.
+
+The merged gates' enables pass through one more AND gate before their
+latch. On the placed design at ss the worst setup of any gate enable is
+3.736 ns (the GFSK line gate, from a lane stage's report register through
+``start``), against 3.877 ns on the release 1.2 placement (a lane gate,
+from its own ``tap_valid_delay``).
 
 .. image:: pictures/clock_tree.png
    :width: 300
 
-The picture shows the routed ``clk_core`` tree of run 70213d7-release,
-drawn by ``scripts/clock_picture.py`` from the net routes: the trunk in
-red from the west pin through the root mux to the tap drivers at the core
-centre and on to the taps, the heads and their nets in orange, the first
-and second levels below the heads in green and purple, the leaf nets in
-pale blue and the SRAMs in grey.
+The picture shows the routed ``clk_core`` tree of the release run, drawn
+by ``scripts/clock_picture.py`` from the net routes: the trunk in red from
+the west pin through the root mux and the node to the lines and the tap
+drivers, the heads and their nets in orange, the first and second levels
+below the heads in green and purple, the leaf nets in pale blue and the
+SRAMs in grey.
 
 Figures
 ~~~~~~~
 
-The figures are from the routed and extracted layout, one session a
-corner, without derates (run 70213d7-release). Without derates the skew
-equals the spread of the late arrivals.
+The figures are from the routed and extracted layout of the release run
+30a370b-release (``make clock-targets``), one session a corner, without
+derates. Without derates the skew equals the spread of the late arrivals.
 
 ========  ==========  ====================  ==========
 corner    clock       insertion             skew
 ========  ==========  ====================  ==========
-slow      clk_core    3.91 to 4.48 ns       0.56 ns
-typical   clk_core    2.14 to 2.42 ns       0.28 ns
-fast      clk_core    1.41 to 1.59 ns       0.19 ns
-slow      clk_smp     2.09 to 2.10 ns       0.01 ns
-typical   clk_smp     1.14 to 1.15 ns       0.01 ns
-fast      clk_smp     0.77 to 0.78 ns       0.01 ns
-slow      pclk        1.75 to 1.76 ns       0.01 ns
+slow      clk_core    3.30 to 3.70 ns       0.40 ns
+typical   clk_core    1.81 to 2.09 ns       0.27 ns
+fast      clk_core    1.20 to 1.41 ns       0.21 ns
+slow      clk_smp     1.63 to 1.65 ns       0.02 ns
+typical   clk_smp     0.89 to 0.90 ns       0.01 ns
+fast      clk_smp     0.60 to 0.61 ns       0.01 ns
+slow      pclk        1.51 to 1.53 ns       0.02 ns
 ========  ==========  ====================  ==========
 
-``clk_core`` meets 4.0 ns and 0.6 ns at tt and ff, and the skew at ss.
-At ss it misses the insertion by 0.48 ns. With the derate the same layout
-reads 4.70 ns and 0.98 ns at ss. The tree is that of release 1.1, whose
-layout read 4.58 ns and 0.64 ns. The route stage's setup repair now
-leaves most registers at their synthesized size (section Route and
-finish), which moved the arrivals.
-
-The shortest high time at an SRAM clock pin, which bounds the SRAM's
-half-cycle read, is 4.489 ns at ss and 4.718 ns at ff against a half
-period of 4.823 ns, because the root mux and the buffers pass the falling
-edge later than the rising one. The read paths keep +3.08 ns of setup
-slack at ss and +3.74 ns at ff in the flow's extraction.
+``clk_core`` meets 4.0 ns and 0.6 ns at every corner, with 3.700 ns and
+0.398 ns at ss. The shortest high time at an SRAM clock pin, which bounds
+the SRAM's half-cycle read, is 5.080 ns at ss and 4.963 ns at ff against
+a half period of 4.823 ns, because the tree passes the falling edge up to
+0.26 ns later than the rising one. The read paths keep +1.26 ns
+of setup slack at ss and +3.16 ns at ff in the flow's extraction.
 
 Second structure
 ~~~~~~~~~~~~~~~~
@@ -517,7 +603,9 @@ point driver, its gate, a nested gate or fork, a twig and a leaf, 0.4 to
 4.151 ns at the clock tree stage. A balance sized on the placement
 estimate then misses the heads that the extracted wires make 0.3 to 0.6
 ns later. Removing a level needs the nested gates merged into their
-parents, which the frozen RTL does not allow.
+parents, which the frozen RTL did not allow. Release 1.4 merged them and
+kept this floorplan (section One gate level and the tree described at
+the start of this section).
 
 One gate level
 ~~~~~~~~~~~~~~
@@ -527,8 +615,8 @@ gates. The budget below was written before any RTL or flow change, at ss
 without derates, from routed and extracted layouts. ``make clock-budget``
 now also traces the latest sink of each class in
 ``scripts/clock_budget_classes.tsv`` stage by stage. The stage costs come
-from four layouts: the release layout (run 2684e99-rebuild, the flow of
-70213d7), trial j16 of the clock floorplan (run e941338-eco), and two runs
+from four layouts: the release 1.2 layout (run 2684e99-rebuild, the flow
+of 70213d7), trial j16 of the clock floorplan (run e941338-eco), and two runs
 of j16 with only the mux row changed. Run e941338-k0 puts a clkinv_16
 beside the mux2_8. Run e941338-k1 puts the same inverter beside a mux2i_4
 in place of the mux2_8. The inverting mux and the inverter give the same
@@ -586,8 +674,8 @@ keeps its own measured stages below the mux row:
 class                   release 1.2 floorplan                   (ns)   clock floorplan (pin at y 3,600)           (ns)
 ======================  ======================================  =====  =========================================  =====
 far north GFSK          mux row, tap driver, repeater to 7      4.41   mux row, 2 line stages, tap driver with 2  3.36
-register                loads, gate, first level, twig over            heads, gate, first level beside it, twig,
-                        1,746 um, twig, leaf                           leaf
+register                loads, gate, first level, twig over            heads, gate, twig beside it, leaf
+                        1,746 um, twig, leaf
 GFSK filter line        as above to the repeater, gate, twig    3.52   as above, the merged line gate the second  3.26
 register                over 818 um, leaf                              head
 OFDM datapath register  mux row, tap driver, repeater to 9      4.38   mux row, 3 line stages, inverter tap,      3.25
@@ -605,21 +693,23 @@ result port register    mux row, tap driver, repeater, free     3.38   mux row, 
 256x32 clock pin        as above                                3.62   as above                                   3.08
 lowest slot buffer row  mux row, tap driver, repeater, free     3.58   mux row, 7 line stages, row tap, twig,     3.29
                         head, twig, leaf                               row leaf
-latest / spread                                                 4.41 /                                            3.36 /
-                                                                1.55                                              0.39
+latest                                                          4.41                                              3.36
+spread                                                          1.55                                              0.39
 ======================  ======================================  =====  =========================================  =====
 
 The release 1.2 column keeps the release placement: the GFSK gate's
 registers spread over 515 x 1,589 um and the OFDM datapath's over 699 x
 1,257 um, so a first level across 1,746 um and two twig levels stay even
-with the nested gates merged, and the mux row alone takes 0.10 ns off.
+with the nested gates merged, and the mux row alone takes 0.10 ns off
+(0.72 ns from the mux input to the node against 0.82 ns).
 A gate per GFSK submodule (seven groups, each within 286 x 337 um except
 the top level and the CORDIC tail) would still hang the finisher's gate
 on a repeater net from y 3,876 to 5,650 um, about 3.8 ns. No arrangement
 on that floorplan comes under 3.6 ns.
 
-On the clock floorplan the regions keep the GFSK gate's registers within
-461 x 462 um and the OFDM datapath's within 736 x 402 um, so one twig
+On the clock floorplan the regions kept the GFSK gate's registers within
+461 x 462 um and the OFDM datapath's within 736 x 402 um in trial j16,
+register to register, so one twig
 level serves every gate and no gate per submodule is needed. With the
 nested gates merged, the GFSK gate loses its fork (0.40 ns) and the lane
 gates lose theirs (0.36 ns). The lanes then have 80 gates on the clock,
@@ -638,11 +728,38 @@ under which an arrangement is built. The clock floorplan moves
 (``doc/integration.rst``), and the mux2i_4 with its inverter replaces
 the mux2_4 that the RTL names in ``txa_clock_mux``.
 
-What the budget leaves open: the stages of j16 and k1 came with the
-frozen RTL's heads, and the estimate that sizes the balance gave heads
-0.27 ns earlier than the routes in k1 (up to 0.32 ns for the lane heads),
-which the tree must correct before the balance can hold (section Clock
+What the budget left open: the stages of j16 and k1 came with the frozen
+RTL's heads, and the estimate that sizes the balance gave heads 0.27 ns
+earlier than the routes in k1 (up to 0.32 ns for the lane heads), which
+the tree had to correct before the balance could hold (section Clock
 estimate).
+
+Built (run 30a370b-release), the insertion at ss came to 3.700 ns and
+the skew to 0.398 ns, over the 3.6 ns that the budget had to reach
+before building, and within the specification's 4.0 ns and 0.6 ns.
+Three things differ from the arrangement budgeted:
+
+* The lanes hang on a clkbuf_16 at the node (the lane driver) and not on
+  the first inverter of the south line, whose delay their tap drivers
+  doubled (trial m1). The lane driver took 0.55 ns into its 18 tap
+  drivers, against the 0.35 ns budgeted for the line stage.
+* The rows kept their single level of leaves, because a twig level more
+  put row 0's far clock pins 1.1 ns after their row tap (m1), and their
+  leaves span 200 um, so a row tap drives up to 24 cells across the row.
+* Every head took a balance chain toward the heads' 90th percentile, so
+  the latest class ended at 3.688 ns, not 3.36 ns.
+
+The review of this section (cases N1 to N13 in ``doc/design_review.rst``)
+found that the class rows mix the ends of the stage ranges: each row took
+its class's own stages measured in k1, and at the upper ends of the
+general stage table the OFDM datapath comes to 3.66 ns and row 0 (with
+its twig) to 3.77 ns, over 3.6 ns. It also found that rows 1 to 5 of the
+slot buffer were left out: nearer the node, they end up to 1.2 to 1.5 ns
+before the latest class when unbalanced, so their row taps take chains
+like every head (on the release layout one cell each for rows 2 to 5,
+from clkbuf_4 to clkdlybuf4s25_2, and none for rows 0 and 1). The trials
+on the way are in
+``runs/clock_tree_attempts.rst`` (Release 1.4 attempts).
 
 Power grid
 ----------
@@ -706,6 +823,7 @@ two placement passes, after the trunk             4,851            115%
 the same, wires by corner (run a47e23b-release)    4,042            113%
 setup repaired first (run 70213d7-release)        4,067            113%
 clock floorplan trial (run e941338-eco)           2,398            118%
+release 1.4 (run 30a370b-release)                 1,841            118%
 ================================================  ===============  ===========
 
 .. image:: pictures/congestion.png
@@ -716,10 +834,11 @@ a47e23b-release coloured by unit, with the gcells that the router lists
 over the adjusted capacity in red, brighter for larger overflow. Most of
 them lie in the spine between the top row of slot buffer SRAMs.
 
-The clock floorplan trial (section Clock floorplan) held every north unit
-in a region through the timed pass and left less overflow, 2,058 of its
-2,301 listed gcells in the lanes' band between y 3,000 and 4,000 um, where
-its tightest gcell lies. It was not adopted.
+The clock floorplan (section Clock floorplan) holds every north unit in a
+region through the timed pass and leaves less overflow. In the trial
+2,058 of its 2,301 listed gcells lay in the lanes' band between y 3,000
+and 4,000 um, where its tightest gcell lies. Release 1.4 keeps it, and its
+tightest gcell (118%) lies in the same band, at x 386 um and y 3,409 um.
 
 The overflow that is left lies over the adjusted capacity only: every one
 of its gcell edges still has free tracks, 88% of it is on met2, and the
@@ -766,7 +885,7 @@ each with the typical SRAM view.
   no GDS holds stops the merge (``make gds-bad`` shows this with the SRAM
   layouts left out).
 
-The stages gave the figures below (run 2684e99-rebuild). Placement is timed
+The stages gave the figures below (run 30a370b-release). Placement is timed
 at ss alone, the later stages at ss and ff with both views in one session.
 Setup and hold are the worst slacks. The design area holds the cells, the
 taps and the macros, before fill.
@@ -774,17 +893,17 @@ taps and the macros, before fill.
 ============  ==========  ==========  ===============  ==========  ===================
 stage         setup       hold        overflow tracks  router DRC  design area
 ============  ==========  ==========  ===============  ==========  ===================
-placement     0.57 ns     0.18 ns                                  5.42 mm2 (55%)
-clock tree    0.25 ns     0.10 ns                                  5.42 mm2 (55%)
-global route  -0.66 ns    0.10 ns     4,067
-final         0.19 ns     0.08 ns                      0           5.43 mm2 (55%)
-ECO           0.15 ns     0.09 ns                      0           5.43 mm2 (55%)
+placement     0.43 ns     0.23 ns                                  5.42 mm2 (55%)
+clock tree    0.30 ns     0.10 ns                                  5.45 mm2 (55%)
+global route  -0.64 ns    0.10 ns     1,841
+final         0.07 ns     0.09 ns                      0           5.45 mm2 (55%)
+ECO           0.07 ns     0.09 ns                      0           5.45 mm2 (55%)
 ============  ==========  ==========  ===============  ==========  ===================
 
 The global route figure is not a miss: the global routes give short nets
 about twice their extracted capacitance, and the same paths meet once
 routed and extracted. One session a corner, the ECO stage's layout meets
-setup at ss, tt and ff, and its worst hold is 0.31 ns at ss, 0.16 ns at tt
+setup at ss, tt and ff, and its worst hold is 0.29 ns at ss, 0.15 ns at tt
 and 0.09 ns at ff. After the repair with diodes the antenna check finds no
 violation.
 

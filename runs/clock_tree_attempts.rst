@@ -602,7 +602,18 @@ stage's estimate.
      within 500 um.
 
 (m8) (m7) with the node and lane driver factors fitted to m3 and m7
-     together; the flow of commit eff7f89.
+     together; the flow of commit eff7f89. Its record run eff7f89-release
+     failed sign-off's clock-pin slew at tt (227.76 ps against 150 ps on
+     104 pins), behind row leaves whose small groups spanned 750 to 850 um.
+
+(m9) (m8) with row leaves within 200 um and up to 24 on a row tap; the
+     flow of commit c4acbf8. Its record run c4acbf8-release failed the
+     clock-pin slew at tt again (166.34 ps on 61 pins), behind clkbuf_16
+     leaves of 26 to 28 sinks in the OFDM datapath and the lanes.
+
+(m10) (m9) with at most 20 sinks on any leaf; the flow of commit 30a370b
+     and the release layout. Its worst clock-pin slew at tt is 0.132 ns in
+     the flow's extraction.
 
 =======  ===============  ===============  ===============  ===============  ===============  ===============  =====================
 trial    4_cts, ss        4_cts, tt        4_cts, ff        7_eco, ss        7_eco, tt        7_eco, ff        heads, routed - est.
@@ -617,13 +628,17 @@ m5                                                          3.919 / 0.581    2.1
 m6                                                          4.061 / 0.723    2.251 / 0.372    1.517 / 0.248
 m7       3.557 / 0.572    2.078 / 0.406    1.418 / 0.320    3.674 / 0.500    2.045 / 0.242    1.377 / 0.191    -0.016 to +0.136
 m8       3.601 / 0.616    2.095 / 0.423    1.428 / 0.330    3.642 / 0.481    2.027 / 0.242    1.366 / 0.190    -0.074 to +0.053
+m9       3.726 / 0.708    2.133 / 0.424    1.419 / 0.280    3.683 / 0.486    2.072 / 0.300    1.400 / 0.227    -0.075 to +0.062
+m10      3.717 / 0.691    2.129 / 0.418    1.418 / 0.277    3.700 / 0.398    2.085 / 0.274    1.410 / 0.212    -0.074 to +0.167
 =======  ===============  ===============  ===============  ===============  ===============  ===============  =====================
 
 Each pair is insertion / skew in ns, without derates, one corner a
 session. Setup and hold met at every corner at the ECO stage of every
 routed trial in the flow's extraction. The heads column is the range of
-routed minus estimated arrival over the 131 heads; m8 has all within
-0.1 ns (mean +0.003 ns), m7 has 18 beyond it and m4 26.
+routed minus estimated arrival over the 131 heads; m8 and m9 have all
+within 0.1 ns (mean +0.003 and +0.007 ns), m10 has five beyond it (the
+accumulator gates of lanes 9 and 11 on one lane tap, up to 0.167 ns),
+m7 18 and m4 26.
 
 What the trials show
 ~~~~~~~~~~~~~~~~~~~~
@@ -631,7 +646,7 @@ What the trials show
 The mux row was the largest single stage. With the mux2i_4 and its
 inverter the frozen RTL already routed at 3.876 ns and 0.597 ns (k1),
 and with the merged gates the lane and GFSK trees lost their forks: the
-latest class of m8 ends at 3.64 ns. The remaining spread comes from the
+latest class of m10 ends at 3.69 ns. The remaining spread comes from the
 estimate that the balance works on. The tap nets, not the lines, were
 the nets that the estimate missed, and the worst of them were the long
 tap nets of many heads through the lanes' crowded band. Shorter lane taps
@@ -641,8 +656,11 @@ rounds (m5, m6) did not beat it, because the ladder's steps are coarse at
 the top and chains added to a tap net leave that net estimated until
 the next route.
 
-At ss the latest sink of m8 still passes the mux, the node, the lane
-driver with its 18 tap drivers, a tap, a balance chain, the gate, a
-balance cell, a twig and a leaf. What limits the insertion now is the
-balance itself: every head is delayed toward the 90th percentile of the
-heads, 3.51 ns at the clock tree stage of m8.
+At ss the latest lane register of m10 still passes the mux, the node, the
+lane driver with its 18 tap drivers, a tap, a balance chain, the gate, a
+balance cell, a twig and a leaf, and the latest sink, a slot buffer read
+register, passes six line inverters and a row tap that drives its leaves
+over 2 mm. What limits the insertion now is the balance itself: every
+head is delayed toward the 90th percentile of the heads, 3.53 ns at the
+clock tree stage of m10. The estimate still misses a lane tap net that
+the router takes round the lanes' crowded band (m4, m10).

@@ -1,13 +1,16 @@
 Hwange-TXA runs
 ===============
 
-One row for each run that decided something. A run is named by the
-commit it was built from and its stage. The RTL is frozen at 1d5a200, and
-later commits change the flow and the checks. Setup figures are at ss in
-func mode with scan flops, 5% derate and 0.3 ns of uncertainty. Hold is at
-the same corner up to 1d5a200-eco, and from a437d00-eco on it is the worst
-of both modes at every corner. A dash is a figure that the run did not
-produce.
+One row for each run that decided something. A run is named by the commit
+it was built from and its stage. The RTL was frozen at 1d5a200, and later
+commits changed the flow and the checks, until release 1.4 merged the
+nested clock gates (cbd1b52). Trials m1 to m10 ran variants of the flow on
+the RTL of cbd1b52: m8, m9 and m10 are the flows of eff7f89, c4acbf8
+and 30a370b.
+Setup figures are at ss in func mode with scan flops, 5% derate and 0.3 ns
+of uncertainty. Hold is at the same corner up to 1d5a200-eco, and from
+a437d00-eco on it is the worst of both modes at every corner. A dash is a
+figure that the run did not produce.
 
 ===================  ===========  =========  =========  =========  ========  =====  =============  ===================================
 run                  stage        WNS (ns)   TNS (ns)   hold (ns)  overflow  DRC    cells, area    note
@@ -34,6 +37,12 @@ fedc866-release      sign-off     --         --         --         --        -- 
 7bae155-release      sign-off     +0.384     0.00       +0.082     --        0      5,332,514 um2  --release bars, SIGNOFF PASS, lock
 2684e99-rebuild      ECO          +0.15      0.00       +0.09      4,067     0      --             release 1.2 flow rebuilt, flow's figures; 4.478/0.563
 e941338-eco          trial tree   +0.24      0.00       +0.09      2,398     0      --             clock floorplan j16, flow's figures; 4.504/0.733
+e941338-k1           trial tree   --         --         --         --        --     --             mux2i_4 and inverter at the pin: 3.876/0.597
+cbd1b52-function     bench        --         --         --         --        --     122,423        merged gates: 17 of 17, 26/30, 16/20 mutants
+cbd1b52-m4           trial tree   --         --         --         --        --     --             tap nets routed 2.2x HPWL: 3.856/0.627
+cbd1b52-m6           trial tree   --         --         --         --        --     --             head balance on extracted wires: 4.061/0.723
+eff7f89-release      sign-off     --         --         --         1,922     --     --             clock-pin slew at tt 227.76 ps; fails
+c4acbf8-release      sign-off     --         --         --         1,833     --     --             clock-pin slew at tt 166.34 ps; fails
 ===================  ===========  =========  =========  =========  ========  =====  =============  ===================================
 
 Records
@@ -47,9 +56,11 @@ Records
 * ``rc_correlation.rst``: the flow's wire parasitics against sign-off's
 * ``npc2_drc.rst``: the npc.2 markers beside ``and2_0`` and their fix
 * ``layout_misses.rst``: the sign-off misses of the a437d00 layout
-* ``clock_tree_attempts.rst``: the ``clk_core`` tree structures and the clock floorplan compared
+* ``clock_tree_attempts.rst``: the ``clk_core`` tree structures, the clock floorplan and the
+  one-gate-level trees compared
 * ``release_1_0.rst``: the release run of release 1.0
 * ``release_1_1.rst``: the release runs of release 1.1
 * ``release_1_2.rst``: the release runs of release 1.2 and the route stage's repair
+* ``release_1_4.rst``: the merged clock gates, the release 1.4 tree and its release runs
 * ``hold_inventory.rst``: the hold cells of the released layout, generated
 * ``signoff.csv``: the recorded figures, written by the sign-off command
