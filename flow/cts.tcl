@@ -305,15 +305,30 @@ foreach group [split_groups $north_free $free_head_limit $free_head_span] {
     incr index
 }
 # A row's sinks spread over the width of both columns, so its leaves take a wider span than
-# elsewhere, and the row tap drives them without a level of twigs. A twig level more put the row 0
-# macros' far clock pins 1.1 ns after their row tap.
+# elsewhere, and the row taps drive them without a level of twigs. A twig level more put the row 0
+# macros' far clock pins 1.1 ns after their row tap. Each row has a tap for each column, beside
+# the other on the line, because one tap that drove a row's 22 leaves over 2 mm left 0.92 ns of
+# slew at their inputs at ss.
 set north_leaf_spec $leaf_spec
 set leaf_spec $row_leaf_spec
 dict for {row tap} $row_taps {
-    lappend heads $tap
+    set east_tap [tree_cell [[$tap getMaster] getName] clk_core_row${row}e_tap \
+        {*}[pin_place [clock_input $tap]] [[clock_input $tap] getNet]]
+    lappend heads $tap $east_tap
     if {![dict exists $row_groups $row]} continue
-    set group [dict get $row_groups $row]
-    build_below [output_net $tap] $group [level_count $group $row_fanout] row$row {} $row_fanout
+    set west {}
+    set east {}
+    foreach item [dict get $row_groups $row] {
+        if {[lindex $item 1] < $node_x} {
+            lappend west $item
+        } else {
+            lappend east $item
+        }
+    }
+    foreach {side_tap side name} [list $tap $west row$row $east_tap $east row${row}e] {
+        if {![llength $side]} continue
+        build_below [output_net $side_tap] $side [level_count $side $row_fanout] $name {} $row_fanout
+    }
 }
 set leaf_spec $north_leaf_spec
 

@@ -40,6 +40,11 @@ foreach inst [$block getInsts] {
 set clock_cells [lmap inst [$block getInsts] {expr {[string match clk_core_* [$inst getName]] ? $inst : [continue]}}]
 upsize_for_slew [lindex [tree_levels $clock_cells] 1] $leaf_sizes $leaf_slew_limit 0
 
+# A balance chain's last cell may be a clkbuf_1 before a clkinv_16 row tap, whose input took
+# 0.77 ns of slew at ss against the 0.75 ns limit. Such cells go up a size on the extracted wires.
+set chain_cells [lmap inst $clock_cells {expr {[string match clk_core_*_delay* [$inst getName]] ? $inst : [continue]}}]
+upsize_for_slew $chain_cells $chain_sizes $chain_slew_limit 0
+
 # SCAN INPUTS
 # The hand-off models are timed with the ports driven without slew, as a top may drive them, and
 # the shift hold budget of scan_in was then 35 ps short at ss behind clkdlybuf4s25_2. Each scan_in

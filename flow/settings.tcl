@@ -169,6 +169,8 @@ set leaf_quantile 0.5
 set balance_tolerance 0.03
 set balance_rounds 5
 set leaf_slew_limit 0.23
+set chain_sizes {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4}
+set chain_slew_limit 0.6                  ;# ns at ss, at the loads of a balance chain cell
 
 # TIMING REPAIR
 set repair_corners {slow fast}
