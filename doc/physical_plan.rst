@@ -10,7 +10,7 @@ from a layout run name the run. The outline was fixed at RTL freeze from the
 frozen netlist (commit 1d5a200), and release 1.4 changed only the RTL's
 clock gating (commit cbd1b52) within it. The clock, route and finish
 figures are those of the release 1.4 layout, from its release run
-30a370b-release, whose flow's logs and layout equal those of trial m10.
+b8b4eac-release, whose flow's logs and layout equal those of trial m12.
 
 Outline
 -------
@@ -166,7 +166,7 @@ y 3,312 um). Left to the placer, the gate landed in the slot buffer's
 spine, and repair reached the slot buffer's own synchronizer through 30
 buffers that ran north to the lanes and back, with +1.016 ns of recovery
 slack at ss on the release 1.2 layout. At the centre of the loads it is
-reached through 13 buffers with +5.511 ns (release layout, flow's
+reached through 19 buffers with +3.703 ns (release layout, flow's
 extraction).
 
 ==========  ==================  ==========  ===============================
@@ -228,22 +228,28 @@ Heads and levels
   A north head goes to the line point nearest its height, on taps of up
   to ten heads within 1,000 um, and a head of more than 1,000 sinks (the
   GFSK, OFDM datapath and FFT stage 32 and 64 gates) has a tap of its
-  own. The release tree has 131 heads on 27 taps, 18 of them for the
-  lanes, with 1,397 cells below the heads.
+  own. The release tree has 137 heads (131 north heads on 27 taps, 18 of
+  them for the lanes, and 6 row taps more), with 1,380 cells below the
+  heads.
 * Below a head every sink passes the same number of cells: leaves of
   clkbuf_8 for up to 20 sinks within 150 um and twigs of clkbuf_16 for up
   to 10 cells within 600 um, with levels added until at most 12 remain.
   The first level stands beside its gate. The slot buffer's sinks hang on
-  the row taps with clkbuf_16 leaves of up to 20 within 200 um and up to
-  24 cells on a tap, and the south region's registers join row 0. The
-  row taps are heads like the gates and the free heads.
+  two row taps with clkbuf_16 leaves of up to 20 within 200 um and up to
+  24 cells on a tap. The two taps stand side by side on the south line,
+  one for each column's sinks, and the south region's registers join
+  row 0. The row taps are heads like the gates and the free heads.
 * Two record runs failed sign-off's clock-pin slew at tt (150 ps). With a
   row span of 400 um, small groups of five to seven sinks, which may span
   twice the limit, drew leaf nets of 750 to 850 um (227.76 ps, run
   eff7f89-release). With 26 to 28 sinks, clkbuf_16 leaves in the OFDM
   datapath and the lanes read 166.34 ps (run c4acbf8-release), the value
   that the flow's own extraction gives at tt. With at most 20 sinks the
-  flow reads 0.132 ns at worst.
+  flow reads 0.130 ns at worst. That run also failed the electrical slew
+  at ss: one tap a row drove 22 leaves over 2 mm (0.92 ns at their inputs
+  against 0.75 ns), so each row got a tap for each column, and the ECO
+  stage sizes up a chain's clkbuf_1 or clkbuf_2 whose loads see more than
+  0.6 ns.
 * The tree is balanced at ss level by level, as in the earlier releases:
   chains of delay cells at the heads toward their 90th percentile, the
   same for the cells directly below them, and then the leaves by size
@@ -298,10 +304,11 @@ hold. ``make head-estimate`` prints every head's arrival at ss on the
 clock tree stage's estimate against the routed and extracted layout. On
 trial m8, built with these factors, all 131 heads arrived within 0.1 ns
 of the estimate (routed minus estimate from -0.074 to +0.053 ns, mean
-+0.003 ns), and so did those of trial m9. On the release layout 126 of
-the 131 heads arrived within 0.1 ns, and five accumulator gates of lanes 9
-and 11 on one lane tap came 0.163 to 0.167 ns later than estimated (mean
-+0.017 ns over all heads). Its table is in ``runs/release_1_4.rst``.
++0.003 ns), and so did those of trial m9 and of the release layout
+(all 137 heads from -0.086 to +0.046 ns, mean -0.007 ns). In trials m10
+and m11 five accumulator gates on one lane tap came up to 0.167 ns late,
+so the estimate holds the lane taps to about 0.1 ns and no closer. The
+release table is in ``runs/release_1_4.rst``.
 
 Budget
 ~~~~~~
@@ -309,45 +316,47 @@ Budget
 ``make clock-budget`` traces the latest and the earliest ``clk_core``
 sink at ss through the routed and extracted layout without derates, and
 the latest sink of each class in ``scripts/clock_budget_classes.tsv``
-(run 30a370b-release, whose layout is that of trial m10):
+(run b8b4eac-release, whose layout is that of trial m12):
 
 ==========================  =================  =================
 stage                       latest sink (ns)   earliest sink (ns)
 ==========================  =================  =================
 pin to root mux             0.194              0.194
-mux2i_4                     0.300              0.300
-inverter and node           0.417              0.417
-south line inverters        1.384 (6)          1.194 (4)
-balance cell                                   0.367
-row tap                     0.838              0.356
-balance cell                                   0.263
-leaf and its wire           0.567              0.211
-total                       3.700              3.302
+mux2i_4                     0.299              0.299
+inverter and node           0.406              0.405
+line inverters              0.613 (2, north)   1.405 (6, south)
+tap driver or row tap       0.665              0.517
+gate                        0.485
+balance cell                0.227              0.261
+twig                        0.386
+leaf and its wire           0.387              0.170
+total                       3.662              3.251
 ==========================  =================  =================
 
-The latest sink is a read register of slot buffer row 1, behind a row
-tap that drives its 22 leaves over 1,986 um of net, and the earliest a
-clock pin of a row 2 SRAM. The classes end within 0.173 ns of each other:
+The latest sink is a register behind the FFT's 16-point twiddle gate, on
+a tap driver shared by six heads over 1,180 um, and the earliest a read
+register of slot buffer row 1, whose taps have no balance chain. The
+classes end within 0.109 ns of each other:
 
 =================================  ==============
 class                              latest (ns)
 =================================  ==============
-far north GFSK register            3.586
-GFSK filter line register          3.637
-OFDM datapath register             3.636
-FFT stage 64 register              3.594
-lane accumulator register          3.688
-lane register                      3.647
-result port register               3.523
-256x32 clock pin                   3.515
-lowest slot buffer row             3.612
+far north GFSK register            3.552
+GFSK filter line register          3.622
+OFDM datapath register             3.595
+FFT stage 64 register              3.606
+lane accumulator register          3.627
+lane register                      3.625
+result port register               3.521
+256x32 clock pin                   3.518
+lowest slot buffer row             3.621
 =================================  ==============
 
 Against the budget (section One gate level), the lane driver took 0.55 ns
 and not 0.35 ns, because it drives 18 tap drivers, every head took its
 balance chain toward the heads' 90th percentile, and the rows' taps drive
-their leaves across the row. The latest class budgeted at 3.36 ns ends at
-3.688 ns, and the skew is 0.398 ns.
+their leaves across half a row. The latest class budgeted at 3.36 ns
+ends at 3.627 ns, and the skew is 0.411 ns.
 
 The merged gates' enables pass through one more AND gate before their
 latch. On the placed design at ss the worst setup of any gate enable is
@@ -369,27 +378,27 @@ Figures
 ~~~~~~~
 
 The figures are from the routed and extracted layout of the release run
-30a370b-release (``make clock-targets``), one session a corner, without
+b8b4eac-release (``make clock-targets``), one session a corner, without
 derates. Without derates the skew equals the spread of the late arrivals.
 
 ========  ==========  ====================  ==========
 corner    clock       insertion             skew
 ========  ==========  ====================  ==========
-slow      clk_core    3.30 to 3.70 ns       0.40 ns
-typical   clk_core    1.81 to 2.09 ns       0.27 ns
-fast      clk_core    1.20 to 1.41 ns       0.21 ns
-slow      clk_smp     1.63 to 1.65 ns       0.02 ns
-typical   clk_smp     0.89 to 0.90 ns       0.01 ns
+slow      clk_core    3.25 to 3.66 ns       0.41 ns
+typical   clk_core    1.82 to 2.06 ns       0.24 ns
+fast      clk_core    1.20 to 1.40 ns       0.21 ns
+slow      clk_smp     1.64 to 1.66 ns       0.02 ns
+typical   clk_smp     0.89 to 0.91 ns       0.02 ns
 fast      clk_smp     0.60 to 0.61 ns       0.01 ns
 slow      pclk        1.51 to 1.53 ns       0.02 ns
 ========  ==========  ====================  ==========
 
-``clk_core`` meets 4.0 ns and 0.6 ns at every corner, with 3.700 ns and
-0.398 ns at ss. The shortest high time at an SRAM clock pin, which bounds
-the SRAM's half-cycle read, is 5.080 ns at ss and 4.963 ns at ff against
+``clk_core`` meets 4.0 ns and 0.6 ns at every corner, with 3.662 ns and
+0.411 ns at ss. The shortest high time at an SRAM clock pin, which bounds
+the SRAM's half-cycle read, is 5.172 ns at ss and 4.981 ns at ff against
 a half period of 4.823 ns, because the tree passes the falling edge up to
-0.26 ns later than the rising one. The read paths keep +1.26 ns
-of setup slack at ss and +3.16 ns at ff in the flow's extraction.
+0.35 ns later than the rising one. The read paths keep +1.79 ns
+of setup slack at ss and +3.30 ns at ff in the flow's extraction.
 
 Second structure
 ~~~~~~~~~~~~~~~~
@@ -734,8 +743,8 @@ earlier than the routes in k1 (up to 0.32 ns for the lane heads), which
 the tree had to correct before the balance could hold (section Clock
 estimate).
 
-Built (run 30a370b-release), the insertion at ss came to 3.700 ns and
-the skew to 0.398 ns, over the 3.6 ns that the budget had to reach
+Built (run b8b4eac-release), the insertion at ss came to 3.662 ns and
+the skew to 0.411 ns, over the 3.6 ns that the budget had to reach
 before building, and within the specification's 4.0 ns and 0.6 ns.
 Three things differ from the arrangement budgeted:
 
@@ -744,10 +753,10 @@ Three things differ from the arrangement budgeted:
   doubled (trial m1). The lane driver took 0.55 ns into its 18 tap
   drivers, against the 0.35 ns budgeted for the line stage.
 * The rows kept their single level of leaves, because a twig level more
-  put row 0's far clock pins 1.1 ns after their row tap (m1), and their
-  leaves span 200 um, so a row tap drives up to 24 cells across the row.
+  put row 0's far clock pins 1.1 ns after their row tap (m1). Their
+  leaves span 200 um, and each row has a tap for each column.
 * Every head took a balance chain toward the heads' 90th percentile, so
-  the latest class ended at 3.688 ns, not 3.36 ns.
+  the latest class ended at 3.627 ns, not 3.36 ns.
 
 The review of this section (cases N1 to N13 in ``doc/design_review.rst``)
 found that the class rows mix the ends of the stage ranges: each row took
@@ -756,8 +765,9 @@ general stage table the OFDM datapath comes to 3.66 ns and row 0 (with
 its twig) to 3.77 ns, over 3.6 ns. It also found that rows 1 to 5 of the
 slot buffer were left out: nearer the node, they end up to 1.2 to 1.5 ns
 before the latest class when unbalanced, so their row taps take chains
-like every head (on the release layout one cell each for rows 2 to 5,
-from clkbuf_4 to clkdlybuf4s25_2, and none for rows 0 and 1). The trials
+like every head (on the release layout one cell each for both taps of
+rows 2 to 5, from clkdlybuf4s15_2 to clkdlybuf4s50_2, one for row 0's
+east tap and none for row 1). The trials
 on the way are in
 ``runs/clock_tree_attempts.rst`` (Release 1.4 attempts).
 
@@ -823,7 +833,7 @@ two placement passes, after the trunk             4,851            115%
 the same, wires by corner (run a47e23b-release)    4,042            113%
 setup repaired first (run 70213d7-release)        4,067            113%
 clock floorplan trial (run e941338-eco)           2,398            118%
-release 1.4 (run 30a370b-release)                 1,841            118%
+release 1.4 (run b8b4eac-release)                 1,604            117%
 ================================================  ===============  ===========
 
 .. image:: pictures/congestion.png
@@ -838,7 +848,8 @@ The clock floorplan (section Clock floorplan) holds every north unit in a
 region through the timed pass and leaves less overflow. In the trial
 2,058 of its 2,301 listed gcells lay in the lanes' band between y 3,000
 and 4,000 um, where its tightest gcell lies. Release 1.4 keeps it, and its
-tightest gcell (118%) lies in the same band, at x 386 um and y 3,409 um.
+tightest gcell (117%) lies in the same band, at x 1,283 um and y 3,422
+um.
 
 The overflow that is left lies over the adjusted capacity only: every one
 of its gcell edges still has free tracks, 88% of it is on met2, and the
@@ -885,7 +896,7 @@ each with the typical SRAM view.
   no GDS holds stops the merge (``make gds-bad`` shows this with the SRAM
   layouts left out).
 
-The stages gave the figures below (run 30a370b-release). Placement is timed
+The stages gave the figures below (run b8b4eac-release). Placement is timed
 at ss alone, the later stages at ss and ff with both views in one session.
 Setup and hold are the worst slacks. The design area holds the cells, the
 taps and the macros, before fill.
@@ -894,18 +905,19 @@ taps and the macros, before fill.
 stage         setup       hold        overflow tracks  router DRC  design area
 ============  ==========  ==========  ===============  ==========  ===================
 placement     0.43 ns     0.23 ns                                  5.42 mm2 (55%)
-clock tree    0.30 ns     0.10 ns                                  5.45 mm2 (55%)
-global route  -0.64 ns    0.10 ns     1,841
-final         0.07 ns     0.09 ns                      0           5.45 mm2 (55%)
-ECO           0.07 ns     0.09 ns                      0           5.45 mm2 (55%)
+clock tree    0.27 ns     0.10 ns                                  5.45 mm2 (55%)
+global route  -0.62 ns    0.10 ns     1,604
+final         0.06 ns     0.09 ns                      0           5.46 mm2 (55%)
+ECO           0.06 ns     0.09 ns                      0           5.46 mm2 (55%)
 ============  ==========  ==========  ===============  ==========  ===================
 
 The global route figure is not a miss: the global routes give short nets
 about twice their extracted capacitance, and the same paths meet once
 routed and extracted. One session a corner, the ECO stage's layout meets
-setup at ss, tt and ff, and its worst hold is 0.29 ns at ss, 0.15 ns at tt
+setup at ss, tt and ff, and its worst hold is 0.28 ns at ss, 0.15 ns at tt
 and 0.09 ns at ff. After the repair with diodes the antenna check finds no
-violation.
+violation, and the ECO stage's electrical report lists no slew,
+capacitance or fanout violation.
 
 Sign-off's timing of the release layout (run 70213d7-release) passes every
 slack check (45 of 45) and every electrical check (19 of 19): setup +0.384

@@ -315,4 +315,19 @@ GFSK filter ``out_valid`` never reset  A stale valid meets only the start of the
 lane 4 ``pipeline_busy``, first three  The lane's clock then runs while it is idle. When it is busy
 terms inverted                         a later term of the same OR holds it on, because every
                                        sub-pass streams more than three samples.
+GFSK line gate, ``busy`` stuck at 1    The line gate then opens on ``shift`` alone. ``shift`` comes
+in ``path_enable``                     from registers on the path's own gated clock (``flush``,
+                                       ``receiving`` and ``trailing``), which are all low once the
+                                       path has finished, so the lines do not move while the path
+                                       sleeps and only the clock power differs. Found by reading
+                                       the RTL; no copy was run.
 =====================================  ============================================================
+
+With the merged clock gates of release 1.4 (commit cbd1b52) the draw
+changed in control logic only. Its survivors are the four of the whole
+draw above and, in control logic, the coarse magnitude, lane 3's
+``search_sample``, the filter's ``out_valid`` and the GFSK line gate's
+``busy``; the lane 4 mutant was not drawn. The counts stay 26 of 30 and
+16 of 20, two of them proved equivalent (run cbd1b52-function and the
+release runs). Since the testbench is locked and the last survivor
+changes only when the lines' clock runs, no test was added for it.

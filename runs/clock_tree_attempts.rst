@@ -609,11 +609,23 @@ stage's estimate.
 (m9) (m8) with row leaves within 200 um and up to 24 on a row tap; the
      flow of commit c4acbf8. Its record run c4acbf8-release failed the
      clock-pin slew at tt again (166.34 ps on 61 pins), behind clkbuf_16
-     leaves of 26 to 28 sinks in the OFDM datapath and the lanes.
+     leaves of 26 to 28 sinks in the OFDM datapath and the lanes, and the
+     electrical slew at ss (0.92 ns at the inputs of row 1's 22 leaves,
+     which one row tap drove over 2 mm).
 
-(m10) (m9) with at most 20 sinks on any leaf; the flow of commit 30a370b
-     and the release layout. Its worst clock-pin slew at tt is 0.132 ns in
-     the flow's extraction.
+(m10) (m9) with at most 20 sinks on any leaf; the flow of commit 30a370b,
+     whose record run was stopped once c4acbf8-release had shown the row
+     tap's slew, since m10 has the same rows.
+
+(m11) (m10) with up to 12 cells on a row tap, so the rows take a twig
+     level, and the ECO stage sizing up weak chain cells (row 4's tap input
+     read 0.77 ns of slew behind a clkbuf_1). Row 1 became the latest sink
+     at 3.897 ns with 0.585 ns of skew.
+
+(m12) (m10) with two taps a row, one for each column, and the chain cell
+     sizing of m11; the flow of commit b8b4eac and the release layout. Its
+     ECO stage reports no slew, capacitance or fanout violation, and its
+     worst clock-pin slew at tt is 0.130 ns in the flow's extraction.
 
 =======  ===============  ===============  ===============  ===============  ===============  ===============  =====================
 trial    4_cts, ss        4_cts, tt        4_cts, ff        7_eco, ss        7_eco, tt        7_eco, ff        heads, routed - est.
@@ -630,15 +642,17 @@ m7       3.557 / 0.572    2.078 / 0.406    1.418 / 0.320    3.674 / 0.500    2.0
 m8       3.601 / 0.616    2.095 / 0.423    1.428 / 0.330    3.642 / 0.481    2.027 / 0.242    1.366 / 0.190    -0.074 to +0.053
 m9       3.726 / 0.708    2.133 / 0.424    1.419 / 0.280    3.683 / 0.486    2.072 / 0.300    1.400 / 0.227    -0.075 to +0.062
 m10      3.717 / 0.691    2.129 / 0.418    1.418 / 0.277    3.700 / 0.398    2.085 / 0.274    1.410 / 0.212    -0.074 to +0.167
+m11      3.804 / 0.800    2.173 / 0.474    1.455 / 0.321    3.897 / 0.585    2.213 / 0.380    1.504 / 0.283    -0.055 to +0.146
+m12      3.616 / 0.612    2.059 / 0.361    1.390 / 0.274    3.662 / 0.411    2.056 / 0.238    1.404 / 0.209    -0.086 to +0.046
 =======  ===============  ===============  ===============  ===============  ===============  ===============  =====================
 
 Each pair is insertion / skew in ns, without derates, one corner a
 session. Setup and hold met at every corner at the ECO stage of every
 routed trial in the flow's extraction. The heads column is the range of
-routed minus estimated arrival over the 131 heads; m8 and m9 have all
-within 0.1 ns (mean +0.003 and +0.007 ns), m10 has five beyond it (the
-accumulator gates of lanes 9 and 11 on one lane tap, up to 0.167 ns),
-m7 18 and m4 26.
+routed minus estimated arrival over the 131 heads (137 in m12); m8, m9
+and m12 have all within 0.1 ns (mean +0.003, +0.007 and -0.007 ns), m10
+and m11 five beyond it (accumulator gates of two lanes on one lane tap,
+up to 0.167 ns), m7 18 and m4 26.
 
 What the trials show
 ~~~~~~~~~~~~~~~~~~~~
@@ -646,7 +660,7 @@ What the trials show
 The mux row was the largest single stage. With the mux2i_4 and its
 inverter the frozen RTL already routed at 3.876 ns and 0.597 ns (k1),
 and with the merged gates the lane and GFSK trees lost their forks: the
-latest class of m10 ends at 3.69 ns. The remaining spread comes from the
+latest class of m12 ends at 3.63 ns. The remaining spread comes from the
 estimate that the balance works on. The tap nets, not the lines, were
 the nets that the estimate missed, and the worst of them were the long
 tap nets of many heads through the lanes' crowded band. Shorter lane taps
@@ -656,11 +670,9 @@ rounds (m5, m6) did not beat it, because the ladder's steps are coarse at
 the top and chains added to a tap net leave that net estimated until
 the next route.
 
-At ss the latest lane register of m10 still passes the mux, the node, the
+At ss the latest lane register of m12 still passes the mux, the node, the
 lane driver with its 18 tap drivers, a tap, a balance chain, the gate, a
-balance cell, a twig and a leaf, and the latest sink, a slot buffer read
-register, passes six line inverters and a row tap that drives its leaves
-over 2 mm. What limits the insertion now is the balance itself: every
-head is delayed toward the 90th percentile of the heads, 3.53 ns at the
-clock tree stage of m10. The estimate still misses a lane tap net that
-the router takes round the lanes' crowded band (m4, m10).
+balance cell, a twig and a leaf. What limits the insertion now is the
+balance itself: every head is delayed toward the 90th percentile of the
+heads, 3.53 ns at the clock tree stage of m12. The estimate still misses a lane tap net that
+the router takes round the lanes' crowded band (m4, m10, m11).

@@ -4,9 +4,9 @@ Hwange-TXA runs
 One row for each run that decided something. A run is named by the commit
 it was built from and its stage. The RTL was frozen at 1d5a200, and later
 commits changed the flow and the checks, until release 1.4 merged the
-nested clock gates (cbd1b52). Trials m1 to m10 ran variants of the flow on
-the RTL of cbd1b52: m8, m9 and m10 are the flows of eff7f89, c4acbf8
-and 30a370b.
+nested clock gates (cbd1b52). Trials m1 to m12 ran variants of the flow on
+the RTL of cbd1b52: m8, m9, m10 and m12 are the flows of eff7f89,
+c4acbf8, 30a370b and b8b4eac.
 Setup figures are at ss in func mode with scan flops, 5% derate and 0.3 ns
 of uncertainty. Hold is at the same corner up to 1d5a200-eco, and from
 a437d00-eco on it is the worst of both modes at every corner. A dash is a
@@ -42,7 +42,8 @@ cbd1b52-function     bench        --         --         --         --        -- 
 cbd1b52-m4           trial tree   --         --         --         --        --     --             tap nets routed 2.2x HPWL: 3.856/0.627
 cbd1b52-m6           trial tree   --         --         --         --        --     --             head balance on extracted wires: 4.061/0.723
 eff7f89-release      sign-off     --         --         --         1,922     --     --             clock-pin slew at tt 227.76 ps; fails
-c4acbf8-release      sign-off     --         --         --         1,833     --     --             clock-pin slew at tt 166.34 ps; fails
+c4acbf8-release      sign-off     +0.242     0.00       +0.082     1,833     0      5,352,400 um2  clock slew tt 166 ps, leaf slew ss; fails
+30a370b-release      sign-off     --         --         --         --        --     --             stopped: the rows of c4acbf8 unchanged
 ===================  ===========  =========  =========  =========  ========  =====  =============  ===================================
 
 Records
