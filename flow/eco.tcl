@@ -57,10 +57,12 @@ foreach bterm [$block getBTerms] {
 
 # REPAIR
 # scan_en and test_mode are constant in functional mode, where the timer sees no slew on their
-# trees, so their case analysis is lifted while the design is repaired.
+# trees, so their case analysis is lifted while the design is repaired. Design repair keeps a
+# margin on the slew limits, because sign-off's extraction read 0.768 ns on a lane's data net that
+# this stage's own extraction held under 0.75 ns (run b8b4eac-release).
 global_route -start_incremental
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design -case_ports
+repair_design -case_ports -slew_margin $eco_slew_margin
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin

@@ -177,6 +177,7 @@ set repair_corners {slow fast}
 set setup_margin 0.05
 set hold_margin 0.1
 set eco_hold_margin 0.0
+set eco_slew_margin 10                    ;# percent of each slew limit kept in hand by the ECO stage's repair
 
 # ROUTING
 set layer_adjustments {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
