@@ -312,24 +312,24 @@ N1    The lane accumulator row (2.97 ns) and its      medium    The row took the
       stage ranges: with them the row is 3.15 to                over 44 registers), below the general ranges.
       3.40 ns.                                                  The plan now says that each class row took its
                                                                 own measured path.
-N2    Class rows mix the ends of the stage ranges.    medium    Recorded in the plan's One gate level section.  run b8b4eac-release, ``make clock-
+N2    Class rows mix the ends of the stage ranges.    medium    Recorded in the plan's One gate level section.  run b55ecc3-release, ``make clock-
       At the upper ends the OFDM datapath reaches               Built, the OFDM datapath class ended at 3.590   budget``
       3.66 ns and row 0 3.77 ns, over the 3.6 ns                ns and row 0 at 3.621 ns.
       building rule.
-N3    Rows 1 to 5 are not in the budget. Unbalanced   medium    Row taps are heads and take chains like any     run b8b4eac-release, row tap
+N3    Rows 1 to 5 are not in the budget. Unbalanced   medium    Row taps are heads and take chains like any     run b55ecc3-release, row tap
       they end 1.2 to 1.5 ns before the latest                  head (rows 2 to 5 on the release layout). The   chains
       class, and the plan did not say that row taps             plan now says so and records the missing rows.
       take chains.
-N4    The budget prices row 0 with a twig level that  medium    The twig level was tried and dropped (m1). The  trial m1, run b8b4eac-release
+N4    The budget prices row 0 with a twig level that  medium    The twig level was tried and dropped (m1). The  trial m1, run b55ecc3-release
       Heads and levels forbids, and no rule places              south region's registers join row 0, now
       the south region's registers or prices the                stated. Row 0 with its outer SRAM clock pins
       outer-edge SRAM pins.                                     ends at 3.621 ns.
-N5    Trial m8 reads 3.64 ns and 0.48 ns, over the    medium    The rule applies to the paper budget. The plan  run b8b4eac-release, ``make clock-
+N5    Trial m8 reads 3.64 ns and 0.48 ns, over the    medium    The rule applies to the paper budget. The plan  run b55ecc3-release, ``make clock-
       3.6 ns and 0.45 ns of the building rule, and              now reports insertion and skew against the      targets``
       the text compared class spread with skew.                 specification's 4.0 ns and 0.6 ns (3.683 ns
                                                                 and 0.486 ns on the release layout), and the
                                                                 miss of the budget with its causes.
-N6    A north tap may hold ten heads within 1,000     medium    Heads of more than 1,000 sinks (GFSK, OFDM      run b8b4eac-release, ``make clock-
+N6    A north tap may hold ten heads within 1,000     medium    Heads of more than 1,000 sinks (GFSK, OFDM      run b55ecc3-release, ``make clock-
       um, but the budget prices taps of one or two              datapath, FFT stages 32 and 64) have taps of    budget``
       heads. A GFSK gate on such a tap would reach              their own, now stated. The shared taps carry
       3.57 to 3.99 ns.                                          the smaller heads, and the latest of their
@@ -339,21 +339,21 @@ N7    One gate level hangs the lanes on the first     low       The flow chose e
       there, an odd inversion count, and ten-head               (m1). The plan now records that the lanes hang
       taps against the built five.                              on a clkbuf_16 at the node.
 N8    If the 93 clock gates' latches count as sinks,  medium    The figures never counted them, and the         sign-off ``slack`` (clock-gating
-      the skew is at least 1.42 ns.                             specification now states that clock gates are   checks), run b8b4eac-release
+      the skew is at least 1.42 ns.                             specification now states that clock gates are   checks), run b55ecc3-release
                                                                 cells of the tree, with their enables timed by
                                                                 the clock-gating checks.
 N9    The scan clock branches to the three roots are  medium    Chain 7 has a lockup latch at each of its four  sign-off ``slack`` in shift mode,
       not budgeted, and a chain link from a clk_core            changes of tree (section Scan), and sign-off    ``make scan-sim``, run
-      flop into a clk_smp flop may miss hold by                 times hold in shift mode at ss, tt and ff.      b8b4eac-release
+      flop into a clk_smp flop may miss hold by                 times hold in shift mode at ss, tt and ff.      b55ecc3-release
       about 1 ns at ss.
 N10   A 4.4 times wire delay is not supported by the  low       4.4 is the measured ratio of driver-to-load     ``make head-estimate``, run
-      stated capacitance and length ratios, and the             delays, now said so. ``make head-estimate``     b8b4eac-release
+      stated capacitance and length ratios, and the             delays, now said so. ``make head-estimate``     b55ecc3-release
       head check leaves out the row taps and the                includes the row taps, which hang on the south
       south line.                                               line.
 N11   The GFSK row reads as four cells below the      low       The row now reads gate, twig beside it, leaf,   plan wording
       tap.                                                      as priced.
 N12   No rows for the result port's output path, the  low       The merged enables' worst setup on the placed   sign-off ``slack``, ``make clock-
-      merged enables' setup or the free head stage.             design is now in the plan (3.736 ns at ss).     budget``, run b8b4eac-release
+      merged enables' setup or the free head stage.             design is now in the plan (3.736 ns at ss).     budget``, run b55ecc3-release
                                                                 The output path and the free heads are timed
                                                                 by sign-off and measured in the class table
                                                                 (result port 3.521 ns).

@@ -10,7 +10,8 @@ from a layout run name the run. The outline was fixed at RTL freeze from the
 frozen netlist (commit 1d5a200), and release 1.4 changed only the RTL's
 clock gating (commit cbd1b52) within it. The clock, route and finish
 figures are those of the release 1.4 layout, from its release run
-b8b4eac-release, whose flow's logs and layout equal those of trial m12.
+b55ecc3-release, whose flow's logs and layout equal those of trial m12
+with the ECO stage of b55ecc3.
 
 Outline
 -------
@@ -316,7 +317,7 @@ Budget
 ``make clock-budget`` traces the latest and the earliest ``clk_core``
 sink at ss through the routed and extracted layout without derates, and
 the latest sink of each class in ``scripts/clock_budget_classes.tsv``
-(run b8b4eac-release, whose layout is that of trial m12):
+(run b55ecc3-release):
 
 ==========================  =================  =================
 stage                       latest sink (ns)   earliest sink (ns)
@@ -346,7 +347,7 @@ GFSK filter line register          3.622
 OFDM datapath register             3.595
 FFT stage 64 register              3.606
 lane accumulator register          3.627
-lane register                      3.625
+lane register                      3.624
 result port register               3.521
 256x32 clock pin                   3.518
 lowest slot buffer row             3.621
@@ -378,7 +379,7 @@ Figures
 ~~~~~~~
 
 The figures are from the routed and extracted layout of the release run
-b8b4eac-release (``make clock-targets``), one session a corner, without
+b55ecc3-release (``make clock-targets``), one session a corner, without
 derates. Without derates the skew equals the spread of the late arrivals.
 
 ========  ==========  ====================  ==========
@@ -743,7 +744,7 @@ earlier than the routes in k1 (up to 0.32 ns for the lane heads), which
 the tree had to correct before the balance could hold (section Clock
 estimate).
 
-Built (run b8b4eac-release), the insertion at ss came to 3.662 ns and
+Built (run b55ecc3-release), the insertion at ss came to 3.662 ns and
 the skew to 0.411 ns, over the 3.6 ns that the budget had to reach
 before building, and within the specification's 4.0 ns and 0.6 ns.
 Three things differ from the arrangement budgeted:
@@ -833,7 +834,7 @@ two placement passes, after the trunk             4,851            115%
 the same, wires by corner (run a47e23b-release)    4,042            113%
 setup repaired first (run 70213d7-release)        4,067            113%
 clock floorplan trial (run e941338-eco)           2,398            118%
-release 1.4 (run b8b4eac-release)                 1,604            117%
+release 1.4 (run b55ecc3-release)                 1,604            117%
 ================================================  ===============  ===========
 
 .. image:: pictures/congestion.png
@@ -896,7 +897,7 @@ each with the typical SRAM view.
   no GDS holds stops the merge (``make gds-bad`` shows this with the SRAM
   layouts left out).
 
-The stages gave the figures below (run b8b4eac-release). Placement is timed
+The stages gave the figures below (run b55ecc3-release). Placement is timed
 at ss alone, the later stages at ss and ff with both views in one session.
 Setup and hold are the worst slacks. The design area holds the cells, the
 taps and the macros, before fill.
@@ -908,7 +909,7 @@ placement     0.43 ns     0.23 ns                                  5.42 mm2 (55%
 clock tree    0.27 ns     0.10 ns                                  5.45 mm2 (55%)
 global route  -0.62 ns    0.10 ns     1,604
 final         0.06 ns     0.09 ns                      0           5.46 mm2 (55%)
-ECO           0.06 ns     0.09 ns                      0           5.46 mm2 (55%)
+ECO           0.05 ns     0.09 ns                      0           5.46 mm2 (55%)
 ============  ==========  ==========  ===============  ==========  ===================
 
 The global route figure is not a miss: the global routes give short nets
@@ -917,7 +918,10 @@ routed and extracted. One session a corner, the ECO stage's layout meets
 setup at ss, tt and ff, and its worst hold is 0.28 ns at ss, 0.15 ns at tt
 and 0.09 ns at ff. After the repair with diodes the antenna check finds no
 violation, and the ECO stage's electrical report lists no slew,
-capacitance or fanout violation.
+capacitance or fanout violation. The ECO stage's design repair keeps 10%
+of each slew limit in hand, because sign-off read 0.768 ns on a lane's
+data net where this stage read 0.726 ns (run b8b4eac-release failed its
+electrical check on five such pins).
 
 Sign-off's timing of the release layout (run 70213d7-release) passes every
 slack check (45 of 45) and every electrical check (19 of 19): setup +0.384

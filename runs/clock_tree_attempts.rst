@@ -623,9 +623,11 @@ stage's estimate.
      at 3.897 ns with 0.585 ns of skew.
 
 (m12) (m10) with two taps a row, one for each column, and the chain cell
-     sizing of m11; the flow of commit b8b4eac and the release layout. Its
-     ECO stage reports no slew, capacitance or fanout violation, and its
-     worst clock-pin slew at tt is 0.130 ns in the flow's extraction.
+     sizing of m11; the flow of commit b8b4eac. Its ECO stage reports no
+     slew, capacitance or fanout violation, and its worst clock-pin slew at
+     tt is 0.130 ns in the flow's extraction. With the ECO stage's slew
+     margin of commit b55ecc3 it is the release layout, with the same
+     clock figures.
 
 =======  ===============  ===============  ===============  ===============  ===============  ===============  =====================
 trial    4_cts, ss        4_cts, tt        4_cts, ff        7_eco, ss        7_eco, tt        7_eco, ff        heads, routed - est.

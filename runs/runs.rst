@@ -44,6 +44,7 @@ cbd1b52-m6           trial tree   --         --         --         --        -- 
 eff7f89-release      sign-off     --         --         --         1,922     --     --             clock-pin slew at tt 227.76 ps; fails
 c4acbf8-release      sign-off     +0.242     0.00       +0.082     1,833     0      5,352,400 um2  clock slew tt 166 ps, leaf slew ss; fails
 30a370b-release      sign-off     --         --         --         --        --     --             stopped: the rows of c4acbf8 unchanged
+b8b4eac-release      sign-off     --         --         --         1,604     --     --             data net slew 0.768 ns at ss; stopped
 ===================  ===========  =========  =========  =========  ========  =====  =============  ===================================
 
 Records
