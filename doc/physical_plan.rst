@@ -923,13 +923,14 @@ of each slew limit in hand, because sign-off read 0.768 ns on a lane's
 data net where this stage read 0.726 ns (run b8b4eac-release failed its
 electrical check on five such pins).
 
-Sign-off's timing of the release layout (run 70213d7-release) passes every
-slack check (45 of 45) and every electrical check (19 of 19): setup +0.384
-ns at ss in func mode, hold +0.082 ns at ff, clock-pin slew 142.0 ps at tt.
-Two faults that only sign-off saw on an earlier layout no longer appear
-on the release layout: slew on the scan enable nets, repaired since with
-their case analysis lifted (``runs/final_signoff.rst``), and output hold in
-shift mode on the APB outputs.
+Sign-off's timing of the release layout (run b55ecc3-release) passes every
+slack check (45 of 45) and every electrical check (19 of 19): setup +0.201
+ns at ss in func mode, hold +0.083 ns at ff, clock-pin slew 149.08 ps at
+tt against 150 ps (at a lockup latch's gate), and the result port's
+outputs keep +4.02 ns of setup at ss against their 3.9 ns budget. Three
+record runs of release 1.4 failed before it: two on the clock-pin slew at
+tt and the electrical slew at ss behind the row and datapath leaves, and
+one on a lane data net's slew (``runs/release_1_4.rst``).
 
 ``make corner-figures FIGURES_STAGE=6_final`` gives the clock and timing
 figures of a stage at ss, tt and ff, one session a corner, as sign-off

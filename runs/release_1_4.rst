@@ -69,3 +69,107 @@ Two record runs failed before the release run, and one was stopped:
 Since then every trial was judged on the ECO stage's electrical report
 (no violation) and on the clock-pin slew at tt in the flow's extraction,
 which read 0.167 ns on the leaf where sign-off read 166.34 ps.
+
+Release run
+-----------
+
+Run b55ecc3-release is the record run of release 1.4: commit b55ecc3 in a
+clean clone with an empty build folder, beside the project's locked
+limits and testbench, on one machine of 15 cores and 48 GiB. Its command
+lines, in the clone's root::
+
+    make signoff SIGNOFF_CORES=14 SIGNOFF_FLAGS=--record
+    make handoff handoff-check handoff-check-bad handoff-check-drive-bad handoff-doc handoff-doc-bad pictures-doc PNR_THREADS=12
+
+``make signoff`` synthesized, laid out the design to the ECO stage and its
+GDS, ran the whole sign-off with ``--record`` (its drc check ending 4,384 s
+after the start, while a CI run shared the machine for 28 minutes) and
+then the project's own scripts. It took 81 minutes and exited with status
+0. Its layout equals that of the trials before it byte for byte (the
+final DEF compared), so the flow is repeatable. ``runs/signoff.csv``,
+``runs/hold_inventory.rst``, ``runs/head_estimate.txt``, the tables of
+``doc/integration.rst`` and the pictures in ``doc/pictures`` come from it.
+
+From the sign-off report::
+
+    PASS  lock (3 of 3)   design   size   bench   coverage   structure   crossings   equiv
+    PASS  mutants   placement   gatesim   antenna   electrical (19 of 19)   parasitics
+    PASS  slack (45 of 45)   corners   grid   power   rtl   exceptions   constrained
+    PASS  clocks (16 of 16)   sdc   macros   ir   lvs   routing   drc   goals
+    N/A   frozen, rebuilt, levels, faults, record (16 figures written, not compared)
+    SIGNOFF PASS hwange_txa: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+From the project's own scripts on the same layout::
+
+    scan: chain 0 length 2648, 257 bits checked, 0 wrong   (chains 1 to 7 alike)
+    reset: 0 of 490 clk_core edges with res_valid or res_last unknown
+    reset: 0 of 236 pclk edges with apb_pready or apb_pslverr unknown
+    slow     clk_core  insertion  3.662 ns (at most 4.0), skew  0.411 ns (at most 0.6)
+    typical  clk_core  insertion  2.056 ns (at most 4.0), skew  0.239 ns (at most 0.6)
+    fast     clk_core  insertion  1.404 ns (at most 4.0), skew  0.209 ns (at most 0.6)
+    check_clock_targets: PASS
+    The 762 classed hold cells take 3697.3 um2, 0.24% of the 1568179 um2 of standard cells (limit 2%).
+    check_floorplan: PASS (utilization,area,strips,keepouts,channels,orientation,pins,layers)
+
+Figures
+-------
+
+==============================  ============  ============  ============
+figure                          ss            tt            ff
+==============================  ============  ============  ============
+setup, func                     +0.201 ns     +2.862 ns     +3.309 ns
+hold, func                      +0.493 ns     +0.193 ns     +0.092 ns
+setup, shift                    +11.40 ns     +15.12 ns     +16.70 ns
+hold, shift                     +0.545 ns     +0.215 ns     +0.111 ns
+clk_core insertion, skew        3.662, 0.411  2.056, 0.239  1.404, 0.209
+SRAM clock high time            5.172 ns                    4.981 ns
+==============================  ============  ============  ============
+
+The clock figures are without derates. The recorded hold figure,
++0.083 ns, is the worst over both modes and every corner, and the
+clock-pin slew at tt, 149.08 ps at a lockup latch's gate against 150 ps,
+is the figure with the least room.
+
+Against release 1.2 (run 70213d7-release):
+
+==============================  ==============  ==============
+figure                          release 1.2     release 1.4
+==============================  ==============  ==============
+synthesized cells               124,099         122,409
+hold cells                      687 (0.18%)     762 (0.24%)
+cell area                       1.537 mm2       1.568 mm2
+wire                            6.12 m          6.89 m
+worst setup, func ss            +0.384 ns       +0.201 ns
+worst hold                      +0.082 ns       +0.083 ns
+clock-pin slew at tt            142.0 ps        149.08 ps
+workload power                  192.0 mW        197.4 mW
+static IR drop                  2.41 mV         2.97 mV
+clk_core at ss, no derates      4.478, 0.563    3.662, 0.411
+core reset to the slot buffer   30 buffers,     19 buffers,
+                                +1.016 ns       +3.703 ns
+==============================  ==============  ==============
+
+The head table of ``make head-estimate`` on this layout is
+``runs/head_estimate.txt``: all 137 heads within 0.1 ns of the clock tree
+stage's estimate, from -0.086 to +0.046 ns. Its first lines and its summary,
+with the columns narrowed::
+
+    head                                            estimate    routed  routed - estimate
+    u_ofdm.u_fft.u_stage2.u_gate.u_cell/CLK            2.469     2.515              0.046
+    clk_core_free20_head/A                             2.332     2.372              0.040
+    heads 137, routed - estimate from -0.086 to 0.046 ns, mean -0.007 ns, 0 beyond 0.1 ns
+
+What was not run
+----------------
+
+* The sign-off command's release bars (``--release``), which compare every
+  recorded figure and the lock once more from a clean clone of the commit
+  that holds ``runs/signoff.csv``. The three failed record runs used the
+  time that it would have taken.
+* The configuration freezes nothing and lists no rebuilt view, no fault
+  and no hardened level, so ``frozen``, ``rebuilt``, ``faults`` and
+  ``levels`` had nothing to judge.
+* The SRAMs are black boxes in DRC and LVS, and their timing and power
+  rest on their typical-only views.
+* The release 1.2 RTL was not proven equivalent to the release 1.4 RTL
+  (``tools/README.rst``).
