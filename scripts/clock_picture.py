@@ -14,6 +14,7 @@ PASSING = re.compile(r"__(clkbuf|buf|clkinv|inv|clkdlybuf4s\d+|dlygate4sd\d|dlym
 SKIPPED = re.compile(r"__(fill|decap|tapvpwrvgnd)_")
 DELAY = re.compile(r"_delay\d+$")
 REPEATER = re.compile(r"_tap\d+_repeater$")
+TRUNK = re.compile(r"(clock_mux\.u_cell|_root_inverter|_(north|south)_line\d+|_lane_driver|_tap\d+_(driver|repeater))$")
 COMPONENT = re.compile(
     r"^- (\S+) (\S+)(?: \+ SOURCE \S+)?(?: \+ (?:PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\S+))?"
     r"(?: \+ SOURCE \S+)? ;$"
@@ -213,8 +214,9 @@ def walk_tree(pin_name, design, lef):
 
 
 # LEVELS
-# A cell's stage counts the tree cells from the pin, delay cells and tap repeaters left out: the root
-# mux is stage 1, the tap drivers 2 and the heads 3. A leaf drives sinks alone.
+# The trunk (the root mux, its inverter, the lines, the lane driver and the tap drivers) is stage 2,
+# the heads below it stage 3, and each level below a head one more, delay cells left out. A leaf
+# drives sinks alone.
 def stages(tree):
     stage = {}
     for cell in tree["cells"]:
@@ -222,9 +224,12 @@ def stages(tree):
         while cell is not None and cell not in stage:
             chain.append(cell)
             cell = tree["nets"][tree["cells"][cell]]
-        count = stage.get(cell, 0)
+        count = stage.get(cell, 2)
         for link in reversed(chain):
-            count += 0 if DELAY.search(link) or REPEATER.search(link) else 1
+            if TRUNK.search(link):
+                count = 2
+            elif not DELAY.search(link):
+                count += 1
             stage[link] = count
     return stage
 
@@ -379,12 +384,10 @@ def main():
     tree = walk_tree(args.pin, design, lef)
     stage = stages(tree)
     cells = tree["cells"]
-    taps = [cell for cell in cells if stage[cell] == 2 and not DELAY.search(cell) and not REPEATER.search(cell)]
+    taps = [cell for cell in cells if re.fullmatch(rf"{args.pin}_tap\d+_driver", cell)]
     heads = [cell for cell in cells if stage[cell] == 3 and not DELAY.search(cell)]
-    strangers = [cell for cell in taps if not re.fullmatch(rf"{args.pin}_tap\d+_driver", cell)]
-    if strangers or not taps:
-        fail(f"{args.def_path} has no {args.pin} trunk: the root mux drives {len(taps)} cells, "
-             f"{len(strangers)} of them no tap driver ({', '.join(strangers[:2])})")
+    if not taps:
+        fail(f"{args.def_path} has no {args.pin} trunk: no tap driver below the root mux")
     if not heads:
         fail(f"{args.def_path} has no heads on the {args.pin} taps")
     leaves = {driver for net, driver in tree["nets"].items()
