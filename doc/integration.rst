@@ -48,7 +48,7 @@ any port path passes through an SRAM, whose view is typical only.
 
 .. handoff-doc: views
 
-From run 70213d7 (layout build/pnr/7_eco). The parasitics at ss and tt and ff are the same as those of sign-off's extraction in ``build/signoff/hwange_txa``, except for the date line. No port path of any model passes through an SRAM.
+From run b55ecc3 (layout build/pnr/7_eco). The parasitics at ss and tt and ff are the same as those of sign-off's extraction in ``build/signoff/hwange_txa``, except for the date line. No port path of any model passes through an SRAM.
 
 .. handoff-doc: end
 
@@ -80,37 +80,37 @@ The other pins did not move.
 
 .. handoff-doc: pins
 
-From run 70213d7 (layout build/pnr/7_eco), ``build/handoff/hwange_txa.lef``.
+From run b55ecc3 (layout build/pnr/7_eco), ``build/handoff/hwange_txa.lef``.
 
 =====  =================  ====================  ===  =====  ======================  ============
 edge   interface          port                  dir  layer  centre (um)             shape (um)
 =====  =================  ====================  ===  =====  ======================  ============
-west   core clock, reset  ``clk_core``          in   met3   y 2,951.54              0.8 x 0.3
-west   APB                ``pclk``              in   met3   y 3,845.06              0.8 x 0.3
-west   APB                ``apb_pwdata[31:0]``  in   met3   y 3,846.42 to 4,142.90  0.8 x 0.3
-west   APB                ``apb_penable``       in   met3   y 3,860.02              0.8 x 0.3
-west   APB                ``apb_paddr[11:0]``   in   met3   y 3,861.38 to 4,106.18  0.8 x 0.3
-west   APB                ``presetn``           in   met3   y 4,019.14              0.8 x 0.3
-west   core clock, reset  ``rst_n``             in   met3   y 4,050.42              0.8 x 0.3
-west   APB                ``apb_pready``        out  met3   y 4,055.86              0.8 x 0.3
-west   APB                ``apb_psel``          in   met3   y 4,057.22              0.8 x 0.3
-west   APB                ``apb_pslverr``       out  met3   y 4,059.94              0.8 x 0.3
-west   APB                ``apb_prdata[31:0]``  out  met3   y 4,061.30 to 4,112.98  0.8 x 0.3
-west   APB                ``apb_pwrite``        in   met3   y 4,080.34              0.8 x 0.3
-north  result port        ``res_data[31:0]``    out  met2   x 755.55 to 933.11      0.14 x 0.485
-north  result port        ``res_ready``         in   met2   x 772.11                0.14 x 0.485
-north  result port        ``res_valid``         out  met2   x 774.87                0.14 x 0.485
-north  result port        ``res_last``          out  met2   x 776.71                0.14 x 0.485
-east   scan               ``scan_in[7:0]``      in   met3   y 2,751.62 to 3,148.74  0.8 x 0.3
-east   scan               ``scan_clk``          in   met3   y 3,008.66              0.8 x 0.3
-east   scan               ``test_mode``         in   met3   y 3,092.98              0.8 x 0.3
-east   scan               ``scan_out[7:0]``     out  met3   y 3,132.42 to 3,141.94  0.8 x 0.3
-east   scan               ``scan_en``           in   met3   y 3,150.10              0.8 x 0.3
-south  sample port        ``smp_valid``         in   met2   x 745.43                0.14 x 0.485
-south  sample port        ``smp_q[15:0]``       in   met2   x 773.95 to 956.11      0.14 x 0.485
-south  sample port        ``smp_i[15:0]``       in   met2   x 788.67 to 957.03      0.14 x 0.485
-south  sample port        ``smp_slot``          in   met2   x 824.55                0.14 x 0.485
-south  sample port        ``clk_smp``           in   met2   x 1,149.31              0.14 x 0.485
+west   core clock, reset  ``clk_core``          in   met3   y 3,600.26              0.8 x 0.3
+west   APB                ``apb_pwdata[31:0]``  in   met3   y 3,842.34 to 4,141.54  0.8 x 0.3
+west   APB                ``apb_penable``       in   met3   y 3,855.94              0.8 x 0.3
+west   APB                ``apb_paddr[11:0]``   in   met3   y 3,857.30 to 4,117.06  0.8 x 0.3
+west   APB                ``pclk``              in   met3   y 3,877.70              0.8 x 0.3
+west   core clock, reset  ``rst_n``             in   met3   y 4,047.70              0.8 x 0.3
+west   APB                ``presetn``           in   met3   y 4,049.06              0.8 x 0.3
+west   APB                ``apb_pwrite``        in   met3   y 4,050.42              0.8 x 0.3
+west   APB                ``apb_pslverr``       out  met3   y 4,065.38              0.8 x 0.3
+west   APB                ``apb_psel``          in   met3   y 4,066.74              0.8 x 0.3
+west   APB                ``apb_pready``        out  met3   y 4,068.10              0.8 x 0.3
+west   APB                ``apb_prdata[31:0]``  out  met3   y 4,069.46 to 4,125.22  0.8 x 0.3
+north  result port        ``res_data[31:0]``    out  met2   x 944.15 to 1,103.31    0.14 x 0.485
+north  result port        ``res_ready``         in   met2   x 1,012.23              0.14 x 0.485
+north  result port        ``res_valid``         out  met2   x 1,016.83              0.14 x 0.485
+north  result port        ``res_last``          out  met2   x 1,027.87              0.14 x 0.485
+east   scan               ``scan_clk``          in   met3   y 3,400.34              0.8 x 0.3
+east   scan               ``scan_in[7:0]``      in   met3   y 3,401.70 to 3,798.82  0.8 x 0.3
+east   scan               ``scan_out[7:0]``     out  met3   y 3,460.18 to 3,471.06  0.8 x 0.3
+east   scan               ``scan_en``           in   met3   y 3,642.42              0.8 x 0.3
+east   scan               ``test_mode``         in   met3   y 3,717.22              0.8 x 0.3
+south  sample port        ``clk_smp``           in   met2   x 746.35                0.14 x 0.485
+south  sample port        ``smp_valid``         in   met2   x 748.19                0.14 x 0.485
+south  sample port        ``smp_q[15:0]``       in   met2   x 760.15 to 953.35      0.14 x 0.485
+south  sample port        ``smp_i[15:0]``       in   met2   x 761.99 to 951.51      0.14 x 0.485
+south  sample port        ``smp_slot``          in   met2   x 863.19                0.14 x 0.485
 =====  =================  ====================  ===  =====  ======================  ============
 
 .. handoff-doc: end
@@ -127,7 +127,7 @@ drop than the figures under Power.
 
 .. handoff-doc: supply
 
-From run 70213d7 (layout build/pnr/7_eco), ``build/handoff/hwange_txa.lef``. The met5 straps number 216 for VDD, 216 for VSS.
+From run b55ecc3 (layout build/pnr/7_eco), ``build/handoff/hwange_txa.lef``. The met5 straps number 216 for VDD, 216 for VSS.
 
 ===  ====  =====  ====  =================  ==========  ==========
 net  edge  layer  pins  lower edge y (um)  pitch (um)  shape (um)
@@ -145,7 +145,7 @@ Obstructions
 
 .. handoff-doc: obstructions
 
-From run 70213d7 (layout build/pnr/7_eco), ``build/handoff/hwange_txa.lef``.
+From run b55ecc3 (layout build/pnr/7_eco), ``build/handoff/hwange_txa.lef``.
 
 =====  =========================================
 layer  obstruction
@@ -193,23 +193,23 @@ pin.
 
 .. handoff-doc: clocks
 
-From run 70213d7 (layout build/pnr/7_eco), rising arrivals in ns at the register and SRAM clock pins, from a sharp edge at the clock pin.
+From run b55ecc3 (layout build/pnr/7_eco), rising arrivals in ns at the register and SRAM clock pins, from a sharp edge at the clock pin.
 
 ============  ======  ======  ========  =====  ======  ======================
 clock         corner  sinks   earliest  mean   latest  reference early / late
 ============  ======  ======  ========  =====  ======  ======================
-``clk_core``  ss      20,580  3.299     3.818  4.349   3.628 / 4.010
-``clk_core``  tt      20,580  1.831     2.091  2.393   1.987 / 2.196
-``clk_core``  ff      20,580  1.205     1.375  1.573   1.306 / 1.444
-``clk_smp``   ss      586     1.656     1.815  1.913   1.725 / 1.906
-``clk_smp``   tt      586     0.908     0.999  1.054   0.949 / 1.049
-``clk_smp``   ff      586     0.608     0.672  0.711   0.639 / 0.706
-``pclk``      ss      77      1.362     1.496  1.578   1.421 / 1.571
-``pclk``      tt      77      0.729     0.805  0.850   0.765 / 0.845
-``pclk``      ff      77      0.486     0.539  0.569   0.513 / 0.567
-``scan_clk``  ss      21,243  3.620     5.335  5.967   5.068 / 5.602
-``scan_clk``  tt      21,243  1.957     2.935  3.294   2.788 / 3.082
-``scan_clk``  ff      21,243  1.277     1.923  2.158   1.826 / 2.019
+``clk_core``  ss      20,580  2.715     3.139  3.508   2.982 / 3.296
+``clk_core``  tt      20,580  1.506     1.757  2.027   1.669 / 1.845
+``clk_core``  ff      20,580  0.992     1.178  1.381   1.119 / 1.237
+``clk_smp``   ss      586     1.300     1.402  1.482   1.332 / 1.472
+``clk_smp``   tt      586     0.703     0.766  0.811   0.728 / 0.805
+``clk_smp``   ff      586     0.469     0.515  0.545   0.489 / 0.540
+``pclk``      ss      77      1.192     1.260  1.337   1.197 / 1.323
+``pclk``      tt      77      0.632     0.670  0.707   0.636 / 0.704
+``pclk``      ff      77      0.416     0.445  0.470   0.422 / 0.467
+``scan_clk``  ss      21,243  2.698     4.725  5.197   4.489 / 4.961
+``scan_clk``  tt      21,243  1.460     2.632  2.961   2.501 / 2.764
+``scan_clk``  ff      21,243  0.952     1.750  1.992   1.663 / 1.838
 ============  ======  ======  ========  =====  ======  ======================
 
 .. handoff-doc: end
@@ -333,18 +333,18 @@ times it. A negative figure is a miss of the budget at the block's pin.
 
 .. handoff-doc: slack
 
-From run 70213d7 (layout build/pnr/7_eco), routed timing with the sign-off extraction, worst slack in ns.
+From run b55ecc3 (layout build/pnr/7_eco), routed timing with the sign-off extraction, worst slack in ns.
 
 =====  =============  ===  ========  ========  ========  =======  =======  =======
 mode   ports          dir  setup ss  setup tt  setup ff  hold ss  hold tt  hold ff
 =====  =============  ===  ========  ========  ========  =======  =======  =======
-func   ``smp_*``      in   80.187    79.883    79.749    3.268    3.997    4.295
-func   ``res_ready``  in   2.224     3.576     4.178     0.945    0.403    0.227
-func   ``res_*``      out  3.597     4.468     4.796     0.606    0.317    0.186
-func   ``apb_*``      in   7.964     9.074     9.793     0.561    0.226    0.108
-func   ``apb_*``      out  10.305    10.972    11.229    0.821    0.396    0.236
-shift  ``scan_in*``   in   16.089    17.772    18.446    0.636    0.359    0.235
-shift  ``scan_out*``  out  18.054    18.894    19.218    0.634    0.249    0.149
+func   ``smp_*``      in   79.732    79.650    79.592    3.691    4.240    4.466
+func   ``res_ready``  in   1.426     3.109     3.942     1.174    0.528    0.293
+func   ``res_*``      out  3.827     4.587     4.883     0.666    0.291    0.207
+func   ``apb_*``      in   8.390     9.346     9.924     0.583    0.235    0.114
+func   ``apb_*``      out  10.379    11.015    11.257    0.819    0.396    0.239
+shift  ``scan_in*``   in   15.896    17.704    18.413    0.669    0.349    0.225
+shift  ``scan_out*``  out  17.868    18.760    19.108    0.511    0.211    0.103
 shift  ``smp_*``      in   false     false     false     false    false    false
 shift  ``res_ready``  in   false     false     false     false    false    false
 shift  ``apb_*``      in   false     false     false     false    false    false
@@ -397,17 +397,17 @@ path of the build machine.
 
 .. handoff-doc: check
 
-From run 70213d7 (layout build/pnr/7_eco), ``make handoff-check``.
+From run b55ecc3 (layout build/pnr/7_eco), ``make handoff-check``.
 
 =======================  ======  ======  ======================  ================================
 model                    result  checks  model minus block (ns)  worst slack of false groups (ns)
 =======================  ======  ======  ======================  ================================
-``hwange_txa_func_ss``   PASS    20      -0.106 to 0.000         none
-``hwange_txa_func_tt``   PASS    20      -0.058 to +0.001        none
-``hwange_txa_func_ff``   PASS    20      -0.039 to 0.000         none
-``hwange_txa_shift_ss``  PASS    8       -0.249 to +0.001        +0.390
-``hwange_txa_shift_tt``  PASS    8       -0.139 to 0.000         +0.193
-``hwange_txa_shift_ff``  PASS    8       -0.115 to 0.000         +0.087
+``hwange_txa_func_ss``   PASS    20      -0.155 to 0.000         none
+``hwange_txa_func_tt``   PASS    20      -0.083 to +0.001        none
+``hwange_txa_func_ff``   PASS    20      -0.055 to +0.001        none
+``hwange_txa_shift_ss``  PASS    8       -0.258 to +0.003        +0.346
+``hwange_txa_shift_tt``  PASS    8       -0.137 to +0.001        +0.185
+``hwange_txa_shift_ff``  PASS    8       -0.089 to 0.000         +0.124
 =======================  ======  ======  ======================  ================================
 
 ========================  ======  ================  =======================
@@ -443,7 +443,7 @@ each tree. The chains begin and end on ``clk_core`` flops.
 
 .. handoff-doc: chains
 
-From run 70213d7 (layout build/pnr/7_eco), ``build/pnr/reports/2_2_scan_chains.rpt``.
+From run b55ecc3 (layout build/pnr/7_eco), ``build/pnr/reports/2_2_scan_chains.rpt``.
 
 =====  ==============  ===============  =====  =======  ===================================================================
 chain  in              out              flops  lockups  trees from head to tail
@@ -489,14 +489,14 @@ at each corner, and the totals at ss and ff are estimates.
 
 .. handoff-doc: power
 
-From run 70213d7 (layout build/pnr/7_eco), mW on the workload at each corner.
+From run b55ecc3 (layout build/pnr/7_eco), mW on the workload at each corner.
 
 ======  ========  =========  =======  =====  ==========  =====  ==================
 corner  internal  switching  leakage  cells  SRAM views  total  pins annotated
 ======  ========  =========  =======  =====  ==========  =====  ==================
-ss      35.2      24.7       0.899    60.8   76.9        137.7  579,101 of 579,180
-tt      44.9      30.1       0.002    75.0   76.9        152.0  579,101 of 579,180
-ff      51.2      33.9       0.003    85.1   76.9        162.0  579,101 of 579,180
+ss      38.1      26.3       0.924    65.3   76.9        142.2  572,361 of 572,440
+tt      48.4      32.1       0.002    80.5   76.9        157.4  572,361 of 572,440
+ff      55.2      36.0       0.003    91.2   76.9        168.1  572,361 of 572,440
 ======  ========  =========  =======  =====  ==========  =====  ==================
 
 .. handoff-doc: end
@@ -510,14 +510,14 @@ drop up to the strap ends adds to the block's.
 
 .. handoff-doc: drop
 
-From run 70213d7 (layout build/pnr/7_eco) and its sign-off run ``build/signoff/hwange_txa``. Sign-off computed 192.0 mW at tt, of which 116.9 mW are the SRAMs: 76.9 mW from their views and 40.0 mW of full-access power from its configuration.
+From run b55ecc3 (layout build/pnr/7_eco) and its sign-off run ``build/signoff/hwange_txa``. Sign-off computed 197.4 mW at tt, of which 116.9 mW are the SRAMs: 76.9 mW from their views and 40.0 mW of full-access power from its configuration.
 
-=======  ================  =============  ===========  ===================  ============================
+=======  ================  =============  ===========  ===================  =========================
 rail     static drop (mV)  of the supply  chip budget  share of the budget  worst at
-=======  ================  =============  ===========  ===================  ============================
-``VDD``  2.41              0.134%         3%           4.5%                 ``clk_core_tap4_free1``
-``VSS``  2.41              0.134%         3%           4.5%                 ``clk_core_tap4_free1_l1_2``
-=======  ================  =============  ===========  ===================  ============================
+=======  ================  =============  ===========  ===================  =========================
+``VDD``  2.97              0.165%         3%           5.5%                 ``clk_core_tap22_driver``
+``VSS``  2.84              0.158%         3%           5.3%                 ``clk_core_tap16_driver``
+=======  ================  =============  ===========  ===================  =========================
 
 .. handoff-doc: end
 
