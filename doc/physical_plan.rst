@@ -841,9 +841,9 @@ release 1.4 (run b55ecc3-release)                 1,604            117%
    :width: 300
 
 The picture shows the cells of the global route stage of run
-a47e23b-release coloured by unit, with the gcells that the router lists
+b55ecc3-release coloured by unit, with the gcells that the router lists
 over the adjusted capacity in red, brighter for larger overflow. Most of
-them lie in the spine between the top row of slot buffer SRAMs.
+them lie in the lanes' band around the node.
 
 The clock floorplan (section Clock floorplan) holds every north unit in a
 region through the timed pass and leaves less overflow. In the trial

@@ -159,6 +159,21 @@ with the columns narrowed::
     clk_core_free20_head/A                             2.332     2.372              0.040
     heads 137, routed - estimate from -0.086 to 0.046 ns, mean -0.007 ns, 0 beyond 0.1 ns
 
+Hand-off
+--------
+
+``make handoff``, ``handoff-check`` (all six models and both SDC files,
+each port group timed with ideal inputs and through the drivers),
+``handoff-check-bad``, ``handoff-check-drive-bad``, ``handoff-doc`` and
+``handoff-doc-bad`` passed in 7 minutes. The spoiled ``scan_in`` cells
+missed their hold budget by 0.008 ns at ss and were caught alone, and the
+spoiled load of ``res_ready`` was caught alone in the driven pass. The
+hand-off LEF places ``clk_core`` at y 3,600.26 um on the west edge
+(``doc/integration.rst``). ``pictures-doc`` first stopped on the new tree,
+because the clock picture looked for tap drivers two stages below the pin;
+it was run again with the picture script of commit f325727 on the same
+layout, and ``pictures-bad`` passed.
+
 What was not run
 ----------------
 
