@@ -842,8 +842,9 @@ release 1.4 (run b55ecc3-release)                 1,604            117%
 
 The picture shows the cells of the global route stage of run
 b55ecc3-release coloured by unit, with the gcells that the router lists
-over the adjusted capacity in red, brighter for larger overflow. Most of
-them lie in the lanes' band around the node.
+over the adjusted capacity in red, brighter for larger overflow. Of the
+1,435 listed gcells, 1,147 and the tightest lie in the lanes' band
+between y 2,900 and 4,000 um, and the rest north of it.
 
 The clock floorplan (section Clock floorplan) holds every north unit in a
 region through the timed pass and leaves less overflow. In the trial
