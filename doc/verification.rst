@@ -319,8 +319,8 @@ GFSK line gate, ``busy`` stuck at 1    The line gate then opens on ``shift`` alo
 in ``path_enable``                     from registers on the path's own gated clock (``flush``,
                                        ``receiving`` and ``trailing``), which are all low once the
                                        path has finished, so the lines do not move while the path
-                                       sleeps and only the clock power differs. Found by reading
-                                       the RTL; no copy was run.
+                                       sleeps and only the clock power differs. A copy run
+                                       confirms it (below).
 =====================================  ============================================================
 
 With the merged clock gates of release 1.4 (commit cbd1b52) the draw
@@ -331,3 +331,46 @@ draw above and, in control logic, the coarse magnitude, lane 3's
 16 of 20, two of them proved equivalent (run cbd1b52-function and the
 release runs). Since the testbench is locked and the last survivor
 changes only when the lines' clock runs, no test was added for it.
+
+The last survivor was run in a copy of the RTL (``make line-gate-mutant``,
+part of ``make ci``). The target copies the RTL twice, changes exactly that
+line of ``gfsk.sv`` in the second copy, and runs the locked testbench on
+both with a probe bound into ``gfsk`` (``scripts/line_gate_probe.sv``).
+The probe traces the filter's 32 delay-line registers and every GFSK
+output at each falling edge of clk_core, and
+``scripts/line_gate_compare.py`` compares the two traces cycle by cycle.
+
+==============  ==================  =====================  ==========  =============
+test            line clock edges    path clock edges       cycles      traces differ
+==============  ==================  =====================  ==========  =============
+workload        5,040 / 5,040       6,056 / 193,051        193,052     none
+backpressure    2,520 / 2,520       3,028 / 71,128         71,129      none
+reset_core      2,537 / 2,537       3,053 / 132,752        132,753     none
+reset_apb       5,040 / 5,040       6,056 / 87,595         87,596      none
+late_clock      0 / 0               0 / 88,933             88,934      none
+window          10,080 / 10,080     12,112 / 268,923       268,924     none
+fine            5,040 / 5,040       6,056 / 137,766        137,767     none
+templates       10,080 / 10,080     12,112 / 160,383       160,384     none
+stall           2,520 / 2,520       3,028 / 130,954        130,955     none
+figures         7,560 / 7,560       9,084 / 142,925        142,926     none
+==============  ==================  =====================  ==========  =============
+
+Counts are original / mutant. Both copies passed every test, the line
+clock never ran while ``start`` and ``busy`` were low, and ``shift`` was
+never high then. In the mutant the path's own clock runs in every cycle,
+which is the clock power named in the table above. The spoiled case
+(``make line-gate-mutant-bad``) also ties ``shift`` to 1 in the line
+gate's enable. The testbench still passed ``window`` there, but the lines
+differed in 258,848 of 268,924 cycles and the compare script failed, as
+the target expects.
+
+The ``apb`` test is left out of the copy runs, because it fails in the
+project's simulator on the unchanged RTL as well: ``enable`` falls before
+the slot mark in its ``enable_low_in_progress`` step, and the testbench
+reports ``ERROR watchdog after 7000 us, 1 records still expected``. Our
+reading, not tested further, is a race in the locked testbench
+(``wait (samples_sent >= 2)`` in ``run_enable`` passes at once on the
+previous slot's count) that this simulator orders differently from
+sign-off's. Run alone, the test failed the same way in both copies with no
+difference in lines or outputs over 725,690 cycles. Sign-off's bench runs
+all eleven tests, ``apb`` included, and passes.
