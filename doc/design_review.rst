@@ -6,9 +6,9 @@ requirements and the plan. A second reading of the plan later added cases
 R1 to R5, the second ``clk_core`` structure of release 1.1 got a review
 of its own (cases K1 to K9), the inverter structure of release 1.2 another
 (cases L1 to L10), the clock floorplan of release 1.3 a third (cases M1
-to M12) and the one-gate-level tree of release 1.4 a fourth (cases N1 to
-N13). Each row gives the failing case, its severity, what the design
-does about it, and the testbench run or flow run that covers it. Run names
+to M12), the one-gate-level tree of release 1.4 a fourth (cases N1 to
+N13) and the spare cells of release 1.5 a fifth (cases S1 to S12). Each
+row gives the failing case, its severity, what the design does about it, and the testbench run or flow run that covers it. Run names
 are the testbench's ``+test=`` values and the flow's make targets.
 
 Plan review
@@ -363,3 +363,88 @@ N13   Rounding and source mismatches: stage rows add  low       The stage table 
       taps against 18 lane taps, the node wire of               mux saving excludes the pin to the mux.
       819 or 850 um.
 ====  ==============================================  ========  ==============================================  ==================================
+
+Spare cells
+-----------
+
+The reviewer had the requirements and the plan's Spare cells section with
+a few facts of the block (outline, clocks and periods, the leaf limits,
+the clock-pin slew limit and the result port's budget), and worked a
+counter bit in a lane accumulator, a flag in the GFSK region behind its
+gate, an APB register field, a sample FIFO change on clk_smp, a result port
+register against its 3.9 ns budget, a spare on a clk_core leaf at tt and
+the spare area against the fixed outline, and added five cases of its own.
+It found the result port and the area sound.
+
+====  ==============================================  ========  ==============================================  ==================================
+#     failing case                                    severity  fix                                             covered by
+====  ==============================================  ========  ==============================================  ==================================
+S1    A counter bit added to a lane accumulator must  medium    The plan now says that a spare hangs on the     plan wording, make check-floorplan
+      hang on the lane's gated leaf, not the nearest            leaf of the tree that clocks the registers it
+      clk_core leaf, or it counts while the                     works with, gated where they are gated, and
+      accumulator holds. The adder has no net for a             that a new bit takes its carry from registered
+      carry into a new top bit, and the loop keeps              outputs. Every lane register has a spare
+      about 0.2 ns at ss.                                       flip-flop within 300 um.
+S2    A flag behind the GFSK gate loses a write-one   medium    The plan now says that a flag which software    plan wording
+      clear that arrives while the gate is closed.              clears hangs on a free clk_core leaf or on a
+      The plan named no gated net as a clock source.            gate whose enable covers the clear. Its
+                                                                crossings are checked by the change's own
+                                                                sign-off.
+S3    An APB field's decode of two nand2_1 and a      medium    The mix now has four a22oi_1. A wider decode    mix in flow/settings.tcl, plan
+      nor2_1 is a four-input AND, and four read bits            takes the cells of a neighbouring group. The    wording
+      need four a22oi_1 where the group had two.                field joins the clock of the register file
+      Neither the crossing nor a second group was               that it extends, so the existing four-phase
+      named.                                                    handshake is its crossing.
+S4    A change on clk_smp in the sample FIFO: Gray    low       The group in the sample interface serves the    plan wording
+      pointers, synchronizer stages and the sample              clk_smp side and the capture group the
+      inputs' hold at ff are not discussed.                     clk_core side. The rules of the FIFO's
+                                                                crossing and the port's hold belong to the
+                                                                change and its sign-off; the base's clk_smp
+                                                                tree is unchanged by the spares.
+S5    A result port register against its 3.9 ns       low       Accepted as sound. A change to more than a few  plan wording
+      budget. The plan is sound (clock-to-output                port bits takes the flip-flops of the
+      about 0.8 to 1.1 ns at ss), but one group of              neighbouring OFDM and sequencer groups. Port
+      six flip-flops serves 71 port registers, and              register skew of a change is judged by its own
+      port register skew is not named.                          sign-off's clocks check.
+S6    A spare added to a clk_core leaf at tt: the     high      The plan now gives the room: 15 ps from the     base sign-off clocks check at tt,
+      leaf room was not given, the wire of a spare              worst register pin (127 ps) to 142.5 ps,        metal trial
+      250 um away (55 to 65 fF) exceeds a full                  enough for a spare within about 30 um of a
+      leaf's pins, and the 149.08 ps lockup latch               clkbuf_8 leaf or 50 um of a clkbuf_16 leaf,
+      pin has no room.                                          else a leaf with fewer sinks or a spare buf_4
+                                                                as a leaf of its own. The lockup latches now
+                                                                stand beside the flop that feeds them. The
+                                                                metal trial adds a spare to a leaf and is
+                                                                timed at tt.
+S7    The spare area against the fixed outline; the   low       Sound. The plan gives the utilization with      make check-floorplan, route stage
+      band of 1% to 2% needs its reason, and the                spares (58.4%), the local density a group adds  overflow of the base
+      density that groups add in the busiest bins is            (2.6 points a 125 um bin) and why the band is
+      not given.                                                kept. The route stage's overflow is recorded
+                                                                for the base.
+S8    Hold after a change at ff (+0.08 ns) cannot be  medium    Two dlygate4sd3_1 are added to every group.     mix in flow/settings.tcl, make
+      repaired without a delay cell in the mix.                 Spares are not hold cells in the hold           hold-inventory
+                                                                inventory.
+S9    One conb_1 drives about 90 pins on a            medium    A change removes the tie net's wires and        metal trial
+      don't-touch net; if the router chains the tie,            routes it again without the pin it takes,
+      cutting it at one pin floats the pins past the            which is a metal change. The metal trial does
+      cut.                                                      so on a group's low tie net. No fanout limit
+                                                                applies to the tie nets (none in the SDC or
+                                                                Liberty).
+S10   The layers a change may alter are not named. A  medium    The plan now names met1 to met4 with mcon and   metal trial frozen check
+      spare output on li1 has no mcon, so taking it             via to via3, never li1 or below. Whether
+      adds an mcon. Antennas of long change nets are            sign-off's frozen check counts mcon as a base
+      not covered.                                              layer is shown by the metal trial. Antennas of
+                                                                a change are judged by its sign-off; a change
+                                                                routes its long nets up early as the base's
+                                                                antenna repair does.
+S11   Equivalence with 432 spare flip-flops and 72    medium    Sign-off's equivalence and the checker's proof  sign-off equiv of the base, make
+      spare clock gates in the netlist, and a spare             of the routed netlist run on the base with the  equiv-route
+      that takes a register's role under another                spares. A change's own configuration compares
+      name.                                                     it, with the spare keeping its name.
+S12   Figures within the section disagreed (groups    low       The table now separates the groups placed for   make check-floorplan-spares-bad
+      and flip-flops of the unit table, proportion              flip-flops from those placed for other cells
+      wording, sdlclkp_2 against the design's                   and sums to 21,183. The clock gate is one
+      sdlclkp_4), and the spoiled case might not                drive size down on purpose. The spoiled case
+      fail.                                                     removes the sample interface's group and was
+                                                                seen to fail (110 flip-flops over 300 um).
+====  ==============================================  ========  ==============================================  ==================================
+

@@ -940,6 +940,184 @@ an earlier run were timed against an ideal clock, because the constraints
 had been read before the tree was counted as built, and hold repair put
 seven delay cells on ``res_ready``.
 
+Spare cells
+-----------
+
+The layout holds groups of unused cells, so that a change found after
+tape-out can be made in the metal and via layers alone. Each group is a
+fixed mix of cells, tied off and placed with the rest of the design, and
+the groups follow the flip-flops of every unit. The synthesized netlist and
+the RTL hold no spare cell. The placement stage adds them
+(``flow/spares.tcl``) after the timed placement and before the clock tree.
+
+Mix
+~~~
+
+A late change in this block is one of four kinds. One group serves each
+of the first three alone, and two neighbouring groups serve an 8-bit
+counter.
+
+==========================  =====  ==============================================
+cell                        count  serves
+==========================  =====  ==============================================
+``sdfrtp_1``                4      register field bits, a flag, counter bits
+``sdfxtp_1``                1      a datapath register bit, a pipeline stage
+``sedfxtp_1``               1      a datapath register bit with its own enable
+``sdlclkp_2``               1      the write gate of a field, a counter's enable
+``inv_2``                   4      polarity, carry terms
+``nand2_1``                 4      decode, carry chain
+``nor2_1``                  4      decode, a synchronous clear
+``a21oi_1``                 2      a flag's set-and-hold term
+``o21ai_1``                 2      a flag's clear term
+``a22oi_1``                 4      read terms into the APB read mux
+``xor2_1``                  2      counter bits, a compare bit
+``xnor2_1``                 2      counter bits, an equality compare
+``mux2_1``                  2      a select added to a datapath register
+``buf_4``                   2      a long net, a fanout split
+``dlygate4sd3_1``           2      hold repair of the change
+``conb_1``                  1      the group's tie cell
+==========================  =====  ==============================================
+
+The flip-flops are the scan kinds that the design's registers become
+(``sdfrtp_1`` for registers with a reset, ``sdfxtp_1`` and ``sedfxtp_1``
+for datapath registers), and the clock gate is the design's gate kind
+with its test enable, one drive size down from the root gates'
+``sdlclkp_4`` because it serves a few registers.
+
+* A register field of up to four bits: four ``sdfrtp_1`` with the write
+  data on ``D``, the clock gate as the field's write enable, the decode
+  from ``nand2_1`` and ``nor2_1`` (a decode wider than four inputs takes
+  the cells of a neighbouring group), and one ``a22oi_1`` a bit into the
+  existing read mux. The field joins the clock of the register file that
+  it extends, so the crossing to the other domain is the existing
+  four-phase handshake.
+* A flag with its clear: one ``sdfrtp_1``, an ``a21oi_1`` that sets and
+  holds it, an ``o21ai_1`` or ``nor2_1`` for the write-one clear, and an
+  inverter for polarity. A flag that software clears must hang on a leaf
+  of the free clk_core tree, or on a gate whose enable covers the clear,
+  because a clear that arrives while its gate is closed is lost.
+* A counter of up to 8 bits with enable and clear: eight ``sdfrtp_1``
+  from two groups, two ``xor2_1`` and two ``xnor2_1`` from each, the carry
+  chain from ``nand2_1`` and ``inv_2``, ``nor2_1`` for the clear, and the
+  clock gate for the enable. A bit added to an existing counter or
+  accumulator takes its carry from registered outputs, since the
+  synthesized adder has no net for a carry into a new top bit.
+* A select or an enable added to a datapath register in any unit: a
+  ``mux2_1`` ahead of the register's ``D``, or the register's function
+  moved to the group's ``sedfxtp_1`` with the enable on ``DE``.
+
+Count and area
+~~~~~~~~~~~~~~
+
+A group is 38 cells and 399 um2. The number of groups follows from their
+reach: every flip-flop must have a group within 250 um (Manhattan), so
+that a spare flip-flop joins any register through less than 300 um of
+wire, about 0.1 ns at ss on met2 and met3 behind a ``buf_4``. The
+placement stage puts a group at the mean of the uncovered flip-flops of
+the densest 125 um bin, and repeats until none is left. It then does the
+same for every other cell with a reach of 600 um, so that the repair and
+port buffers in the spine and on long nets also have a group near.
+
+On the placed design this gives 59 groups for the 21,183 flip-flops and
+13 more for the 132,678 other cells: 72 groups, 2,736 cells and
+28,738 um2, which is 1.83% of the 1.568 mm2 of standard cells of release
+1.4 and within the band of 1% to 2% that the release set. The band keeps
+the spare area small against the outline, which is fixed, and the count
+is set by the reach, not by the band. On the release 1.4 placement a reach
+of 300 um gave 1.46% and one of 200 um 2.39%, over the band, and a reach of
+500 um for the other cells added two more groups than 600 um. The
+synthesized cell count is unchanged, and the placed design holds 2,736
+cells more.
+
+Where they stand
+~~~~~~~~~~~~~~~~
+
+Each group stands where some registers had none within reach, so the
+flip-flops a group serves vary from 4 (the clock and reset unit) to 716
+(the sample interface, whose registers are packed):
+
+===========================  ======  ==========  ==============================
+unit                         groups  flip-flops  where
+===========================  ======  ==========  ==============================
+lane array                   23      8,645       the lanes' band
+OFDM path and FFT            14      7,909       north, between the macros
+GFSK path                    6       1,833       north-west
+sequencer                    2       670         north-east
+result port                  1       71          north edge
+peak search                  1       365         above the lanes
+APB registers                1       213         west
+sample interface (clk_smp)   1       716         south
+capture                      1       37          south
+slot buffer                  4       666         the spine between the columns
+clock and reset              1       4           centre
+top-level flip-flops         4       54          spine
+top-level buffers            13                  spine and long nets
+===========================  ======  ==========  ==============================
+
+The flip-flop column counts the registers that each group was placed for
+(21,183 in all). ``make check-floorplan`` holds every flip-flop to 300 um
+of a spare flip-flop and every other cell to 650 um of a group's centre,
+and checks each group's mix. Its spoiled case
+(``make check-floorplan-spares-bad``) removes the sample interface's group
+from the placed design and must fail.
+
+Spares add 0.29 points to the utilization of the fixed outline (the
+floorplan check counts them with the cells, 58.4% against the 56% target
+within its 3-point band) and 0.029 mm2 to the placed area, far under the
+7 mm2 limit. They are not hold cells and the hold inventory does not count
+them. In the densest bins a group adds up to 2.6 points of local density,
+which the route stage's congestion shows (Routability).
+
+How a change reaches them
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Every input is tied through the group's own ``conb_1``: ``RESET_B`` to
+  its high output, so every spare flip-flop is out of reset, and every
+  other input, ``CLK``, ``SCE`` and ``GATE`` too, to its low output. No
+  output is connected. A change removes the wires of the tie net and of
+  the nets it joins and routes them again without the pin it takes, so a
+  tie is cut in metal even where the router chained it from pin to pin.
+* A change may alter met1 to met4 and the cuts ``mcon`` and ``via`` to
+  ``via3``, never ``li1`` or any layer below it. A cell pin is on ``li1``,
+  so taking a spare's output adds an ``mcon`` on its pin, as every routed
+  pin has one.
+* Names follow ``spare_<group>_<unit>_<cell>_<index>`` (for example
+  ``spare_6_smp_if_sdfrtp_1_0``), with the tie cell
+  ``spare_<group>_<unit>_tie`` and the tie nets ``spare_<group>_low`` and
+  ``spare_<group>_high``, so ``get_cells spare_*`` finds every spare and
+  ``get_cells spare_*_regs_*`` those placed for the APB registers.
+* The cells are placed ``FIRM`` and marked don't-touch, and so are their
+  tie nets: repair never sizes, buffers or removes them, the legalizer of
+  later stages never moves them, and fill goes round them. No Liberty or
+  SDC limit bounds the tie nets' fanout, and ``conb_1`` may drive 1.9 pF.
+* They are off the clock trees: ``CLK`` and ``GATE`` are tied low, so no
+  tree drives them, and the clock-pin slew, the skew and the balance do
+  not see them. They are off the scan chains, because the chains are
+  stitched by location before the spares are placed and a spare in a
+  chain would shift a constant. A spare that becomes a register joins a
+  chain only by a change of its own.
+* A change clocks a spare flip-flop from the nearest leaf of the tree that
+  clocks the registers it works with: a clk_core leaf, gated where those
+  registers are gated (a lane accumulator's bit hangs on its lane's gated
+  leaf), a pclk leaf in the APB registers, or a clk_smp leaf in the sample
+  interface. scan_clk reaches the clk_core leaves through the root mux in
+  test. The clk_core leaves hold at most 20 sinks within 150 um (200 um in
+  the slot buffer's rows), the clk_smp and pclk leaves up to 40 within
+  150 um.
+* Leaf room at tt: a ``clkbuf_8`` leaf's output slew grows by about
+  1.6 ps a femtofarad near a full leaf, a ``clkbuf_16`` by about 1.1 ps.
+  One more sink adds a clock pin (2.4 fF for ``sdfrtp_1``) and its wire,
+  0.2 fF an um on met3. So a full leaf at the release layout's worst
+  register pin, 127 ps, keeps 15 ps to 142.5 ps, enough for a spare within
+  about 30 um of a ``clkbuf_8`` leaf or 50 um of a ``clkbuf_16`` leaf; a
+  spare farther out needs a leaf with fewer sinks or a spare ``buf_4`` as
+  its own leaf on the same twig. A leaf cannot be resized by a metal-only
+  change, so the base must meet 142.5 ps before any spare is used.
+* A change's hold is mended with the group's ``dlygate4sd3_1`` and
+  ``buf_4``, and its timing, crossings and equivalence are checked by its
+  own sign-off configuration, with the spare that takes a register's role
+  keeping its spare name.
+
 ECOs
 ----
 
