@@ -39,7 +39,7 @@ export SRAM_LEFS := $(RUNTIME_SRAM_LEFS)
 
 FLOW_COMMON := flow/settings.tcl flow/setup.tcl flow/extract.tcl flow/wire_rc.tcl tools/tools.mk $(FUNC_SDC)
 
-.PHONY: synth floorplan place cts route finish gds gds-bad eco corner-figures clock-budget head-estimate pictures check-floorplan check-floorplan-bad clean-pnr FORCE
+.PHONY: synth floorplan place cts route finish gds gds-bad eco corner-figures clock-budget head-estimate pictures check-floorplan check-floorplan-bad check-floorplan-spares-bad clean-pnr FORCE
 
 # The ECO stage is the last stage of the layout: the GDS, the sign-off files and the checks of the
 # routed design take its database.
@@ -78,7 +78,7 @@ $(PNR_DIR)/pdn.sum: $(PNR_DIR)/2_2_scan.odb FORCE
 	$(call update_sum,$(PNR_DIR)/2_2_scan.odb $(FLOW_COMMON) flow/pdn.tcl)
 
 $(PNR_DIR)/place.sum: $(PNR_DIR)/2_3_pdn.odb FORCE
-	$(call update_sum,$(PNR_DIR)/2_3_pdn.odb $(FLOW_COMMON) flow/place.tcl)
+	$(call update_sum,$(PNR_DIR)/2_3_pdn.odb $(FLOW_COMMON) flow/place.tcl flow/spares.tcl)
 
 $(PNR_DIR)/cts.sum: $(PNR_DIR)/3_place.odb FORCE
 	$(call update_sum,$(PNR_DIR)/3_place.odb $(FLOW_COMMON) flow/cts.tcl flow/clock_tree.tcl)
@@ -147,11 +147,14 @@ $(PNR_DIR)/7_eco.def: $(PNR_DIR)/7_eco.odb
 CELL_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
 SRAM_GDS := $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
 
+# $(call gds_merge,DEF,GDS,LOG)
+gds_merge = python3 scripts/gds_merge.py --def $(1) --tech $(PLATFORM_DIR)/sky130hd.lyt \
+	--lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef --lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
+	$(foreach lef,$(RUNTIME_SRAM_LEFS),--lef $(lef)) \
+	$(foreach gds,$(CELL_GDS) $(SRAM_GDS),--gds $(gds)) --out $(2) > $(3) 2>&1
+
 $(PNR_DIR)/$(FINAL_STAGE).gds: $(PNR_DIR)/gds.sum
-	python3 scripts/gds_merge.py --def $(PNR_DIR)/$(FINAL_STAGE).def --tech $(PLATFORM_DIR)/sky130hd.lyt \
-		--lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef --lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
-		$(foreach lef,$(RUNTIME_SRAM_LEFS),--lef $(lef)) \
-		$(foreach gds,$(CELL_GDS) $(SRAM_GDS),--gds $(gds)) --out $@ > $(PNR_DIR)/$(FINAL_STAGE)_gds.log 2>&1
+	$(call gds_merge,$(PNR_DIR)/$(FINAL_STAGE).def,$@,$(PNR_DIR)/$(FINAL_STAGE)_gds.log)
 
 # The merge must stop when a cell of the DEF has no layout, here the SRAMs left out.
 gds-bad: $(PNR_DIR)/$(FINAL_STAGE).def
@@ -194,7 +197,7 @@ head-estimate: $(PNR_DIR)/4_cts.odb $(PNR_DIR)/$(FIGURES_STAGE).odb
 # The pictures draw the stage files that PNR_DIR already holds and never start a stage, so a
 # missing file stops the script, not the flow.
 PICTURE_DIR = $(PNR_DIR)/reports
-PICTURES := layout.png clock_tree.png congestion.png
+PICTURES := layout.png clock_tree.png congestion.png spares.png
 PICTURES_WORK ?= $(BUILD)/pictures_work
 PICTURE_LEFS = $(TECH_LEF) $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(RUNTIME_SRAM_LEFS)
 
@@ -208,6 +211,8 @@ pictures:
 		--width 600 --out $(PICTURE_DIR)/clock_tree.png
 	python3 scripts/layout_picture.py cells --def $(PNR_DIR)/5_1_grt.def $(foreach lef,$(RUNTIME_SRAM_LEFS),--lef $(lef)) \
 		--congestion $(PNR_DIR)/reports/5_1_congestion.rpt --scale 3 --out $(PICTURE_DIR)/congestion.png
+	python3 scripts/layout_picture.py cells --def $(PNR_DIR)/$(FINAL_STAGE).def $(foreach lef,$(RUNTIME_SRAM_LEFS),--lef $(lef)) \
+		--mark spare_ --scale 3 --out $(PICTURE_DIR)/spares.png
 
 pictures-doc: pictures
 	cp $(foreach picture,$(PICTURES),$(PICTURE_DIR)/$(picture)) doc/pictures/
@@ -251,6 +256,11 @@ check-floorplan-bad:
 	! $(CHECK_FLOORPLAN) --checks $(EXCERPT_CHECKS) --def tests/cases/floorplan/sram_turned_outward.def
 	! $(CHECK_FLOORPLAN) --checks $(EXCERPT_CHECKS) --def tests/cases/floorplan/strip_channel_pins_bad.def
 	! $(CHECK_FLOORPLAN) --checks area --def tests/cases/floorplan/area_over.def
+
+# The spare check must fail on the placed design with the sample interface's group taken out.
+check-floorplan-spares-bad: $(PNR_DIR)/3_place.def
+	grep -v '^ *- spare_[0-9]*_smp_if_' $< > $(PNR_DIR)/spares_bad.def
+	! $(CHECK_FLOORPLAN) --checks spares --def $(PNR_DIR)/spares_bad.def
 
 $(PNR_DIR)/3_place.def: $(PNR_DIR)/3_place.odb
 
@@ -355,7 +365,7 @@ check-place: $(PNR_DIR)/3_place.odb
 	CHECK_STAGE=3_place $(call run_pnr,flow/check_stage.tcl,$(PNR_DIR)/3_place_check.log)
 
 # The hand-off views and their loading check, spoiled cases included, add about 7 minutes.
-ci: vectors-check function lane-range lane-range-bad lane-words-bad line-gate-mutant line-gate-mutant-bad reset-sim reset-sim-bad check-floorplan-bad scan-proof-bad clock-targets-bad synth place check-place check-floorplan scan-proof early equiv gds check-route scan-sim scan-sim-bad equiv-route clock-targets-ci ci-handoff
+ci: vectors-check function lane-range lane-range-bad lane-words-bad line-gate-mutant line-gate-mutant-bad reset-sim reset-sim-bad check-floorplan-bad scan-proof-bad clock-targets-bad synth place check-place check-floorplan check-floorplan-spares-bad scan-proof early equiv gds check-route scan-sim scan-sim-bad equiv-route clock-targets-ci ci-handoff
 
 ci-handoff: gds
 	$(MAKE) handoff handoff-check handoff-check-bad handoff-check-drive-bad

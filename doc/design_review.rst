@@ -8,8 +8,9 @@ of its own (cases K1 to K9), the inverter structure of release 1.2 another
 (cases L1 to L10), the clock floorplan of release 1.3 a third (cases M1
 to M12), the one-gate-level tree of release 1.4 a fourth (cases N1 to
 N13) and the spare cells of release 1.5 a fifth (cases S1 to S12). Each
-row gives the failing case, its severity, what the design does about it, and the testbench run or flow run that covers it. Run names
-are the testbench's ``+test=`` values and the flow's make targets.
+row gives the failing case, its severity, what the design does about it,
+and the testbench run or flow run that covers it. Run names are the
+testbench's ``+test=`` values and the flow's make targets.
 
 Plan review
 -----------

@@ -154,6 +154,21 @@ foreach region [$block getRegions] {
     odb::dbRegion_destroy $region
 }
 
+# LOCKUP LATCHES
+# A lockup latch is clocked with the flop before it, and so hangs on that flop's leaf, but the placer
+# drew scan_lockup_7_0 toward the next flop of its chain, 645 um from its leaf, where its gate took
+# 149 ps of slew at tt against 150 (run b55ecc3-release). Each latch stands beside the flop that
+# feeds it, so the long wire is the scan data's, which has half the scan_clk period.
+foreach inst [$block getInsts] {
+    if {![string match scan_lockup_* [$inst getName]]} continue
+    foreach iterm [[[$inst findITerm D] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set box [[$iterm getInst] getBBox]
+            $inst setLocation [$box xMin] [$box yMin]
+        }
+    }
+}
+
 # REPAIR AND LEGALIZE
 estimate_parasitics -placement
 repair_design -case_ports
@@ -179,6 +194,10 @@ estimate_parasitics -placement
 repair_design -case_ports
 restore_port_buffers
 detailed_placement
+check_placement
+
+# SPARE CELLS
+source [file join [file dirname [info script]] spares.tcl]
 check_placement
 
 # REPORTS

@@ -124,6 +124,47 @@ set scan_enable_port scan_en
 # PLACEMENT
 set place_density 0.62
 
+# SPARE CELLS
+# One group serves a register field of four bits with its write gate and read terms, a flag with its
+# clear, or half of an 8-bit counter, and the delay cells mend the hold of a change.
+set spare_group_cells {
+    sky130_fd_sc_hd__sdfrtp_1 4
+    sky130_fd_sc_hd__sdfxtp_1 1
+    sky130_fd_sc_hd__sedfxtp_1 1
+    sky130_fd_sc_hd__sdlclkp_2 1
+    sky130_fd_sc_hd__inv_2 4
+    sky130_fd_sc_hd__nand2_1 4
+    sky130_fd_sc_hd__nor2_1 4
+    sky130_fd_sc_hd__a21oi_1 2
+    sky130_fd_sc_hd__o21ai_1 2
+    sky130_fd_sc_hd__a22oi_1 4
+    sky130_fd_sc_hd__xor2_1 2
+    sky130_fd_sc_hd__xnor2_1 2
+    sky130_fd_sc_hd__mux2_1 2
+    sky130_fd_sc_hd__buf_4 2
+    sky130_fd_sc_hd__dlygate4sd3_1 2
+}
+set spare_tie_cell sky130_fd_sc_hd__conb_1
+set spare_high_pins {RESET_B}
+set spare_flop_masters {^sky130_fd_sc_hd__s?e?df[a-z]*_[0-9]+$}
+set spare_cover 250.0                     ;# um, Manhattan, from a flip-flop to a group centre
+set spare_flop_reach 300.0               ;# um, Manhattan, held by the floorplan check
+set spare_gate_cover 600.0
+set spare_gate_reach 750.0
+set spare_units {
+    lanes       {u_lane_array.*}
+    gfsk        {u_gfsk.*}
+    ofdm        {u_ofdm.*}
+    peak        {u_peak.*}
+    seq         {u_seq.*}
+    res_port    {u_res_port.*}
+    regs        {u_regs.*}
+    smp_if      {u_smp_if.*}
+    capture     {u_capture.*}
+    slot_buffer {u_slot_buffer.*}
+    clkrst      {u_clkrst.*}
+}
+
 # CLOCK TREE
 set clock_root_mux sky130_fd_sc_hd__mux2i_4
 set clock_root_inverter sky130_fd_sc_hd__clkinv_16

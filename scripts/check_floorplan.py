@@ -7,7 +7,7 @@ import re
 import subprocess
 import sys
 
-CHECKS = ("utilization", "area", "strips", "keepouts", "channels", "orientation", "pins", "layers")
+CHECKS = ("utilization", "area", "strips", "keepouts", "channels", "orientation", "pins", "layers", "spares")
 
 
 def read_settings(path):
@@ -18,7 +18,7 @@ def read_settings(path):
         "    if {[array exists $name] || $name in {argv argv0 argc env tcl_interactive "
         "tcl_library tcl_patchLevel tcl_version tcl_pkgPath tcl_platform auto_path errorInfo "
         "errorCode tcl_rcFileName}} continue\n"
-        "    puts \"$name\\t[set $name]\"\n"
+        "    puts \"$name\\t[string map {\\n { }} [set $name]]\"\n"
         "}\n"
     )
     env = dict(os.environ)
@@ -316,6 +316,59 @@ class Checker:
                     self.fail("layers", f"supply pin {name} is on {layer}, not met5")
             elif layer not in allowed:
                 self.fail("layers", f"signal pin {name} is on {layer}")
+
+    def check_spares(self):
+        flop = re.compile(self.settings["spare_flop_masters"])
+        cells = words(self.settings["spare_group_cells"])
+        mix = {cells[i]: int(cells[i + 1]) for i in range(0, len(cells), 2)}
+        mix[self.settings["spare_tie_cell"]] = 1
+        groups, registers, gates = {}, [], []
+        for name, master, x, y, orient in self.design["components"]:
+            if x is None:
+                continue
+            width, height = self.sizes[master]
+            centre = (x + width / 2, y + height / 2)
+            match = re.match(r"spare_(\d+)_", name)
+            if match:
+                groups.setdefault(int(match.group(1)), []).append((master, centre))
+            elif flop.search(master):
+                registers.append((name, centre))
+            elif not master.startswith("sky130_sram") and not re.search(r"__(fill|decap|tap|diode)", master):
+                gates.append((name, centre))
+        if not groups:
+            self.fail("spares", "the layout holds no spare group")
+            return
+        spare_flops, group_centres, wrong = [], [], 0
+        for group, members in sorted(groups.items()):
+            counts = {}
+            for master, _ in members:
+                counts[master] = counts.get(master, 0) + 1
+            if counts != mix:
+                wrong += 1
+                if wrong <= 3:
+                    self.fail("spares", f"group {group} holds {len(members)} cells, not the planned mix "
+                              f"of {sum(mix.values())}")
+            spare_flops += [centre for master, centre in members if flop.search(master)]
+            group_centres.append((sum(c[0] for _, c in members) / len(members),
+                                  sum(c[1] for _, c in members) / len(members)))
+        for kind, cells_, targets, limit in (
+                ("flip-flop", registers, spare_flops, float(self.settings["spare_flop_reach"])),
+                ("gate", gates, group_centres, float(self.settings["spare_gate_reach"]))):
+            worst, beyond = ("", 0.0), 0
+            for name, (x, y) in cells_:
+                distance = min(abs(x - tx) + abs(y - ty) for tx, ty in targets)
+                if distance > worst[1]:
+                    worst = (name, distance)
+                if distance > limit:
+                    beyond += 1
+            target = "spare flip-flop" if kind == "flip-flop" else "spare group"
+            print(f"spares: every {kind} of {len(cells_)} within {worst[1]:.0f} um of a {target} "
+                  f"({worst[0]}), limit {limit:.0f} um")
+            if beyond:
+                self.fail("spares", f"{beyond} {kind}s lie over {limit:.0f} um from a {target}, "
+                          f"{worst[0]} at {worst[1]:.0f} um")
+        area = sum(self.sizes[m][0] * self.sizes[m][1] for members in groups.values() for m, _ in members)
+        print(f"spares: {len(groups)} groups, {sum(len(m) for m in groups.values())} cells, {area:.0f} um2")
 
 
 def main():

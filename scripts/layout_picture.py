@@ -28,6 +28,7 @@ UNIT_COLOURS = [
 ]
 OTHER = (140, 140, 140)
 MACRO = (90, 90, 90)
+MARK = (255, 0, 0)
 
 # sky130 GDS numbers of the metals, bottom up
 METALS = [
@@ -305,6 +306,16 @@ def draw_cells(args):
     filled = count > 0
     image[filled] = (colour_sum[filled] / count[filled][:, None]).astype(np.uint8)
 
+    # MARKED CELLS
+    marked = 0
+    for name, master, x, y in cells:
+        if args.mark and name.startswith(args.mark):
+            column, row = pixel(x / units, y / units)
+            image[max(row - 2, 0):max(row + 3, 0), max(column - 2, 0):max(column + 3, 0)] = MARK
+            marked += 1
+    if args.mark and not marked:
+        fail(f"{args.def_path} holds no cell named {args.mark}*")
+
     # CONGESTION
     for overflow, left, bottom, right, top in congestion:
         column0, row0 = pixel(left, bottom)
@@ -313,7 +324,8 @@ def draw_cells(args):
         image[max(row0, 0):max(row1 + 1, 0), max(column0, 0):max(column1 + 1, 0)] = (shade, 0, 0)
 
     write_png(args.out, image, f"{args.def_path} and {args.congestion}" if args.congestion else args.def_path)
-    print(f"{args.out}: {width} x {height} pixels, {len(cells)} components, {len(congestion)} congested gcells")
+    print(f"{args.out}: {width} x {height} pixels, {len(cells)} components, {len(congestion)} congested gcells, "
+          f"{marked} marked cells")
 
 
 def main():
@@ -335,6 +347,7 @@ def main():
     cells.add_argument("--congestion", help="global route congestion report")
     cells.add_argument("--area", type=float, nargs=4, metavar=("X0", "Y0", "X1", "Y1"), help="window in um")
     cells.add_argument("--scale", type=float, default=2.0, help="um per pixel")
+    cells.add_argument("--mark", help="name prefix of cells drawn as bright squares")
     cells.add_argument("--out", required=True)
 
     args = parser.parse_args()
