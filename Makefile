@@ -490,4 +490,5 @@ signoff: gds
 
 include tb/lane_range.mk
 include scripts/line_gate_mutant.mk
+include eco/metal_trial.mk
 include handoff.mk
