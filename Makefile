@@ -93,7 +93,7 @@ $(PNR_DIR)/gds.sum: $(PNR_DIR)/$(FINAL_STAGE).def FORCE
 	$(call update_sum,$(PNR_DIR)/$(FINAL_STAGE).def scripts/gds_merge.py $(RUNTIME_SRAM_LEFS))
 
 $(PNR_DIR)/eco.sum: $(PNR_DIR)/6_final.odb FORCE
-	$(call update_sum,$(PNR_DIR)/6_final.odb $(FLOW_COMMON) flow/eco.tcl flow/clock_tree.tcl)
+	$(call update_sum,$(PNR_DIR)/6_final.odb $(FLOW_COMMON) flow/eco.tcl flow/clock_tree.tcl flow/antenna_check.tcl flow/antenna_eco.tcl)
 
 # SYNTHESIS
 $(NETLIST): $(SYNTH_DIR)/synth.sum
@@ -137,8 +137,21 @@ $(PNR_DIR)/6_final.odb: $(PNR_DIR)/finish.sum
 
 $(PNR_DIR)/6_final.def: $(PNR_DIR)/6_final.odb
 
+# The router's antenna check passed a net into an SRAM pin that the open checker, which sign-off
+# runs, failed (side area 507.87 against 400 on met3, run 7c48483-release). So the open checker
+# stands in after the ECO, its violations get a diode at the gate by a second ECO, and the stage
+# stops unless the open checker then finds none.
+ANTENNA_CHECK = openroad -threads $(PNR_THREADS) -no_splash -exit flow/antenna_check.tcl
+
 $(PNR_DIR)/7_eco.odb: $(PNR_DIR)/eco.sum
 	$(call run_pnr,flow/eco.tcl,$(PNR_DIR)/7_eco.log)
+	ANTENNA_DEF=$(PNR_DIR)/7_1_eco.def ANTENNA_REPORT=$(PNR_DIR)/reports/7_1_eco_antennas_open.rpt \
+		$(ANTENNA_CHECK) > $(PNR_DIR)/7_1_eco_antenna_check.log 2>&1
+	grep "antenna check:" $(PNR_DIR)/7_1_eco_antenna_check.log
+	ANTENNA_REPORT=$(PNR_DIR)/reports/7_1_eco_antennas_open.rpt $(call run_pnr,flow/antenna_eco.tcl,$(PNR_DIR)/7_2_antenna_eco.log)
+	ANTENNA_DEF=$(PNR_DIR)/7_eco.def ANTENNA_REPORT=$(PNR_DIR)/reports/7_eco_antennas_open.rpt \
+		$(ANTENNA_CHECK) > $(PNR_DIR)/7_eco_antenna_check.log 2>&1
+	grep "antenna check: 0 violations" $(PNR_DIR)/7_eco_antenna_check.log || { rm -f $@; exit 1; }
 
 $(PNR_DIR)/7_eco.def: $(PNR_DIR)/7_eco.odb
 

@@ -890,6 +890,14 @@ each with the typical SRAM view.
   abstracts are run-time copies whose input pins carry
   ``ANTENNAGATEAREA 0.06``, so the nets into the macros are judged too.
 * Detailed route on met1 to met4, then ``check_antennas``.
+* Antenna ECO: the router's own antenna check passed a route into an SRAM
+  pin that OpenROAD's checker, which sign-off runs, failed on its met3
+  side area (507.87 against 400), because that checker credits a driver's
+  diffusion only where it joins the gate below the layer in question. So
+  after the ECO stage OpenROAD's ``check_antennas`` stands in on the DEF
+  (``flow/antenna_check.tcl``), a second ECO puts a diode beside each gate
+  pin that it names (``flow/antenna_eco.tcl``), and the stage stops unless
+  the checker then finds none.
 * Finish: decap and fill cells, global connections, and the final reports
   on extracted parasitics.
 * GDS: KLayout streams the final DEF with the technology and cell LEFs,
@@ -1031,6 +1039,15 @@ cells more.
 
 Where they stand
 ~~~~~~~~~~~~~~~~
+
+No group stands within 60 um of an SRAM's side edge, where the route stage
+puts the buffers of the SRAM's input pins within 50 um of their pins. The
+first base placed a group for the channel's cells in the corner beside
+``u_sram_a1``, the pin buffers moved east, and the route into
+``addr1[3]`` climbed to met3 and down again, which sign-off's antenna
+check failed (run 7c48483-release). A group centre inside that band moves
+toward the middle of the core, and the legalizer keeps the spares out of
+it.
 
 Each group stands where some registers had none within reach, so the
 flip-flops a group serves vary from 4 (the clock and reset unit) to 716

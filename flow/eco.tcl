@@ -116,7 +116,7 @@ check_placement
 filler_placement -prefix $fill_prefix $fill_cells
 global_connect
 
-save_stage 7_eco 1
+save_stage 7_1_eco 1
 
 # REPORTS
 extract_corners $repair_corners

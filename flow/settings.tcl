@@ -145,6 +145,8 @@ set spare_group_cells {
     sky130_fd_sc_hd__dlygate4sd3_1 2
 }
 set spare_tie_cell sky130_fd_sc_hd__conb_1
+set spare_sram_keepout 60.0                ;# um each side of an SRAM side edge, kept for its pin buffers
+set spare_group_half_width 20.0
 set spare_high_pins {RESET_B}
 set spare_flop_masters {^sky130_fd_sc_hd__s?e?df[a-z]*_[0-9]+$}
 set spare_cover 250.0                     ;# um, Manhattan, from a flip-flop to a group centre

@@ -94,6 +94,41 @@ set flop_groups [llength $centres]
 set centres [cover $gates $spare_gate_cover $centres]
 puts "spares: [llength $flops] flip-flops need $flop_groups groups, [llength $gates] other cells [expr {[llength $centres] - $flop_groups}] more"
 
+# SRAM PIN ROOM
+# The route stage buffers every SRAM input within sram_pin_reach of its pin, on the SRAM's side
+# edges. A group that took the channel's corner beside an SRAM pushed those buffers out, and one
+# route then climbed to met3 and down again into the pin, which the open antenna checker failed
+# (run 7c48483-release). So no group stands within spare_sram_keepout of an SRAM side edge, and a
+# centre there moves toward the middle of the core.
+set windows {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set bottom [expr {[$box yMin] / double($dbu) - $sram_channel}]
+    set top [expr {[$box yMax] / double($dbu) + $sram_channel}]
+    foreach edge [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]] {
+        lappend windows [list [expr {$edge - $spare_sram_keepout}] $bottom [expr {$edge + $spare_sram_keepout}] $top]
+    }
+}
+set core [$block getCoreArea]
+set middle_x [expr {([$core xMin] + [$core xMax]) / 2.0 / $dbu}]
+set moved 0
+set shifted {}
+foreach centre $centres {
+    set x [lindex $centre 0]
+    set y [lindex $centre 1]
+    foreach window $windows {
+        lassign $window left bottom right top
+        if {$x > $left && $x < $right && $y > $bottom && $y < $top} {
+            set x [expr {$left + $right < 2 * $middle_x ? $right + $spare_group_half_width : $left - $spare_group_half_width}]
+            incr moved
+        }
+    }
+    lappend shifted [lreplace $centre 0 0 $x]
+}
+set centres $shifted
+puts "spares: $moved group centres moved clear of the SRAM side edges"
+
 # GROUPS
 # Every input is tied through the group's own tie cell, resets inactive, and every output is
 # left open. The cells are kept from repair and stay where they are legalized.
@@ -146,7 +181,15 @@ foreach centre $centres {
         $group $centre_x $centre_y $unit $covered $reach]
     incr group
 }
+set blockages [lmap window $windows {
+    lassign $window left bottom right top
+    odb::dbBlockage_create $block [expr {round($left * $dbu)}] [expr {round($bottom * $dbu)}] \
+        [expr {round($right * $dbu)}] [expr {round($top * $dbu)}]
+}]
 detailed_placement
+foreach blockage $blockages {
+    odb::dbBlockage_destroy $blockage
+}
 foreach inst $statuses {
     $inst setPlacementStatus PLACED
 }
