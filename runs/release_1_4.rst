@@ -174,13 +174,42 @@ because the clock picture looked for tap drivers two stages below the pin;
 it was run again with the picture script of commit f325727 on the same
 layout, and ``pictures-bad`` passed.
 
+Release bars
+------------
+
+Run 90222ad-release ran the release bars on release 1.4: commit 90222ad,
+which holds the ``runs/signoff.csv`` of b55ecc3-release and changes
+records and documents only after b55ecc3, in a clean clone with an empty
+build folder, beside the locked files::
+
+    make signoff SIGNOFF_CORES=12 SIGNOFF_FLAGS=--release
+    make handoff handoff-check handoff-check-bad handoff-check-drive-bad handoff-doc handoff-doc-bad pictures-doc PNR_THREADS=12
+
+It rebuilt the layout from the committed files and gave, in 65 minutes::
+
+    PASS  lock (3 of 3)   design   size   bench (17 of 17)   coverage   structure   equiv
+    PASS  placement   gatesim   mutants   crossings   antenna   power   grid   macros
+    PASS  parasitics   electrical (19 of 19)   slack (45 of 45)   corners   rtl
+    PASS  constrained   clocks (16 of 16)   sdc   exceptions   ir   routing   lvs   drc   goals
+    PASS  record       18 of 18 items passed
+    N/A   frozen, rebuilt, levels, faults
+    SIGNOFF PASS hwange_txa: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Every recorded figure lay within 2% of ``runs/signoff.csv`` (setup
++0.201 ns, hold +0.083 ns, 197.42 mW), and
+the project's own scripts printed the lines of the record run: every
+chain shifted its 257 checked bits with none wrong, no control output was
+unknown after reset, ``check_clock_targets: PASS`` and
+``check_floorplan: PASS``. The hand-off targets passed again in 6 minutes.
+
+An earlier start of the same run (commit 90222ad) was killed by the
+machine's out-of-memory handler after 59 minutes, in its DRC, while a
+second sign-off run and a DRC of another layout shared the machine. It is
+not counted. Since then one whole sign-off runs at a time.
+
 What was not run
 ----------------
 
-* The sign-off command's release bars (``--release``), which compare every
-  recorded figure and the lock once more from a clean clone of the commit
-  that holds ``runs/signoff.csv``. The three failed record runs used the
-  time that it would have taken.
 * The configuration freezes nothing and lists no rebuilt view, no fault
   and no hardened level, so ``frozen``, ``rebuilt``, ``faults`` and
   ``levels`` had nothing to judge.

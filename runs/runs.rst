@@ -46,6 +46,7 @@ c4acbf8-release      sign-off     +0.242     0.00       +0.082     1,833     0  
 30a370b-release      sign-off     --         --         --         --        --     --             stopped: the rows of c4acbf8 unchanged
 b8b4eac-release      sign-off     --         --         --         1,604     --     --             data net slew 0.768 ns at ss; stopped
 b55ecc3-release      sign-off     +0.201     0.00       +0.083     1,604     0      5,364,100 um2  release 1.4, SIGNOFF PASS, recorded
+90222ad-release      sign-off     +0.201     0.00       +0.083     --        0      5,364,100 um2  release 1.4 --release bars, SIGNOFF PASS
 ===================  ===========  =========  =========  =========  ========  =====  =============  ===================================
 
 Records
