@@ -81,17 +81,18 @@ def read_def(path):
 
 
 def trace_scan_enable(masters, nets, cell_pattern):
-    """Every scan flop's SCE must reach the scan_en port through buffers alone."""
+    """Every scan flop's SCE must reach the scan_en port through buffers alone, except a spare
+    flip-flop's, which its group's tie holds low."""
     driver = {}
     for net, pins in nets.items():
         for instance, pin in pins:
-            if instance == "PIN" or pin in ("X", "Y", "Q"):
+            if instance == "PIN" or pin in ("X", "Y", "Q", "LO", "HI"):
                 driver[net] = (instance, pin)
     net_of = {}
     for net, pins in nets.items():
         for instance, pin in pins:
             net_of[(instance, pin)] = net
-    failures, flops = [], 0
+    failures, flops, spares = [], 0, 0
     for instance, master in masters.items():
         if not re.match(cell_pattern, master):
             continue
@@ -101,6 +102,9 @@ def trace_scan_enable(masters, nets, cell_pattern):
             source = driver.get(net)
             if source is None:
                 failures.append(f"{instance}: SCE net {net} has no driver")
+                break
+            if source[1] == "LO" and instance.startswith("spare_"):
+                spares += 1
                 break
             if source[0] == "PIN":
                 if source[1] != "scan_en":
@@ -112,7 +116,8 @@ def trace_scan_enable(masters, nets, cell_pattern):
             net = net_of.get((source[0], "A"))
         else:
             failures.append(f"{instance}: SCE trace does not end")
-    return flops, failures
+    print(f"scan_mux_proof: {spares} spare flip-flops with SCE on their tie's low output")
+    return flops - spares, failures
 
 
 def main():
