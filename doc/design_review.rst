@@ -407,37 +407,35 @@ S5    A result port register against its 3.9 ns       low       Accepted as soun
       about 0.8 to 1.1 ns at ss), but one group of              neighbouring OFDM and sequencer groups. Port
       six flip-flops serves 71 port registers, and              register skew of a change is judged by its own
       port register skew is not named.                          sign-off's clocks check.
-S6    A spare added to a clk_core leaf at tt: the     high      The plan now gives the room: 15 ps from the     base sign-off clocks check at tt,
-      leaf room was not given, the wire of a spare              worst register pin (127 ps) to 142.5 ps,        metal trial
-      250 um away (55 to 65 fF) exceeds a full                  enough for a spare within about 30 um of a
-      leaf's pins, and the 149.08 ps lockup latch               clkbuf_8 leaf or 50 um of a clkbuf_16 leaf,
-      pin has no room.                                          else a leaf with fewer sinks or a spare buf_4
-                                                                as a leaf of its own. The lockup latches now
-                                                                stand beside the flop that feeds them. The
-                                                                metal trial adds a spare to a leaf and is
-                                                                timed at tt.
-S7    The spare area against the fixed outline; the   low       Sound. The plan gives the utilization with      make check-floorplan, route stage
-      band of 1% to 2% needs its reason, and the                spares (58.4%), the local density a group adds  overflow of the base
-      density that groups add in the busiest bins is            (2.6 points a 125 um bin) and why the band is
-      not given.                                                kept. The route stage's overflow is recorded
-                                                                for the base.
+S6    A spare added to a clk_core leaf at tt: the     high      The plan now gives the room: 9.7 ps from the    run 661b2ba-release clocks check;
+      leaf room was not given, the wire of a spare              base's worst register pin (132.77 ps at tt) to  the metal trial was not timed
+      250 um away (55 to 65 fF) exceeds a full                  142.5 ps, enough for a spare within about 20
+      leaf's pins, and the 149.08 ps lockup latch               um of a clkbuf_8 leaf or 35 um of a clkbuf_16
+      pin has no room.                                          leaf, else a leaf with fewer sinks or a spare
+                                                                buf_4 as a leaf of its own. The lockup latches
+                                                                now stand beside the flop that feeds them,
+                                                                which removed the 149.08 ps pin.
+S7    The spare area against the fixed outline; the   low       Sound. The plan gives the utilization with      make check-floorplan, run
+      band of 1% to 2% needs its reason, and the                spares (58.4% placed, 58.7% routed), the local  661b2ba-release
+      density that groups add in the busiest bins is            density a group adds (2.6 points a 125 um bin)
+      not given.                                                and why the band is kept.
 S8    Hold after a change at ff (+0.08 ns) cannot be  medium    Two dlygate4sd3_1 are added to every group.     mix in flow/settings.tcl, make
       repaired without a delay cell in the mix.                 Spares are not hold cells in the hold           hold-inventory
                                                                 inventory.
-S9    One conb_1 drives about 90 pins on a            medium    A change removes the tie net's wires and        metal trial
+S9    One conb_1 drives about 90 pins on a            medium    A change removes the tie net's wires and        trial 5553777-trial
       don't-touch net; if the router chains the tie,            routes it again without the pin it takes,
       cutting it at one pin floats the pins past the            which is a metal change. The metal trial does
       cut.                                                      so on a group's low tie net. No fanout limit
                                                                 applies to the tie nets (none in the SDC or
                                                                 Liberty).
-S10   The layers a change may alter are not named. A  medium    The plan now names met1 to met4 with mcon and   metal trial frozen check
+S10   The layers a change may alter are not named. A  medium    The plan now names met1 to met4 with mcon and   trial 5553777-trial, frozen check
       spare output on li1 has no mcon, so taking it             via to via3, never li1 or below. Whether
       adds an mcon. Antennas of long change nets are            sign-off's frozen check counts mcon as a base
       not covered.                                              layer is shown by the metal trial. Antennas of
                                                                 a change are judged by its sign-off; a change
                                                                 routes its long nets up early as the base's
                                                                 antenna repair does.
-S11   Equivalence with 432 spare flip-flops and 72    medium    Sign-off's equivalence and the checker's proof  sign-off equiv of the base, make
+S11   Equivalence with 432 spare flip-flops and 72    medium    Sign-off's equivalence and the checker's proof  run 661b2ba-release equiv, make
       spare clock gates in the netlist, and a spare             of the routed netlist run on the base with the  equiv-route
       that takes a register's role under another                spares. A change's own configuration compares
       name.                                                     it, with the spare keeping its name.
@@ -448,4 +446,3 @@ S12   Figures within the section disagreed (groups    low       The table now se
       fail.                                                     removes the sample interface's group and was
                                                                 seen to fail (110 flip-flops over 300 um).
 ====  ==============================================  ========  ==============================================  ==================================
-

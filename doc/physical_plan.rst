@@ -11,7 +11,9 @@ frozen netlist (commit 1d5a200), and release 1.4 changed only the RTL's
 clock gating (commit cbd1b52) within it. The clock, route and finish
 figures are those of the release 1.4 layout, from its release run
 b55ecc3-release, whose flow's logs and layout equal those of trial m12
-with the ECO stage of b55ecc3.
+with the ECO stage of b55ecc3. Release 1.5 added spare cells to that
+layout (section Spare cells), and its record run 661b2ba-release gives
+the figures of that section and of the base with spares.
 
 Outline
 -------
@@ -1083,7 +1085,7 @@ each group's mix. Its spoiled case
 from the placed design and must fail.
 
 Spares add 0.29 points to the utilization of the fixed outline (the
-floorplan check counts them with the cells, 58.4% against the 56% target
+floorplan check counts them with the cells, 58.4% placed and 58.7% routed against the 56% target
 within its 3-point band) and 0.029 mm2 to the placed area, far under the
 7 mm2 limit. They are not hold cells and the hold inventory does not count
 them. In the densest bins a group adds up to 2.6 points of local density,
@@ -1128,9 +1130,10 @@ How a change reaches them
 * Leaf room at tt: a ``clkbuf_8`` leaf's output slew grows by about
   1.6 ps a femtofarad near a full leaf, a ``clkbuf_16`` by about 1.1 ps.
   One more sink adds a clock pin (2.4 fF for ``sdfrtp_1``) and its wire,
-  0.2 fF an um on met3. So a full leaf at the release layout's worst
-  register pin, 127 ps, keeps 15 ps to 142.5 ps, enough for a spare within
-  about 30 um of a ``clkbuf_8`` leaf or 50 um of a ``clkbuf_16`` leaf; a
+  0.2 fF an um on met3. So the leaf of the base's worst register pin,
+  132.77 ps at tt (run 661b2ba-release), keeps 9.7 ps to 142.5 ps, enough
+  for a spare within about 20 um of a ``clkbuf_8`` leaf or 35 um of a
+  ``clkbuf_16`` leaf, and most leaves read far less; a
   spare farther out needs a leaf with fewer sinks or a spare ``buf_4`` as
   its own leaf on the same twig. A leaf cannot be resized by a metal-only
   change, so the base must meet 142.5 ps before any spare is used.

@@ -47,6 +47,9 @@ c4acbf8-release      sign-off     +0.242     0.00       +0.082     1,833     0  
 b8b4eac-release      sign-off     --         --         --         1,604     --     --             data net slew 0.768 ns at ss; stopped
 b55ecc3-release      sign-off     +0.201     0.00       +0.083     1,604     0      5,364,100 um2  release 1.4, SIGNOFF PASS, recorded
 90222ad-release      sign-off     +0.201     0.00       +0.083     --        0      5,364,100 um2  release 1.4 --release bars, SIGNOFF PASS
+7c48483-release      sign-off     --         --         --         --        --     --             spares; antenna fail at an SRAM pin; stopped
+5553777-trial        metal trial  --         --         --         --        0      --             frozen base layers 0 changes, DRC, LVS pass
+661b2ba-release      sign-off     +0.160     0.00       +0.099     --        0      5,397,240 um2  release 1.5 with spares, SIGNOFF PASS, recorded
 ===================  ===========  =========  =========  =========  ========  =====  =============  ===================================
 
 Records
@@ -66,5 +69,6 @@ Records
 * ``release_1_1.rst``: the release runs of release 1.1
 * ``release_1_2.rst``: the release runs of release 1.2 and the route stage's repair
 * ``release_1_4.rst``: the merged clock gates, the release 1.4 tree and its release runs
+* ``release_1_5.rst``: the spare cells, the metal-only trial and the release runs of release 1.5
 * ``hold_inventory.rst``: the hold cells of the released layout, generated
 * ``signoff.csv``: the recorded figures, written by the sign-off command
