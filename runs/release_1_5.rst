@@ -174,7 +174,10 @@ the project's own checks: ``check-place`` on 432 spare clock pins that the
 timer lists as unclocked (commit 5d642b6 sets a pin apart only on its
 group's tie, and a copy of the placed stage with one spare clock pin
 disconnected still fails), and ``scan-proof`` on the spares' ``SCE`` on
-their tie (commit 36531c3).
+their tie (commit 36531c3). ``.ci/run`` with ``env -i`` and an empty
+``HOME`` then passed on a clean clone of 36531c3 in 24.5 minutes, beside
+the release run; the later commits change records, documents and
+pictures only.
 
 What was not run
 ----------------
