@@ -166,6 +166,24 @@ The clock-pin slew at tt keeps 17 ps to the 150 ps limit and 9.7 ps to
 142.5 ps; its worst pin is now a lane 7 register
 (``u_lane_array.g_lane[7].u_lane.term_plus[2]``).
 
+Release bars
+------------
+
+Run 3d22800-release ran ``make signoff SIGNOFF_CORES=14
+SIGNOFF_FLAGS=--release`` from a clean clone of commit 3d22800, which
+holds the ``runs/signoff.csv`` of 661b2ba-release, with an empty build
+folder beside the locked files. It rebuilt the layout and gave, in 75
+minutes::
+
+    PASS  lock         3 of 3 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  record       18 of 18 items passed
+    SIGNOFF PASS hwange_txa: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+and the project's own scripts passed again (``check_clock_targets: PASS``,
+``check_floorplan: PASS`` with the spare rule, the scan shift, reset and
+hold inventory runs).
+
 CI
 --
 

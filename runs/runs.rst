@@ -50,6 +50,7 @@ b55ecc3-release      sign-off     +0.201     0.00       +0.083     1,604     0  
 7c48483-release      sign-off     --         --         --         --        --     --             spares; antenna fail at an SRAM pin; stopped
 5553777-trial        metal trial  --         --         --         --        0      --             frozen base layers 0 changes, DRC, LVS pass
 661b2ba-release      sign-off     +0.160     0.00       +0.099     --        0      5,397,240 um2  release 1.5 with spares, SIGNOFF PASS, recorded
+3d22800-release      sign-off     +0.160     0.00       +0.099     --        0      5,397,240 um2  release 1.5 --release bars, SIGNOFF PASS
 ===================  ===========  =========  =========  =========  ========  =====  =============  ===================================
 
 Records
