@@ -32,8 +32,8 @@ Plan review
       the STF search was not budgeted.                          the STF search is budgeted.
 5     Only the coarse winner reached the paths,       medium    Fine sub-pass at 0.48 kHz; the common phase is  ``fine``
       leaving up to 3.6 kHz of offset and an EVM                tracked per OFDM symbol. The fine offset is
-      floor near 24%.                                           within 1 kHz, not one fine step (see the
-                                                                specification, Accuracy), and 0.9 kHz leaves
+      floor near 24%.                                           within the specification's Accuracy, not one
+                                                                fine step, and 0.9 kHz leaves
                                                                 an EVM floor of about 700 (Q16).
 6     ``rst_n`` alone cleared one bridge toggle and   high      Four-phase handshake; each half applies the     ``reset_core``,
       not the other, so the core repeated or lost a             other domain's reset synchronously; the pclk    ``reset_apb``

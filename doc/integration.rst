@@ -253,17 +253,18 @@ order:
 2. every other region of the core, two edges after that;
 3. ``res_port``, two edges after the other regions and before any result
    can reach it;
-4. the sample domain, after the core, at most four ``clk_core`` and three
-   ``clk_smp`` edges after ``rst_n`` rises, so the FIFO never fills while
-   its reader is held.
+4. the sample domain, after the core, so the FIFO never fills while its
+   reader is held. The sample port takes samples from the third
+   ``clk_smp`` edge after the second ``clk_core`` edge that follows the
+   rise of ``rst_n``.
 
 Each reset has this effect when it comes alone.
 
 * ``rst_n`` returns the core, the sample domain and the registers to
   their reset values, and the FIFO contents and a partly captured slot are
-  lost. Two ``pclk`` edges later the APB half sees the core in reset, and
-  from then on it answers each access at once with ``apb_pslverr`` = 1
-  and ``apb_prdata`` = 0, an access that was waiting included. An access
+  lost. From the third ``pclk`` edge after ``rst_n`` falls, the APB half
+  answers each access at once with ``apb_pslverr`` = 1 and
+  ``apb_prdata`` = 0, an access that was waiting included. An access
   that the core had answered before the ``pclk`` half saw the reset ends
   normally.
 * ``presetn`` returns the APB half to idle. An access that the core had
@@ -274,7 +275,8 @@ A reset pulse must last at least four cycles of the slower clock of the
 domains that it resets. After ``rst_n`` an access whose setup phase is in
 the first ``pclk`` cycle fails, and one set up five or more ``pclk``
 cycles later is served. After ``presetn`` alone the first access is
-served.
+served. When ``presetn`` rises within six ``pclk`` cycles of ``rst_n``,
+the first access after ``rst_n`` may fail or be served.
 
 Port budgets
 ------------

@@ -51,9 +51,9 @@ Sample port
 A sample is taken on each rising ``clk_smp`` edge with ``smp_valid`` high.
 ``smp_slot`` counts only with ``smp_valid``. The port accepts samples only
 while the sample domain is out of reset; until then they are dropped
-without setting ``overflow``. After ``rst_n`` rises, the sample domain
-leaves reset after the core, at most four ``clk_core`` and three
-``clk_smp`` edges later. The first slot mark after that starts the first
+without setting ``overflow``. After ``rst_n`` rises, the port takes
+samples from the third ``clk_smp`` edge after the second ``clk_core`` edge
+that follows the rise. The first slot mark after that starts the first
 slot.
 
 Result port
@@ -68,7 +68,8 @@ APB
 ---
 
 The port follows the AMBA APB protocol with wait states. An access takes
-at least six ``pclk`` cycles while it crosses into ``clk_core`` and back.
+at least five ``pclk`` cycles, from the setup phase to the cycle with
+``apb_pready`` high, while it crosses into ``clk_core`` and back.
 ``apb_pready`` is high for one cycle to end it; ``apb_pslverr`` is valid
 with it. ``apb_prdata`` is 0 except in the cycle that ends a read.
 
@@ -101,7 +102,10 @@ offset  name           type  reset        fields
 ``burst_type`` is 0 for an RFP S-field, 1 for a PP S-field, 2 for an STF
 of 64 points and 3 for 128 points. ``ofdm_symbols`` is S, 2 to 9; other
 values are taken as 9 above and 2 below. ``win_count`` of 0 is taken as 4.
-``record_lost`` is reserved and reads 0.
+``record_lost`` is reserved and reads 0. ``busy`` is high from a bank swap
+until that slot's record is in the result FIFO, and ``enable`` low alone
+does not set it. ``LAST_TIME`` and ``LAST_FREQ`` are loaded when the
+search of an analysis ends, before its record is sent.
 
 Configuration is latched at each bank swap. A write that lands in the same
 ``clk_core`` cycle as the swap takes effect from the next slot.
@@ -118,7 +122,9 @@ cycle that an overflow is seen
 ``CTRL`` or ``WINDOW`` write at a bank swap   the swapped slot uses the old value
 APB access at a bank swap                     served normally; the swap is not delayed
 full sample FIFO                              the sample is dropped, ``overflow`` is set
-``res_ready`` held low                        the record waits; slot marks meanwhile are
+                                              (see *Hwange-TXA specification*, Capture)
+``res_ready`` held low                        the record waits; once the result FIFO cannot
+                                              take the rest of a record, slot marks are
                                               skipped and counted in ``SKIPPED``
 window overrun                                record with ``overrun`` set and no measurement
 ``rst_n`` during an APB access                the access ends with ``apb_pslverr`` = 1, unless

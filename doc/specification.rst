@@ -62,6 +62,23 @@ samples and 503 to finish), and the OFDM path 3,657 cycles at N = 64 and
 6,646 at N = 128, both with S = 9. The testbench's workload measured at
 most 22,439 cycles for a whole slot.
 
+The window therefore bounds the search. With LANES = 16 the coarse pass
+and the fine sub-pass fit the 26,000 cycles up to these windows, each
+sub-pass taking its ``L + 3`` samples and 8 cycles between commands:
+
+==============  ========  ===================  ===================
+``burst_type``  taps (L)  sub-pass (cycles)    largest ``win_count``
+==============  ========  ===================  ===================
+0, 1 (P32)      192       203                  508
+2 (STF, 64)     112       123                  840
+3 (STF, 128)    224       235                  436
+==============  ========  ===================  ===================
+
+A larger window can make the analysis run past the next slot mark, which
+is then skipped. With fewer lanes the coarse pass and the fine sub-pass
+are taken ``ceil(16 / LANES)`` times, and the largest window shrinks by
+about that factor.
+
 ``slot_cycles`` is counted from the bank swap to the acceptance of the
 slot's last result word. ``slots_skipped`` counts slot marks at which no
 analysis was started.
@@ -92,7 +109,8 @@ skipped slot, the capture bank stays as it is, and the new slot is
 written over the slot that was being captured. Capture never waits.
 
 FIFO overflow. A sample that finds the FIFO full is dropped, and the
-sticky ``overflow`` status bit is set.
+sticky ``overflow`` status bit is set. Drops while ``clk_core`` is stopped
+are seen, when it runs again, only by their number modulo 2.
 
 Sync search
 -----------
@@ -121,6 +139,9 @@ sweeps back and forth.
 2               DECT-2020 STF, 64 points (1.728 MHz)   112   decimated by 4
 3               DECT-2020 STF, 128 points (3.456 MHz)  224   decimated by 2
 ==============  =====================================  ====  ================
+
+The STF streams are decimated as the OFDM path's stream (see OFDM
+measurement, Stream).
 
 Legacy S-field. 32 bits sent MSB first: the RFP sends the preamble
 ``0xAAAA`` and the sync word ``0xE98A``, the PP sends their inverse
@@ -222,6 +243,8 @@ for the S-field and decimated samples for the STF. The coarse pass runs
 a pass the lanes pass their best (magnitude, offset, lane) along a
 registered compare chain in lane order. A lane replaces the chain's value
 only with a strictly greater magnitude, so the lowest lane wins a tie.
+A window whose search reads past the slot's last stored sample gives
+undefined search words, and the record's header fields stay valid.
 
 Fine sub-pass
 ~~~~~~~~~~~~~
@@ -237,11 +260,11 @@ the carrier offset ``f`` (NCO units).
 
 Accuracy. The sign templates shift the correlation peak slightly off the
 carrier offset, and the magnitude changes little between fine steps, so
-the fine offset is within 1 kHz of the carrier offset in a clean burst
-rather than within one fine step (the reference model's own search was off
-by up to 0.9 kHz at N = 128). The OFDM path tracks the phase that this
-residual turns from symbol to symbol, and the GFSK path measures it as
-``F0``. The lanes cut samples to 12 bits and rotate with a 1,024-point
+the fine offset is not within one fine step. It is within 1 kHz of the
+carrier offset in a clean OFDM burst, and within 2 kHz in a clean GFSK
+burst that peaks at 1,000 or more. The OFDM path tracks the phase that
+this residual turns from symbol to symbol, and the GFSK path measures the
+rest as ``F0``. The lanes cut samples to 12 bits and rotate with a 1,024-point
 table, so the peak magnitude of word 3 matches a floating-point model
 within 2%.
 
@@ -331,8 +354,9 @@ the value is ``(1 - 2 b0) + j (1 - 2 b1)``. The LFSR's output bit is its
 feedback bit, ``s[n] = s[n-9] xor s[n-5]``.
 
 Stream. The OFDM path reads the decimated stream from ``t``. Decimation by
-D sums D consecutive stored samples and divides by D (arithmetic shift),
-stored samples ``D m`` to ``D m + D - 1`` making decimated sample ``m``. The
+``2^D`` sums ``2^D`` consecutive stored samples and shifts the sum right by
+D (arithmetic shift), stored samples ``2^D m`` to ``2^D m + 2^D - 1``
+making decimated sample ``m``. The
 path rotates the decimated stream by the found offset,
 ``exp(-j 2 pi (f << D) m / 2^24)`` for decimated sample ``m`` from ``t``
 (D = 2 at N = 64 and 1 at N = 128), with the tracked common phase below
@@ -364,13 +388,17 @@ EVM. The error of subcarrier k is ``E_k = |Z'_k - Q(Z'_k)|^2``. The EVM of
 a symbol is ``sum_k E_k / (2K)`` and the EVM of a subcarrier is ``sum_s E_k
 / (2 (S - 1))``, both as a power ratio in Q16 (65,536 is 0 dB), saturated
 at 2^32 - 1. Per-subcarrier sums are kept in the EVM SRAM. The model and
-the RTL may differ by 10% of the value plus 30 units.
+the RTL may differ by 10% of the value plus 30 units. This tolerance does
+not hold for a subcarrier whose channel estimate lies 20 dB or more below
+the mean, where the equalizer's rounding is amplified by ``1/|H|^2``, nor
+for a symbol word whose error comes more than 10% from such subcarriers.
 
 Input level
 -----------
 
 The tolerances above hold for bursts whose I and Q peak at 1,000 or more
-(GFSK) and whose rms level is 1,500 or more (OFDM). Below that, rounding
+(GFSK) and whose complex rms, ``sqrt(mean(I^2 + Q^2))`` over the DRS and
+data symbols, is 1,500 or more (OFDM). Below that, rounding
 in the lanes and in the FFT dominates: an RFP burst at a peak of 300 gave
 a magnitude 3.2% off the model, and OFDM bursts at an rms of 150 to 600
 gave EVM figures about 30% above it.
@@ -384,8 +412,9 @@ and starts the analysis. The analyzer is busy from the swap until the
 last word of the slot's record has been read out of the result memories
 (the path result registers and the EVM SRAM) into the result FIFO. A slot
 mark that finds the analyzer busy is skipped and counted. So a host that
-holds ``res_ready`` low keeps the record intact, and the slots that pass
-meanwhile are skipped.
+holds ``res_ready`` low keeps the record intact, and once the result FIFO
+cannot take the rest of a record, the slots that pass meanwhile are
+skipped.
 
 ``enable`` low stops new analyses, and an analysis in progress completes.
 While ``enable`` is low the analyzer is not idle, so slot marks do not
@@ -470,10 +499,9 @@ synchronously. The held address and data have no reset.
 
 * ``rst_n`` alone: the core, the sample domain and the registers return to
   their reset values; FIFO contents and a partly captured slot are lost.
-  The ``pclk`` half sees the core in reset two ``pclk`` edges later and from
-  then on answers every access at once with ``apb_pslverr`` = 1,
-  ``apb_prdata`` = 0 and no effect, including an access that was waiting
-  for the core.
+  From the third ``pclk`` edge after ``rst_n`` falls, the ``pclk`` half
+  answers every access at once with ``apb_pslverr`` = 1, ``apb_prdata`` = 0
+  and no effect, including an access that was waiting for the core.
 * ``presetn`` alone: the ``pclk`` half returns to idle. An access that the
   core had taken is completed by the core as a whole; one that it had not
   taken is lost. Core registers keep their values.
@@ -487,7 +515,9 @@ access whose setup phase is in the first ``pclk`` cycle after ``rst_n``
 rises ends with ``apb_pslverr`` = 1, and one whose setup phase comes five
 or more ``pclk`` cycles after it is served; in between, the outcome
 depends on the phase of the two clocks. After ``presetn`` alone the first
-access is served normally.
+access is served normally. When ``presetn`` rises within six ``pclk``
+cycles of ``rst_n``, the first access after ``rst_n`` may fail or be
+served.
 
 Units
 -----
