@@ -378,7 +378,7 @@ check-place: $(PNR_DIR)/3_place.odb
 	CHECK_STAGE=3_place $(call run_pnr,flow/check_stage.tcl,$(PNR_DIR)/3_place_check.log)
 
 # The hand-off views and their loading check, spoiled cases included, add about 7 minutes.
-ci: vectors-check function lane-range lane-range-bad lane-words-bad line-gate-mutant line-gate-mutant-bad reset-sim reset-sim-bad check-floorplan-bad scan-proof-bad clock-targets-bad synth place check-place check-floorplan check-floorplan-spares-bad scan-proof early equiv gds check-route scan-sim scan-sim-bad equiv-route clock-targets-ci ci-handoff
+ci: vectors-check function lane-range lane-range-bad lane-words-bad six-lanes six-lanes-bad line-gate-mutant line-gate-mutant-bad reset-sim reset-sim-bad check-floorplan-bad scan-proof-bad clock-targets-bad synth place check-place check-floorplan check-floorplan-spares-bad scan-proof early equiv gds check-route scan-sim scan-sim-bad equiv-route clock-targets-ci ci-handoff
 
 ci-handoff: gds
 	$(MAKE) handoff handoff-check handoff-check-bad handoff-check-drive-bad
@@ -502,6 +502,7 @@ signoff: gds
 	$(MAKE) -k scan-sim reset-sim clock-targets hold-inventory check-floorplan FIGURES_STAGE=$(FINAL_STAGE) CHECK_DEF=$(PNR_DIR)/$(FINAL_STAGE).def
 
 include tb/lane_range.mk
+include tb/six_lanes.mk
 include scripts/line_gate_mutant.mk
 include eco/metal_trial.mk
 include handoff.mk

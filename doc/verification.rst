@@ -50,7 +50,10 @@ seeds: one sample file per slot, one case file per analyzed slot (its
 configuration, the burst's true timing and offset, and the expected
 record), ``index.hex``, which lists the cases of each run, and
 ``lane_stf128.hex`` for the lane range run. ``make vectors-check``
-regenerates them and compares.
+regenerates them and compares. ``model/gen_six_lanes.py`` writes the
+slots and cases of the six-lane run to ``tests/six_lanes`` in the same
+format, and ``make six-lanes`` regenerates and compares them before it
+runs.
 
 Tolerances
 ----------
@@ -221,6 +224,61 @@ checks the chain's winner, and fails if the largest sum stays below 224 *
 
 A copy of the lane with 21-bit accumulators was also seen to fail, the
 accumulator wrapping to -1,040,642 where its wide copy held 1,056,510.
+
+Six lanes
+---------
+
+A directed run, ``tb/six_lanes.sv``, builds the whole block with LANES =
+6 and analyzes four slots through its pins. With six lanes the 16 coarse
+hypotheses take three passes and the 16 fine hypotheses three sub-passes,
+and lanes beyond hypothesis 15 take no part. A six-lane block must
+therefore return the search words of the 16-lane grid. The bench compares
+words 1 to 3 of each record exactly with the model's search, which is the
+16-lane one, and the measurement words within the tolerances above.
+
+We placed the bursts so that the winners fall in every pass and every
+sub-pass:
+
+====  ==========================================  ======  ===============  ======  ====
+case  burst                                       timing  window           coarse  fine
+====  ==========================================  ======  ===============  ======  ====
+c00   clean RFP at -72,400 units, 2.6 kHz above   100     16 from 92       3       14
+      hypothesis 3
+c01   RFP at +64 kHz, above the grid              201     16 from 192      15      15
+c02   clean PP at 30,014 units                    300     16 from 292      9       10
+c03   clean STF at 64 points at 89,368 units      60      16 from 52       13      2
+====  ==========================================  ======  ===============  ======  ====
+
+The coarse and fine columns are the hypotheses (0 to 15) that the model's
+fine offset lies at. Two rules of *Hwange-TXA specification* are checked
+on every record besides the model:
+
+* A fine offset of the grid is ``-131,070 + 17,476 c - 8,738 + 1,165 h``
+  for a coarse hypothesis ``c`` and a fine hypothesis ``h``. Because 17,476
+  is 15 fine steps and one unit, ``c`` is the remainder of ``f + 139,808``
+  modulo 1,165 and ``h`` follows from the quotient. Both must lie in 0 to
+  15, so a winner from a lane beyond hypothesis 15 fails.
+* The fine offset of a clean burst (c00, c02, c03) must lie within 1 kHz
+  of the burst's offset.
+
+The bench prints each record's timing, fine offset, hypotheses and the
+cycles from its analysis mark at the pin to its last word, and ``FIGURE
+slot_cycles`` for the largest.
+
+``make six-lanes-bad`` runs a copy of the cases with four spoils, and
+each must be reported:
+
+=============================================  ===================================================
+spoil                                          report
+=============================================  ===================================================
+burst of c00 set 2 kHz higher (-67,546 units)  c00 fine offset more than 1 kHz from the burst's
+model's fine offset of c02 one unit higher     c02 search words differ from the model's
+model's EVM of c03's first data symbol 256     c03 word 5 outside its tolerance
+grid held to coarse hypotheses 0 to 14         c01 fine offset off the grid
+=============================================  ===================================================
+
+The run does not cover a grid of more than 16 lanes, and it does not aim
+at a tie between hypotheses of different passes.
 
 Limits
 ------
