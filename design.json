@@ -110,7 +110,8 @@
       "+test=apb",
       "+test=templates",
       "+test=stall",
-      "+test=figures"
+      "+test=figures",
+      "+test=edges"
     ],
     "timescale": "1ns/1ps"
   },

@@ -170,6 +170,16 @@ run               checks                                                      re
                   Pure tones at -45 and -10 kHz. A DECT-2020 burst at 128
                   points whose DRS is 42 dB below its STF and whose two
                   data symbols are zero, so that every EVM word is 0 dB
+``edges``         ``res_ready`` held low until ``res_valid`` rises, on a      8, R2, R5    record words as above, each
+                  four-word and a 63-word record, then random. A CTRL                      alignment the old configuration
+                  write that lowers ``enable``, and a WINDOW write after it,               or a skip, APB exact
+                  at 41 alignments 10 ns apart around a mark. An ID read
+                  and a CTRL write after ``presetn`` alone while
+                  ``clk_core`` is stopped wait for the core and are served.
+                  A silent window and one of noise below 16 LSB at window
+                  start 220. DECT-2020 bursts whose data lie 20 and 22 dB
+                  and 60 dB above the DRS, and clean bursts at complex rms
+                  18,000 to 30,000, one with a second path
 ================  ==========================================================  ===========  ===============================
 
 Each covering check prints its name when it passes (``template_sign``,
@@ -178,7 +188,9 @@ Each covering check prints its name when it passes (``template_sign``,
 ``overflow_sticky``, ``window_overrun``, ``edge_first``, ``full_scale``,
 ``low_level``, ``fine_residual``, ``half_turn``, ``tone``,
 ``silent_symbols``, ``pp_template``, ``stall_swap``, ``skipped_carry``,
-``enable_low_mark``, ``enable_low_in_progress``).
+``enable_low_mark``, ``enable_low_in_progress``, ``valid_before_ready``,
+``config_at_swap``, ``presetn_core_stopped``, ``silent_window``,
+``evm_range``, ``high_level``).
 Every run has a watchdog (``+watchdog_us``, 7 ms by default) and ends
 with ``BENCH PASS`` or ``BENCH FAIL``.
 
@@ -288,6 +300,12 @@ Limits
   from the pins. We sweep the write across the event in steps of 25 to
   50 ns and check only that the outcome changes exactly once as the write
   moves later. The overflow at a mark is not swept.
+* The ``edges`` run moves its CTRL write in steps of 10 ns, and the slip
+  between the clocks makes the write land in every cycle near the swap.
+  Each alignment is checked on its own, because at this step the outcome
+  may change more than once. The two simulators that run the testbench
+  take its slot mark one ``clk_smp`` edge apart, so the sweep spans
+  400 ns to straddle the swap in both.
 * The EVM does not depend on the DRS values, so a wrong DRS sequence in
   the RTL would not be seen.
 * ``rst_n`` is lowered 3 ns after the second edge of the read's access

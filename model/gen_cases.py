@@ -22,7 +22,7 @@ WORD_F0 = 4
 
 # Run rows of index.hex, in the order that the testbench reads them
 RUNS = ["workload", "backpressure", "reset_core", "reset_apb", "late_clock",
-        "window", "fine", "apb", "templates", "stall", "figures"]
+        "window", "fine", "apb", "templates", "stall", "figures", "edge_measures"]
 SLOTS_PER_RUN = 8
 
 # Largest fine-pass residual in a clean burst, 1 kHz in NCO units
@@ -37,6 +37,17 @@ SILENT_BURST_TYPE = 3
 SILENT_SYMBOLS = 3
 SILENT_DRS_LEVEL = 1.0 / 128.0
 
+# Silent windows, whose samples all cut to 0 in the lanes. The noise stays at 0 to 15, because a
+# negative sample would cut to -1.
+SILENT_WINDOW_START = 220
+SILENT_WINDOW_COUNT = 8
+SILENT_NOISE_LIMIT = 16
+
+# DECT-2020 bursts at the ends of the EVM range
+EDGE_WINDOW_START = 16
+EDGE_WINDOW_COUNT = 8
+EDGE_POSITION = 20
+
 # Longest template, for the lane range run
 LANE_BURST_TYPE = 3
 
@@ -47,6 +58,7 @@ FULL_SCALE_LIMIT = 32767
 # Named checks that the testbench prints for a case
 TAG_TEMPLATE, TAG_STF, TAG_OVERRUN, TAG_FINE, TAG_EDGE_FIRST, TAG_FULL_SCALE, TAG_LOW_LEVEL = 1, 2, 3, 4, 5, 6, 7
 TAG_HALF_TURN, TAG_TONE, TAG_SILENT = 8, 9, 10
+TAG_SILENT_WINDOW, TAG_EVM_RANGE, TAG_HIGH_LEVEL = 11, 12, 13
 
 
 class Case:
@@ -159,6 +171,20 @@ def full_scale_slot(burst, position, noise, rng):
     slot = model.build_slot(burst * (FULL_SCALE_PEAK / peak), position, noise, rng)
     expect(max(np.abs(slot.real).max(), np.abs(slot.imag).max()) < FULL_SCALE_LIMIT, "full scale: clipped")
     return slot
+
+
+def level_slot(rng, burst_type, symbols, amplitude, offset_hz, gains_db=None, echo=0.0):
+    """Clean DECT-2020 burst at the edge window's position, the DRS and each data symbol scaled by its gain."""
+    shift = model.decimation(burst_type)
+    points = model.fft_points(burst_type)
+    burst = model.dect2020_burst(burst_type, symbols, rng, amplitude, offset_hz=offset_hz, echo=echo,
+                                 echo_delay=2 << shift, phase0=rng.uniform(0, 2 * np.pi))
+    if gains_db is not None:
+        start = (7 * points // 4) << shift
+        length = (points + points // 8) << shift
+        for symbol, gain in enumerate(gains_db):
+            burst[start + symbol * length: start + (symbol + 1) * length] *= 10.0 ** (gain / 20.0)
+    return model.build_slot(burst, EDGE_POSITION << shift, 0.0, rng)
 
 
 def hz(units):
@@ -358,6 +384,42 @@ def build(gen):
     slot = model.build_slot(burst, 40 << shift, 0.0, rng)
     gen.add_case("figures", Case("silent_symbols", gen.add_samples(slot, "silent symbols"), SILENT_BURST_TYPE,
                               SILENT_SYMBOLS, 0, 64, tag=TAG_SILENT), slot)
+
+    # Measurement edges, from a seed of their own so that they do not move the cases above
+    rng = np.random.default_rng(6912)
+
+    # Silent windows, all zeros with a PP search and low noise with a 128-point search
+    silent = [("silent_window_pp", np.zeros(model.SLOT_SAMPLES, dtype=complex), 1, 2),
+              ("silent_window_ofdm128", rng.integers(0, SILENT_NOISE_LIMIT, model.SLOT_SAMPLES)
+               + 1j * rng.integers(0, SILENT_NOISE_LIMIT, model.SLOT_SAMPLES), 3, 2)]
+    for name, slot, burst_type, symbols in silent:
+        case = gen.add_case("edge_measures", Case(name, gen.add_samples(slot, "silent window"), burst_type,
+                                                  symbols, SILENT_WINDOW_START, SILENT_WINDOW_COUNT,
+                                                  loose_figures=True, tag=TAG_SILENT_WINDOW), slot)
+        record = case.records[0]
+        expect(record[1][0] == (SILENT_WINDOW_START << 16 | SILENT_WINDOW_START) and record[3][0] == 0
+               and header_bits(case, 25) == {1}, "%s: timing word 0x%08x" % (name, record[1][0]))
+
+    # Data far above a weak DRS, 20 and 22 dB over a DRS at 600, then 60 dB over a DRS at 8
+    for name, symbols, amplitude, gains_db in (("evm_range_drs600", 4, 6000.0, [-20.0, 0.0, 2.0, 2.0]),
+                                               ("evm_range_drs8", 2, 8000.0, [-60.0, 0.0])):
+        slot = level_slot(rng, 3, symbols, amplitude, -23e3, gains_db=gains_db)
+        case = gen.add_case("edge_measures", Case(name, gen.add_samples(slot, "EVM range"), 3, symbols,
+                                                  EDGE_WINDOW_START, EDGE_WINDOW_COUNT, true_timing=EDGE_POSITION,
+                                                  tag=TAG_EVM_RANGE), slot)
+        expect(EDGE_POSITION in timings(case), "%s: timings %s" % (name, timings(case)))
+
+    # Clean bursts at rms 18,000 to 30,000. Their peaks clip at 16 bits in the slot, and the model
+    # measures the clipped samples.
+    for name, burst_type, amplitude, offset, echo in (("high_level_ofdm128", 3, 18000.0, 31e3, 0.0),
+                                                      ("high_level_ofdm128_echo", 3, 24000.0, -12e3, 0.25),
+                                                      ("high_level_ofdm64", 2, 30000.0, 8e3, 0.0)):
+        slot = level_slot(rng, burst_type, 3, amplitude, offset, echo=echo)
+        case = gen.add_case("edge_measures", Case(name, gen.add_samples(slot, "high level"), burst_type, 3,
+                                                  EDGE_WINDOW_START, EDGE_WINDOW_COUNT, true_timing=EDGE_POSITION,
+                                                  tag=TAG_HIGH_LEVEL), slot)
+        expect(EDGE_POSITION in timings(case), "%s: timings %s" % (name, timings(case)))
+
 
 def main():
     parser = argparse.ArgumentParser(description="Write the testbench slots and expected records.")
