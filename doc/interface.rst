@@ -60,9 +60,10 @@ Result port
 -----------
 
 A word moves on each rising ``clk_core`` edge with ``res_valid`` and
-``res_ready`` high. ``res_valid`` stays high and the word stays unchanged
-until it moves. ``res_ready`` may change in any cycle; no word is lost or
-repeated. The port is idle (``res_valid`` low) in reset.
+``res_ready`` high. ``res_valid`` does not wait for ``res_ready``. It
+stays high and the word stays unchanged until it moves. ``res_ready`` may
+change in any cycle; no word is lost or repeated. The port is idle
+(``res_valid`` low) in reset.
 
 APB
 ---

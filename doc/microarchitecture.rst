@@ -162,15 +162,17 @@ Sequencer and ports
 ``seq``
   Registers ``swap``, ``analysis_bank``, ``slot_mark`` and
   ``overflow_event`` as they arrive from the south edge and acts on all four
-  one cycle later. Holds ``analyzer_idle``, latches the configuration at
-  ``swap``, runs the passes, serves path requests, formats the record into
+  one cycle later. Holds ``analyzer_idle``, latches at ``swap`` the
+  configuration sampled with the ``enable`` that allowed it, runs the
+  passes, serves path requests, formats the record into
   the result FIFO (8 words) and reads path results. Status to ``regs``:
   ``busy``, ``last_timing``, ``last_freq``.
 
 ``res_port``
   The output register and its skid register at the north pins.
   ``res_ready`` drives the output register's load enable and the skid
-  select directly. Only the registered ready goes upstream to ``seq``.
+  select directly. Only a registered ready, low while the skid register is
+  full, goes upstream to ``seq``.
 
 ``regs`` (``pclk`` and ``clk_core``)
   The APB bridge halves and the register file of *Hwange-TXA interface*.

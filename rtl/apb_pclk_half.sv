@@ -30,7 +30,9 @@ module apb_pclk_half (
   logic   new_access;
   logic   launch;
 
-  txa_sync #(.WIDTH(1)) u_acknowledge_sync (
+  // The acknowledge view resets high. After presetn alone the core half can
+  // still hold the last acknowledge, and lowers it only on clk_core edges.
+  txa_sync #(.WIDTH(1), .RESET_VALUE(1'b1)) u_acknowledge_sync (
     .clk   (clk),
     .rst_n (rst_n),
     .d     (acknowledge),

@@ -29,17 +29,18 @@ module res_port (
   logic        word_taken;
   logic        output_load;
 
-  // The upstream ready is res_ready one cycle late, so a word can arrive in
-  // the cycle that the host drops ready. The skid register holds it.
+  // The upstream ready is registered, so a word can arrive in the cycle that
+  // the output register stalls. The skid register holds it, and the upstream
+  // ready stays low while the skid register is full.
   assign word_taken = word_valid && word_ready;
   assign output_load = res_ready || !res_valid;
 
-  // READY COPY
+  // UPSTREAM READY
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       word_ready <= 1'b0;
     end else begin
-      word_ready <= res_ready;
+      word_ready <= output_load || (!skid_valid && !word_taken);
     end
   end
 

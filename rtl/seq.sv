@@ -146,6 +146,18 @@ module seq #(
   logic [3:0]  symbols_field;
   logic [11:0] ofdm_span;
 
+  // Configuration on its way to a swap
+  typedef struct packed {
+    logic [1:0]  burst;
+    logic [3:0]  symbols;
+    logic [11:0] start;
+    logic [9:0]  count;
+  } slot_config_t;
+
+  localparam int CONFIG_STAGES = 4;   // analyzer_idle, idle_seen, swap, swap_seen
+  slot_config_t config_stage [CONFIG_STAGES];
+  slot_config_t swap_config;
+
   // Slot events during capture
   logic [15:0] slot_count;
   logic        capture_overflow;
@@ -243,17 +255,30 @@ module seq #(
     end
   end
 
+  // The fields are sampled with the enable that goes into analyzer_idle and
+  // follow it to capture and back, so a swap latches the fields of the cycle
+  // whose enable allowed it.
+  always_ff @(posedge clk) begin
+    config_stage[0] <= {burst_type, symbols_field, win_start, count_field};
+    for (int stage = 1; stage < CONFIG_STAGES; stage++) begin
+      config_stage[stage] <= config_stage[stage - 1];
+    end
+  end
+
+  assign swap_config = config_stage[CONFIG_STAGES - 1];
+
   // 72 S samples of symbols after the 112-sample STF at 64 points
-  assign ofdm_span = 12'd112 + {5'd0, symbols_field, 3'd0} + {2'd0, symbols_field, 6'd0};
+  assign ofdm_span = 12'd112 + {5'd0, swap_config.symbols, 3'd0} +
+                     {2'd0, swap_config.symbols, 6'd0};
 
   always_ff @(posedge clk) begin
     if (swap_seen) begin
       slot_bank <= bank_seen;
-      slot_type <= burst_type;
-      slot_symbols <= symbols_field;
-      slot_win_start <= win_start;
-      slot_count_field <= count_field;
-      case (burst_type)
+      slot_type <= swap_config.burst;
+      slot_symbols <= swap_config.symbols;
+      slot_win_start <= swap_config.start;
+      slot_count_field <= swap_config.count;
+      case (swap_config.burst)
         BURST_STF64: begin
           slot_decim <= 2'd2;
           slot_taps <= 9'(STF64_TAPS);
