@@ -323,9 +323,6 @@ Limits
   range that its tolerances cover. The silent-symbol case lies outside
   that range on purpose, because its EVM does not depend on the level. The
   search words are exact in every case of the plan.
-* Data symbols 18 dB stronger than the DRS (EVM near 3,200,000) read 12%
-  to 14% below the model's EVM. Up to 14 dB they agree. This case is not
-  in the plan.
 * Scan shift is not exercised. The RTL ties ``scan_out`` low.
 
 Mutants

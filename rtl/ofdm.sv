@@ -31,7 +31,7 @@ module ofdm (
     .rst_n_out (rst_n)
   );
 
-  localparam int FFT_WIDTH = 18;
+  localparam int FFT_WIDTH = 19;
 
   typedef enum logic [3:0] {
     S_IDLE,
@@ -97,8 +97,8 @@ module ofdm (
   // ROTATOR
   logic        take;
   logic        rotated_valid;
-  logic [15:0] rotated_i;
-  logic [15:0] rotated_q;
+  logic [16:0] rotated_i;
+  logic [16:0] rotated_q;
 
   assign take = sample_valid && receiving;
 
@@ -135,8 +135,8 @@ module ofdm (
     .n128(wide),
     .clear(state == S_REQUEST),
     .advance,
-    .in_re({rotated_i, {(FFT_WIDTH-16){1'b0}}}),
-    .in_im({rotated_q, {(FFT_WIDTH-16){1'b0}}}),
+    .in_re({rotated_i, {(FFT_WIDTH-17){1'b0}}}),
+    .in_im({rotated_q, {(FFT_WIDTH-17){1'b0}}}),
     .out_valid(fft_valid),
     .out_index(fft_index),
     .out_last(fft_last),
@@ -368,8 +368,8 @@ module ofdm (
   logic               equalizer_write_en;
   logic [7:0]         equalizer_write_addr;
   logic [31:0]        equalizer_write_data;
-  logic signed [23:0] common_re;
-  logic signed [23:0] common_im;
+  logic signed [21:0] common_re;
+  logic signed [21:0] common_im;
   logic [31:0]        chest_rd1_data;
   logic [31:0]        evm_rd0_data;
   logic [31:0]        evm_rd1_data;
@@ -437,8 +437,8 @@ module ofdm (
     .clk(path_clk),
     .rst_n,
     .start(angle_start),
-    .in_re(22'(common_re >>> 2)),
-    .in_im(22'(common_im >>> 2)),
+    .in_re(common_re),
+    .in_im(common_im),
     .done(angle_done),
     .rotation_re,
     .rotation_im,

@@ -22,8 +22,8 @@ module ofdm_equalizer (
   output logic signed [15:0] product_b_im,
   input  logic signed [33:0] product_re,
   input  logic signed [33:0] product_im,
-  output logic signed [23:0] phase_re,
-  output logic signed [23:0] phase_im
+  output logic signed [21:0] phase_re,         // P scaled to fit the CORDIC, whose angle alone counts
+  output logic signed [21:0] phase_im
 );
 
   logic [6:0]         word;
@@ -104,8 +104,8 @@ module ofdm_equalizer (
   logic [6:0]         data_word [4];
   logic signed [34:0] shifted_re;
   logic signed [34:0] shifted_im;
-  logic signed [15:0] z_re;
-  logic signed [15:0] z_im;
+  logic signed [28:0] z_re;         // Q12
+  logic signed [28:0] z_im;
 
   assign product_a_re = y_re[1];
   assign product_a_im = y_im[1];
@@ -132,23 +132,36 @@ module ofdm_equalizer (
     shifted_im <= 35'(product_im) >>> (4'd14 - exponent[2]);
   end
 
-  // The product is shifted to one bit below Q12, then rounded and saturated to 16 bits.
-  function automatic logic signed [15:0] round_saturate(input logic signed [34:0] value);
-    logic signed [16:0] rounded;
-    if (value[34:16] != {19{value[16]}}) begin
-      round_saturate = value[34] ? -16'sd32767 : 16'sd32767;
-    end else begin
-      rounded = value[16:0] >>> 1;
-      if (value[0] && rounded == 17'sd32767) begin
-        round_saturate = 16'sd32767;
-      end else begin
-        round_saturate = 16'(rounded + 17'(value[0]));
-      end
-    end
+  // The product is shifted to one bit below Q12 and rounded. |Y| < 46,341 and |C| <= 1 keep
+  // |Z| below 2^28, so it needs no saturation.
+  assign z_re = 29'((shifted_re + 35'sd1) >>> 1);
+  assign z_im = 29'((shifted_im + 35'sd1) >>> 1);
+
+  // BLOCK FLOATING POINT
+  // Z is stored as {exponent, re, im}, 14-bit parts that are Z >>> exponent. The exponent is the
+  // least that holds both parts, so Z within +/-2.0 keeps full Q12. The parts are cut, not
+  // rounded, because a larger Z is at least a whole unit from its decision.
+  logic [3:0]         z_exponent;
+  logic signed [13:0] mantissa_re;
+  logic signed [13:0] mantissa_im;
+
+  function automatic logic fits(input logic signed [28:0] value, input int shift);
+    logic signed [28:0] top;
+    top = value >>> (13 + shift);
+    return top == '0 || top == '1;
   endfunction
 
-  assign z_re = round_saturate(shifted_re);
-  assign z_im = round_saturate(shifted_im);
+  always_comb begin
+    z_exponent = 4'd15;
+    for (int shift = 14; shift >= 0; shift--) begin
+      if (fits(z_re, shift) && fits(z_im, shift)) begin
+        z_exponent = 4'(shift);
+      end
+    end
+  end
+
+  assign mantissa_re = 14'(z_re >>> z_exponent);
+  assign mantissa_im = 14'(z_im >>> z_exponent);
 
   // WRITE
   always_ff @(posedge clk or negedge rst_n) begin
@@ -165,30 +178,49 @@ module ofdm_equalizer (
       write_data <= {estimate_re[16:1], estimate_im[16:1]};
     end else begin
       write_addr <= {1'b1, data_word[3]};
-      write_data <= {z_re, z_im};
+      write_data <= {z_exponent, mantissa_re, mantissa_im};
     end
   end
 
   // COMMON PHASE, P = sum Z conj(Q(Z))
-  logic signed [16:0] magnitude_re;
-  logic signed [16:0] magnitude_im;
-  logic signed [16:0] cross_term;
+  // Each term is below 2^29 and K at most 112, so 37 bits hold the sums.
+  logic signed [29:0] magnitude_re;
+  logic signed [29:0] magnitude_im;
+  logic signed [29:0] cross_term;
+  logic signed [36:0] sum_re;
+  logic signed [36:0] sum_im;
+  logic [3:0]         sum_shift;
 
-  assign magnitude_re = z_re[15] ? -17'(z_re) : 17'(z_re);
-  assign magnitude_im = z_im[15] ? -17'(z_im) : 17'(z_im);
-  assign cross_term = (z_re[15] ? -17'(z_im) : 17'(z_im)) - (z_im[15] ? -17'(z_re) : 17'(z_re));
+  assign magnitude_re = z_re[28] ? -30'(z_re) : 30'(z_re);
+  assign magnitude_im = z_im[28] ? -30'(z_im) : 30'(z_im);
+  assign cross_term = (z_re[28] ? -30'(z_im) : 30'(z_im)) - (z_im[28] ? -30'(z_re) : 30'(z_re));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      phase_re <= '0;
-      phase_im <= '0;
+      sum_re <= '0;
+      sum_im <= '0;
     end else if (clear) begin
-      phase_re <= '0;
-      phase_im <= '0;
+      sum_re <= '0;
+      sum_im <= '0;
     end else if (data_valid[3]) begin
-      phase_re <= phase_re + 24'(magnitude_re) + 24'(magnitude_im);
-      phase_im <= phase_im + 24'(cross_term);
+      sum_re <= sum_re + 37'(magnitude_re) + 37'(magnitude_im);
+      sum_im <= sum_im + 37'(cross_term);
     end
   end
+
+  // SCALE FOR THE CORDIC
+  // The real part is positive and at least |P im|. P is divided by 4 below 2^23, and by the
+  // least larger power of two that brings the real part under 2^21 above it.
+  always_comb begin
+    sum_shift = 4'd15;
+    for (int shift = 14; shift >= 2; shift--) begin
+      if (sum_re < (37'sd1 <<< (21 + shift))) begin
+        sum_shift = 4'(shift);
+      end
+    end
+  end
+
+  assign phase_re = 22'(sum_re >>> sum_shift);
+  assign phase_im = 22'(sum_im >>> sum_shift);
 
 endmodule

@@ -84,14 +84,20 @@ module ofdm_evm (
   // DE-ROTATE, Z' = Z exp(-j angle)
   // Z is registered beside the multiplier, because the EVM memory sits far from it. Z then
   // enters the multiplier three cycles after each issue and the error eight cycles after,
-  // so the two never meet.
+  // so the two never meet. The rotation works on the mantissas, and Z's exponent follows
+  // them to the error and to its square.
   logic [31:0]        z_held;
+  logic [3:0]         z_exponent [8];
   logic               square_turn;
   logic signed [16:0] rotated_re;
   logic signed [16:0] rotated_im;
 
   always_ff @(posedge clk) begin
     z_held <= z_data;
+    z_exponent[0] <= z_held[31:28];
+    for (int stage = 1; stage < 8; stage++) begin
+      z_exponent[stage] <= z_exponent[stage-1];
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -100,62 +106,70 @@ module ofdm_evm (
   end
 
   // ERROR TO THE QPSK DECISION
+  // The rotated mantissas stay within +/-11,600, so the error fits 16 bits. The unit 4,096 is
+  // scaled to the mantissas' exponent.
   logic signed [15:0] error_re;
   logic signed [15:0] error_im;
-  logic [22:0]        error_power;          // Q16
+  logic [12:0]        decision;
 
-  function automatic logic signed [15:0] decision_error(input logic signed [16:0] value);
-    logic signed [17:0] error;
-    error = 18'(value) - (value[16] ? -18'sd4096 : 18'sd4096);
-    if (error > 18'sd32767) begin
-      decision_error = 16'sd32767;
-    end else if (error < -18'sd32767) begin
-      decision_error = -16'sd32767;
-    end else begin
-      decision_error = 16'(error);
-    end
-  endfunction
+  assign decision = 13'd4096 >> z_exponent[3];
 
   always_ff @(posedge clk) begin
-    error_re <= decision_error(rotated_re);
-    error_im <= decision_error(rotated_im);
+    error_re <= 16'(rotated_re) - (rotated_re[16] ? -16'(decision) : 16'(decision));
+    error_im <= 16'(rotated_im) - (rotated_im[16] ? -16'(decision) : 16'(decision));
   end
 
   // |E|^2 is the real part of E conj(E).
   assign square_turn = pipe_valid[7];
-  assign product_a_re = square_turn ? error_re : $signed(z_held[31:16]);
-  assign product_a_im = square_turn ? error_im : $signed(z_held[15:0]);
+  assign product_a_re = square_turn ? error_re : 16'($signed(z_held[27:14]));
+  assign product_a_im = square_turn ? error_im : 16'($signed(z_held[13:0]));
   assign product_b_re = square_turn ? error_re : rotation_re;
   assign product_b_im = square_turn ? -error_im : rotation_im;
-  assign error_power = product_re[30:8];
+
+  // ERROR POWER
+  // The square of the mantissas, below 2^29 in Q24, is scaled by 2^(2 exponent) to Q16. It
+  // saturates at 2^40 - 1, which is enough to saturate either EVM word.
+  logic [58:0] power_shifted;
+  logic [39:0] error_power;                 // Q16
+
+  assign power_shifted = 59'(product_re[28:0]) << {z_exponent[7], 1'b0};
+  assign error_power = power_shifted[58:48] != '0 ? '1 : power_shifted[47:8];
 
   // SUBCARRIER SUMS
-  // The old sum is read nine cycles after Z, so that it meets the error power.
-  logic [26:0] old_sum;
-  logic [26:0] new_sum;
+  // The old sum is read nine cycles after Z, so that it meets the error power. A sum saturates
+  // at 2^37 - 1, above 16 times 2^32, and is stored as {0, sum} below 2^31 and as
+  // {1, sum >> 6} above.
+  logic [36:0] old_sum;
+  logic [36:0] carrier_power;
+  logic [37:0] carrier_next;
+  logic [36:0] new_sum;
 
   assign sum_read_en = pipe_valid[8] && !first;
   assign sum_read_addr = {1'b0, pipe_word[8]};
-  assign old_sum = first ? '0 : sum_data[26:0];
+  assign old_sum = first ? '0 : (sum_data[31] ? {sum_data[30:0], 6'b0} : 37'(sum_data[30:0]));
+  assign carrier_power = error_power[39:37] != '0 ? '1 : error_power[36:0];
 
   ofdm_adder #(
-    .WIDTH(27)
+    .WIDTH(38)
   ) u_carrier_sum (
-    .a(old_sum),
-    .b(27'(error_power)),
+    .a(38'(old_sum)),
+    .b(38'(carrier_power)),
     .carry_in(1'b0),
-    .sum(new_sum)
+    .sum(carrier_next)
   );
 
+  assign new_sum = carrier_next[37] ? '1 : carrier_next[36:0];
+
   // SYMBOL SUM
-  logic [29:0] symbol_sum;
-  logic [29:0] symbol_next;
+  // The sum saturates at 2^40 - 1, above 224 times 2^32.
+  logic [39:0] symbol_sum;
+  logic [40:0] symbol_next;
 
   ofdm_adder #(
-    .WIDTH(30)
+    .WIDTH(41)
   ) u_symbol_sum (
-    .a(symbol_sum),
-    .b(30'(error_power)),
+    .a(41'(symbol_sum)),
+    .b(41'(error_power)),
     .carry_in(1'b0),
     .sum(symbol_next)
   );
@@ -166,26 +180,29 @@ module ofdm_evm (
     end else if (start) begin
       symbol_sum <= '0;
     end else if (pipe_valid[10]) begin
-      symbol_sum <= symbol_next;
+      symbol_sum <= symbol_next[40] ? '1 : symbol_next[39:0];
     end
   end
 
   // SCALING
   // One multiplier scales the subcarrier sums of the last symbol and then the symbol sum.
   // 585 * 2^-16 is 1 / 112 and 585 * 2^-17 is 1 / 224, both within 0.03%.
-  logic [26:0] sum_register;
+  logic [36:0] sum_register;
   logic        tail;
   logic        tail_valid;
   logic [2:0]  tail_delay;
-  logic [39:0] scale_product;
+  logic [49:0] scale_product;
   logic [4:0]  scale_shift;
+  logic [39:0] scale_result;
   logic [31:0] scaled;
 
   always_ff @(posedge clk) begin
-    scale_product <= (tail ? 30'(symbol_sum) : 30'(sum_register)) * (tail ? 10'd585 : carrier_scale);
+    scale_product <= (tail ? symbol_sum : 40'(sum_register)) * (tail ? 10'd585 : carrier_scale);
     scale_shift <= tail ? (n128 ? 5'd17 : 5'd16) : carrier_shift;
-    scaled <= 32'(scale_product >> scale_shift);
+    scaled <= scale_result[39:32] != '0 ? '1 : scale_result[31:0];
   end
+
+  assign scale_result = 40'(scale_product >> scale_shift);
 
   always_ff @(posedge clk) begin
     sum_register <= new_sum;
@@ -209,7 +226,7 @@ module ofdm_evm (
   always_comb begin
     write_en = 1'b0;
     write_addr = {1'b0, pipe_word[11]};
-    write_data = {5'b0, sum_register};
+    write_data = sum_register[36:31] != '0 ? {1'b1, sum_register[36:6]} : {1'b0, sum_register[30:0]};
     if (tail_delay[2]) begin
       write_en = 1'b1;
       write_addr = SYMBOL_BASE + 8'(symbol);

@@ -7,8 +7,8 @@ module txa_rotator (
   input  logic [15:0] in_q,
   input  logic [23:0] phase,
   output logic        out_valid,
-  output logic [15:0] out_i,
-  output logic [15:0] out_q
+  output logic [16:0] out_i,
+  output logic [16:0] out_q
 );
 
   // TABLE LOOKUP
@@ -145,21 +145,13 @@ module txa_rotator (
     i_sine_3 <= 23'(32'(sample_i_2 * sine_2) >>> 8);
   end
 
-  // ROUND AND SATURATE
+  // ROUND
+  // A 16-bit sample turned by any angle stays within +/-46,341, so 17 bits hold it unsaturated.
   logic signed [24:0] real_sum;
   logic signed [24:0] imag_sum;
 
   assign real_sum = 25'(i_cosine_3) + 25'(q_sine_3) + 25'sd16;
   assign imag_sum = 25'(q_cosine_3) - 25'(i_sine_3) + 25'sd16;
-
-  function automatic logic [15:0] saturate(input logic signed [19:0] value);
-    if (value > 20'sd32767) begin
-      return 16'h7fff;
-    end else if (value < -20'sd32768) begin
-      return 16'h8000;
-    end
-    return value[15:0];
-  endfunction
 
   // STAGE 4
   always_ff @(posedge clk or negedge rst_n) begin
@@ -171,8 +163,8 @@ module txa_rotator (
   end
 
   always_ff @(posedge clk) begin
-    out_i <= saturate(20'(real_sum >>> 5));
-    out_q <= saturate(20'(imag_sum >>> 5));
+    out_i <= 17'(real_sum >>> 5);
+    out_q <= 17'(imag_sum >>> 5);
   end
 
 endmodule
