@@ -343,7 +343,7 @@ SIGNOFF_FLAGS ?=
 REAL_BUILD = $(shell mkdir -p $(BUILD) && realpath $(BUILD))
 EQUIV_DIR = $(REAL_BUILD)/equiv
 
-.PHONY: bench function early equiv vectors-check check-place check-route equiv-route clock-targets-ci ci ci-handoff
+.PHONY: bench function early equiv vectors-check check-place check-route check-route-bad equiv-route clock-targets-ci ci ci-handoff
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out $(BUILD)/signoff_bench
@@ -378,7 +378,7 @@ check-place: $(PNR_DIR)/3_place.odb
 	CHECK_STAGE=3_place $(call run_pnr,flow/check_stage.tcl,$(PNR_DIR)/3_place_check.log)
 
 # The hand-off views and their loading check, spoiled cases included, add about 7 minutes.
-ci: vectors-check function lane-range lane-range-bad lane-words-bad six-lanes six-lanes-bad line-gate-mutant line-gate-mutant-bad reset-sim reset-sim-bad check-floorplan-bad scan-proof-bad clock-targets-bad synth place check-place check-floorplan check-floorplan-spares-bad scan-proof early equiv gds check-route scan-sim scan-sim-bad equiv-route clock-targets-ci ci-handoff
+ci: vectors-check function lane-range lane-range-bad lane-words-bad six-lanes six-lanes-bad line-gate-mutant line-gate-mutant-bad reset-sim reset-sim-bad check-floorplan-bad scan-proof-bad clock-targets-bad synth place check-place check-floorplan check-floorplan-spares-bad scan-proof early equiv gds check-route check-route-bad scan-sim scan-sim-bad equiv-route clock-targets-ci ci-handoff
 
 ci-handoff: gds
 	$(MAKE) handoff handoff-check handoff-check-bad handoff-check-drive-bad
@@ -440,21 +440,30 @@ scan-proof-bad:
 	! python3 scripts/scan_mux_proof.py --liberty tests/cases/scan_proof/mux_ignored.lib
 
 # HOLD INVENTORY
-# Every hold cell of INVENTORY_STAGE, classed by the hold path through it, with its share of the
-# standard-cell area against the specification's 2%.
+# Every hold cell of INVENTORY_STAGE, timed in each mode and classed by the worst hold path through
+# it, with its share of the standard-cell area against the specification's 2%.
 INVENTORY_STAGE ?= $(FINAL_STAGE)
 INVENTORY_RUN ?= $(shell git rev-parse --short HEAD)
+INVENTORY_DIR = $(PNR_DIR)/hold_inventory
+INVENTORY_MODES := func shift
+INVENTORY_CELLS = $(foreach mode,$(INVENTORY_MODES),$(INVENTORY_DIR)/$(INVENTORY_STAGE)_$(mode).tsv)
+HOLD_INVENTORY = python3 scripts/hold_inventory.py --stage $(INVENTORY_STAGE) --run $(INVENTORY_RUN) $(INVENTORY_CELLS)
 
 .PHONY: hold-inventory hold-inventory-bad
 
-hold-inventory: $(PNR_DIR)/$(INVENTORY_STAGE).odb
-	INVENTORY_STAGE=$(INVENTORY_STAGE) INVENTORY_RUN=$(INVENTORY_RUN) HOLD_LIMIT_PCT=2 \
-		HOLD_INVENTORY=runs/hold_inventory.rst $(call run_pnr,flow/hold_inventory.tcl,$(PNR_DIR)/hold_inventory.log)
+$(INVENTORY_DIR)/$(INVENTORY_STAGE)_%.tsv: $(PNR_DIR)/$(INVENTORY_STAGE).odb constraints/%.sdc flow/hold_inventory.tcl \
+		$(FLOW_COMMON)
+	@mkdir -p $(@D)
+	INVENTORY_STAGE=$(INVENTORY_STAGE) INVENTORY_MODE=$* INVENTORY_SDC=constraints/$*.sdc INVENTORY_DIR=$(INVENTORY_DIR)/$* \
+		INVENTORY_CELLS=$@ $(call run_pnr,flow/hold_inventory.tcl,$(INVENTORY_DIR)/$(INVENTORY_STAGE)_$*.log)
+
+hold-inventory: $(INVENTORY_CELLS)
+	$(HOLD_INVENTORY) --limit 2 --out runs/hold_inventory.rst
 
 # Held to a limit below the design's share, the inventory must fail.
-hold-inventory-bad: $(PNR_DIR)/$(INVENTORY_STAGE).odb
-	! INVENTORY_STAGE=$(INVENTORY_STAGE) INVENTORY_RUN=$(INVENTORY_RUN) HOLD_LIMIT_PCT=0.1 \
-		HOLD_INVENTORY=$(PNR_DIR)/hold_inventory_bad.rst $(call run_pnr,flow/hold_inventory.tcl,$(PNR_DIR)/hold_inventory_bad.log)
+hold-inventory-bad: $(INVENTORY_CELLS)
+	! $(HOLD_INVENTORY) --limit 0.1 --out $(INVENTORY_DIR)/hold_inventory_bad.rst > $(INVENTORY_DIR)/hold_inventory_bad.txt
+	grep "^FAIL hold cells take" $(INVENTORY_DIR)/hold_inventory_bad.txt
 
 # CLOCK TARGETS
 # The corner figures of FIGURES_STAGE against the specification's insertion and skew targets.
@@ -469,11 +478,51 @@ clock-targets-bad:
 	! python3 scripts/check_clock_targets.py tests/cases/clock/insertion_over.rpt
 
 # ROUTED STAGE
-# The routed design must be legal, wired without opens, antennas or router rule markers, and meet
-# setup and hold in the flow's own timing, unless signoff/pending lists the row route-slack.
-check-route: $(PNR_DIR)/$(FINAL_STAGE).odb
-	CHECK_STAGE=$(FINAL_STAGE) SLACK_PENDING=$$(grep -c "^route-slack " signoff/pending) \
-		$(call run_pnr,flow/check_route.tcl,$(PNR_DIR)/$(FINAL_STAGE)_check.log)
+# The routed design must be legal and wired without opens, antennas or router rule markers. It must
+# also meet setup and hold in both modes at every corner of ROUTE_CORNERS, each mode timed in one
+# session on the flow's own extraction. A negative figure passes only where signoff/pending has a
+# row for it, keyed route-slack-MODE-CORNER-KIND (such as route-slack-shift-fast-hold), and a
+# figure that was not obtained fails.
+ROUTE_MODES := func shift
+ROUTE_CORNERS := slow typical fast
+ROUTE_SLACK_DIR = $(PNR_DIR)/route_slack
+ROUTE_SLACK_REPORTS = $(foreach mode,$(ROUTE_MODES),$(ROUTE_SLACK_DIR)/$(FINAL_STAGE)_$(mode).tsv)
+CHECK_ROUTE_SLACK = python3 scripts/check_route_slack.py
+
+# $(call route_slack,MODE,SDC,CORNERS,FOLDER,REPORT)
+route_slack = CHECK_STAGE=$(FINAL_STAGE) SLACK_MODE=$(1) SLACK_SDC=$(2) SLACK_CORNERS="$(3)" SLACK_DIR=$(4) \
+	SLACK_REPORT=$(5) $(call run_pnr,flow/route_slack.tcl,$(4)/route_slack.log)
+
+$(ROUTE_SLACK_DIR)/$(FINAL_STAGE)_%.tsv: $(PNR_DIR)/$(FINAL_STAGE).odb constraints/%.sdc flow/route_slack.tcl flow/settings.tcl \
+		flow/extract.tcl
+	@mkdir -p $(ROUTE_SLACK_DIR)/$*
+	$(call route_slack,$*,constraints/$*.sdc,$(ROUTE_CORNERS),$(ROUTE_SLACK_DIR)/$*,$@)
+
+check-route: $(PNR_DIR)/$(FINAL_STAGE).odb $(ROUTE_SLACK_REPORTS)
+	CHECK_STAGE=$(FINAL_STAGE) $(call run_pnr,flow/check_route.tcl,$(PNR_DIR)/$(FINAL_STAGE)_check.log)
+	$(CHECK_ROUTE_SLACK) --pending signoff/pending $(foreach mode,$(ROUTE_MODES),--mode $(mode)) \
+		$(foreach corner,$(ROUTE_CORNERS),--corner $(corner)) $(ROUTE_SLACK_REPORTS)
+
+# A copy of the shift constraints that asks 2 ns of hold of every path must fail at the fast corner,
+# and pass only with that figure's pending row. The shift report without its fast hold line must
+# fail too.
+ROUTE_BAD_DIR = $(PNR_DIR)/route_slack_bad
+
+check-route-bad: $(PNR_DIR)/$(FINAL_STAGE).odb $(ROUTE_SLACK_DIR)/$(FINAL_STAGE)_shift.tsv
+	@mkdir -p $(ROUTE_BAD_DIR)
+	sed 's/^set_clock_uncertainty -hold 0.05 /set_clock_uncertainty -hold 2.0 /' constraints/shift.sdc > $(ROUTE_BAD_DIR)/shift.sdc
+	! cmp -s constraints/shift.sdc $(ROUTE_BAD_DIR)/shift.sdc
+	$(call route_slack,shift,$(ROUTE_BAD_DIR)/shift.sdc,fast,$(ROUTE_BAD_DIR),$(ROUTE_BAD_DIR)/shift.tsv)
+	! $(CHECK_ROUTE_SLACK) --pending signoff/pending --mode shift --corner fast $(ROUTE_BAD_DIR)/shift.tsv \
+		> $(ROUTE_BAD_DIR)/negative.txt
+	grep "^FAIL shift fast hold: -" $(ROUTE_BAD_DIR)/negative.txt
+	echo "route-slack-shift-fast-hold  spoiled copy of the shift constraints" > $(ROUTE_BAD_DIR)/pending
+	$(CHECK_ROUTE_SLACK) --pending $(ROUTE_BAD_DIR)/pending --mode shift --corner fast $(ROUTE_BAD_DIR)/shift.tsv
+	awk -F '\t' '!($$1 == "shift" && $$2 == "fast" && $$3 == "hold")' $(ROUTE_SLACK_DIR)/$(FINAL_STAGE)_shift.tsv \
+		> $(ROUTE_BAD_DIR)/without_fast_hold.tsv
+	! $(CHECK_ROUTE_SLACK) --pending signoff/pending --mode shift $(foreach corner,$(ROUTE_CORNERS),--corner $(corner)) \
+		$(ROUTE_BAD_DIR)/without_fast_hold.tsv > $(ROUTE_BAD_DIR)/missing.txt
+	grep "^FAIL shift fast hold: no figure" $(ROUTE_BAD_DIR)/missing.txt
 
 # The last netlist of the flow, scan stitched, against the RTL with scan held off.
 ROUTE_EQUIV_DIR = $(REAL_BUILD)/equiv_route

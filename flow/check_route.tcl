@@ -1,8 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 set stage $::env(CHECK_STAGE)
-set ::clock_tree_built 1
 load_stage $stage
-set_propagated_clock [all_clocks]
 set faults {}
 
 # PLACEMENT AND SUPPLIES
@@ -29,17 +27,7 @@ if {$markers > 0} {
     lappend faults "$markers router rule violations"
 }
 
-# SLACK
-# Negative slack fails unless signoff/pending lists the stage's slack row.
-extract_corners slow
-set setup [sta::worst_slack -max]
-set hold [sta::worst_slack -min]
-puts [format "check_route: %s worst setup %.3f ns, worst hold %.3f ns" $stage $setup $hold]
-if {($setup < 0 || $hold < 0) && !$::env(SLACK_PENDING)} {
-    lappend faults "negative slack (setup $setup, hold $hold)"
-}
-
 if {[llength $faults]} {
     error "check_route: $stage: [join $faults {; }]"
 }
-puts "check_route: $stage passed placement, supply, wiring, antenna, rule and slack checks"
+puts "check_route: $stage passed placement, supply, wiring, antenna and rule checks"
