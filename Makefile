@@ -553,5 +553,4 @@ signoff: gds
 include tb/lane_range.mk
 include tb/six_lanes.mk
 include scripts/line_gate_mutant.mk
-include eco/metal_trial.mk
 include handoff.mk

@@ -1,6 +1,8 @@
 # METAL-ONLY TRIAL
 # A small change on a copy of the routed base that uses spare cells alone. It is not part of the
-# release and its own sign-off configuration holds the base layers to the routed base.
+# release and its own sign-off configuration holds the base layers to the routed base. The cells and
+# the leaf that it names are those of the release 1.5 layout, so it runs at commit efeca34, where the
+# Makefile includes this file (make metal-trial metal-trial-frozen metal-trial-decks).
 METAL_TRIAL_DIR := $(BUILD)/metal_trial
 METAL_TRIAL_SIGNOFF = signoff run signoff/hwange_txa_metal_trial.toml -D pnr=$(METAL_TRIAL_DIR) -j $(SIGNOFF_CORES)
 
