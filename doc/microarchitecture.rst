@@ -101,8 +101,9 @@ feeds ``gfsk`` and ``ofdm``, which take the samples whose ``dest`` is theirs.
   the compare chain it takes ``chain_in`` (``valid``, ``mag[31:0]``,
   ``offset[11:0]``, ``lane[4:0]``) and drives ``chain_out`` one cycle after
   ``chain_in.valid``: its own best if strictly greater, else ``chain_in``.
-  Lane 0's ``chain_in`` is the report token with magnitude 0. The token
-  travels on the trunk with ``report`` = 1 and ``valid`` = 0. The report
+  Lane 0's ``chain_in`` is the report token, and lane 0 drives its own
+  best whatever the token holds. The token travels on the trunk with
+  ``report`` = 1 and ``valid`` = 0. The report
   must follow the last search sample by at least 9 cycles, and no pass
   may start before ``peak`` has given the previous result. A lane
   gates its clock when no search sample is on its trunk input and its
@@ -111,12 +112,17 @@ feeds ``gfsk`` and ``ofdm``, which take the samples whose ``dest`` is theirs.
   ``tap_valid_delay`` bit together. The pair was clocked behind the lane
   gate with its tap bit alone, and both latches close on the same edge of
   ``clk``, so the pair still clocks on exactly the same edges.
+  ``lane_array`` takes the chain from the last lane, or, while ``seq``'s
+  ``pass_short`` is high, from the lane that holds hypothesis 15.
+  ``pass_short`` changes only at the end of the 40-cycle hold, when the
+  report token of the previous pass has left the top lane.
 
 ``peak``
   Takes the chain's output and ``seq``'s ``pass_start``, ``pass_fine``,
   ``pass_index``, and the pass's ``inc_base`` and ``inc_step``. Keeps the
-  best coarse result over the passes of a slot (strictly greater wins) and
-  the fine result. Outputs ``coarse_offset``, ``coarse_freq``,
+  best coarse result over the coarse passes of a slot and the best fine
+  result over its fine sub-passes (strictly greater wins). Outputs
+  ``coarse_offset``, ``coarse_freq``,
   ``fine_offset``, ``fine_freq`` (``inc_base + lane * inc_step``, 24 bits),
   ``fine_mag`` and ``result_valid`` (pulse after each chain result).
 

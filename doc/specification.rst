@@ -25,8 +25,8 @@ sequencer starts the analysis of the slot just captured:
 1. The coarse search streams the slot's search window through the lane
    array. Each lane tests one carrier-offset hypothesis at four timing
    offsets at once.
-2. A fine sub-pass retests four offsets around the coarse winner on a grid
-   of offsets 15 times finer.
+2. The fine search retests four offsets around the coarse winner on a grid
+   of offsets 15 times finer, in one sub-pass with 16 lanes or more.
 3. The GFSK path or the OFDM path reads the burst from the found timing,
    removes the found offset, and measures it.
 4. The sequencer formats the result record and sends it on the result
@@ -174,7 +174,9 @@ With LANES = 16 the coarse grid is 16 hypotheses, 17,476 units (7.2 kHz)
 apart, from -131,070 to +131,070 units (+/-54 kHz). Lane ``k`` takes
 hypothesis ``base + k * step``. For LANES below 16 the 16 hypotheses are
 taken in ``ceil(16 / LANES)`` passes; above 16 the grid has LANES points
-over the same span, with ``step = floor(262,140 / (LANES - 1))``.
+over the same span, with ``step = floor(262,140 / (LANES - 1))``. Lanes
+beyond hypothesis 15 in the last pass take no part. A later pass replaces
+the winner of the earlier ones only with a strictly greater magnitude.
 
 Sub-pass
 ~~~~~~~~
@@ -241,22 +243,27 @@ The search window is ``win_start`` (first offset) and ``win_count``
 for the S-field and decimated samples for the STF. The coarse pass runs
 ``win_count / 4`` sub-passes at offsets ``win_start + 4m``. At the end of
 a pass the lanes pass their best (magnitude, offset, lane) along a
-registered compare chain in lane order. A lane replaces the chain's value
-only with a strictly greater magnitude, so the lowest lane wins a tie.
-A window whose search reads past the slot's last stored sample gives
-undefined search words, and the record's header fields stay valid.
+registered compare chain in lane order. Lane 0 starts the chain with its
+own best, and a later lane replaces the chain's value only with a strictly
+greater magnitude, so the lowest lane wins a tie. A window whose search
+reads past the slot's last stored sample gives undefined search words, and
+the record's header fields stay valid.
 
 Fine sub-pass
 ~~~~~~~~~~~~~
 
-After the coarse pass one sub-pass runs with lane ``k`` at
-``f_c + (k - 7.5) * fine_step`` rounded toward minus infinity by
+After the coarse pass the fine search tests 16 hypotheses, hypothesis
+``h`` at ``f_c + (h - 7.5) * fine_step`` rounded toward minus infinity by
 computing ``base = f_c - 8 * fine_step + fine_step / 2`` in integers, where
 ``f_c`` is the coarse winner's hypothesis and ``fine_step = 1,165`` units
-(0.48 kHz). Its first offset is the coarse winner's offset minus 1,
-clamped so that all four offsets lie in the window. The fine result is
-the winner of that sub-pass: the burst timing ``t`` (stream samples) and
-the carrier offset ``f`` (NCO units).
+(0.48 kHz). For LANES of 16 or more one sub-pass runs with lane ``k`` at
+hypothesis ``k``, and lanes beyond hypothesis 15 take no part. Below 16
+the hypotheses are taken in ``ceil(16 / LANES)`` sub-passes, as the coarse
+ones are in passes. Every fine sub-pass starts at the coarse winner's
+offset minus 1, clamped so that all four offsets lie in the window. The
+fine result is the winner of these sub-passes by the rules of the coarse
+search: the burst timing ``t`` (stream samples) and the carrier offset
+``f`` (NCO units).
 
 Accuracy. The sign templates shift the correlation peak slightly off the
 carrier offset, and the magnitude changes little between fine steps, so
@@ -264,9 +271,9 @@ the fine offset is not within one fine step. It is within 1 kHz of the
 carrier offset in a clean OFDM burst, and within 2 kHz in a clean GFSK
 burst that peaks at 1,000 or more. The OFDM path tracks the phase that
 this residual turns from symbol to symbol, and the GFSK path measures the
-rest as ``F0``. The lanes cut samples to 12 bits and rotate with a 1,024-point
-table, so the peak magnitude of word 3 matches a floating-point model
-within 2%.
+rest as ``F0``. The lanes cut samples to 12 bits and rotate with a
+1,024-point table, so the peak magnitude of word 3 matches a
+floating-point model within 2%.
 
 Flags
 ~~~~~

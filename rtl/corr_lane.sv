@@ -358,8 +358,10 @@ module corr_lane
     end
   end
 
+  // Lane 0 takes its own best whatever the report token holds, so that a
+  // pass of zero magnitudes still reports a tested offset.
   always_ff @(posedge lane_clk) begin
-    if (chain_in.valid && 32'(best_mag) > chain_in.mag) begin
+    if (chain_in.valid && (LANE_INDEX == 0 || 32'(best_mag) > chain_in.mag)) begin
       chain_out.mag <= 32'(best_mag);
       chain_out.offset <= best_offset;
       chain_out.lane <= 5'(LANE_INDEX);

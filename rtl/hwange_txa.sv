@@ -88,6 +88,7 @@ module hwange_txa #(
   logic        pass_start;
   logic        pass_fine;
   logic [1:0]  pass_index;
+  logic        pass_short;
   logic [11:0] coarse_offset;
   logic [23:0] coarse_freq;
   logic [11:0] fine_offset;
@@ -233,6 +234,7 @@ module hwange_txa #(
     .test_mode  (test_mode),
     .scan_en    (scan_en),
     .trunk_in   (trunk_head),
+    .pass_short (pass_short),
     .trunk_out  (trunk_tail),
     .chain_out  (chain_tail)
   );
@@ -330,6 +332,7 @@ module hwange_txa #(
     .pass_start         (pass_start),
     .pass_fine          (pass_fine),
     .pass_index         (pass_index),
+    .pass_short         (pass_short),
     .coarse_offset      (coarse_offset),
     .coarse_freq        (coarse_freq),
     .fine_offset        (fine_offset),

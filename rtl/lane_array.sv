@@ -9,11 +9,16 @@ module lane_array
   input  logic   test_mode,
   input  logic   scan_en,
   input  trunk_t trunk_in,
+  input  logic   pass_short,  // the pass has lanes beyond hypothesis 15
   output trunk_t trunk_out,
   output chain_t chain_out
 );
 
   localparam int GROUPS = (LANES + 3) / 4;
+
+  // Lanes that hold a hypothesis on the last pass below 16 lanes and on
+  // the fine pass above 16
+  localparam int SHORT_LANES = (LANES > 16) ? 16 : 16 + LANES - (16 + LANES - 1) / LANES * LANES;
 
   // Each group of four lanes has its own reset synchronizer. It is named
   // under the group's first lane, so that it is placed in that lane's region.
@@ -73,6 +78,8 @@ module lane_array
     );
   end
 
-  assign chain_out = lane_chain[LANES];
+  // A short pass takes the chain from the lane of hypothesis 15, so that
+  // the lanes above it cannot win.
+  assign chain_out = pass_short ? lane_chain[SHORT_LANES] : lane_chain[LANES];
 
 endmodule

@@ -90,10 +90,13 @@ module peak
   logic        coarse_have;
   logic [31:0] coarse_mag;
   logic        take_coarse;
+  logic        fine_have;
+  logic        take_fine;
 
-  // The first coarse pass of a slot clears the winner, so later passes
-  // compare against the earlier ones.
+  // The first coarse pass and the first fine sub-pass of a slot clear their
+  // winner, so later passes compare against the earlier ones.
   assign take_coarse = !fine && (!coarse_have || mag_1 > coarse_mag);
+  assign take_fine = fine && (!fine_have || mag_1 > fine_mag);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -101,6 +104,7 @@ module peak
       coarse_mag <= '0;
       coarse_offset <= '0;
       coarse_freq <= '0;
+      fine_have <= 1'b0;
       fine_offset <= '0;
       fine_freq <= '0;
       fine_mag <= '0;
@@ -115,7 +119,10 @@ module peak
         coarse_offset <= offset_1;
         coarse_freq <= base + lane_offset_1;
       end
-      if (valid_1 && fine) begin
+      if (pass_start && pass_fine && pass_index == 2'd0) begin
+        fine_have <= 1'b0;
+      end else if (valid_1 && take_fine) begin
+        fine_have <= 1'b1;
         fine_offset <= offset_1;
         fine_freq <= base + lane_offset_1;
         fine_mag <= mag_1;

@@ -39,6 +39,7 @@ module seq #(
   output logic        pass_start,
   output logic        pass_fine,
   output logic [1:0]  pass_index,
+  output logic        pass_short,
   input  logic [11:0] coarse_offset,
   input  logic [23:0] coarse_freq,
   input  logic [11:0] fine_offset,
@@ -95,7 +96,8 @@ module seq #(
   localparam int PASSES = (LANES >= 16) ? 1 : (16 + LANES - 1) / LANES;
   localparam int COARSE_STEP_USED = (LANES > 16) ? COARSE_SPAN / (LANES - 1) : COARSE_STEP;
   localparam logic [23:0] COARSE_BASE = 24'(-(COARSE_SPAN / 2));
-  localparam logic [23:0] PASS_STRIDE = 24'(LANES * COARSE_STEP);
+  localparam logic [23:0] COARSE_STRIDE = 24'(LANES * COARSE_STEP);
+  localparam logic [23:0] FINE_STRIDE = 24'(LANES * FINE_STEP);
   localparam logic [23:0] FINE_ADDEND = 24'(FINE_STEP / 2 - 8 * FINE_STEP);
 
   // Inputs of the lanes settle through one registered adder per lane, so
@@ -176,6 +178,7 @@ module seq #(
   logic [23:0] fine_base;
   logic [12:0] stride_low;
   logic [11:0] stride_high;
+  logic [23:0] pass_stride;
   logic [23:0] next_pass_base;
   logic        command_issue;
 
@@ -336,14 +339,28 @@ module seq #(
   // NEXT GRID BASES
   // Both 24-bit sums are formed in two registered halves ahead of use, and
   // the sequencer waits in S_SETTLE until peak's new coarse result is through.
+  assign pass_stride = fine_pass ? FINE_STRIDE : COARSE_STRIDE;
+
   always_ff @(posedge clk) begin
     fine_low <= {1'b0, coarse_freq[11:0]} + {1'b0, FINE_ADDEND[11:0]};
     fine_high <= coarse_freq[23:12];
     fine_base <= {fine_high + FINE_ADDEND[23:12] + {11'd0, fine_low[12]}, fine_low[11:0]};
 
-    stride_low <= {1'b0, inc_base[11:0]} + {1'b0, PASS_STRIDE[11:0]};
+    stride_low <= {1'b0, inc_base[11:0]} + {1'b0, pass_stride[11:0]};
     stride_high <= inc_base[23:12];
-    next_pass_base <= {stride_high + PASS_STRIDE[23:12] + {11'd0, stride_low[12]}, stride_low[11:0]};
+    next_pass_base <= {stride_high + pass_stride[23:12] + {11'd0, stride_low[12]}, stride_low[11:0]};
+  end
+
+  // LANES BEYOND THE GRID
+  // The chain tap moves only at the end of the grid hold, when the report
+  // token of the previous pass has left the top lane. Moved earlier, the
+  // token would reach peak again as a result of the new pass.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pass_short <= 1'b0;
+    end else if (state == S_SETUP && wait_count == 6'(SETUP_CYCLES - 1)) begin
+      pass_short <= (LANES > 16) ? fine_pass : (pass_number == 2'(PASSES - 1));
+    end
   end
 
   // FINE FIRST OFFSET
@@ -473,11 +490,13 @@ module seq #(
           state <= S_NEXT;
         end
 
+        // The fine hypotheses take as many sub-passes as the coarse ones take passes.
         S_NEXT: begin
           wait_count <= '0;
-          if (fine_pass) begin
+          if (fine_pass && pass_number == 2'(PASSES - 1)) begin
             state <= S_CHECK;
           end else if (pass_number == 2'(PASSES - 1)) begin
+            pass_number <= '0;
             fine_pass <= 1'b1;
             inc_base <= fine_base;
             inc_step <= 24'(FINE_STEP);
