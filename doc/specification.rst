@@ -530,29 +530,31 @@ Units
 -----
 
 The cell counts are the plan of record. They come from the synthesized
-netlist of the release 1.4 RTL at ss (``make synth``, commit cbd1b52),
-122,423 cells (the 14 SRAMs among them) with 21,183 registers. The frozen
-RTL (commit 1d5a200) gave 124,113 cells. Release 1.4 changed only the
-clock gating, and the count moved in units that it did not touch too,
-because synthesis maps the whole netlist again for the clock.
+netlist of the release 1.6 RTL at ss (``make synth``, commit fb2499a),
+132,502 cells (the 14 SRAMs among them) with 21,675 registers. The release
+1.4 RTL gave 122,423 cells and the frozen RTL (commit 1d5a200) 124,113.
+Release 1.6 widened the OFDM path's stream and equalizer, which take about
+3,300 cells more in that path alone, and the count moved in units that it
+did not touch too, because synthesis maps the whole netlist again for the
+clock.
 
 ================================================================  ===============================================================  ===========  ==============
 unit                                                              function                                                         clock        cells
 ================================================================  ===============================================================  ===========  ==============
-smp_if                                                            sample port registers, 16-word asynchronous FIFO                 smp / core   1,136
-capture                                                           slot counter, bank swap, writes to the capture bank              core         138
-slot_buffer                                                       12 SRAM wrappers, read-data registers, bank read mux             core         1,039
-bcast                                                             stream source, decimator, template ROM, trunk head               core         2,922
-corr_lane                                                         NCO, rotator, four complex accumulators, magnitude, best         core         4,241-4,622 each
-lane_array                                                        trunk register stages between groups of four lanes               core         553
-peak                                                              end of the compare chain, coarse and fine winners, flags         core         1,030
-gfsk                                                              rotator, filter, discriminator, slicer, least squares            core         10,280
-ofdm                                                              rotator, CP removal, 64/128-point FFT, estimate, equalizer, EVM  core         31,483
-seq                                                               slot sequencer, passes, record formatter, result FIFO            core         2,242
-res_port                                                          output register and skid register at the north pins              core         294
-regs                                                              APB bridge and register file                                     pclk / core  667
+smp_if                                                            sample port registers, 16-word asynchronous FIFO                 smp / core   1,132
+capture                                                           slot counter, bank swap, writes to the capture bank              core         129
+slot_buffer                                                       12 SRAM wrappers, read-data registers, bank read mux             core         1,059
+bcast                                                             stream source, decimator, template ROM, trunk head               core         2,862
+corr_lane                                                         NCO, rotator, four complex accumulators, magnitude, best         core         4,566-4,815 each
+lane_array                                                        trunk register stages between groups of four lanes               core         492
+peak                                                              end of the compare chain, coarse and fine winners, flags         core         1,121
+gfsk                                                              rotator, filter, discriminator, slicer, least squares            core         11,051
+ofdm                                                              rotator, CP removal, 64/128-point FFT, estimate, equalizer, EVM  core         36,811
+seq                                                               slot sequencer, passes, record formatter, result FIFO            core         2,405
+res_port                                                          output register and skid register at the north pins              core         295
+regs                                                              APB bridge and register file                                     pclk / core  672
 clkrst                                                            clock muxes, clock gates, reset synchronizers                    all          13
-top                                                               port buffers and glue                                            all          106
+top                                                               port buffers and glue                                            all          132
 ================================================================  ===============================================================  ===========  ==============
 
 The first plan estimated about 85,000 cells, with 3,300 for each lane,

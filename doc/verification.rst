@@ -295,6 +295,9 @@ at a tie between hypotheses of different passes.
 Limits
 ------
 
+* The twelve runs take about 55 s together in sign-off's bench, above the
+  40 s that it asks for, so its gate-level and mutant runs take longer.
+  The ``edges`` run adds about 4 s; the other eleven took 53 s before it.
 * The same-cycle rules (set wins for ``overflow`` and ``SKIPPED``, a CTRL
   write at a swap, an overflow in the cycle of a mark) cannot be aimed at
   from the pins. We sweep the write across the event in steps of 25 to
@@ -446,4 +449,4 @@ reading, not tested further, is a race in the locked testbench
 previous slot's count) that this simulator orders differently from
 sign-off's. Run alone, the test failed the same way in both copies with no
 difference in lines or outputs over 725,690 cycles. Sign-off's bench runs
-all eleven tests, ``apb`` included, and passes.
+all twelve tests, ``apb`` included, and passes.
