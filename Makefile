@@ -381,7 +381,7 @@ check-place: $(PNR_DIR)/3_place.odb
 ci: vectors-check function lane-range lane-range-bad lane-words-bad six-lanes six-lanes-bad line-gate-mutant line-gate-mutant-bad reset-sim reset-sim-bad check-floorplan-bad scan-proof-bad clock-targets-bad synth place check-place check-floorplan check-floorplan-spares-bad scan-proof early equiv gds check-route check-route-bad scan-sim scan-sim-bad equiv-route clock-targets-ci ci-handoff
 
 ci-handoff: gds
-	$(MAKE) handoff handoff-check handoff-check-bad handoff-check-drive-bad
+	$(MAKE) handoff handoff-check handoff-check-bad handoff-check-drive-bad handoff-spares-bad
 
 # SCAN SHIFT SIMULATION
 # Every chain of the SCAN_STAGE netlist must shift a stream with the length that the scan stage reported.

@@ -19,14 +19,15 @@ HANDOFF_LEF := $(HANDOFF_DIR)/$(TOP).lef
 HANDOFF_NETLISTS := $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP).pg.v
 HANDOFF_BUDGETS := $(HANDOFF_WORK)/budgets.tsv
 HANDOFF_SOURCES_AS_READ := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/sdc_$(mode)_source.sdc)
+HANDOFF_SPARES := $(HANDOFF_DIR)/spares.tsv
 HANDOFF_VIEWS := $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_NETLISTS) $(HANDOFF_SPEFS) $(HANDOFF_SDCS) $(HANDOFF_LEF) \
-	$(HANDOFF_LIBS) $(HANDOFF_DIR)/hold_inventory.rst
+	$(HANDOFF_LIBS) $(HANDOFF_DIR)/hold_inventory.rst $(HANDOFF_SPARES)
 
 # The layout tool's own extraction of 7_eco gave 9.8% more net capacitance at ss than sign-off's
 # (1,256.5 against 1,144.7 pF). OpenROAD reads the final DEF and extracts as sign-off does.
 HANDOFF_EXTRACT := openroad -threads $(PNR_THREADS) -no_splash -exit
 
-.PHONY: handoff handoff-check handoff-check-bad handoff-check-drive-bad handoff-doc handoff-doc-bad
+.PHONY: handoff handoff-check handoff-check-bad handoff-check-drive-bad handoff-spares-bad handoff-doc handoff-doc-bad
 
 handoff: $(HANDOFF_VIEWS) $(HANDOFF_SOURCES_AS_READ)
 
@@ -45,6 +46,15 @@ $(HANDOFF_DIR)/$(TOP).gds: $(HANDOFF_WORK)/inputs.sum
 $(HANDOFF_DIR)/hold_inventory.rst: runs/hold_inventory.rst
 	@mkdir -p $(@D)
 	cp $< $@
+
+# SPARE CELLS
+# Every spare cell with its origin, and each group's tie nets. The list is written only when every
+# group holds the mix of the settings.
+HANDOFF_SPARE_LIST = python3 scripts/handoff_spares.py --settings flow/settings.tcl
+
+$(HANDOFF_SPARES): $(HANDOFF_WORK)/inputs.sum flow/settings.tcl scripts/handoff_spares.py scripts/check_floorplan.py
+	@mkdir -p $(@D)
+	$(HANDOFF_SPARE_LIST) --def $(FINAL_DEF) --out $@
 
 # PARASITICS
 $(HANDOFF_DIR)/spef/$(TOP)_%.spef: $(HANDOFF_WORK)/inputs.sum flow/handoff_spef.tcl
@@ -214,6 +224,29 @@ handoff-check-drive-bad: $(HANDOFF_WORK)/check_func_ss.rpt $(HANDOFF_WORK)/check
 	$(call single_fault,$(HANDOFF_BAD_DRIVE)/check_load.rpt,$(BAD_LOAD_FAULT))
 	grep -F "through $(TOP)_func_ss driven by" $(HANDOFF_BAD_DRIVE)/check_load.rpt
 
+# Three spoiled copies of the final DEF must each fail with their own fault and write no list: one
+# without the cells of the first sample interface group, whose tie nets stay, one without any spare
+# cell, and one with the first spare unplaced.
+HANDOFF_BAD_SPARES := $(HANDOFF_BAD)/spares
+
+# $(call spares_fault,NAME,MESSAGE)
+spares_fault = ! $(HANDOFF_SPARE_LIST) --def $(HANDOFF_BAD_SPARES)/$(1).def --out $(HANDOFF_BAD_SPARES)/$(1).tsv \
+		> $(HANDOFF_BAD_SPARES)/$(1).log 2>&1 && \
+	test ! -e $(HANDOFF_BAD_SPARES)/$(1).tsv && grep -F "$(2)" $(HANDOFF_BAD_SPARES)/$(1).log
+
+handoff-spares-bad: $(HANDOFF_SPARES)
+	rm -rf $(HANDOFF_BAD_SPARES)
+	mkdir -p $(HANDOFF_BAD_SPARES)
+	group=$$(awk -F'\t' '$$1 == "cell" && $$4 == "smp_if" {print $$3; exit}' $<) && test -n "$$group" && \
+	grep -v "^ *- spare_$${group}_smp_if_" $(FINAL_DEF) > $(HANDOFF_BAD_SPARES)/group.def && \
+	$(call spares_fault,group,FAIL group $$group holds 0 of the) && \
+	test $$(grep -c FAIL $(HANDOFF_BAD_SPARES)/group.log) -eq 1
+	sed '/^COMPONENTS/,/^END COMPONENTS/{/^ *- spare_/d}' $(FINAL_DEF) > $(HANDOFF_BAD_SPARES)/none.def
+	$(call spares_fault,none,holds no spare cell)
+	sed '0,/^\( *- spare_[^ ]* [^ ]*\) + [A-Z]* ( [-0-9]* [-0-9]* ) [A-Z]* ;/s//\1 + UNPLACED ;/' $(FINAL_DEF) \
+		> $(HANDOFF_BAD_SPARES)/unplaced.def
+	$(call spares_fault,unplaced,+ UNPLACED ;)
+
 # INTEGRATION NOTES
 # The tables of doc/integration.rst, from the views, the timing sessions of the project's
 # constraints, the loading check and the sign-off run of the same layout. Every table names the run.
@@ -222,7 +255,7 @@ handoff-check-drive-bad: $(HANDOFF_WORK)/check_func_ss.rpt $(HANDOFF_WORK)/check
 HANDOFF_RUN ?= $(shell git rev-parse --short HEAD)
 HANDOFF_FIGURES := $(foreach model,$(HANDOFF_MODELS),$(HANDOFF_WORK)/figures_$(model).tsv)
 HANDOFF_POWER := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/power_$(corner).tsv)
-HANDOFF_DOC_INPUTS := $(HANDOFF_CHECKS) $(HANDOFF_FIGURES) $(HANDOFF_POWER) $(HANDOFF_WORK)/pins.tsv \
+HANDOFF_DOC_INPUTS := $(HANDOFF_CHECKS) $(HANDOFF_FIGURES) $(HANDOFF_POWER) $(HANDOFF_WORK)/pins.tsv $(HANDOFF_SPARES) \
 	$(HANDOFF_BUDGETS) $(HANDOFF_LEF) scripts/handoff_tables.py
 
 # $(call handoff_tables,DOC,WORK)

@@ -33,6 +33,9 @@ abstract               ``hwange_txa.lef``                     outline, pins, sup
 timing models          ``lib/hwange_txa_MODE_CORNER.lib``     func and shift at ss, tt and ff
 hold inventory         ``hold_inventory.rst``                 a copy of ``runs/hold_inventory.rst``,
                                                               which names its own run and stage
+spare cells            ``spares.tsv``                         every spare cell with its group, unit,
+                                                              master, origin and orientation, and each
+                                                              group's tie nets
 =====================  =====================================  ==========================================
 
 The parasitics are extracted from the final DEF with the kit's rules from
@@ -479,6 +482,63 @@ follows.
 * ``scan_in`` and ``scan_out`` are timed against ``scan_clk`` with 20 ns
   of budget each way. In functional mode they carry nothing and are only
   bounded.
+
+Spare cells
+-----------
+
+The block holds groups of unused cells, so that a change found after
+tape-out can be made in met1 to met4 and their cuts alone. The groups
+stand among the flip-flops of each unit, and the groups of ``top`` serve
+the spine and the long nets between the units. Each group holds the mix of
+the physical plan (*Hwange-TXA physical plan*, Spare cells) with its own
+``conb_1`` tie cell.
+
+* Every input of a spare is tied to the group's ``spare_<group>_low``
+  net, except ``RESET_B``, which is on ``spare_<group>_high``, so the
+  spare flip-flops are out of reset and no clock tree drives them. No
+  output is connected, and no spare is on a scan chain.
+* The cells are named ``spare_<group>_<unit>_<cell>_<index>`` (for
+  example ``spare_6_smp_if_sdfrtp_1_0``), and the tie cell
+  ``spare_<group>_<unit>_tie``.
+* The cells are placed ``FIRM``, and they and their tie nets are marked
+  don't-touch, so no stage after placement moves, resizes or removes
+  them.
+
+The full list, with each cell's master, origin and orientation and the
+tie nets of each group, is the view ``spares.tsv``. ``make handoff``
+writes it only when every group holds the whole mix and both of its tie
+nets are driven by its own tie cell. The table gives the groups and cells
+of each unit, with the span of their origins from the block's south-west
+corner.
+
+.. handoff-doc: spares
+
+From run 87e4368 (layout build/pnr/7_eco), ``build/handoff/spares.tsv``.
+
+===============  ======  =====  =====================  =====================
+unit             groups  cells  x of the origins (um)  y of the origins (um)
+===============  ======  =====  =====================  =====================
+``lanes``        23      874    40.02 to 1,683.14      3,106.24 to 3,854.24
+``top``          17      646    103.96 to 1,592.52     179.52 to 5,722.88
+``ofdm``         14      532    489.90 to 1,211.64     4,289.44 to 5,282.24
+``gfsk``         6       228    66.70 to 566.26        4,332.96 to 4,795.36
+``slot_buffer``  4       152    787.98 to 840.88       658.24 to 2,586.72
+``seq``          2       76     1,288.00 to 1,442.10   4,444.48 to 4,700.16
+``capture``      1       38     876.76 to 914.94       176.80 to 228.48
+``clkrst``       1       38     389.62 to 422.74       3,084.48 to 3,119.84
+``peak``         1       38     889.18 to 925.06       3,927.68 to 3,971.20
+``regs``         1       38     150.42 to 195.50       4,063.68 to 4,107.20
+``res_port``     1       38     938.86 to 979.80       5,842.56 to 5,886.08
+``smp_if``       1       38     797.64 to 838.58       46.24 to 92.48
+all              72      2,736  40.02 to 1,683.14      46.24 to 5,886.08
+===============  ======  =====  =====================  =====================
+
+.. handoff-doc: end
+
+``make handoff-spares-bad`` spoils three copies of the final DEF, and the
+list must fail on each and not be written. One copy lacks the cells of the
+sample interface's group, one has no spare cell, and one has a spare that
+is not placed.
 
 Power
 -----

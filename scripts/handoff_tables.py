@@ -295,6 +295,41 @@ for line in chain_rows[1:]:
                  " > ".join(f"``{TREES[tree]}``" for tree in trees)])
 chain_table = table(["chain", "in", "out", "flops", "lockups", "trees from head to tail"], rows)
 
+# SPARE CELLS
+spare_path = handoff / "spares.tsv"
+spare_units = collections.defaultdict(lambda: {"groups": set(), "cells": 0, "x": [], "y": []})
+for line in lines_of(spare_path):
+    fields = line.split("\t")
+    if fields[0] == "cell" and len(fields) == 8:
+        found = spare_units[fields[3]]
+        found["groups"].add(fields[2])
+        found["cells"] += 1
+        found["x"].append(float(fields[5]))
+        found["y"].append(float(fields[6]))
+    elif fields[0] == "net" and len(fields) == 6:
+        continue
+    else:
+        fail(f"spares.tsv: cannot read '{line}'")
+if not spare_units:
+    fail(f"{spare_path} lists no spare cell")
+
+
+def spare_row(name, found):
+    return [name, str(len(found["groups"])), f"{found['cells']:,}", f"{min(found['x']):,.2f} to {max(found['x']):,.2f}",
+            f"{min(found['y']):,.2f} to {max(found['y']):,.2f}"]
+
+
+rows = [spare_row(f"``{unit}``", found) for unit, found in
+        sorted(spare_units.items(), key=lambda item: (-len(item[1]["groups"]), item[0]))]
+every = {"groups": set(), "cells": 0, "x": [], "y": []}
+for found in spare_units.values():
+    every["groups"] |= found["groups"]
+    every["cells"] += found["cells"]
+    every["x"] += found["x"]
+    every["y"] += found["y"]
+rows.append(spare_row("all", every))
+spare_table = table(["unit", "groups", "cells", "x of the origins (um)", "y of the origins (um)"], rows)
+
 # POWER AND DROP
 report_path = pathlib.Path(args.signoff) / "report.json"
 if not report_path.is_file():
@@ -393,6 +428,7 @@ blocks = {
     "slack": source(", routed timing with the sign-off extraction, worst slack in ns") + "\n\n" + slack_table,
     "check": source(", ``make handoff-check``") + "\n\n" + check_table + "\n\n" + sdc_table + "\n\n" + fault_text,
     "chains": source(f", ``{args.chains}``") + "\n\n" + chain_table,
+    "spares": source(f", ``{spare_path}``") + "\n\n" + spare_table,
     "power": source(", mW on the workload at each corner") + "\n\n" + power_table,
     "drop": source(f" and its sign-off run ``{args.signoff}``") + " " + drop_text + "\n\n" + ir_table,
 }
