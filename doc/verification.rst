@@ -179,7 +179,9 @@ run               checks                                                      re
                   A silent window and one of noise below 16 LSB at window
                   start 220. DECT-2020 bursts whose data lie 20 and 22 dB
                   and 60 dB above the DRS, and clean bursts at complex rms
-                  18,000 to 30,000, one with a second path
+                  18,000 to 30,000, one with a second path. A burst at 128
+                  points whose data symbols turn by 15 degrees each, over a
+                  DRS that is 53 dB low on all but every sixth subcarrier
 ================  ==========================================================  ===========  ===============================
 
 Each covering check prints its name when it passes (``template_sign``,
@@ -190,7 +192,7 @@ Each covering check prints its name when it passes (``template_sign``,
 ``silent_symbols``, ``pp_template``, ``stall_swap``, ``skipped_carry``,
 ``enable_low_mark``, ``enable_low_in_progress``, ``valid_before_ready``,
 ``config_at_swap``, ``presetn_core_stopped``, ``silent_window``,
-``evm_range``, ``high_level``).
+``evm_range``, ``high_level``, ``phase_step``).
 Every run has a watchdog (``+watchdog_us``, 7 ms by default) and ends
 with ``BENCH PASS`` or ``BENCH FAIL``.
 
@@ -297,7 +299,7 @@ Limits
 
 * The twelve runs take about 55 s together in sign-off's bench, above the
   40 s that it asks for, so its gate-level and mutant runs take longer.
-  The ``edges`` run adds about 4 s; the other eleven took 53 s before it.
+  The ``edges`` run adds about 5 s; the other eleven took 53 s before it.
 * The same-cycle rules (set wins for ``overflow`` and ``SKIPPED``, a CTRL
   write at a swap, an overflow in the cycle of a mark) cannot be aimed at
   from the pins. We sweep the write across the event in steps of 25 to
@@ -347,6 +349,7 @@ GFSK ``engine_zero`` without its real part  survived     caught by ``figures`` (
 CORDIC tail bit 18 of ``y_first - x``       survived     caught by ``figures`` (tones)
 128-point FFT stage, butterfly ``a_re[2]``  survived     caught by ``figures`` (silent symbols)
 lane 4 rotation table index bit 3           survived     caught by ``stall`` (exact search words)
+common-phase sum, bit 28 of its first add   survived     caught by ``edges`` (phase steps)
 ==========================================  ===========  =======================================
 
 The exact search words catch the lane mutants wherever the mutated lane
@@ -357,7 +360,14 @@ because any stray FFT output is magnified by the weak DRS's equalizer
 coefficients, which left the subcarrier EVM words down to 35,766 against
 65,536.
 
-The four survivors of each draw change no record that the specification
+The inverted bit 28 in the common-phase sum adds and removes 2^28 in
+turn, so over an even K it cancels unless the real part of ``P`` passes
+2^28 within the symbol. That needs data about 50 dB above the DRS on most
+subcarriers. The phase-step burst has such weak DRS subcarriers, and the
+mutant's wrong angle leaves its other subcarriers' EVM words at 786 to
+1,051 where the model has 1 to 12.
+
+The survivors of the draws change no record that the specification
 defines. We found the reasons by reading the RTL and by running copies of
 it with each mutant in ``build/verif_work``:
 
@@ -366,9 +376,10 @@ mutant                                 reason
 =====================================  ============================================================
 EVM subcarrier sum, a pass-through     Propagate bits below a level's span feed only other
 propagate bit of the prefix adder      propagate bits, which no carry reads. With all of them held
-(``ofdm_adder.sv``, line 29)           at 0 the 27-bit adder is proved equal to the original by a
-                                       SAT proof, and the same proof fails with one live propagate
-                                       bit held at 0.
+(``ofdm_adder.sv``, line 29)           at 0 the 27-bit adder of release 1.5 was proved equal to the
+                                       original by a SAT proof, and the same proof failed with one
+                                       live propagate bit held at 0. The 37-bit adder of release 1.6
+                                       has the same structure and was not proved again.
 ``peak`` fine flag inverted when no    The flag then toggles in every cycle between pass starts.
 pass starts                            Every chain result reaches ``peak`` an even number of cycles
                                        after its pass start (90 plus L + 10 for each sub-pass, L =
@@ -400,13 +411,15 @@ in ``path_enable``                     from registers on the path's own gated cl
 =====================================  ============================================================
 
 With the merged clock gates of release 1.4 (commit cbd1b52) the draw
-changed in control logic only. Its survivors are the four of the whole
-draw above and, in control logic, the coarse magnitude, lane 3's
-``search_sample``, the filter's ``out_valid`` and the GFSK line gate's
-``busy``; the lane 4 mutant was not drawn. The counts stay 26 of 30 and
-16 of 20, two of them proved equivalent (run cbd1b52-function and the
-release runs). Since the testbench is locked and the last survivor
-changes only when the lines' clock runs, no test was added for it.
+changed in control logic only, and the lane 4 mutant was not drawn. The
+release 1.6 RTL draws the common-phase sum's bit 28 in place of the
+equalizer's ``z_re[1]``, and the ``edges`` run's phase-step burst catches
+it. Its survivors are the propagate bit, the fine flag and
+``sfield_errors`` of the whole draw and, in control logic, the coarse
+magnitude, lane 3's ``search_sample``, the filter's ``out_valid`` and the
+GFSK line gate's ``busy``. The counts are 27 of 30 and 16 of 20, two of
+them proved equivalent. The last survivor changes only when the lines'
+clock runs, so no test was added for it.
 
 The last survivor was run in a copy of the RTL (``make line-gate-mutant``,
 part of ``make ci``). The target copies the RTL twice, changes exactly that

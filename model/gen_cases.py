@@ -58,12 +58,19 @@ FULL_SCALE_LIMIT = 32767
 # Named checks that the testbench prints for a case
 TAG_TEMPLATE, TAG_STF, TAG_OVERRUN, TAG_FINE, TAG_EDGE_FIRST, TAG_FULL_SCALE, TAG_LOW_LEVEL = 1, 2, 3, 4, 5, 6, 7
 TAG_HALF_TURN, TAG_TONE, TAG_SILENT = 8, 9, 10
-TAG_SILENT_WINDOW, TAG_EVM_RANGE, TAG_HIGH_LEVEL = 11, 12, 13
+TAG_SILENT_WINDOW, TAG_EVM_RANGE, TAG_HIGH_LEVEL, TAG_PHASE_STEP = 11, 12, 13, 14
+
+# Phase steps over a DRS whose subcarriers are weak but for every PHASE_STEP_SPACING-th one. The weak
+# subcarriers make the real part of P pass 2^28 in each data symbol.
+PHASE_STEP_DEGREES = 15.0
+PHASE_STEP_SPACING = 6
+PHASE_STEP_WEAK_DB = -53.0
+PHASE_STEP_LEVEL = 16000.0
 
 
 class Case:
     def __init__(self, name, sample_set, burst_type, symbols_field, win_start, win_count_field,
-                 true_offset=None, loose_figures=False, loose=False, true_timing=0, tag=0):
+                 true_offset=None, loose_figures=False, loose=False, true_timing=0, tag=0, free_words=()):
         self.name = name
         self.sample_set = sample_set
         self.burst_type = burst_type
@@ -75,6 +82,7 @@ class Case:
         self.loose = loose
         self.true_timing = true_timing
         self.tag = tag
+        self.free_words = set(free_words)
         self.records = []
         self.needed = model.SLOT_SAMPLES
 
@@ -129,7 +137,7 @@ def encode_case(case):
     for record in case.records:
         words.append(len(record))
         for index, (value, abs_tol, rel_tol, signed) in enumerate(record):
-            if case.loose_figures and index >= 4:
+            if (case.loose_figures and index >= 4) or index in case.free_words:
                 mode = ANY
             elif case.tag == TAG_HALF_TURN and index == WORD_F0:
                 mode = TURN
@@ -185,6 +193,31 @@ def level_slot(rng, burst_type, symbols, amplitude, offset_hz, gains_db=None, ec
         for symbol, gain in enumerate(gains_db):
             burst[start + symbol * length: start + (symbol + 1) * length] *= 10.0 ** (gain / 20.0)
     return model.build_slot(burst, EDGE_POSITION << shift, 0.0, rng)
+
+
+def phase_step_slot(rng, burst_type, symbols, amplitude):
+    """Burst without offset at the edge window's position, its DRS weak but on every PHASE_STEP_SPACING-th
+    subcarrier, and data symbol s turned by s PHASE_STEP_DEGREES."""
+    shift = model.decimation(burst_type)
+    points = model.fft_points(burst_type)
+    size = points << shift
+    burst = model.dect2020_burst(burst_type, symbols, rng, amplitude, phase0=rng.uniform(0, 2 * np.pi))
+
+    # DRS body, weak subcarriers scaled in its spectrum, then a new cyclic prefix
+    start = (7 * points // 4) << shift
+    length = (points + points // 8) << shift
+    spectrum = np.fft.fft(burst[start + length - size: start + length])
+    bins = model.subcarriers(points) % points
+    bins = np.where(bins >= points // 2, bins + size - points, bins)
+    weak = np.arange(len(bins)) % PHASE_STEP_SPACING != 0
+    spectrum[bins[weak]] *= 10.0 ** (PHASE_STEP_WEAK_DB / 20.0)
+    body = np.fft.ifft(spectrum)
+    burst[start: start + length] = np.concatenate([body[-(size // 8):], body])
+
+    for symbol in range(1, symbols):
+        first = start + symbol * length
+        burst[first: first + length] *= np.exp(1j * np.radians(PHASE_STEP_DEGREES) * symbol)
+    return model.build_slot(burst, EDGE_POSITION << shift, 0.0, rng), weak
 
 
 def hz(units):
@@ -419,6 +452,17 @@ def build(gen):
                                                   EDGE_WINDOW_START, EDGE_WINDOW_COUNT, true_timing=EDGE_POSITION,
                                                   tag=TAG_HIGH_LEVEL), slot)
         expect(EDGE_POSITION in timings(case), "%s: timings %s" % (name, timings(case)))
+
+    # Common phase over weak DRS subcarriers. The tolerance holds only for the words of the subcarriers
+    # that keep their DRS, so the symbol words and the weak subcarriers' words are free.
+    symbols = 3
+    slot, weak = phase_step_slot(rng, 3, symbols, PHASE_STEP_LEVEL)
+    carrier_words = 4 + symbols
+    free = list(range(5, carrier_words)) + [carrier_words + int(k) for k in np.nonzero(weak)[0]]
+    case = gen.add_case("edge_measures", Case("phase_step_ofdm128", gen.add_samples(slot, "phase step"), 3, symbols,
+                                              EDGE_WINDOW_START, EDGE_WINDOW_COUNT, true_timing=EDGE_POSITION,
+                                              tag=TAG_PHASE_STEP, free_words=free), slot)
+    expect(EDGE_POSITION in timings(case), "phase_step_ofdm128: timings %s" % timings(case))
 
 
 def main():
