@@ -51,7 +51,7 @@ any port path passes through an SRAM, whose view is typical only.
 
 .. handoff-doc: views
 
-From run b55ecc3 (layout build/pnr/7_eco). The parasitics at ss and tt and ff are the same as those of sign-off's extraction in ``build/signoff/hwange_txa``, except for the date line. No port path of any model passes through an SRAM.
+From run de9d94f (layout build/pnr/7_eco). The parasitics at ss and tt and ff are the same as those of sign-off's extraction in ``build/signoff/hwange_txa``, except for the date line. No port path of any model passes through an SRAM.
 
 .. handoff-doc: end
 
@@ -83,37 +83,37 @@ The other pins did not move.
 
 .. handoff-doc: pins
 
-From run b55ecc3 (layout build/pnr/7_eco), ``build/handoff/hwange_txa.lef``.
+From run de9d94f (layout build/pnr/7_eco), ``build/handoff/hwange_txa.lef``.
 
 =====  =================  ====================  ===  =====  ======================  ============
 edge   interface          port                  dir  layer  centre (um)             shape (um)
 =====  =================  ====================  ===  =====  ======================  ============
 west   core clock, reset  ``clk_core``          in   met3   y 3,600.26              0.8 x 0.3
-west   APB                ``apb_pwdata[31:0]``  in   met3   y 3,842.34 to 4,141.54  0.8 x 0.3
-west   APB                ``apb_penable``       in   met3   y 3,855.94              0.8 x 0.3
-west   APB                ``apb_paddr[11:0]``   in   met3   y 3,857.30 to 4,117.06  0.8 x 0.3
-west   APB                ``pclk``              in   met3   y 3,877.70              0.8 x 0.3
-west   core clock, reset  ``rst_n``             in   met3   y 4,047.70              0.8 x 0.3
-west   APB                ``presetn``           in   met3   y 4,049.06              0.8 x 0.3
-west   APB                ``apb_pwrite``        in   met3   y 4,050.42              0.8 x 0.3
-west   APB                ``apb_pslverr``       out  met3   y 4,065.38              0.8 x 0.3
-west   APB                ``apb_psel``          in   met3   y 4,066.74              0.8 x 0.3
-west   APB                ``apb_pready``        out  met3   y 4,068.10              0.8 x 0.3
-west   APB                ``apb_prdata[31:0]``  out  met3   y 4,069.46 to 4,125.22  0.8 x 0.3
-north  result port        ``res_data[31:0]``    out  met2   x 944.15 to 1,103.31    0.14 x 0.485
-north  result port        ``res_ready``         in   met2   x 1,012.23              0.14 x 0.485
-north  result port        ``res_valid``         out  met2   x 1,016.83              0.14 x 0.485
-north  result port        ``res_last``          out  met2   x 1,027.87              0.14 x 0.485
-east   scan               ``scan_clk``          in   met3   y 3,400.34              0.8 x 0.3
-east   scan               ``scan_in[7:0]``      in   met3   y 3,401.70 to 3,798.82  0.8 x 0.3
-east   scan               ``scan_out[7:0]``     out  met3   y 3,460.18 to 3,471.06  0.8 x 0.3
-east   scan               ``scan_en``           in   met3   y 3,642.42              0.8 x 0.3
-east   scan               ``test_mode``         in   met3   y 3,717.22              0.8 x 0.3
-south  sample port        ``clk_smp``           in   met2   x 746.35                0.14 x 0.485
-south  sample port        ``smp_valid``         in   met2   x 748.19                0.14 x 0.485
-south  sample port        ``smp_q[15:0]``       in   met2   x 760.15 to 953.35      0.14 x 0.485
-south  sample port        ``smp_i[15:0]``       in   met2   x 761.99 to 951.51      0.14 x 0.485
-south  sample port        ``smp_slot``          in   met2   x 863.19                0.14 x 0.485
+west   APB                ``apb_pwdata[31:0]``  in   met3   y 3,853.22 to 4,152.42  0.8 x 0.3
+west   APB                ``pclk``              in   met3   y 3,855.94              0.8 x 0.3
+west   APB                ``apb_penable``       in   met3   y 3,868.18              0.8 x 0.3
+west   APB                ``apb_paddr[11:0]``   in   met3   y 3,869.54 to 4,133.38  0.8 x 0.3
+west   core clock, reset  ``rst_n``             in   met3   y 3,891.30              0.8 x 0.3
+west   APB                ``presetn``           in   met3   y 4,059.94              0.8 x 0.3
+west   APB                ``apb_pwrite``        in   met3   y 4,061.30              0.8 x 0.3
+west   APB                ``apb_pslverr``       out  met3   y 4,072.18              0.8 x 0.3
+west   APB                ``apb_psel``          in   met3   y 4,073.54              0.8 x 0.3
+west   APB                ``apb_pready``        out  met3   y 4,074.90              0.8 x 0.3
+west   APB                ``apb_prdata[31:0]``  out  met3   y 4,076.26 to 4,129.30  0.8 x 0.3
+north  result port        ``res_data[31:0]``    out  met2   x 936.79 to 1,030.63    0.14 x 0.485
+north  result port        ``res_valid``         out  met2   x 991.07                0.14 x 0.485
+north  result port        ``res_ready``         in   met2   x 991.99                0.14 x 0.485
+north  result port        ``res_last``          out  met2   x 996.59                0.14 x 0.485
+east   scan               ``scan_in[7:0]``      in   met3   y 3,400.34 to 3,798.82  0.8 x 0.3
+east   scan               ``scan_out[7:0]``     out  met3   y 3,445.22 to 3,454.74  0.8 x 0.3
+east   scan               ``scan_en``           in   met3   y 3,649.22              0.8 x 0.3
+east   scan               ``test_mode``         in   met3   y 3,684.58              0.8 x 0.3
+east   scan               ``scan_clk``          in   met3   y 3,685.94              0.8 x 0.3
+south  sample port        ``smp_valid``         in   met2   x 768.43                0.14 x 0.485
+south  sample port        ``smp_q[15:0]``       in   met2   x 790.51 to 959.79      0.14 x 0.485
+south  sample port        ``smp_i[15:0]``       in   met2   x 791.43 to 982.79      0.14 x 0.485
+south  sample port        ``smp_slot``          in   met2   x 880.67                0.14 x 0.485
+south  sample port        ``clk_smp``           in   met2   x 1,149.31              0.14 x 0.485
 =====  =================  ====================  ===  =====  ======================  ============
 
 .. handoff-doc: end
@@ -130,7 +130,7 @@ drop than the figures under Power.
 
 .. handoff-doc: supply
 
-From run b55ecc3 (layout build/pnr/7_eco), ``build/handoff/hwange_txa.lef``. The met5 straps number 216 for VDD, 216 for VSS.
+From run de9d94f (layout build/pnr/7_eco), ``build/handoff/hwange_txa.lef``. The met5 straps number 216 for VDD, 216 for VSS.
 
 ===  ====  =====  ====  =================  ==========  ==========
 net  edge  layer  pins  lower edge y (um)  pitch (um)  shape (um)
@@ -148,7 +148,7 @@ Obstructions
 
 .. handoff-doc: obstructions
 
-From run b55ecc3 (layout build/pnr/7_eco), ``build/handoff/hwange_txa.lef``.
+From run de9d94f (layout build/pnr/7_eco), ``build/handoff/hwange_txa.lef``.
 
 =====  =========================================
 layer  obstruction
@@ -196,23 +196,23 @@ pin.
 
 .. handoff-doc: clocks
 
-From run b55ecc3 (layout build/pnr/7_eco), rising arrivals in ns at the register and SRAM clock pins, from a sharp edge at the clock pin.
+From run de9d94f (layout build/pnr/7_eco), rising arrivals in ns at the register and SRAM clock pins, from a sharp edge at the clock pin.
 
 ============  ======  ======  ========  =====  ======  ======================
 clock         corner  sinks   earliest  mean   latest  reference early / late
 ============  ======  ======  ========  =====  ======  ======================
-``clk_core``  ss      20,580  2.715     3.139  3.508   2.982 / 3.296
-``clk_core``  tt      20,580  1.506     1.757  2.027   1.669 / 1.845
-``clk_core``  ff      20,580  0.992     1.178  1.381   1.119 / 1.237
-``clk_smp``   ss      586     1.300     1.402  1.482   1.332 / 1.472
-``clk_smp``   tt      586     0.703     0.766  0.811   0.728 / 0.805
-``clk_smp``   ff      586     0.469     0.515  0.545   0.489 / 0.540
-``pclk``      ss      77      1.192     1.260  1.337   1.197 / 1.323
-``pclk``      tt      77      0.632     0.670  0.707   0.636 / 0.704
-``pclk``      ff      77      0.416     0.445  0.470   0.422 / 0.467
-``scan_clk``  ss      21,243  2.698     4.725  5.197   4.489 / 4.961
-``scan_clk``  tt      21,243  1.460     2.632  2.961   2.501 / 2.764
-``scan_clk``  ff      21,243  0.952     1.750  1.992   1.663 / 1.838
+``clk_core``  ss      21,072  2.787     3.205  3.575   3.045 / 3.365
+``clk_core``  tt      21,072  1.580     1.794  2.027   1.704 / 1.884
+``clk_core``  ff      21,072  1.056     1.204  1.367   1.144 / 1.264
+``clk_smp``   ss      586     1.691     1.850  1.963   1.758 / 1.943
+``clk_smp``   tt      586     0.926     1.018  1.079   0.967 / 1.069
+``clk_smp``   ff      586     0.616     0.683  0.725   0.649 / 0.717
+``pclk``      ss      77      1.851     2.004  2.111   1.904 / 2.105
+``pclk``      tt      77      1.014     1.099  1.158   1.044 / 1.154
+``pclk``      ff      77      0.677     0.735  0.775   0.698 / 0.772
+``scan_clk``  ss      21,735  4.102     5.602  6.131   5.322 / 5.882
+``scan_clk``  tt      21,735  2.225     3.087  3.386   2.933 / 3.242
+``scan_clk``  ff      21,735  1.452     2.037  2.243   1.935 / 2.139
 ============  ======  ======  ========  =====  ======  ======================
 
 .. handoff-doc: end
@@ -338,18 +338,18 @@ times it. A negative figure is a miss of the budget at the block's pin.
 
 .. handoff-doc: slack
 
-From run b55ecc3 (layout build/pnr/7_eco), routed timing with the sign-off extraction, worst slack in ns.
+From run de9d94f (layout build/pnr/7_eco), routed timing with the sign-off extraction, worst slack in ns.
 
 =====  =============  ===  ========  ========  ========  =======  =======  =======
 mode   ports          dir  setup ss  setup tt  setup ff  hold ss  hold tt  hold ff
 =====  =============  ===  ========  ========  ========  =======  =======  =======
-func   ``smp_*``      in   79.732    79.650    79.592    3.691    4.240    4.466
-func   ``res_ready``  in   1.426     3.109     3.942     1.174    0.528    0.293
-func   ``res_*``      out  3.827     4.587     4.883     0.666    0.291    0.207
-func   ``apb_*``      in   8.390     9.346     9.924     0.583    0.235    0.114
-func   ``apb_*``      out  10.379    11.015    11.257    0.819    0.396    0.239
-shift  ``scan_in*``   in   15.896    17.704    18.413    0.669    0.349    0.225
-shift  ``scan_out*``  out  17.868    18.760    19.108    0.511    0.211    0.103
+func   ``smp_*``      in   80.241    79.930    79.781    3.210    3.973    4.286
+func   ``res_ready``  in   1.448     3.160     3.886     1.565    0.725    0.445
+func   ``res_*``      out  3.540     4.476     4.797     0.813    0.416    0.266
+func   ``apb_*``      in   8.285     9.413     9.922     0.556    0.225    0.105
+func   ``apb_*``      out  10.388    11.054    11.287    0.818    0.396    0.242
+shift  ``scan_in*``   in   16.334    17.936    18.559    0.563    0.291    0.190
+shift  ``scan_out*``  out  17.448    18.580    18.963    0.674    0.323    0.142
 shift  ``smp_*``      in   false     false     false     false    false    false
 shift  ``res_ready``  in   false     false     false     false    false    false
 shift  ``apb_*``      in   false     false     false     false    false    false
@@ -402,17 +402,17 @@ path of the build machine.
 
 .. handoff-doc: check
 
-From run b55ecc3 (layout build/pnr/7_eco), ``make handoff-check``.
+From run de9d94f (layout build/pnr/7_eco), ``make handoff-check``.
 
 =======================  ======  ======  ======================  ================================
 model                    result  checks  model minus block (ns)  worst slack of false groups (ns)
 =======================  ======  ======  ======================  ================================
-``hwange_txa_func_ss``   PASS    20      -0.155 to 0.000         none
-``hwange_txa_func_tt``   PASS    20      -0.083 to +0.001        none
-``hwange_txa_func_ff``   PASS    20      -0.055 to +0.001        none
-``hwange_txa_shift_ss``  PASS    8       -0.258 to +0.003        +0.346
-``hwange_txa_shift_tt``  PASS    8       -0.137 to +0.001        +0.185
-``hwange_txa_shift_ff``  PASS    8       -0.089 to 0.000         +0.124
+``hwange_txa_func_ss``   PASS    20      -0.201 to 0.000         none
+``hwange_txa_func_tt``   PASS    20      -0.109 to +0.001        none
+``hwange_txa_func_ff``   PASS    20      -0.075 to +0.001        none
+``hwange_txa_shift_ss``  PASS    8       -0.317 to +0.001        -0.564
+``hwange_txa_shift_tt``  PASS    8       -0.213 to +0.001        -0.285
+``hwange_txa_shift_ff``  PASS    8       -0.109 to 0.000         -0.197
 =======================  ======  ======  ======================  ================================
 
 ========================  ======  ================  =======================
@@ -448,19 +448,19 @@ each tree. The chains begin and end on ``clk_core`` flops.
 
 .. handoff-doc: chains
 
-From run b55ecc3 (layout build/pnr/7_eco), ``build/pnr/reports/2_2_scan_chains.rpt``.
+From run de9d94f (layout build/pnr/7_eco), ``build/pnr/reports/2_2_scan_chains.rpt``.
 
 =====  ==============  ===============  =====  =======  ===================================================================
 chain  in              out              flops  lockups  trees from head to tail
 =====  ==============  ===============  =====  =======  ===================================================================
-0      ``scan_in[0]``  ``scan_out[0]``  2,648  0        ``clk_core``
-1      ``scan_in[1]``  ``scan_out[1]``  2,648  0        ``clk_core``
-2      ``scan_in[2]``  ``scan_out[2]``  2,648  0        ``clk_core``
-3      ``scan_in[3]``  ``scan_out[3]``  2,648  0        ``clk_core``
-4      ``scan_in[4]``  ``scan_out[4]``  2,648  0        ``clk_core``
-5      ``scan_in[5]``  ``scan_out[5]``  2,648  0        ``clk_core``
-6      ``scan_in[6]``  ``scan_out[6]``  2,647  0        ``clk_core``
-7      ``scan_in[7]``  ``scan_out[7]``  2,648  4        ``clk_core`` > ``clk_smp`` > ``clk_core`` > ``pclk`` > ``clk_core``
+0      ``scan_in[0]``  ``scan_out[0]``  2,710  0        ``clk_core``
+1      ``scan_in[1]``  ``scan_out[1]``  2,710  0        ``clk_core``
+2      ``scan_in[2]``  ``scan_out[2]``  2,709  0        ``clk_core``
+3      ``scan_in[3]``  ``scan_out[3]``  2,709  0        ``clk_core``
+4      ``scan_in[4]``  ``scan_out[4]``  2,709  0        ``clk_core``
+5      ``scan_in[5]``  ``scan_out[5]``  2,709  0        ``clk_core``
+6      ``scan_in[6]``  ``scan_out[6]``  2,709  0        ``clk_core``
+7      ``scan_in[7]``  ``scan_out[7]``  2,710  4        ``clk_core`` > ``clk_smp`` > ``clk_core`` > ``pclk`` > ``clk_core``
 =====  ==============  ===============  =====  =======  ===================================================================
 
 .. handoff-doc: end
@@ -513,24 +513,23 @@ corner.
 
 .. handoff-doc: spares
 
-From run 87e4368 (layout build/pnr/7_eco), ``build/handoff/spares.tsv``.
+From run de9d94f (layout build/pnr/7_eco), ``build/handoff/spares.tsv``.
 
 ===============  ======  =====  =====================  =====================
 unit             groups  cells  x of the origins (um)  y of the origins (um)
 ===============  ======  =====  =====================  =====================
-``lanes``        23      874    40.02 to 1,683.14      3,106.24 to 3,854.24
-``top``          17      646    103.96 to 1,592.52     179.52 to 5,722.88
-``ofdm``         14      532    489.90 to 1,211.64     4,289.44 to 5,282.24
-``gfsk``         6       228    66.70 to 566.26        4,332.96 to 4,795.36
-``slot_buffer``  4       152    787.98 to 840.88       658.24 to 2,586.72
-``seq``          2       76     1,288.00 to 1,442.10   4,444.48 to 4,700.16
-``capture``      1       38     876.76 to 914.94       176.80 to 228.48
-``clkrst``       1       38     389.62 to 422.74       3,084.48 to 3,119.84
-``peak``         1       38     889.18 to 925.06       3,927.68 to 3,971.20
-``regs``         1       38     150.42 to 195.50       4,063.68 to 4,107.20
-``res_port``     1       38     938.86 to 979.80       5,842.56 to 5,886.08
-``smp_if``       1       38     797.64 to 838.58       46.24 to 92.48
-all              72      2,736  40.02 to 1,683.14      46.24 to 5,886.08
+``lanes``        25      950    24.38 to 1,684.98      3,089.92 to 3,865.12
+``top``          18      684    106.72 to 1,590.68     179.52 to 5,722.88
+``ofdm``         14      532    453.10 to 1,240.62     4,289.44 to 5,233.28
+``slot_buffer``  5       190    784.30 to 911.26       193.12 to 2,592.16
+``gfsk``         4       152    73.14 to 373.06        4,403.68 to 4,798.08
+``clkrst``       3       114    102.58 to 1,464.64     179.52 to 4,085.44
+``peak``         2       76     760.84 to 928.28       3,927.68 to 4,090.88
+``seq``          2       76     1,282.94 to 1,446.24   4,452.64 to 4,711.04
+``regs``         1       38     59.34 to 91.08         4,071.84 to 4,131.68
+``res_port``     1       38     937.94 to 981.18       5,839.84 to 5,877.92
+``smp_if``       1       38     793.04 to 830.76       51.68 to 89.76
+all              76      2,888  24.38 to 1,684.98      51.68 to 5,877.92
 ===============  ======  =====  =====================  =====================
 
 .. handoff-doc: end
@@ -551,14 +550,14 @@ at each corner, and the totals at ss and ff are estimates.
 
 .. handoff-doc: power
 
-From run b55ecc3 (layout build/pnr/7_eco), mW on the workload at each corner.
+From run de9d94f (layout build/pnr/7_eco), mW on the workload at each corner.
 
 ======  ========  =========  =======  =====  ==========  =====  ==================
 corner  internal  switching  leakage  cells  SRAM views  total  pins annotated
 ======  ========  =========  =======  =====  ==========  =====  ==================
-ss      38.1      26.3       0.924    65.3   76.9        142.2  572,361 of 572,440
-tt      48.4      32.1       0.002    80.5   76.9        157.4  572,361 of 572,440
-ff      55.2      36.0       0.003    91.2   76.9        168.1  572,361 of 572,440
+ss      38.7      26.2       0.945    65.8   76.9        142.7  595,969 of 596,048
+tt      49.1      32.0       0.002    81.2   76.9        158.1  595,969 of 596,048
+ff      56.0      35.9       0.003    91.9   76.9        168.9  595,969 of 596,048
 ======  ========  =========  =======  =====  ==========  =====  ==================
 
 .. handoff-doc: end
@@ -572,13 +571,13 @@ drop up to the strap ends adds to the block's.
 
 .. handoff-doc: drop
 
-From run b55ecc3 (layout build/pnr/7_eco) and its sign-off run ``build/signoff/hwange_txa``. Sign-off computed 197.4 mW at tt, of which 116.9 mW are the SRAMs: 76.9 mW from their views and 40.0 mW of full-access power from its configuration.
+From run de9d94f (layout build/pnr/7_eco) and its sign-off run ``build/signoff/hwange_txa``. Sign-off computed 198.1 mW at tt, of which 116.9 mW are the SRAMs: 76.9 mW from their views and 40.0 mW of full-access power from its configuration.
 
 =======  ================  =============  ===========  ===================  =========================
 rail     static drop (mV)  of the supply  chip budget  share of the budget  worst at
 =======  ================  =============  ===========  ===================  =========================
-``VDD``  2.97              0.165%         3%           5.5%                 ``clk_core_tap22_driver``
-``VSS``  2.84              0.158%         3%           5.3%                 ``clk_core_tap16_driver``
+``VDD``  2.97              0.165%         3%           5.5%                 ``clk_core_tap20_driver``
+``VSS``  3.01              0.167%         3%           5.6%                 ``clk_core_tap15_driver``
 =======  ================  =============  ===========  ===================  =========================
 
 .. handoff-doc: end

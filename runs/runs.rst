@@ -4,7 +4,8 @@ Hwange-TXA runs
 One row for each run that decided something. A run is named by the commit
 it was built from and its stage. The RTL was frozen at 1d5a200, and later
 commits changed the flow and the checks, until release 1.4 merged the
-nested clock gates (cbd1b52). Trials m1 to m12 ran variants of the flow on
+nested clock gates (cbd1b52) and release 1.6 mended faults at the ports
+(92d9503, adaa9ee and fb2499a). Trials m1 to m12 ran variants of the flow on
 the RTL of cbd1b52: m8, m9, m10 and m12 are the flows of eff7f89,
 c4acbf8, 30a370b and b8b4eac.
 Setup figures are at ss in func mode with scan flops, 5% derate and 0.3 ns
@@ -51,6 +52,9 @@ b55ecc3-release      sign-off     +0.201     0.00       +0.083     1,604     0  
 5553777-trial        metal trial  --         --         --         --        0      --             frozen base layers 0 changes, DRC, LVS pass
 661b2ba-release      sign-off     +0.160     0.00       +0.099     --        0      5,397,240 um2  release 1.5 with spares, SIGNOFF PASS, recorded
 3d22800-release      sign-off     +0.160     0.00       +0.099     --        0      5,397,240 um2  release 1.5 --release bars, SIGNOFF PASS
+0f321c8-trial        ECO          +0.231     0.00       +0.100     --        --     132,823        port and OFDM mends; route check's figures
+fb2499a-release      sign-off     --         --         --         --        --     --             release 1.6 RTL; stopped in DRC, see record
+de9d94f-release      sign-off     +0.265     0.00       +0.099     --        0      5,426,640 um2  release 1.6, SIGNOFF PASS, recorded
 ===================  ===========  =========  =========  =========  ========  =====  =============  ===================================
 
 Records
@@ -71,5 +75,7 @@ Records
 * ``release_1_2.rst``: the release runs of release 1.2 and the route stage's repair
 * ``release_1_4.rst``: the merged clock gates, the release 1.4 tree and its release runs
 * ``release_1_5.rst``: the spare cells, the metal-only trial and the release runs of release 1.5
+* ``release_1_6.rst``: the faults mended at the ports, their tests, the route check and hold
+  inventory, and the record run of release 1.6
 * ``hold_inventory.rst``: the hold cells of the released layout, generated
 * ``signoff.csv``: the recorded figures, written by the sign-off command

@@ -1,17 +1,17 @@
 name,figure,value
 hwange_txa,bench_slot_cycles,22442
 hwange_txa,bench_slots_skipped,0
-hwange_txa,cell_and_macro_area_um2,5.39724e+06
-hwange_txa,cell_area_um2,1.60135e+06
+hwange_txa,cell_and_macro_area_um2,5.42664e+06
+hwange_txa,cell_area_um2,1.63075e+06
 hwange_txa,core_area_um2,9.8763e+06
 hwange_txa,die_area_um2,1.00357e+07
-hwange_txa,excepted_endpoints,24505
+hwange_txa,excepted_endpoints,25013
 hwange_txa,exceptions,25
-hwange_txa,hold_slack_ns,0.099189
+hwange_txa,hold_slack_ns,0.098785
 hwange_txa,max_delays_ns,9.645
 hwange_txa,period_ns,9.645
-hwange_txa,power_mw,197.397
-hwange_txa,setup_slack_ns,0.160444
-hwange_txa,synth_cells,122409
-hwange_txa,timed_endpoints,70471
-hwange_txa,wire_length_um,6.92876e+06
+hwange_txa,power_mw,198.072
+hwange_txa,setup_slack_ns,0.264733
+hwange_txa,synth_cells,132488
+hwange_txa,timed_endpoints,71997
+hwange_txa,wire_length_um,6.95855e+06
