@@ -124,9 +124,10 @@ cycle that an overflow is seen
 APB access at a bank swap                     served normally; the swap is not delayed
 full sample FIFO                              the sample is dropped, ``overflow`` is set
                                               (see *Hwange-TXA specification*, Capture)
-``res_ready`` held low                        the record waits; once the result FIFO cannot
-                                              take the rest of a record, slot marks are
-                                              skipped and counted in ``SKIPPED``
+``res_ready`` held low                        the record waits; up to 10 words can wait (8 in
+                                              the result FIFO, 2 at the port), and once a
+                                              record does not fit, slot marks are skipped
+                                              and counted in ``SKIPPED``
 window overrun                                record with ``overrun`` set and no measurement
 ``rst_n`` during an APB access                the access ends with ``apb_pslverr`` = 1, unless
                                               the core had answered it before the ``pclk``

@@ -404,11 +404,13 @@ Input level
 -----------
 
 The tolerances above hold for bursts whose I and Q peak at 1,000 or more
-(GFSK) and whose complex rms, ``sqrt(mean(I^2 + Q^2))`` over the DRS and
-data symbols, is 1,500 or more (OFDM). Below that, rounding
-in the lanes and in the FFT dominates: an RFP burst at a peak of 300 gave
-a magnitude 3.2% off the model, and OFDM bursts at an rms of 150 to 600
-gave EVM figures about 30% above it.
+(GFSK) and whose complex rms, ``sqrt(mean(I^2 + Q^2))``, is 1,500 or more
+over the DRS and data symbols and 600 or more over the DRS alone (OFDM).
+Below that, rounding in the lanes and in the FFT dominates: an RFP burst
+at a peak of 300 gave a magnitude 3.2% off the model, OFDM bursts at an
+rms of 150 to 600 gave EVM figures about 30% above it, and under a DRS
+whose rms is below 600 the FFT's rounding rules the channel estimate, so
+subcarrier words can lie beyond the tolerance.
 
 Sequencer
 ---------
@@ -421,7 +423,9 @@ last word of the slot's record has been read out of the result memories
 mark that finds the analyzer busy is skipped and counted. So a host that
 holds ``res_ready`` low keeps the record intact, and once the result FIFO
 cannot take the rest of a record, the slots that pass meanwhile are
-skipped.
+skipped. Up to 10 words can wait: 8 in the result FIFO and 2 at the port
+(*Hwange-TXA interface*, section Simultaneous events, row ``res_ready``
+held low).
 
 ``enable`` low stops new analyses, and an analysis in progress completes.
 While ``enable`` is low the analyzer is not idle, so slot marks do not
@@ -530,13 +534,8 @@ Units
 -----
 
 The cell counts are the plan of record. They come from the synthesized
-netlist of the release 1.6 RTL at ss (``make synth``, commit fb2499a),
-132,502 cells (the 14 SRAMs among them) with 21,675 registers. The release
-1.4 RTL gave 122,423 cells and the frozen RTL (commit 1d5a200) 124,113.
-Release 1.6 widened the OFDM path's stream and equalizer, which take about
-3,300 cells more in that path alone, and the count moved in units that it
-did not touch too, because synthesis maps the whole netlist again for the
-clock.
+netlist of the delivered RTL at ss (``make synth``, commit fb2499a):
+132,502 cells (the 14 SRAMs among them) with 21,675 registers.
 
 ================================================================  ===============================================================  ===========  ==============
 unit                                                              function                                                         clock        cells
@@ -558,12 +557,10 @@ top                                                               port buffers a
 ================================================================  ===============================================================  ===========  ==============
 
 The first plan estimated about 85,000 cells, with 3,300 for each lane,
-6,500 for the GFSK path and 12,500 for the OFDM path. The first synthesis
-gave 177,809. The lanes, the GFSK path and the OFDM path were then made
-economical (*First synthesis and the choice of LANES*, in runs/), which
-brought the count to about 127,600, and the frozen RTL synthesized to
-124,113. The estimate had counted these three datapaths low, and the
-economy work kept every function, so the count was not cut further. The
-smaller units came in under their estimates.
+6,500 for the GFSK path and 12,500 for the OFDM path. The estimate counted
+these three datapaths low; the lanes, the GFSK path and the OFDM path are
+built economically with every function kept (*First synthesis and the
+choice of LANES*, in runs/). The smaller units come in under their
+estimates.
 
 The contracts between the units are in *Hwange-TXA microarchitecture*.

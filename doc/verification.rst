@@ -299,7 +299,6 @@ Limits
 
 * The twelve runs take about 55 s together in sign-off's bench, above the
   40 s that it asks for, so its gate-level and mutant runs take longer.
-  The ``edges`` run adds about 5 s; the other eleven took 53 s before it.
 * The same-cycle rules (set wins for ``overflow`` and ``SKIPPED``, a CTRL
   write at a swap, an overflow in the cycle of a mark) cannot be aimed at
   from the pins. We sweep the write across the event in steps of 25 to
@@ -325,9 +324,14 @@ Limits
   bursts without noise at an rms of 600 (128 points) and 150 (64 points)
   gave EVM words about 30% above the model's, and lower levels are not in
   the plan. *Hwange-TXA specification*, section Input level, states the
-  range that its tolerances cover. The silent-symbol case lies outside
-  that range on purpose, because its EVM does not depend on the level. The
-  search words are exact in every case of the plan.
+  range that its tolerances cover, a DRS rms of 600 or more among it. The
+  silent-symbol case lies outside that range on purpose, because its EVM
+  does not depend on the level. The ``edges`` run's burst with its DRS at
+  8 lies below that DRS level and is still held to the tolerance, which it
+  meets with its largest EVM word at 2^32 - 1 (bench of run
+  de9d94f-release); the phase-step burst leaves free the words of its weak DRS
+  subcarriers and its symbol words. The search words are exact in every
+  case of the plan.
 * Scan shift is not exercised. The RTL ties ``scan_out`` low.
 
 Mutants

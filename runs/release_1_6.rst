@@ -194,4 +194,6 @@ Not checked
   throwaway benches while the search was mended, not in ``make ci``.
 * The EVM of subcarriers whose DRS lies 40 dB or more below the data was
   seen beyond the tolerance in throwaway runs, which the specification's
-  exception covers only from 20 dB below the mean.
+  exception covers only from 20 dB below the mean. After this run, the
+  specification's Input level was given a second bound, a DRS rms of 600
+  or more, which those bursts lie below.
